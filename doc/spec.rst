@@ -1,0 +1,263 @@
+=====================================
+Oribi-DCN engine specification
+=====================================
+
+The engine computes a modulated deformable 3x3 convolution for the camera NPU,
+one 8x8 output tile at a time, with 32 INT8 input channels and 64 INT8 output
+channels. Four gather tiles (``dcn_tile``, 8 input channels each) and one offset
+partition (``dcn_offset``) are hardened separately and placed in a strip under
+the top level (``dcn_top``), which holds the APB registers, the clock-domain
+crossings, the lockstep sequencer and the stream distribution. The core clock
+``clk`` runs at 1.1 GHz (909 ps) and the APB clock ``pclk`` at 100 MHz,
+asynchronous to it.
+
+Ports and registers seen by software and by the neighbouring units are given
+in the interface document. This document gives the function, the numbers, the
+schedule, the partition interfaces and the physical plan.
+
+Function
+========
+
+Pass 1 and pass 2
+-----------------
+
+For every output tile the engine runs two passes over one datapath.
+
+* Pass 1 is a plain 3x3 convolution of the 32 input channels to 27 channels.
+  Channels 0 to 17 are offsets, channels 18 to 26 are mask logits. Channel
+  ``2k`` is the row offset and channel ``2k+1`` the column offset of tap ``k``,
+  and channel ``18+k`` is the mask logit of tap ``k``.
+* Pass 2 samples each tap of each output pixel bilinearly at its offset,
+  scales the sample by the tap's mask and convolves the 32 masked samples to
+  64 output channels.
+
+Taps are numbered ``k = 3 (ky + 1) + (kx + 1)`` with ``ky`` and ``kx`` in -1,
+0, 1. Output pixel ``p = 8 py + px`` with ``py`` and ``px`` in 0 to 7.
+
+Windows and frames
+------------------
+
+The frame is ``W`` by ``H`` pixels, both multiples of 8 from 8 to 4096. Tiles
+are processed in raster order (``ty`` outer, ``tx`` inner). The window of tile
+(``ty``, ``tx``) is 16x16 pixels and starts at frame pixel (``8 ty - 4``,
+``8 tx - 4``). Window row ``wy`` and column ``wx`` run from 0 to 15.
+
+The sample position of pixel ``p``, tap ``k`` and offset ``d`` along one axis,
+in window coordinates with four fraction bits, is
+
+    ``pos = 16 (4 + py + ky) + dy``, and likewise for columns,
+
+which lies in 0 to 240 because ``|d| <= 48``. The integer part is
+``i0 = pos >> 4`` and the fraction ``f = pos & 15``. The two corner rows are
+``i0`` and ``i0 + 1``, with axis weights ``16 - f`` and ``f``. In pass 1 the
+offsets are zero.
+
+Frame clamp
+-----------
+
+Along each axis the rows that lie in the frame are ``lo`` to ``hi`` in window
+coordinates: ``lo = 4`` for the first tile row of the frame and 0 otherwise,
+``hi = 11`` for the last tile row and 15 otherwise (columns alike with the
+first and last tile columns). A corner row ``c`` is out of frame when
+``c < lo`` or ``c > hi``. Each corner row is clamped to ``lo`` to ``hi``.
+
+The base revision replicates the edge pixel. When the two clamped corner rows
+are equal, the whole axis weight (16) goes to corner 1 if corner 0 lay above
+the frame (``i0 < lo``), and to corner 0 otherwise; the other corner's weight is
+zero. A corner at row 16 only occurs with ``f = 0`` and is clamped to 15.
+Both passes use the clamp, so pass 1 also replicates the edge.
+
+The corner weight of corner (``i``, ``j``) is the product of the row and column
+axis weights, 9 bits unsigned from 0 to 256; the four sum to 256 in the base
+revision. Corners are numbered ``c = 2 i + j``.
+
+The out-of-frame flags of the four corner rows and columns are registered at
+E2 (below) in the base revision, because the clamp needs them.
+
+Numbers
+-------
+
+========================  ==============================================================
+quantity                  definition
+========================  ==============================================================
+feature, weight           INT8, two's complement
+offset                    Q3.4 INT8, clamped to -48 to 48 when written to the buffer
+mask                      Q0.8 unsigned, 0 to 255
+corner weight             9 bits unsigned, 0 to 256
+interpolated sample       ``(sum_c w_c x_c + 128) >>> 8``, INT8 (the sum is 19 bits signed)
+masked sample             pass 2: ``(s m + 128) >>> 8``, INT8; pass 1: ``s``
+tile partial sum          22 bits signed, over 9 taps and the tile's 8 channels
+reduced sum               24 bits signed, the four tiles' partial sums added
+requantization entry      28 bits: multiplier ``e[21:0]`` unsigned, shift ``e[27:22]``
+requantized value         ``sat8((a m + 2^(s-1)) >>> s)`` for ``s > 0``, ``sat8(a m)`` for ``s = 0``
+========================  ==============================================================
+
+``>>>`` is an arithmetic shift (rounding half up), and ``sat8`` saturates to
+-128 to 127. Pass 1 uses requantization table 1 and pass 2 table 2. An offset
+channel's requantized value is clamped to -48 to 48. A mask logit's
+requantized value is read as Q3.4 and passes through the sigmoid.
+
+Sigmoid
+-------
+
+The mask is ``round(256 / (1 + e^-x))`` for the Q3.4 logit ``x``, saturated to
+255, computed with shift-and-add iterations. The iterations, their widths and
+the error bound are given in the section on the sigmoid unit below; the
+reference model computes the same integer steps.
+
+Schedule
+========
+
+The loop order is pixel, then output group, then tap. A group is ``LANES``
+consecutive output channels (``oc = LANES g + l`` for lane ``l``), so pass 1
+has ``ceil(27 / LANES)`` groups and pass 2 ``ceil(64 / LANES)``. Channels from 27
+(pass 1) or 64 (pass 2) upward are padding: their weights are never written
+and their results are discarded.
+
+Every cycle of compute issues one command (pass, pixel, group, tap) to all
+four tiles at once. Nothing behind the sequencer stalls, so all tiles run in
+lockstep, and the sequencer is the only place that waits. It issues a command
+only when the tile's window is loaded and the result FIFO has room for every
+result in flight.
+
+Pass 2 of a tile starts only after the offset partition reports that the last
+row of its pass 1 has been written. Pass 1 of the next tile may follow the
+last pass-2 command at once, because every pass-2 read of the offset/mask
+buffer happens within three cycles of its command, and the first pass-1 write
+of the next tile comes much later.
+
+Cycles of compute per output tile are ``576 (ceil(27/L) + ceil(64/L))``.
+
+Weight store map
+----------------
+
+Output channel ``oc`` of a pass sits in weight macro ``oc mod 4`` at word
+``base + 9 (oc div 4) + k``, with base 0 for pass 1 and 63 for pass 2. The
+``LANES`` lanes of one group read different macros in every cycle, because
+their channels are consecutive. No macro holds more than 216 words for any
+``LANES``.
+
+Offset and mask buffer row
+--------------------------
+
+Row ``p`` holds pixel ``p`` of the tile: offset channel ``c`` (0 to 17) in bits
+``8c+7:8c`` and the mask of tap ``k`` in bits ``144+8k+7:144+8k``. Bits 255 to
+216 are zero.
+
+Partition interfaces
+====================
+
+Every partition port has a flop next to its pin. Partitions take ``clk`` and a
+synchronous active-low ``rst_n`` that the top has already synchronized and
+pipelined. Both partitions have ``scan_en``, ``scan_in[3:0]``,
+``scan_out[3:0]`` (tied low in the RTL, stitched in the layout) and
+``spare_in[1:0]``, ``spare_out[1:0]`` (tied low, kept for the ECOs).
+
+Broadcast word (offset partition to tiles)
+------------------------------------------
+
+The offset partition drives two copies, ``bcw_*`` to tiles 0 and 1 and
+``bce_*`` to tiles 2 and 3. A tile takes the same fields as ``bc_*``.
+
+=====================  =====  =======================================================
+field                  bits   meaning
+=====================  =====  =======================================================
+``valid``              1      one sample position of one (pass, pixel, group, tap)
+``pass``               1      0 for pass 1, 1 for pass 2
+``tap``                4      tap ``k``, 0 to 8
+``group``              6      output group ``g``
+``first``              1      first tap of the group (clears the accumulators)
+``last``               1      last tap of the group (sends the partial sums)
+``window``             1      window slot of the feature banks
+``bank_addr``          24     bank ``b`` reads ``{window, bank_addr[6b+5:6b]}``
+``corner_bank``        8      corner ``c`` takes bank ``corner_bank[2c+1:2c]``
+``weight``             36     corner ``c`` weight in ``weight[9c+8:9c]``
+``mask``               8      the tap's mask (pass 2)
+=====================  =====  =======================================================
+
+Bank ``b = 2 (row & 1) + (column & 1)`` holds the window pixels of that row
+and column parity, at address ``{window, row[3:1], column[3:1]}``. For bank
+``b`` the offset partition chooses the clamped corner row of row parity
+``b >> 1`` (or corner row 1 when neither has it) and likewise the column, so a
+bank that no weighted corner uses reads a harmless address.
+
+Offset buffer read to interpolated sample
+-----------------------------------------
+
+The bound is counted from the edge at which the offset/mask buffer samples
+its read address (E0) and is the same in every tile and in both passes.
+
+=====  =========  ==================================================================
+edge   where      registered
+=====  =========  ==================================================================
+E0     offset     buffer read address (the command's pixel, from the port flops)
+E1     offset     the tap's two offsets and mask, selected from the row
+E2     offset     sample position (integer and fraction), frame clamp, out-of-frame flags
+E3     offset     bank addresses, corner selects, corner weights (broadcast port flops)
+E4     tile       broadcast input flops
+E5     tile       feature banks sample the read address
+E6     tile       bank data through the corner crossbar
+E7     tile       corner products
+E8     tile       interpolated sample
+E9     tile       masked sample
+=====  =========  ==================================================================
+
+E2 and E3 keep at least 60 ps of setup slack at SS for the first ECO.
+
+Tile ports
+----------
+
+=================  =========  =====================================================
+port               width      meaning
+=================  =========  =====================================================
+``fw_valid``       1          feature write
+``fw_window``      1          window slot
+``fw_pixel``       8          window pixel ``16 wy + wx``
+``fw_data``        64         the tile's 8 channels, channel ``c`` in bits ``8c+7:8c``
+``ww_valid``       1          weight write
+``ww_macro``       2          weight macro
+``ww_addr``        8          word in the macro
+``ww_data``        64         8 input channels of one (pass, oc, tap)
+``bc_*``           see above  broadcast in
+``ps_valid``       1          partial sum out
+``ps_data``        22         lane ``l`` of the group in the ``l``-th cycle of ``LANES``
+=================  =========  =====================================================
+
+The partial sums of a group leave the tile on ``LANES`` consecutive cycles, a
+fixed number of cycles after the group's last tap reaches E4. The latency is
+the same in every tile, so the four tiles' partial sums arrive together.
+
+Offset partition ports
+----------------------
+
+==================  ===========  ===================================================
+port                width        meaning
+==================  ===========  ===================================================
+``cmd_valid``       1            one command a cycle from the sequencer
+``cmd_pass``        1            0 for pass 1, 1 for pass 2
+``cmd_pixel``       6            output pixel
+``cmd_group``       6            output group
+``cmd_tap``         4            tap
+``cmd_first``       1            first tap of the group
+``cmd_last``        1            last tap of the group
+``cmd_end``         1            last command of the pass for this tile
+``cmd_window``      1            window slot
+``cmd_edge``        4            frame edges of this tile: {first row, last row, first column, last column}
+``pw_valid``        1            requantization entry write
+``pw_table``        1            0 for table 1 (pass 1), 1 for table 2 (pass 2)
+``pw_addr``         6            entry
+``pw_data``         28           entry value
+``bcw_*``, ``bce_*``  see above  broadcast to the west and east tiles
+``ps0_*`` .. ``ps3_*``  23       partial sums from tile 0 to 3 (valid and data)
+``rq_valid``        1            pass-2 result beat
+``rq_data``         8 LANES      lane ``l`` in bits ``8l+7:8l`` (channel ``LANES g + l``)
+``rq_pixel``        6            output pixel
+``rq_group``        6            output group
+``rq_end``          1            last beat of the tile's pass 2
+``st_pass1_done``   1            one-cycle pulse: the last pass-1 row of the tile is written
+==================  ===========  ===================================================
+
+Tags (pass, pixel, group, end) go into a FIFO when a group's last broadcast
+leaves and come out when its partial sums arrive, so the round trip's latency
+is not built into the offset partition. A pipeline stage on the partial-sum
+wires at the top changes nothing.

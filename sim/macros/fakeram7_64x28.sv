@@ -1,0 +1,23 @@
+// Behavioural model of the fakeram7_64x28 single-port memory, with its Liberty pin names.
+module fakeram7_64x28 (
+  input  logic          clk,
+  input  logic          ce_in,
+  input  logic          we_in,
+  input  logic [5:0] addr_in,
+  input  logic [27:0] wd_in,
+  output logic [27:0] rd_out
+);
+
+  logic [27:0] mem [64];
+
+  // Read data changes only on a read and holds otherwise.
+  always_ff @(posedge clk) begin
+    if (ce_in && we_in) begin
+      mem[addr_in] <= wd_in;
+    end
+    if (ce_in && !we_in) begin
+      rd_out <= mem[addr_in];
+    end
+  end
+
+endmodule

@@ -261,3 +261,100 @@ Tags (pass, pixel, group, end) go into a FIFO when a group's last broadcast
 leaves and come out when its partial sums arrive, so the round trip's latency
 is not built into the offset partition. A pipeline stage on the partial-sum
 wires at the top changes nothing.
+
+Sigmoid unit
+============
+
+The sigmoid unit turns a requantized mask logit ``x`` (INT8, Q3.4) into the
+Q0.8 mask, one logit a cycle. It evaluates ``e^-x`` with the generalized CORDIC
+iteration in hyperbolic rotation mode and divides with the same iteration in
+linear vectoring mode, as described in "Architecture and FPGA Implementation
+of the CORDIC Algorithm for Fingerprints Recognition Systems" (section 3.2,
+Generalized CORDIC, and Table 1, Outputs of the CORDIC algorithm) and in
+"CORDIC-Algorithmen verbinden Mathematik, Computer-Architektur und
+Anwendungen" (sections Hyperbolic CORDIC and Linear CORDIC). The Python model
+performs the same integer steps, and its tables are computed there from the
+widths below.
+
+Algorithm
+---------
+
+We use the symmetry ``sigmoid(x) = 1 - sigmoid(-x)`` and work on the magnitude
+``t = |x|``, 0 to 8.0. The unit computes ``c = e^-t / (1 + e^-t)``, which lies
+in 0 to 1/2, and the mask is ``256 c`` for a negative logit and ``256 - 256 c``
+otherwise.
+
+#. Range reduction. ``t = q ln2 + r`` with ``0 <= r < ln2`` and ``q`` from 0
+   to 11. ``q`` counts how many of the 11 multiples ``k LN2`` the magnitude
+   reaches (``LN2 = round(4096 ln 2) = 2839``), and ``r = t - q LN2``. Then
+   ``e^-t = 2^-q e^-r``.
+#. Exponential. Hyperbolic rotation from ``z0 = -r`` over 12 iterations with
+   shifts 1, 2, 3, 4, 4, 5, 6, 7, 8, 9, 10, 11. Shift 4 is repeated, because
+   the hyperbolic angles alone do not converge. The direction is ``+1`` when
+   ``z >= 0``. Only ``x + y = e^z`` is needed, and the sum follows
+   ``(x + y)' = (x + y) (1 + d 2^-s)``, so the unit keeps the sum as one
+   register ``e`` and saves the second adder of each iteration. ``e`` starts at
+   ``round(2^16 / K) = 79135``, where ``K = 0.82816`` is the product of
+   ``sqrt(1 - 2^-2s)`` over the 12 shifts.
+#. Octave. ``n = e >> q``, truncated.
+#. Division. Linear vectoring with ``x = 1 + n``, ``y0 = n``, ``z0 = 0`` over
+   12 iterations with shifts 1 to 12, the direction ``+1`` when ``y >= 0``. The
+   quotient ``z = n / (1 + n)`` has 12 fraction bits. The hardware keeps the
+   directions as bits ``P`` and forms ``z = 2 P - 4095`` once, at the end.
+#. Rounding. ``c = (z + 8) >> 4`` rounds half up to 8 fraction bits. The mask
+   is ``c`` for a negative logit and ``256 - c`` otherwise, saturated to 255.
+
+Every shifted term is truncated (arithmetic shift right). The arctangent table
+holds ``round(4096 atanh(2^-s))``:
+
+=====  ====  ====  ===  ===  ===  ===  ===  ==  ==  ==  ==
+shift  1     2     3    4    5    6    7    8   9   10  11
+atanh  2250  1046  515  256  128  64   32   16  8   4   2
+=====  ====  ====  ===  ===  ===  ===  ===  ==  ==  ==  ==
+
+Widths
+------
+
+=====================  ===============================  ====
+quantity               format                           bits
+=====================  ===============================  ====
+magnitude ``t``        unsigned, 4 fraction bits         8
+octave ``q``           unsigned integer, 0 to 11         4
+angle ``z``            signed, 12 fraction bits          14
+exponential ``e``      unsigned, 16 fraction bits        17
+numerator ``n``        unsigned, 16 fraction bits        16
+divisor ``1 + n``      unsigned, 16 fraction bits        17
+remainder ``y``        signed, 16 fraction bits          17
+quotient bits ``P``    unsigned, 12 fraction bits        12
+=====================  ===============================  ====
+
+``e`` reaches 118702 inside the rotation (``r = 0``) and ends at most at
+65511, so ``n`` needs 16 bits. ``|y|`` stays within ``2^15``.
+
+Pipeline
+--------
+
+=====  ====================================================================
+stage  registered
+=====  ====================================================================
+1      sign, octave ``q`` and angle ``z0 = -r``
+2-7    two hyperbolic iterations a stage: shifts 1-2, 3-4, 4-5, 6-7, 8-9, 10-11
+8      ``n = e >> q`` and linear iteration 1
+9-13   two linear iterations a stage: shifts 2-3, 4-5, 6-7, 8-9, 10-11
+14     last direction, quotient, rounding, complement, saturation: the mask
+=====  ====================================================================
+
+The mask is registered 14 cycles after the logit register, and a new logit can
+enter every cycle. Each stage holds at most two carry-propagate adders in
+series.
+
+Error bound
+-----------
+
+The exhaustive check of the model over all 256 logits gives a result equal to
+``round(256 / (1 + e^-x))`` saturated to 255 for every input. The largest error
+against ``256 sigmoid(x)`` is 0.497 LSB below saturation and 0.909 LSB at logit
+127, where saturation at 255 sets it. Before the final rounding the error of
+``256 c`` is at most 0.073 LSB. The check fails when any error exceeds 1 LSB,
+and it does fail with the hyperbolic iterations cut to six (38 inputs beyond
+1 LSB).

@@ -1,0 +1,359 @@
+==========================
+Oribi-DCN engine interface
+==========================
+
+The engine is seen through three 256-bit valid/ready streams on the core clock
+``clk`` (features and parameters in, results out), a 32-bit APB3 slave on
+``pclk`` and a scan port. Software writes the frame geometry and a tile count,
+loads a parameter set, starts a job and polls the status word. The feature
+producer then sends one 16x16 window per output tile, and the engine returns 64
+output channels for each of the 64 pixels of every tile. The arithmetic of a
+tile is given in the specification (sections Function and Numbers). This note
+gives what is seen at the ports and registers, and the outcome wherever two
+requests can meet.
+
+Transfers on a stream follow the usual rule: a word moves at a rising edge of
+``clk`` where valid and ready are both high. Valid, once raised, and the word
+with it, should be held until the word moves; the engine drives its own
+``res_*`` outputs that way. Every output of the engine comes from a flip-flop.
+
+Ports
+=====
+
+=====================  =====  ====  =======  ==================================================
+port                   width  dir   clock    meaning
+=====================  =====  ====  =======  ==================================================
+``clk``                1      in             core clock, 1.1 GHz
+``rst_n``              1      in    async    core reset, active low, synchronized inside
+``pclk``               1      in             APB clock, 100 MHz, asynchronous to ``clk``
+``presetn``            1      in    async    APB reset, active low, synchronized inside
+``apb_paddr``          12     in    pclk     byte address
+``apb_psel``           1      in    pclk     select
+``apb_penable``        1      in    pclk     access phase
+``apb_pwrite``         1      in    pclk     write
+``apb_pwdata``         32     in    pclk     write data
+``apb_prdata``         32     out   pclk     read data, valid with ``apb_pready``
+``apb_pready``         1      out   pclk     transfer complete
+``apb_pslverr``        1      out   pclk     transfer refused, valid with ``apb_pready``
+``feat_valid``         1      in    clk      feature word offered
+``feat_ready``         1      out   clk      feature word taken at this edge if valid
+``feat_data``          256    in    clk      one window pixel, 32 channels
+``feat_last``          1      in    clk      last word of a window
+``wgt_valid``          1      in    clk      parameter word offered
+``wgt_ready``          1      out   clk      parameter word taken at this edge if valid
+``wgt_data``           256    in    clk      one parameter word
+``wgt_last``           1      in    clk      last word of a parameter set
+``res_valid``          1      out   clk      result word offered
+``res_ready``          1      in    clk      result word taken at this edge if valid
+``res_data``           256    out   clk      32 output channels of one pixel
+``res_last``           1      out   clk      last word of a tile
+``scan_en``            1      in    either   scan shift enable; low in functional mode
+``scan_in``            8      in    either   scan chain inputs
+``scan_out``           8      out   either   scan chain outputs (tied low in the RTL)
+=====================  =====  ====  =======  ==================================================
+
+Both clocks must run during either reset, because both resets are
+synchronous inside the engine. ``scan_en`` must be low outside scan shift. It
+also opens every clock gate.
+
+Streams
+=======
+
+Tile ``t`` of the four gather tiles takes bits ``64t+63:64t`` of every feature
+and parameter word, which are input channels ``8t`` to ``8t+7``.
+
+Feature windows
+---------------
+
+A window is 256 words in raster order: word ``16 wy + wx`` is window pixel
+(``wy``, ``wx``), and channel ``c`` sits in bits ``8c+7:8c`` as INT8.
+``feat_last`` is high on word 255 and low on the others. The window of output
+tile (``ty``, ``tx``) starts at frame pixel (``8 ty - 4``, ``8 tx - 4``).
+Pixels that lie outside the frame are don't-care; the engine replicates the
+frame's edge instead (specification, section Frame clamp).
+
+Windows are sent in the order of the job's tiles. A job of ``N`` tiles takes
+exactly ``N`` windows. Tiles run in raster order (``tx`` inner) from tile (0, 0)
+of the frame, and after the frame's last tile the next tile is tile (0, 0) of
+the next frame, so a tile count larger than the frame's tile count covers
+several frames.
+
+The engine holds two windows. ``feat_ready`` is high when a job is running,
+the job still has windows to take, and the window buffer being filled is free.
+A buffer becomes free when the last result of the tile that used it has left
+the offset partition, so the producer can send the next window while a tile is
+computed.
+
+Parameter set
+-------------
+
+A parameter set is 835 words. ``wgt_last`` is high on word 834 and low on the
+others.
+
+============  ===================================  ===============================================
+words         content                              layout
+============  ===================================  ===============================================
+0 to 242      pass-1 weights, word ``9 oc + k``    input channel ``c`` of output channel ``oc``
+              for ``oc`` 0 to 26 and tap ``k``     (0 to 26), tap ``k``, in bits ``8c+7:8c``
+243 to 818    pass-2 weights, word                 as above, ``oc`` 0 to 63
+              ``243 + 9 oc + k``
+819 to 834    requantization entries, word         entry ``8 w + e`` in bits ``32e+27:32e`` for
+              ``819 + w``                          ``e`` 0 to 7; bits ``32e+31:32e+28`` ignored
+============  ===================================  ===============================================
+
+Entries 0 to 63 are table 1 (pass 1, entry ``oc``; only 0 to 26 are used) and
+entries 64 to 127 are table 2 (pass 2, entry ``64 + oc``). An entry holds the
+multiplier in bits 21:0 and the shift in bits 27:22.
+
+Weight words are written to the tiles at one word a cycle. Each
+requantization word is written as eight table entries on the following eight
+cycles, and ``wgt_ready`` is low meanwhile, so a whole set takes about 960
+cycles when the producer never waits.
+
+Results
+-------
+
+The engine sends 128 words a tile, two a pixel, for pixels ``p = 8 py + px``
+in order 0 to 63. The first word of a pixel holds output channels 0 to 31 and
+the second channels 32 to 63, channel ``32h + c`` of word ``h`` in bits
+``8c+7:8c`` as INT8. ``res_last`` is high on word 127 of every tile. Tiles
+come out in the order in which they were computed.
+
+Registers
+=========
+
+Offsets are in bytes. Every access has at least one wait state. Registers
+are 32 bits wide, and bits not listed read as zero and are ignored on write.
+
+========  ==============  ======  ===========  =================================================
+offset    register        access  reset        fields
+========  ==============  ======  ===========  =================================================
+0x000     ``ID``          RO      0x0DC0_000L  ``[31:16]`` 0x0DC0 engine code, ``[3:0]`` LANES
+                                               (``L``, MAC lanes a tile)
+0x004     ``COMMAND``     WO      (reads 0)    ``[0]`` start, ``[1]`` saturation-flag clear
+                                               (no effect in this revision), ``[31:2]`` kept
+                                               for later commands
+0x008     ``WIDTH``       RW      8            ``[12:0]`` frame width ``W``: 8 to 4096, a
+                                               multiple of 8
+0x00C     ``HEIGHT``      RW      8            ``[12:0]`` frame height ``H``: 8 to 4096, a
+                                               multiple of 8
+0x010     ``TILES``       RW      1            ``[18:0]`` tile count of a job, 1 to 262,144
+0x014     ``STATUS``      RO      see below    a fresh snapshot of the core's state
+========  ==============  ======  ===========  =================================================
+
+The ``STATUS`` word:
+
+=======  ======================  =====================================================================
+bits     field                   meaning
+=======  ======================  =====================================================================
+0        ``busy``                a job is running: set by an accepted start, cleared when the job's
+                                 last result word has been taken on ``res_*``
+1        ``core_in_reset``       the core is in reset, or has not yet reopened its ports after one
+2        ``framing_error``       a ``feat_last`` or ``wgt_last`` did not fall on the engine's own
+                                 last word; held until a core reset
+3        ``params_complete``     a whole parameter set has been written; cleared by a core reset
+                                 and by the first word of a parameter set
+4        reserved                kept for the saturation flag of a later revision; reads 0
+7:5      reserved                reads 0
+26:8     ``tiles_done``          tiles of the current or last job whose last result word has been
+                                 taken; cleared by an accepted start
+31:27    reserved                reads 0
+=======  ======================  =====================================================================
+
+After both resets ``STATUS`` reads 0 (core out of reset, no job, no parameters).
+
+Write values
+------------
+
+A write to ``WIDTH`` or ``HEIGHT`` of zero, of a value that is not a multiple
+of 8, or of a value above 4096 completes with PSLVERR and changes nothing. So
+does a write to ``TILES`` of zero or above 262,144. A write to ``ID`` or
+``STATUS``, and any access to an offset not in the table (0x018 and above, or
+an address with bits 1:0 not zero), completes with PSLVERR, reads zero and
+changes nothing. A read of ``COMMAND`` returns zero.
+
+Commands and status
+-------------------
+
+A write to ``COMMAND`` is passed to the core, which answers it. The write
+holds PREADY low until the answer comes back, about five ``pclk`` cycles, and
+completes with OKAY if the core accepted the command and PSLVERR if it refused
+it. A refused command has no effect.
+
+* A command with the start bit set is accepted when the core is idle, out of
+  reset, and ``params_complete`` is set. The core then copies ``WIDTH``,
+  ``HEIGHT`` and ``TILES``, sets ``busy``, clears ``tiles_done`` and begins to
+  take windows.
+* A command with the start bit clear is accepted whenever the core is out of
+  reset, also while a job runs. It does nothing in this revision.
+
+A read of ``STATUS`` and a valid write to a geometry register each take a
+fresh snapshot of the core's state (PREADY low meanwhile, about five ``pclk``
+cycles). The core loads every status field in one cycle, so ``busy`` and
+``tiles_done`` always agree. A geometry write then completes with PSLVERR and
+no change if the snapshot shows ``busy``, and otherwise updates the register.
+
+When requests meet
+==================
+
+==================================================  ===============================================
+case                                                outcome
+==================================================  ===============================================
+start while ``busy``                                PSLVERR after the core's answer, no effect; the
+                                                    running job goes on
+start while ``params_complete`` is clear            PSLVERR, no effect
+(set incomplete, being loaded, or never loaded)
+start in the cycle in which the core takes word 0   the word is taken and the start is refused
+of a new parameter set                              (PSLVERR)
+start bit clear while ``busy``                      OKAY, the job goes on
+command while the core is in reset                  PSLVERR, no effect (below)
+geometry write while ``busy``                       PSLVERR, no change; the running job keeps the
+                                                    geometry it copied
+geometry write right after a start                  the start's acknowledge comes first, so the
+                                                    snapshot shows ``busy``: PSLVERR
+status read during a job                            OKAY, a consistent snapshot
+parameter words while ``busy``                      ``wgt_ready`` low until ``busy`` clears
+parameter words while a start is being decided      ``wgt_ready`` low for the two cycles of the
+                                                    decision
+feature words with no job, or beyond the job's      ``feat_ready`` low from the cycle after the
+tile count                                          last word of the job's last window until the
+                                                    next accepted start
+feature words with both window buffers in use       ``feat_ready`` low until a buffer is free
+feature and parameter words in the same cycle       independent; parameters are taken only while
+                                                    idle and features only during a job
+``res_ready`` low                                   the engine holds ``res_valid`` and the word.
+                                                    The sequencer stops before the result FIFO
+                                                    would overflow, and nothing is lost; window
+                                                    loading goes on
+``feat_last`` on a word other than 255, or          ``framing_error`` set. The engine keeps its own
+missing on word 255                                 count: every word is written where the count
+                                                    puts it, and a window ends after 256 words
+``wgt_last`` on a word other than 834, or           ``framing_error`` set. Words are written where
+missing on word 834                                 the engine's count puts them; the set ends after
+                                                    835 words and then sets ``params_complete``
+unmapped offset                                     PSLVERR, read data zero, no change
+==================================================  ===============================================
+
+After a framing error the producer and the engine disagree on word
+positions until a core reset, which clears the flag. Software is expected to
+reset the core and send again from a window or parameter-set boundary.
+
+Resets
+======
+
+Each reset is synchronized in its own clock domain, on assertion as well as
+on release, through two flip-flops. The ports are closed from a registered
+copy of the synchronized reset one cycle before the logic behind them is
+reset, and they reopen only after every reset stage behind them has been
+released. No port takes a transfer while the logic behind it is in reset.
+
+Core reset alone
+----------------
+
+A core reset stops the running job and empties the engine: windows,
+results in flight, the result FIFO, ``busy``, ``tiles_done``,
+``framing_error`` and ``params_complete`` are cleared. ``feat_ready``,
+``wgt_ready`` and ``res_valid`` go low and stay low until the reset sequence
+ends. The APB registers keep their values, and ``STATUS`` shows
+``core_in_reset``. The producers restart at a window boundary (features, and
+only after a new start) and at a parameter-set boundary (parameters), and a
+new parameter set must be loaded before the next start.
+
+In ``clk`` cycles, counted from the first ``clk`` edge after ``rst_n`` falls
+(edge 1), with one cycle of uncertainty from the synchronizer:
+
+========  =====================================================================
+edge      effect
+========  =====================================================================
+2         synchronized reset low
+3         ready and valid outputs low, no further transfer; ``core_in_reset``
+          flag set
+4         the top level's logic is reset; partitions' reset inputs low
+5         partitions reset (6 for a partition that registers its reset pin)
+========  =====================================================================
+
+and from the first ``clk`` edge after ``rst_n`` rises (edge 1):
+
+========  =====================================================================
+edge      effect
+========  =====================================================================
+2         synchronized reset high
+4         the top level's logic runs; partitions' reset inputs high
+5 and 6   partitions run
+7         ``core_in_reset`` flag clears; ``wgt_ready`` may rise
+8         first possible transfer on ``wgt_*``
+========  =====================================================================
+
+APB reset alone
+---------------
+
+An APB reset returns ``WIDTH``, ``HEIGHT`` and ``TILES`` to their reset values
+and ends any transfer in progress. A running job completes with the
+configuration it copied, and the streams are not affected. A command whose
+write is cut short by the reset may or may not have been taken by the core;
+``STATUS`` shows which. No command is ever created or repeated by a reset of
+either domain alone, because the core acts only on a rising request, and a
+falling request is never a command.
+
+In ``pclk`` cycles from the first ``pclk`` edge after ``presetn`` falls (edge
+1): the synchronized reset is low at edge 2, no new transfer is started from
+then on and PREADY stays low, and the APB logic is reset at edge 4. After
+``presetn`` rises, the logic runs from edge 4; a transfer held on the bus
+during the reset is served then.
+
+Accesses during a reset
+-----------------------
+
+========================================  ==========================================================
+access                                    outcome
+========================================  ==========================================================
+any APB access during the APB reset       PREADY low; served after the reset sequence ends
+status read while ``core_in_reset``       OKAY at once with only ``core_in_reset`` set
+command while ``core_in_reset``           PSLVERR at once, no effect
+command or status read waiting for the    abandoned when ``core_in_reset`` is seen: the command
+core when a core reset starts             completes with PSLVERR and has no lasting effect, the
+                                          read returns only ``core_in_reset``
+geometry write while ``core_in_reset``    no job can run, so the write is checked only for its value
+                                          and then completes with OKAY
+stream words during a core reset          not taken (ready low); ``res_valid`` low
+========================================  ==========================================================
+
+Minimum reset lengths
+---------------------
+
+Both resets must be held low for at least four ``pclk`` periods (40 ns at 100
+MHz), with both clocks running. The figure comes from these needs:
+
+* The two-flop synchronizer of the reset's own domain needs the input low
+  over two edges to capture it whatever the first edge resolves to: two
+  periods of that domain's clock.
+* After a core reset the core must have been out of reset no earlier than
+  ``pclk`` can see ``core_in_reset``, so that a request raised just before
+  the flag arrives lands inside the reset and is abandoned. The flag reaches
+  the APB logic up to three ``pclk`` periods plus three ``clk`` periods after
+  ``rst_n`` falls, and the core ignores requests until seven ``clk`` edges
+  after ``rst_n`` rises, so four ``pclk`` periods cover it.
+* The core's own sequence (synchronizer, stage chain, partitions' pipelined
+  reset) needs five ``clk`` cycles of reset and seven after release, well
+  inside 44 ``clk`` cycles.
+* On the APB side the logic is reset four ``pclk`` edges after ``presetn``
+  falls.
+
+Throughput and latency
+======================
+
+A tile takes ``576 (ceil(27/L) + ceil(64/L))`` cycles of commands, one a cycle,
+plus the pass-1 drain: the cycles from the tile's last pass-1 command until
+the offset partition reports that the last pass-1 row is written. The next
+tile's pass 1 follows its last pass-2 command at once, so in steady state, with
+windows sent ahead and ``res_ready`` high, the interval between the
+``res_last`` words of consecutive tiles is that figure. It must not exceed
+``28,000 x 2 / L`` cycles. At ``L = 2`` the commands take 26,496 cycles.
+
+The offset buffer read of a sample (E0 in the specification, section Offset
+buffer read to interpolated sample) is followed by the tile's masked sample
+exactly nine cycles later, in every tile, for every sample. Assertions in the
+top level check both directions, and the top level prints
+``FIGURE sample_latency 9`` at the first sample of every job once it has seen
+that distance in tile 0, so a testbench gets the figure without reaching into
+the design.

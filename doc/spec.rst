@@ -358,3 +358,25 @@ against ``256 sigmoid(x)`` is 0.497 LSB below saturation and 0.909 LSB at logit
 ``256 c`` is at most 0.073 LSB. The check fails when any error exceeds 1 LSB,
 and it does fail with the hyperbolic iterations cut to six (38 inputs beyond
 1 LSB).
+
+Tile pipeline
+=============
+
+The weight macros sample their read address at E8, so the lane weights are
+registered at E9 beside the masked sample. Lane ``l`` of group ``g`` reads
+macro ``(LANES g + l) mod 4``, and a 64-bit select in front of each lane picks
+it. The MAC stages follow E9.
+
+=====  ====================================================================
+edge   registered
+=====  ====================================================================
+E10    products, masked sample times weight, 8 channels by ``LANES`` lanes
+E11    lane accumulators, 22 bits; the first tap of a group replaces the sum
+E12    partial-sum output register, lane 0 of a group after its last tap
+=====  ====================================================================
+
+All lanes load the output shift register together at E12 and leave one a
+cycle, so ``ps_valid`` rises exactly 8 cycles after the group's last tap is
+registered at E4 and stays high for ``LANES`` cycles. Groups of 9 taps keep
+the bursts apart. The E4 and E9 valid registers of a tile are ``e4_valid``
+and ``e9_valid`` at the top of ``dcn_tile``.

@@ -7,7 +7,7 @@ module dcn_interpolator
   input  logic                   clk_e7,             // gated by the E6 valid
   input  logic                   clk_e8,             // gated by the E7 valid
   input  logic                   clk_e9,             // gated by the E8 valid
-  input  logic                   pass,               // E4
+  input  logic                   pass,               // E8
   input  logic [4*WEIGHT_W-1:0]  weight,             // E4
   input  logic [7:0]             mask,               // E4
   input  logic [4*64-1:0]        corners,            // E6
@@ -21,31 +21,23 @@ module dcn_interpolator
   logic [7:0]            mask_e6;
   logic [7:0]            mask_e7;
   logic [7:0]            mask_e8;
-  logic                  pass_e5;
-  logic                  pass_e6;
-  logic                  pass_e7;
-  logic                  pass_e8;
 
   always_ff @(posedge clk_e5) begin
     weight_e5 <= weight;
     mask_e5 <= mask;
-    pass_e5 <= pass;
   end
 
   always_ff @(posedge clk_e6) begin
     weight_e6 <= weight_e5;
     mask_e6 <= mask_e5;
-    pass_e6 <= pass_e5;
   end
 
   always_ff @(posedge clk_e7) begin
     mask_e7 <= mask_e6;
-    pass_e7 <= pass_e6;
   end
 
   always_ff @(posedge clk_e8) begin
     mask_e8 <= mask_e7;
-    pass_e8 <= pass_e7;
   end
 
   // CORNER PRODUCTS (E7)
@@ -101,7 +93,7 @@ module dcn_interpolator
 
   always_ff @(posedge clk_e9) begin
     for (int ch = 0; ch < TILE_CHANNELS; ch++) begin
-      if (pass_e8) begin
+      if (pass) begin
         sample[8*ch +: 8] <= masked_sum[ch][15:8];
       end else begin
         sample[8*ch +: 8] <= sample_e8[ch];

@@ -179,34 +179,42 @@ module dcn_tile
     .gated_clk   (clk_e9)
   );
 
-  // GROUP MARKS
+  // COMMAND PIPELINE
+  logic e5_pass;
+  logic e6_pass;
+  logic e7_pass;
+  logic e8_pass;
   logic e5_first;
-  logic e5_last;
   logic e6_first;
-  logic e6_last;
   logic e7_first;
-  logic e7_last;
   logic e8_first;
-  logic e8_last;
   logic e9_first;
+  logic e5_last;
+  logic e6_last;
+  logic e7_last;
+  logic e8_last;
   logic e9_last;
 
   always_ff @(posedge clk_e5) begin
+    e5_pass <= e4_pass;
     e5_first <= e4_first;
     e5_last <= e4_last;
   end
 
   always_ff @(posedge clk_e6) begin
+    e6_pass <= e5_pass;
     e6_first <= e5_first;
     e6_last <= e5_last;
   end
 
   always_ff @(posedge clk_e7) begin
+    e7_pass <= e6_pass;
     e7_first <= e6_first;
     e7_last <= e6_last;
   end
 
   always_ff @(posedge clk_e8) begin
+    e8_pass <= e7_pass;
     e8_first <= e7_first;
     e8_last <= e7_last;
   end
@@ -244,7 +252,7 @@ module dcn_tile
     .clk_e7  (clk_e7),
     .clk_e8  (clk_e8),
     .clk_e9  (clk_e9),
-    .pass    (e4_pass),
+    .pass    (e8_pass),
     .weight  (e4_weight),
     .mask    (e4_mask),
     .corners (e6_corners),
@@ -266,7 +274,7 @@ module dcn_tile
     .write_macro    (weight_macro),
     .write_address  (weight_address),
     .write_data     (weight_data),
-    .pass           (e4_pass),
+    .pass           (e7_pass),
     .tap            (e4_tap),
     .group          (e4_group),
     .read           (e7_valid),

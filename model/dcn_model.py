@@ -1,0 +1,214 @@
+import numpy as np
+
+from dcn_sigmoid import sigmoid_q08
+
+CHANNELS_IN = 32
+TILE_CHANNELS = 8
+TILES = 4
+PASS1_CHANNELS = 27
+PASS2_CHANNELS = 64
+OFFSET_CHANNELS = 18
+TAPS = 9
+PIXELS = 64
+WINDOW = 16
+OFFSET_LIMIT = 48
+PASS2_BASE = 63
+PSUM_BITS = 22
+RSUM_BITS = 24
+
+
+# NUMBER HELPERS
+
+def wrap(value, bits):
+    value &= (1 << bits) - 1
+    if value >> (bits - 1):
+        value -= 1 << bits
+    return value
+
+
+def sat8(value):
+    return max(-128, min(127, value))
+
+
+def requantize(acc, entry):
+    multiplier = entry & ((1 << 22) - 1)
+    shift = (entry >> 22) & 63
+    product = acc * multiplier
+    if shift == 0:
+        return sat8(product)
+    return sat8((product + (1 << (shift - 1))) >> shift)
+
+
+def taps():
+    return [(k // 3 - 1, k % 3 - 1) for k in range(TAPS)]
+
+
+# SCHEDULE
+
+def groups(channels, lanes):
+    return -(-channels // lanes)
+
+
+def compute_cycles(lanes):
+    return PIXELS * TAPS * (groups(PASS1_CHANNELS, lanes) + groups(PASS2_CHANNELS, lanes))
+
+
+def weight_location(pass_index, oc, tap):
+    base = 0 if pass_index == 0 else PASS2_BASE
+    return oc % 4, base + 9 * (oc // 4) + tap
+
+
+def padded_channels(pass_index, lanes):
+    channels = PASS1_CHANNELS if pass_index == 0 else PASS2_CHANNELS
+    return list(range(channels, groups(channels, lanes) * lanes))
+
+
+# FRAME GEOMETRY
+
+def tile_edges(ty, tx, width, height):
+    return (ty == 0, ty == height // 8 - 1, tx == 0, tx == width // 8 - 1)
+
+
+def axis_limits(first, last):
+    return (4 if first else 0), (11 if last else 15)
+
+
+def axis_corners(pos, lo, hi, zero_out_of_frame=False):
+    """Clamped corner rows, axis weights and out-of-frame flags along one axis."""
+    i0 = pos >> 4
+    frac = pos & 15
+    rows = [i0, i0 + 1]
+    outside = [r < lo or r > hi for r in rows]
+    clamped = [min(max(r, lo), hi) for r in rows]
+    weights = [16 - frac, frac]
+    if zero_out_of_frame:
+        weights = [0 if out else w for w, out in zip(weights, outside)]
+    elif clamped[0] == clamped[1]:
+        weights = [0, 16] if i0 < lo else [16, 0]
+    return clamped, weights, outside
+
+
+def sample_corners(py, px, ky, kx, dy, dx, edges, zero_out_of_frame=False):
+    """Four corners (row, column, weight) of one sample, corner c = 2 i + j."""
+    first_row, last_row, first_col, last_col = edges
+    lo_r, hi_r = axis_limits(first_row, last_row)
+    lo_c, hi_c = axis_limits(first_col, last_col)
+    pos_r = 16 * (4 + py + ky) + dy
+    pos_c = 16 * (4 + px + kx) + dx
+    assert 0 <= pos_r <= 240 and 0 <= pos_c <= 240
+    rows, wr, _ = axis_corners(pos_r, lo_r, hi_r, zero_out_of_frame)
+    cols, wc, _ = axis_corners(pos_c, lo_c, hi_c, zero_out_of_frame)
+    return [(rows[i], cols[j], wr[i] * wc[j]) for i in range(2) for j in range(2)]
+
+
+def interpolate(window, corners):
+    total = np.zeros(window.shape[2], dtype=np.int64)
+    for row, col, weight in corners:
+        if weight:
+            total += weight * window[row, col].astype(np.int64)
+    return (total + 128) >> 8
+
+
+def mask_sample(sample, mask):
+    return (sample * mask + 128) >> 8
+
+
+# PASSES
+
+def gather(window, edges, offsets=None, masks=None, zero_out_of_frame=False):
+    """Masked samples [pixel, tap, channel] of one pass; pass 1 when offsets is None."""
+    samples = np.zeros((PIXELS, TAPS, window.shape[2]), dtype=np.int64)
+    for p in range(PIXELS):
+        py, px = divmod(p, 8)
+        for k, (ky, kx) in enumerate(taps()):
+            if offsets is None:
+                dy = dx = 0
+            else:
+                dy = int(offsets[p, 2 * k])
+                dx = int(offsets[p, 2 * k + 1])
+            corners = sample_corners(py, px, ky, kx, dy, dx, edges, zero_out_of_frame)
+            sample = interpolate(window, corners)
+            if masks is not None:
+                sample = mask_sample(sample, int(masks[p, k]))
+            samples[p, k] = sample
+    assert samples.min() >= -128 and samples.max() <= 127
+    return samples
+
+
+def convolve(samples, weights):
+    """Reduced sums [pixel, oc] from samples [p, k, c] and weights [oc, k, c], via tile partial sums."""
+    reduced = np.zeros((PIXELS, weights.shape[0]), dtype=np.int64)
+    for tile in range(TILES):
+        lanes = slice(TILE_CHANNELS * tile, TILE_CHANNELS * (tile + 1))
+        part = np.einsum("pkc,okc->po", samples[:, :, lanes], weights[:, :, lanes].astype(np.int64))
+        assert np.abs(part).max() < 1 << (PSUM_BITS - 1)
+        reduced += part
+    assert np.abs(reduced).max() < 1 << (RSUM_BITS - 1)
+    return reduced
+
+
+def requantize_all(reduced, table):
+    return np.array([[requantize(int(reduced[p, oc]), table[oc]) for oc in range(reduced.shape[1])]
+                     for p in range(reduced.shape[0])], dtype=np.int64)
+
+
+def pass1(window, edges, weights1, table1, zero_out_of_frame=False):
+    """Offsets [p, 18] (clamped) and masks [p, 9] of one tile."""
+    samples = gather(window, edges, zero_out_of_frame=zero_out_of_frame)
+    values = requantize_all(convolve(samples, weights1), table1)
+    offsets = np.clip(values[:, :OFFSET_CHANNELS], -OFFSET_LIMIT, OFFSET_LIMIT)
+    logits = values[:, OFFSET_CHANNELS:PASS1_CHANNELS]
+    masks = np.vectorize(sigmoid_q08)(logits).astype(np.int64)
+    return offsets, masks, values
+
+
+def pass2(window, edges, offsets, masks, weights2, table2, zero_out_of_frame=False):
+    """Output [p, 64] INT8 of one tile."""
+    samples = gather(window, edges, offsets, masks, zero_out_of_frame)
+    return requantize_all(convolve(samples, weights2), table2)
+
+
+def run_tile(window, edges, params, zero_out_of_frame=False):
+    offsets, masks, values = pass1(window, edges, params.weights1, params.table1, zero_out_of_frame)
+    out = pass2(window, edges, offsets, masks, params.weights2, params.table2, zero_out_of_frame)
+    return out, offsets, masks
+
+
+def offset_row(offsets, masks):
+    """One 256-bit row of the offset and mask buffer."""
+    row = 0
+    for c in range(OFFSET_CHANNELS):
+        row |= (int(offsets[c]) & 0xFF) << (8 * c)
+    for k in range(TAPS):
+        row |= (int(masks[k]) & 0xFF) << (144 + 8 * k)
+    return row
+
+
+# PARAMETERS AND FRAMES
+
+class Params:
+    def __init__(self, weights1, weights2, table1, table2):
+        self.weights1 = np.asarray(weights1, dtype=np.int64)   # [27, 9, 32]
+        self.weights2 = np.asarray(weights2, dtype=np.int64)   # [64, 9, 32]
+        self.table1 = [int(e) for e in table1]                 # 27 entries used
+        self.table2 = [int(e) for e in table2]                 # 64 entries
+        assert self.weights1.shape == (PASS1_CHANNELS, TAPS, CHANNELS_IN)
+        assert self.weights2.shape == (PASS2_CHANNELS, TAPS, CHANNELS_IN)
+
+
+def window_of(frame, ty, tx, filler):
+    """16x16x32 window of tile (ty, tx); out-of-frame pixels come from filler."""
+    height, width = frame.shape[:2]
+    window = np.array(filler, dtype=np.int64, copy=True)
+    for wy in range(WINDOW):
+        for wx in range(WINDOW):
+            y = 8 * ty - 4 + wy
+            x = 8 * tx - 4 + wx
+            if 0 <= y < height and 0 <= x < width:
+                window[wy, wx] = frame[y, x]
+    return window
+
+
+def tile_order(width, height):
+    return [(ty, tx) for ty in range(height // 8) for tx in range(width // 8)]
+

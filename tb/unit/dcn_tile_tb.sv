@@ -86,6 +86,7 @@ module dcn_tile_tb;
   int          errors = 0;
   int          beats_checked = 0;
   int          groups_sent = 0;
+  int          beats_lost = 0;                       // beats dropped by a core reset
 
   typedef struct {
     int          due;                                // cycle count at which the beat is expected
@@ -225,7 +226,9 @@ module dcn_tile_tb;
   endtask
 
   // Runs groups of random pass, group number and window; feature writes to rewrite_window go alongside.
-  task automatic run_groups(int count, int read_window_mask, int rewrite_window, int bubble_percent);
+  // The last group stops after tap_limit taps.
+  task automatic run_groups(int count, int read_window_mask, int rewrite_window, int bubble_percent,
+                            int tap_limit = TAPS);
     int lane_sum [LANES];
     int pixel;
     pixel = 0;
@@ -236,7 +239,7 @@ module dcn_tile_tb;
       pass = $urandom_range(0, 1);
       group = $urandom_range(0, (pass == 1 ? GROUPS2 : GROUPS1) - 1);
       window = (read_window_mask == 3) ? $urandom_range(0, 1) : (read_window_mask >> 1);
-      for (int tap = 0; tap < TAPS; tap++) begin
+      for (int tap = 0; tap < ((n == count - 1) ? tap_limit : TAPS); tap++) begin
         while ($urandom_range(1, 100) <= bubble_percent) begin
           @(negedge clk);
           idle_inputs();
@@ -256,9 +259,37 @@ module dcn_tile_tb;
     end
   endtask
 
+  // Core reset while a group or its partial sums are in flight; beats due from the first reset edge on are lost.
+  task automatic reset_in_traffic(int tap_limit, int delay);
+    int reset_cycle;
+    run_groups(1, 3, -1, 0, tap_limit);
+    repeat (delay) begin
+      @(negedge clk);
+      idle_inputs();
+    end
+    @(negedge clk);
+    idle_inputs();
+    rst_n = 1'b0;
+    reset_cycle = cycle + 1;
+    while (expected.size() > 0 && expected[expected.size() - 1].due >= reset_cycle) begin
+      void'(expected.pop_back());
+      beats_lost++;
+    end
+    // The tile's latency assertions take a reset to be longer than their 12-cycle windows
+    repeat (16) @(negedge clk);
+    rst_n = 1'b1;
+  endtask
+
   // PARTIAL-SUM MONITOR
+  // Checks between edges, for the reset level that the last edge saw
+  logic reset_released = 1'b0;
+
+  always @(posedge clk) begin
+    reset_released <= rst_n;
+  end
+
   always @(negedge clk) begin
-    if (rst_n) begin
+    if (reset_released) begin
       while (expected.size() > 0 && expected[0].due < cycle) begin
         $display("ERROR cycle %0d: partial sum due at cycle %0d did not arrive", cycle, expected[0].due);
         errors++;
@@ -324,6 +355,14 @@ module dcn_tile_tb;
     // Both windows again, sparse
     run_groups(GROUPS_PER_PHASE / 2, 3, -1, 50);
 
+    // Resets with a group half sent, with its burst due, and in mid-burst; each followed at once by traffic
+    reset_in_traffic(5, 0);
+    run_groups(2, 3, -1, 0);
+    reset_in_traffic(TAPS, 3);
+    run_groups(2, 3, -1, 0);
+    reset_in_traffic(TAPS, PSUM_LATENCY);
+    run_groups(2, 3, -1, 0);
+
     @(negedge clk);
     idle_inputs();
     repeat (PSUM_LATENCY + LANES + 4) @(negedge clk);
@@ -336,8 +375,9 @@ module dcn_tile_tb;
       $display("ERROR scan or spare outputs not tied low");
       errors++;
     end
-    $display("groups %0d, beats checked %0d, errors %0d, LANES %0d", groups_sent, beats_checked, errors, LANES);
-    if (errors == 0 && beats_checked == groups_sent * LANES) begin
+    $display("groups %0d, beats checked %0d, beats lost to resets %0d, errors %0d, LANES %0d",
+             groups_sent, beats_checked, beats_lost, errors, LANES);
+    if (errors == 0 && beats_checked + beats_lost == groups_sent * LANES && beats_checked > 0) begin
       $display("BENCH PASS");
     end else begin
       $display("BENCH FAIL");

@@ -533,39 +533,43 @@ module dcn_top
   );
 
   // ASSERTIONS
-  // Offset buffer read to masked sample: the offset/mask buffer's read
-  // enable is sampled at E0, and a tile's masked-sample valid is the output
-  // of its E9 register, so it is seen one edge after E9. Both directions are
-  // checked in every tile.
+  // Offset buffer read to masked sample. A command's E0 is the edge at which
+  // the offset partition's port flops present it to the buffer (its read
+  // enable, in pass 2); a tile's masked-sample valid is the output of its E9
+  // register, so it is seen one edge after E9. Every sample in every tile is
+  // checked in both directions: each E9 has its E0 nine cycles before, and
+  // each E0 and each buffer read its E9 nine cycles after.
   localparam int SAMPLE_EDGES = 9;
 
-  assert property (@(posedge clk) disable iff (core_reset_n !== 1'b1)
-    u_tile0.e9_valid == $past(u_offset.e0_read, SAMPLE_EDGES + 1))
-    else $error("tile 0: masked sample not exactly %0d cycles after its offset buffer read", SAMPLE_EDGES);
+  logic e0_command;
+  logic e0_buffer_read;
+  logic [3:0] e9_sample;
 
-  assert property (@(posedge clk) disable iff (core_reset_n !== 1'b1)
-    u_tile1.e9_valid == $past(u_offset.e0_read, SAMPLE_EDGES + 1))
-    else $error("tile 1: masked sample not exactly %0d cycles after its offset buffer read", SAMPLE_EDGES);
+  assign e0_command = u_offset.u_address.cmd_valid_q;
+  assign e0_buffer_read = u_offset.u_address.e0_read;
+  assign e9_sample = {u_tile3.e9_valid, u_tile2.e9_valid, u_tile1.e9_valid, u_tile0.e9_valid};
 
-  assert property (@(posedge clk) disable iff (core_reset_n !== 1'b1)
-    u_tile2.e9_valid == $past(u_offset.e0_read, SAMPLE_EDGES + 1))
-    else $error("tile 2: masked sample not exactly %0d cycles after its offset buffer read", SAMPLE_EDGES);
+  for (genvar t = 0; t < 4; t++) begin : g_sample_latency
+    assert property (@(posedge clk) disable iff (core_reset_n !== 1'b1)
+      e9_sample[t] == $past(e0_command, SAMPLE_EDGES + 1))
+      else $error("tile %0d: masked sample not exactly %0d cycles after E0", t, SAMPLE_EDGES);
 
-  assert property (@(posedge clk) disable iff (core_reset_n !== 1'b1)
-    u_tile3.e9_valid == $past(u_offset.e0_read, SAMPLE_EDGES + 1))
-    else $error("tile 3: masked sample not exactly %0d cycles after its offset buffer read", SAMPLE_EDGES);
+    assert property (@(posedge clk) disable iff (core_reset_n !== 1'b1)
+      !$past(e0_buffer_read, SAMPLE_EDGES + 1) || e9_sample[t])
+      else $error("tile %0d: offset buffer read without its masked sample %0d cycles later", t, SAMPLE_EDGES);
+  end
 
-  // The first sample of a job in tile 0 prints the latency figure once the
-  // pair has been seen at that distance.
+  // The first sample of a job prints the latency figure, once tile 0 has
+  // shown it at the measured distance.
   assert property (@(posedge clk) disable iff (core_reset_n !== 1'b1)
-    !($rose(u_tile0.e9_valid) && u_sequencer.tiles_issued == '0 && !u_sequencer.pass2)
-      || $past(u_offset.e0_read, SAMPLE_EDGES + 1))
+    !($rose(e9_sample[0]) && u_sequencer.tiles_issued == '0 && !u_sequencer.pass2)
+      || $past(e0_command, SAMPLE_EDGES + 1))
     begin
-      if ($rose(u_tile0.e9_valid) && u_sequencer.tiles_issued == '0 && !u_sequencer.pass2) begin
+      if ($rose(e9_sample[0]) && u_sequencer.tiles_issued == '0 && !u_sequencer.pass2) begin
         $display("FIGURE sample_latency %0d", SAMPLE_EDGES);
       end
     end
-    else $error("tile 0: first sample of the job not %0d cycles after its read", SAMPLE_EDGES);
+    else $error("tile 0: first sample of the job not %0d cycles after E0", SAMPLE_EDGES);
 
   // The four tiles' partial sums arrive together.
   assert property (@(posedge clk) disable iff (core_reset_n !== 1'b1)

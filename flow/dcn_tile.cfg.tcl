@@ -1,0 +1,47 @@
+# FLOORPLAN
+# 280 rows (75.6 um) is the partition height of the strip plan; the width
+# follows from the synthesized area at the utilization target.
+set core_utilization 0.46
+set core_rows 280
+set die_margin 1.08
+set macro_halo 1.08
+set routing_layers M2-M6
+
+# PINS
+# Streams come down from the north band: feature writes over the bank
+# channels, weight writes over the weight channels. Broadcast and partial sums
+# use the east half of the south edge, which faces the offset partition for
+# tiles 0 and 1, and again for the mirrored tiles 2 and 3.
+set pin_layer_vertical M5
+set pin_layer_horizontal M4
+set pin_plan {
+  {clk      north {0.497 0.503}}
+  {rst_n    north {0.470 0.480}}
+  {scan_    north {0.440 0.470}}
+  {spare_   north {0.520 0.540}}
+  {fw_      north channel:1 channel:2}
+  {ww_      north channel:0 channel:3}
+  {bc_      south {0.50 0.86}}
+  {ps_      south {0.87 0.98}}
+}
+
+# POWER GRID
+# M5 straps run north-south over the memories, M6 east-west carries the pins.
+set pdn_pin_layers M6
+set pdn_straps {
+  {M5 0.12 0.072 5.4 0.300}
+  {M6 0.288 0.096 5.4 0.513}
+}
+set pdn_connects {
+  {M2 M5 {}}
+  {M5 M6 {}}
+}
+
+# SCAN
+set scan_chains 4
+set scan_exclude {*u_sync*meta* *reset_sync*}
+
+# PLACEMENT
+set place_density 0.62
+set setup_margin 0.0
+set scan_column_width 10.0

@@ -70,6 +70,13 @@ module dcn_offset
   localparam int LANE_W = (LANES > 1) ? $clog2(LANES) : 1;
   localparam int CHANNEL_W = 7;
 
+  // RESET PORT FLOP
+  logic reset_n;
+
+  always_ff @(posedge clk) begin
+    reset_n <= rst_n;
+  end
+
   // TIE-OFFS
   // Scan chains are stitched in the layout; the spare outputs stay for the ECOs.
   assign scan_out = 4'b0000;
@@ -101,7 +108,7 @@ module dcn_offset
 
   dcn_offset_address u_address (
     .clk             (clk),
-    .rst_n           (rst_n),
+    .rst_n           (reset_n),
     .cmd_valid       (cmd_valid),
     .cmd_pass        (cmd_pass),
     .cmd_pixel       (cmd_pixel),
@@ -162,7 +169,7 @@ module dcn_offset
     .CHANNEL_W (CHANNEL_W)
   ) u_reduce (
     .clk           (clk),
-    .rst_n         (rst_n),
+    .rst_n         (reset_n),
     .tag_write     (tag_write),
     .tag_pass      (tag_pass),
     .tag_pixel     (tag_pixel),
@@ -204,7 +211,7 @@ module dcn_offset
     .CHANNEL_W (CHANNEL_W)
   ) u_requant (
     .clk            (clk),
-    .rst_n          (rst_n),
+    .rst_n          (reset_n),
     .scan_en        (scan_en),
     .pw_valid       (pw_valid),
     .pw_table       (pw_table),
@@ -237,7 +244,7 @@ module dcn_offset
     .CHANNEL_W (CHANNEL_W)
   ) u_result (
     .clk            (clk),
-    .rst_n          (rst_n),
+    .rst_n          (reset_n),
     .scan_en        (scan_en),
     .result_valid   (result_valid),
     .result         (result),
@@ -259,7 +266,7 @@ module dcn_offset
   );
 
   // CHECKS
-  buffer_single_port : assert property (@(posedge clk) disable iff (!rst_n)
+  buffer_single_port : assert property (@(posedge clk) disable iff (!reset_n)
     !(buffer_read && row_write))
     else $error("offset buffer read and written in one cycle");
 

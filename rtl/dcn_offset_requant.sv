@@ -38,8 +38,11 @@ module dcn_offset_requant
 );
 
   localparam int TAG_W = 1 + PIXEL_W + GROUP_W + LANE_W + CHANNEL_W + 1;
-  localparam int HALF_W = RQ_MULT_W / 2;
-  localparam int PART_W = RSUM_W + HALF_W + 1;
+  localparam int MID_BASE = 8;                               // multiplier bits 7:0, 14:8 and 21:15
+  localparam int HIGH_BASE = 15;
+  localparam int LOW_W = RSUM_W + MID_BASE + 1;
+  localparam int MID_W = RSUM_W + HIGH_BASE - MID_BASE + 1;
+  localparam int HIGH_W = RSUM_W + RQ_MULT_W - HIGH_BASE + 2;
   localparam int PRODUCT_W = 48;                             // a m plus the largest rounding term
   localparam logic [5:0] LARGEST_SHIFT = 6'd47;              // larger shifts give zero as well
 
@@ -123,29 +126,48 @@ module dcn_offset_requant
     r2_entry <= sum_pass ? table_data[1] : table_data[0];
   end
 
-  // R3: TWO HALF PRODUCTS
-  logic [PART_W-1:0] r3_low;
-  logic [PART_W-1:0] r3_high;
-  logic [5:0]        r3_shift;
+  // R3: THREE PARTIAL PRODUCTS WITH THE ROUNDING TERM
+  // The rounding term 2^(s-1) joins the part whose bits cover it, as one more row of its
+  // multiplier, so that R4 adds three operands and decodes nothing.
   logic [5:0]        shift_amount;
+  logic [5:0]        shift_clamped;
+  logic [5:0]        rounding_bit;
+  logic [LOW_W-1:0]  rounding_low;
+  logic [HIGH_W-1:0] rounding_high;
+  logic [LOW_W-1:0]  r3_low;
+  logic [MID_W-1:0]  r3_mid;
+  logic [HIGH_W-1:0] r3_high;
+  logic [5:0]        r3_shift;
 
   assign shift_amount = r2_entry[27:22];
+  assign shift_clamped = (shift_amount > LARGEST_SHIFT) ? LARGEST_SHIFT : shift_amount;
+  assign rounding_bit = shift_clamped - 6'd1;
 
-  always_ff @(posedge clk_data) begin
-    r3_low <= PART_W'($signed(r2_sum) * $signed({1'b0, r2_entry[HALF_W-1:0]}));
-    r3_high <= PART_W'($signed(r2_sum) * $signed({1'b0, r2_entry[RQ_MULT_W-1:HALF_W]}));
-    r3_shift <= (shift_amount > LARGEST_SHIFT) ? LARGEST_SHIFT : shift_amount;
+  always_comb begin
+    rounding_low = '0;
+    rounding_high = '0;
+    if (shift_clamped != 6'd0 && rounding_bit < 6'(HIGH_BASE)) begin
+      rounding_low = LOW_W'(1) << rounding_bit;
+    end
+    if (rounding_bit >= 6'(HIGH_BASE) && shift_clamped != 6'd0) begin
+      rounding_high = HIGH_W'(1) << (rounding_bit - 6'(HIGH_BASE));
+    end
   end
 
-  // R4: PRODUCT WITH ROUNDING
-  logic [PRODUCT_W-1:0] rounding;
+  always_ff @(posedge clk_data) begin
+    r3_low <= LOW_W'($signed(r2_sum) * $signed({1'b0, r2_entry[MID_BASE-1:0]})) + rounding_low;
+    r3_mid <= MID_W'($signed(r2_sum) * $signed({1'b0, r2_entry[HIGH_BASE-1:MID_BASE]}));
+    r3_high <= HIGH_W'($signed(r2_sum) * $signed({1'b0, r2_entry[RQ_MULT_W-1:HIGH_BASE]})) + rounding_high;
+    r3_shift <= shift_clamped;
+  end
+
+  // R4: PRODUCT
   logic [PRODUCT_W-1:0] r4_product;
   logic [5:0]           r4_shift;
 
-  assign rounding = (r3_shift == 6'd0) ? '0 : PRODUCT_W'(1) << (r3_shift - 6'd1);
-
   always_ff @(posedge clk_data) begin
-    r4_product <= PRODUCT_W'($signed(r3_low)) + (PRODUCT_W'($signed(r3_high)) << HALF_W) + rounding;
+    r4_product <= PRODUCT_W'($signed(r3_low)) + (PRODUCT_W'($signed(r3_mid)) << MID_BASE)
+                + (PRODUCT_W'($signed(r3_high)) << HIGH_BASE);
     r4_shift <= r3_shift;
   end
 

@@ -269,7 +269,7 @@ edge      effect
 3         ready and valid outputs low, no further transfer; ``core_in_reset``
           flag set
 4         the top level's logic is reset; partitions' reset inputs low
-5         partitions reset (6 for a partition that registers its reset pin)
+5         partitions reset (they take the reset input as a synchronous reset)
 ========  =====================================================================
 
 and from the first ``clk`` edge after ``rst_n`` rises (edge 1):
@@ -279,7 +279,7 @@ edge      effect
 ========  =====================================================================
 2         synchronized reset high
 4         the top level's logic runs; partitions' reset inputs high
-5 and 6   partitions run
+5         partitions run
 7         ``core_in_reset`` flag clears; ``wgt_ready`` may rise
 8         first possible transfer on ``wgt_*``
 ========  =====================================================================
@@ -297,7 +297,7 @@ falling request is never a command.
 
 In ``pclk`` cycles from the first ``pclk`` edge after ``presetn`` falls (edge
 1): the synchronized reset is low at edge 2, no new transfer is started from
-then on and PREADY stays low, and the APB logic is reset at edge 4. After
+edge 3 on and PREADY stays low, and the APB logic is reset at edge 4. After
 ``presetn`` rises, the logic runs from edge 4; a transfer held on the bus
 during the reset is served then.
 

@@ -69,7 +69,10 @@ module dcn_feature_ingress
   // Ready is computed a cycle ahead from the state after this edge's word,
   // so it falls right after the last word of a window when no slot is
   // free, and after the job's last window.
-  assign ready_next = port_open & windows_left_next != '0 & ~window_loaded_next[fill_slot_next];
+  logic windows_remain;
+
+  assign windows_remain = window_end ? windows_left != 19'd1 : windows_left != '0;
+  assign ready_next = port_open & windows_remain & ~window_loaded_next[fill_slot_next];
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin

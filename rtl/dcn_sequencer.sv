@@ -66,7 +66,15 @@ module dcn_sequencer
   end
 
   // TILES DONE AND BUSY
-  assign job_end = tile_done & (tiles_done + 19'd1 == job_tiles);
+  // The compare is registered: tiles finish at least a tile's commands
+  // apart, so the flag is always settled when the next one arrives.
+  logic last_result_tile;
+
+  always_ff @(posedge clk) begin
+    last_result_tile <= tiles_done + 19'd1 == job_tiles;
+  end
+
+  assign job_end = tile_done & last_result_tile;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -137,7 +145,11 @@ module dcn_sequencer
 
   assign last_column = 10'(tile_x) + 10'd1 == tiles_x;
   assign last_row = 10'(tile_y) + 10'd1 == tiles_y;
-  assign last_tile = tiles_issued + 19'd1 == job_tiles;
+
+  // Registered like the one above: the count moves once a tile.
+  always_ff @(posedge clk) begin
+    last_tile <= tiles_issued + 19'd1 == job_tiles;
+  end
 
   // COUNTERS
   always_ff @(posedge clk) begin

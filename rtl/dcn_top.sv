@@ -541,31 +541,37 @@ module dcn_top
   // each E0 and each buffer read its E9 nine cycles after.
   localparam int SAMPLE_EDGES = 9;
 
-  logic e0_command;
-  logic e0_buffer_read;
-  logic [3:0] e9_sample;
+  // The assertions name the partitions' signals directly, so that synthesis
+  // with the partitions as black boxes never sees them.
+  assert property (@(posedge clk) disable iff (core_reset_n !== 1'b1)
+    u_tile0.e9_valid == $past(u_offset.u_address.cmd_valid_q, SAMPLE_EDGES + 1))
+    else $error("tile 0: masked sample not exactly %0d cycles after E0", SAMPLE_EDGES);
 
-  assign e0_command = u_offset.u_address.cmd_valid_q;
-  assign e0_buffer_read = u_offset.u_address.e0_read;
-  assign e9_sample = {u_tile3.e9_valid, u_tile2.e9_valid, u_tile1.e9_valid, u_tile0.e9_valid};
+  assert property (@(posedge clk) disable iff (core_reset_n !== 1'b1)
+    u_tile1.e9_valid == $past(u_offset.u_address.cmd_valid_q, SAMPLE_EDGES + 1))
+    else $error("tile 1: masked sample not exactly %0d cycles after E0", SAMPLE_EDGES);
 
-  for (genvar t = 0; t < 4; t++) begin : g_sample_latency
-    assert property (@(posedge clk) disable iff (core_reset_n !== 1'b1)
-      e9_sample[t] == $past(e0_command, SAMPLE_EDGES + 1))
-      else $error("tile %0d: masked sample not exactly %0d cycles after E0", t, SAMPLE_EDGES);
+  assert property (@(posedge clk) disable iff (core_reset_n !== 1'b1)
+    u_tile2.e9_valid == $past(u_offset.u_address.cmd_valid_q, SAMPLE_EDGES + 1))
+    else $error("tile 2: masked sample not exactly %0d cycles after E0", SAMPLE_EDGES);
 
-    assert property (@(posedge clk) disable iff (core_reset_n !== 1'b1)
-      !$past(e0_buffer_read, SAMPLE_EDGES + 1) || e9_sample[t])
-      else $error("tile %0d: offset buffer read without its masked sample %0d cycles later", t, SAMPLE_EDGES);
-  end
+  assert property (@(posedge clk) disable iff (core_reset_n !== 1'b1)
+    u_tile3.e9_valid == $past(u_offset.u_address.cmd_valid_q, SAMPLE_EDGES + 1))
+    else $error("tile 3: masked sample not exactly %0d cycles after E0", SAMPLE_EDGES);
+
+  // Each buffer read (pass 2) has its samples nine cycles later in all four tiles.
+  assert property (@(posedge clk) disable iff (core_reset_n !== 1'b1)
+    !$past(u_offset.u_address.e0_read, SAMPLE_EDGES + 1)
+      || (u_tile0.e9_valid && u_tile1.e9_valid && u_tile2.e9_valid && u_tile3.e9_valid))
+    else $error("offset buffer read without its masked samples %0d cycles later", SAMPLE_EDGES);
 
   // The first sample of a job prints the latency figure, once tile 0 has
   // shown it at the measured distance.
   assert property (@(posedge clk) disable iff (core_reset_n !== 1'b1)
-    !($rose(e9_sample[0]) && u_sequencer.tiles_issued == '0 && !u_sequencer.pass2)
-      || $past(e0_command, SAMPLE_EDGES + 1))
+    !($rose(u_tile0.e9_valid) && u_sequencer.tiles_issued == '0 && !u_sequencer.pass2)
+      || $past(u_offset.u_address.cmd_valid_q, SAMPLE_EDGES + 1))
     begin
-      if ($rose(e9_sample[0]) && u_sequencer.tiles_issued == '0 && !u_sequencer.pass2) begin
+      if ($rose(u_tile0.e9_valid) && u_sequencer.tiles_issued == '0 && !u_sequencer.pass2) begin
         $display("FIGURE sample_latency %0d", SAMPLE_EDGES);
       end
     end

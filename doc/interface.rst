@@ -269,7 +269,7 @@ edge      effect
 3         ready and valid outputs low, no further transfer; ``core_in_reset``
           flag set
 4         the top level's logic is reset; partitions' reset inputs low
-5         partitions reset (they take the reset input as a synchronous reset)
+5         tiles reset; 6 for the offset partition, which registers its reset pin
 ========  =====================================================================
 
 and from the first ``clk`` edge after ``rst_n`` rises (edge 1):
@@ -279,7 +279,7 @@ edge      effect
 ========  =====================================================================
 2         synchronized reset high
 4         the top level's logic runs; partitions' reset inputs high
-5         partitions run
+5 and 6   tiles run from edge 5, the offset partition from edge 6
 7         ``core_in_reset`` flag clears; ``wgt_ready`` may rise
 8         first possible transfer on ``wgt_*``
 ========  =====================================================================

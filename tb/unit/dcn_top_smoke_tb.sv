@@ -249,6 +249,32 @@ module dcn_top_smoke_tb;
     if (result_words != 128 || result_lasts != 1) fail($sformatf("%0d result words, %0d lasts", result_words, result_lasts));
     if (weight_words_taken != PARAM_WORDS || feature_words_taken != WINDOW_PIXELS) fail("word counts");
 
+    // CORE RESET IN A JOB
+    apb_write(ADDR_TILES, 32'd2, 1'b0);
+    apb_write(ADDR_COMMAND, 32'h1, 1'b0);
+    send_window();
+    repeat (2000) @(negedge clk);
+    rst_n = 1'b0;
+    #45;
+    apb_read(ADDR_STATUS, value);
+    if (value != 32'h2) fail($sformatf("status in a core reset %08h", value));
+    apb_write(ADDR_COMMAND, 32'h1, 1'b1);
+    rst_n = 1'b1;
+    repeat (8) @(negedge pclk);
+    apb_read(ADDR_STATUS, value);
+    if (value != 32'h0) fail($sformatf("status after a core reset %08h", value));
+    apb_write(ADDR_COMMAND, 32'h1, 1'b1);
+    apb_read(ADDR_TILES, value);
+    if (value != 32'd2) fail($sformatf("tile count after a core reset %0d", value));
+    if (result_words != 128) fail($sformatf("%0d result words after the core reset", result_words));
+
+    // APB RESET ALONE
+    presetn = 1'b0;
+    #45;
+    presetn = 1'b1;
+    apb_read(ADDR_TILES, value);
+    if (value != 32'd1) fail($sformatf("tile count after an APB reset %0d", value));
+
     if (errors == 0) begin
       $display("BENCH PASS");
     end

@@ -269,7 +269,7 @@ edge      effect
 3         ready and valid outputs low, no further transfer; ``core_in_reset``
           flag set
 4         the top level's logic is reset; partitions' reset inputs low
-5         tiles reset; 6 for the offset partition, which registers its reset pin
+6         partitions reset (each registers its reset pin)
 ========  =====================================================================
 
 and from the first ``clk`` edge after ``rst_n`` rises (edge 1):
@@ -279,7 +279,7 @@ edge      effect
 ========  =====================================================================
 2         synchronized reset high
 4         the top level's logic runs; partitions' reset inputs high
-5 and 6   tiles run from edge 5, the offset partition from edge 6
+6         partitions run
 7         ``core_in_reset`` flag clears; ``wgt_ready`` may rise
 8         first possible transfer on ``wgt_*``
 ========  =====================================================================
@@ -334,7 +334,7 @@ MHz), with both clocks running. The figure comes from these needs:
   ``rst_n`` falls, and the core ignores requests until seven ``clk`` edges
   after ``rst_n`` rises, so four ``pclk`` periods cover it.
 * The core's own sequence (synchronizer, stage chain, partitions' pipelined
-  reset) needs five ``clk`` cycles of reset and seven after release, well
+  reset) needs six ``clk`` cycles of reset and seven after release, well
   inside 44 ``clk`` cycles.
 * On the APB side the logic is reset four ``pclk`` edges after ``presetn``
   falls.

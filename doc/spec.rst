@@ -380,3 +380,8 @@ cycle, so ``ps_valid`` rises exactly 8 cycles after the group's last tap is
 registered at E4 and stays high for ``LANES`` cycles. Groups of 9 taps keep
 the bursts apart. The E4 and E9 valid registers of a tile are ``e4_valid``
 and ``e9_valid`` at the top of ``dcn_tile``.
+
+The tile takes ``rst_n`` straight to its flops as a synchronous reset, so it
+is the one functional port without a flop beside its pin, and the tile takes
+a transfer at the first edge after ``rst_n`` rises. The latency assertions
+expect a reset to last longer than their longest window, 12 cycles.

@@ -148,9 +148,9 @@ def plan_top(outline, settings):
     for index, (block, orient) in enumerate(order):
         x = on_track(snap(x, SITE, core[0]), block["width"], orient)
         placements.append((block, (x, y, orient)))
-        if index < len(order) - 1:
-            channels.append((x + block["width"], y, x + block["width"] + settings["channel"], y + block["height"]))
         x += block["width"] + settings["channel"]
+    for (west, (x0, y0, _)), (_, (x1, _, _)) in zip(placements, placements[1:]):
+        channels.append((x0 + west["width"], y0, x1, y0 + west["height"]))
     return placements, channels
 
 

@@ -1,0 +1,62 @@
+# FLOORPLAN
+# The strip: a west region for APB, resets, clock entry and scan, then the
+# partitions with 10 um channels, a 6 um north band for stream ingress and an
+# 8 um south band for the broadcast, partial sums, sequencer and packer.
+set west_region 20.0
+set channel_width 10.0
+set east_margin 2.0
+set north_band 6.0
+set south_band 8.0
+set die_margin 1.08
+set macro_halo 1.0
+set routing_layers M2-M7
+
+# PINS
+# Each tile's 64 bits of the feature and weight words stand above it; the
+# stream handshakes above the offset partition, next to the distribution's
+# control. Results leave under the offset partition, where the packer is.
+set pin_layer_vertical M5
+set pin_layer_horizontal M4
+set pin_plan {
+  {clk              west {0.50 0.52}}
+  {pclk             west {0.30 0.32}}
+  {rst_n            west {0.55 0.57}}
+  {presetn          west {0.27 0.29}}
+  {apb_             west {0.02 0.26}}
+  {scan_            west {0.60 0.98}}
+  {feat_data[0:63]    north inst:u_tile0:0.02:0.48}
+  {wgt_data[0:63]     north inst:u_tile0:0.52:0.98}
+  {feat_data[64:127]  north inst:u_tile1:0.02:0.48}
+  {wgt_data[64:127]   north inst:u_tile1:0.52:0.98}
+  {feat_data[128:191] north inst:u_tile2:0.52:0.98}
+  {wgt_data[128:191]  north inst:u_tile2:0.02:0.48}
+  {feat_data[192:255] north inst:u_tile3:0.52:0.98}
+  {wgt_data[192:255]  north inst:u_tile3:0.02:0.48}
+  {feat_            north inst:u_offset:0.10:0.40}
+  {wgt_             north inst:u_offset:0.60:0.90}
+  {res_             south inst:u_offset:0.02:0.98}
+}
+
+# POWER GRID
+# M7 straps run north-south over the whole strip and take the partitions'
+# M6 pins; M5 and M6 straps serve the top's own rows in the bands.
+set pdn_pin_layers M7
+set pdn_straps {
+  {M5 0.12 0.072 5.4 0.300}
+  {M6 0.288 0.096 5.4 0.513}
+  {M7 0.544 0.128 5.4 2.0}
+}
+set pdn_connects {
+  {M2 M5 {}}
+  {M5 M6 {}}
+  {M6 M7 {0.34 0.08}}
+}
+
+# SCAN
+set scan_chains 8
+set scan_exclude {*_sync.meta* *rst_meta* *rst_sync*}
+set scan_column_width 20.0
+
+# PLACEMENT
+set place_density 0.50
+set setup_margin 0.0

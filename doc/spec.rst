@@ -381,7 +381,9 @@ registered at E4 and stays high for ``LANES`` cycles. Groups of 9 taps keep
 the bursts apart. The E4 and E9 valid registers of a tile are ``e4_valid``
 and ``e9_valid`` at the top of ``dcn_tile``.
 
-The tile takes ``rst_n`` straight to its flops as a synchronous reset, so it
-is the one functional port without a flop beside its pin, and the tile takes
-a transfer at the first edge after ``rst_n`` rises. The latency assertions
-expect a reset to last longer than their longest window, 12 cycles.
+The tile registers its ``rst_n`` pin like any other port, so its logic is
+reset one edge after the pin falls and runs one edge after it rises. The
+first transfer on ``fw_*``, ``ww_*`` or ``bc_*`` that the tile takes is
+registered at the second edge after ``rst_n`` rises. A reset is expected to
+be longer than 12 cycles, the longest window of the tile's latency
+assertions.

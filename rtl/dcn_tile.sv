@@ -50,6 +50,13 @@ module dcn_tile
   assign spare_out_tie = 2'b00;
   assign spare_out = spare_out_tie;
 
+  // RESET PIN FLOP
+  logic reset_n;
+
+  always_ff @(posedge clk) begin
+    reset_n <= rst_n;
+  end
+
   // BROADCAST INPUT FLOPS (E4)
   logic                     e4_valid;
   logic                     e4_pass;
@@ -64,7 +71,7 @@ module dcn_tile
   logic [7:0]               e4_mask;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       e4_valid <= 1'b0;
     end else begin
       e4_valid <= bc_valid;
@@ -95,7 +102,7 @@ module dcn_tile
   logic [63:0]               weight_data;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       feature_write <= 1'b0;
       weight_write <= 1'b0;
     end else begin
@@ -121,7 +128,7 @@ module dcn_tile
   logic e9_valid;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       e5_valid <= 1'b0;
       e6_valid <= 1'b0;
       e7_valid <= 1'b0;
@@ -229,7 +236,7 @@ module dcn_tile
 
   dcn_feature_store u_features (
     .clk            (clk),
-    .rst_n          (rst_n),
+    .rst_n          (reset_n),
     .clk_e5         (clk_e5),
     .clk_e6         (clk_e6),
     .write          (feature_write),
@@ -264,7 +271,7 @@ module dcn_tile
 
   dcn_weight_store u_weights (
     .clk            (clk),
-    .rst_n          (rst_n),
+    .rst_n          (reset_n),
     .clk_e5         (clk_e5),
     .clk_e6         (clk_e6),
     .clk_e7         (clk_e7),
@@ -284,7 +291,7 @@ module dcn_tile
   // MAC ARRAY
   dcn_mac_array u_mac (
     .clk      (clk),
-    .rst_n    (rst_n),
+    .rst_n    (reset_n),
     .scan_en  (scan_en),
     .valid    (e9_valid),
     .first    (e9_first),
@@ -298,8 +305,8 @@ module dcn_tile
   // ASSERTIONS
   // A reset lasts far longer than these windows, so a reset that is high at both
   // ends of a window was high throughout it.
-  a_sample_latency : assert property (@(posedge clk) disable iff (!rst_n)
-    $past(rst_n, 5) |-> e9_valid == $past(e4_valid, 5))
+  a_sample_latency : assert property (@(posedge clk) disable iff (!reset_n)
+    $past(reset_n, 5) |-> e9_valid == $past(e4_valid, 5))
     else $error("E4 to E9 sample latency is not five cycles");
 
   // A group's last tap at E4 gives exactly LANES beats, lane 0 first.
@@ -308,16 +315,16 @@ module dcn_tile
   assign e4_group_end = e4_valid && e4_last;
 
   for (genvar k = 0; k < LANES; k++) begin : g_psum_beat
-    a_psum_beat : assert property (@(posedge clk) disable iff (!rst_n)
-      $past(rst_n, PSUM_LATENCY + k) && $past(e4_group_end, PSUM_LATENCY + k) |-> ps_valid)
+    a_psum_beat : assert property (@(posedge clk) disable iff (!reset_n)
+      $past(reset_n, PSUM_LATENCY + k) && $past(e4_group_end, PSUM_LATENCY + k) |-> ps_valid)
       else $error("partial-sum beat missing after a last tap");
   end
 
-  a_psum_end : assert property (@(posedge clk) disable iff (!rst_n)
-    $past(rst_n, PSUM_LATENCY + LANES) && $past(e4_group_end, PSUM_LATENCY + LANES) |-> !ps_valid)
+  a_psum_end : assert property (@(posedge clk) disable iff (!reset_n)
+    $past(reset_n, PSUM_LATENCY + LANES) && $past(e4_group_end, PSUM_LATENCY + LANES) |-> !ps_valid)
     else $error("partial-sum burst longer than LANES beats");
 
-  a_psum_source : assert property (@(posedge clk) disable iff (!rst_n)
+  a_psum_source : assert property (@(posedge clk) disable iff (!reset_n)
     $rose(ps_valid) |-> $past(e4_group_end, PSUM_LATENCY))
     else $error("partial-sum burst without a last tap at E4");
 

@@ -259,7 +259,9 @@ module dcn_tile_tb;
     end
   endtask
 
-  // Core reset while a group or its partial sums are in flight; beats due from the first reset edge on are lost.
+  // Core reset while a group or its partial sums are in flight; beats due from the tile's first reset edge on are lost.
+  // The tile registers its reset pin, so the first beat after the reset, driven at the next falling edge, meets the
+  // first edge at which the tile runs.
   task automatic reset_in_traffic(int tap_limit, int delay);
     int reset_cycle;
     run_groups(1, 3, -1, 0, tap_limit);
@@ -270,7 +272,7 @@ module dcn_tile_tb;
     @(negedge clk);
     idle_inputs();
     rst_n = 1'b0;
-    reset_cycle = cycle + 1;
+    reset_cycle = cycle + 2;
     while (expected.size() > 0 && expected[expected.size() - 1].due >= reset_cycle) begin
       void'(expected.pop_back());
       beats_lost++;
@@ -281,11 +283,13 @@ module dcn_tile_tb;
   endtask
 
   // PARTIAL-SUM MONITOR
-  // Checks between edges, for the reset level that the last edge saw
+  // Checks between edges, for the reset level that the last edge saw behind the tile's reset pin flop
+  logic reset_pin = 1'b0;
   logic reset_released = 1'b0;
 
   always @(posedge clk) begin
-    reset_released <= rst_n;
+    reset_pin <= rst_n;
+    reset_released <= reset_pin;
   end
 
   always @(negedge clk) begin

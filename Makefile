@@ -1,0 +1,82 @@
+LEVELS := dcn_tile dcn_offset dcn_top
+LEVEL ?= dcn_top
+BUILD := build
+THREADS ?= 4
+FLOW_HOME ?= /opt/orfs/flow
+
+.DELETE_ON_ERROR:
+.SECONDEXPANSION:
+.NOTINTERMEDIATE: $(BUILD)/%/1_synth.inputs $(BUILD)/%/1_eqcheck.inputs $(BUILD)/%/1_eqcheck.pass $(BUILD)/%/1_synth.timing.rpt
+.PHONY: synth synth-all eqcheck eqcheck-all timing timing-all floorplan place FORCE
+FORCE:
+
+# LEVELS
+# The top is built with the partitions as black boxes; each partition has its own netlist.
+dcn_tile_CLOCKS := clk
+dcn_tile_RESETS := rst_n
+dcn_offset_CLOCKS := clk
+dcn_offset_RESETS := rst_n
+dcn_top_CLOCKS := clk pclk
+dcn_top_RESETS := rst_n presetn
+dcn_top_BOXES := dcn_tile dcn_offset
+
+# RTL of a level, packages first
+rtl_of = $(shell python3 scripts/rtl_files.py $(1) $(if $($(1)_BOXES),--boxes $($(1)_BOXES)))
+
+# SLOW CORNER
+# LVT first (it sets the units), then SLVT and RVT; the memories last, whose
+# Liberty is typical only and in ns.
+ASAP7_LIB := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+SLOW_LIBS := $(foreach vt,LVT SLVT RVT,\
+  $(ASAP7_LIB)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib \
+  $(ASAP7_LIB)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+  $(ASAP7_LIB)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
+  $(ASAP7_LIB)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
+  $(ASAP7_LIB)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz)
+MACRO_LIBS := $(patsubst %,$(ASAP7_LIB)/%.lib,fakeregfile_128x64 fakeram_256x64 fakeram7_64x256 fakeram7_64x28)
+
+# CONTENT STAMPS
+# A stage depends on a stamp that holds the hash of its input files and of
+# its settings. The stamp is rewritten only when that hash changes, so a stage
+# is redone when its inputs' content changes, not their dates.
+define content_stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(1); echo '$(2)'; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# SYNTHESIS AND EQUIVALENCE
+synth: $(BUILD)/$(LEVEL)/1_synth.v
+synth-all: $(foreach level,$(LEVELS),$(BUILD)/$(level)/1_synth.v)
+eqcheck: eqcheck-$(LEVEL)
+eqcheck-all: $(addprefix eqcheck-,$(LEVELS))
+include tools/synth.mk
+
+# PRE-LAYOUT TIMING
+# The synthesized netlist at the slow corner, with ideal clocks and no wires,
+# in each mode. The top is timed flat with its partitions' netlists.
+timing: timing-$(LEVEL)
+timing-all: $(addprefix timing-,$(LEVELS))
+timing-%: $(BUILD)/%/1_synth.timing.rpt
+	@grep -h '^MODE\|^worst\|^tns' $<
+
+timing_netlists = $(foreach box,$($(1)_BOXES),$(BUILD)/$(box)/1_synth.v) $(BUILD)/$(1)/1_synth.v
+
+$(BUILD)/%/1_synth.timing.rpt: $(BUILD)/%/1_synth.v sdc/%.sdc scripts/sta_synth.tcl $$(call timing_netlists,$$*)
+	@rm -f $@.new
+	@for mode in flow func shift; do \
+	  env $$([ $$mode = flow ] || echo SIGNOFF_MODE=$$mode) TOP=$* SDC=sdc/$*.sdc \
+	    NETLISTS="$(call timing_netlists,$*)" LIBS="$(SLOW_LIBS) $(MACRO_LIBS)" \
+	    sta -no_init -exit scripts/sta_synth.tcl 2>&1 | grep -v '^Warning 1212' >> $@.new || exit 1; \
+	done
+	@mv $@.new $@
+
+# LAYOUT
+# Floorplan and placement rules come from tools/layout.mk.
+floorplan: $(BUILD)/$(LEVEL)/2_floorplan.odb
+place: $(BUILD)/$(LEVEL)/3_place.odb
+-include tools/layout.mk
+ifeq ($(wildcard tools/layout.mk),)
+$(BUILD)/%/2_floorplan.odb $(BUILD)/%/3_place.odb:
+	@echo "$@: the layout rules (tools/layout.mk) are not in place" >&2; exit 1
+endif

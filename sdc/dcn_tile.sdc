@@ -1,0 +1,62 @@
+# MODE
+# signoff names the mode (func or shift). The flow leaves it unset: scan_en
+# then stays free, so that hold repair also sees the shift paths.
+set sdc_mode flow
+if {[info exists ::env(SIGNOFF_MODE)]} {
+  set sdc_mode $::env(SIGNOFF_MODE)
+}
+set sdc_period [expr {$sdc_mode eq "shift" ? 10000 : 909}]
+
+# CORE CLOCK
+create_clock -name clk -period $sdc_period [get_ports clk]
+set_clock_uncertainty -setup 30 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# SCAN ENABLE
+# Held in each mode, so that functional paths and shift paths are each timed
+# at their own clock; low selects the functional data and opens no clock gate.
+if {$sdc_mode eq "func"} {
+  set_case_analysis 0 [get_ports scan_en]
+}
+# High selects the chain inputs and opens every clock gate for shift.
+if {$sdc_mode eq "shift"} {
+  set_case_analysis 1 [get_ports scan_en]
+}
+
+# DERATES
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# The memories have a typical view only.
+foreach sdc_macro {fakeregfile_128x64 fakeram_256x64} {
+  set_timing_derate -early 0.90 -cell_delay [get_lib_cells */$sdc_macro]
+  set_timing_derate -late 1.10 -cell_delay [get_lib_cells */$sdc_macro]
+}
+
+# PORT DRIVERS AND LOADS
+# Top-level repeaters drive every pin and take every output.
+set sdc_inputs [delete_from_list [all_inputs] [get_ports clk]]
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y $sdc_inputs
+set_load 6 [all_outputs]
+
+# PORT BUDGETS
+# A path between partitions runs flop, partition edge, top-level wires,
+# partition edge, flop. Each partition keeps 25% of the period on its side
+# and the top's wires take the middle 50%, so every port sees 75% of the
+# period outside: 682 ps in func, 7500 ps in shift. Budgets count from the
+# mean clock arrival at the registers. rst_n comes already synchronized and
+# pipelined by the top, so it is timed as data.
+source /opt/signoff/sdc.tcl
+set sdc_outside [at_mean_arrival clk]
+set sdc_budget [expr {round(0.75 * $sdc_period)}]
+set sdc_data_inputs [delete_from_list $sdc_inputs [get_ports scan_en]]
+set_input_delay {*}$sdc_outside -max $sdc_budget $sdc_data_inputs
+set_input_delay {*}$sdc_outside -min 0 $sdc_data_inputs
+set_output_delay {*}$sdc_outside -max $sdc_budget [all_outputs]
+set_output_delay {*}$sdc_outside -min 0 [all_outputs]
+
+# scan_en is static in func and slow in shift. The flow leaves it free and
+# gives its buffer tree the whole core cycle.
+set sdc_scan_budget [expr {$sdc_mode eq "flow" ? 0 : $sdc_budget}]
+set_input_delay {*}$sdc_outside -max $sdc_scan_budget [get_ports scan_en]
+set_input_delay {*}$sdc_outside -min 0 [get_ports scan_en]

@@ -1,0 +1,113 @@
+# MODE
+# signoff names the mode (func or shift). The flow leaves it unset: scan_en
+# then stays free, so that hold repair also sees the shift paths.
+set sdc_mode flow
+if {[info exists ::env(SIGNOFF_MODE)]} {
+  set sdc_mode $::env(SIGNOFF_MODE)
+}
+set sdc_core_period [expr {$sdc_mode eq "shift" ? 10000 : 909}]
+
+# CORE CLOCK
+create_clock -name clk -period $sdc_core_period [get_ports clk]
+set_clock_uncertainty -setup 30 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# APB CLOCK
+create_clock -name pclk -period 10000 [get_ports pclk]
+set_clock_uncertainty -setup 30 [get_clocks pclk]
+set_clock_uncertainty -hold 8 [get_clocks pclk]
+
+# SCAN ENABLE
+# Held in each mode, so that functional paths and shift paths are each timed
+# at their own clock; low selects the functional data and opens no clock gate.
+if {$sdc_mode eq "func"} {
+  set_case_analysis 0 [get_ports scan_en]
+}
+# High selects the chain inputs and opens every clock gate for shift.
+if {$sdc_mode eq "shift"} {
+  set_case_analysis 1 [get_ports scan_en]
+}
+
+# DERATES
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# The memories have a typical view only. They sit in the partitions, so a
+# view of the top alone may hold none of them.
+foreach sdc_macro {fakeregfile_128x64 fakeram_256x64 fakeram7_64x256 fakeram7_64x28} {
+  set sdc_cells [get_lib_cells -quiet */$sdc_macro]
+  if {[llength $sdc_cells]} {
+    set_timing_derate -early 0.90 -cell_delay $sdc_cells
+    set_timing_derate -late 1.10 -cell_delay $sdc_cells
+  }
+}
+
+# PORT DRIVERS AND LOADS
+set sdc_stream_in [get_ports {feat_* wgt_* res_*} -filter "direction == input"]
+set sdc_stream_out [get_ports {feat_* wgt_* res_*} -filter "direction == output"]
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y $sdc_stream_in
+set_load 6 $sdc_stream_out
+
+set sdc_apb_in [get_ports apb_* -filter "direction == input"]
+set sdc_apb_out [get_ports apb_* -filter "direction == output"]
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y $sdc_apb_in
+set_load 10 $sdc_apb_out
+
+set sdc_scan_in [get_ports scan_in]
+set sdc_scan_out [get_ports scan_out]
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [get_ports {scan_en scan_in rst_n presetn}]
+set_load 10 $sdc_scan_out
+
+# PORT BUDGETS
+# Counted from the mean clock arrival at the registers.
+source /opt/signoff/sdc.tcl
+set sdc_core [at_mean_arrival clk]
+set sdc_apb [at_mean_arrival pclk]
+
+# Streams, from and to the neighbouring units
+set_input_delay {*}$sdc_core -max 360 $sdc_stream_in
+set_input_delay {*}$sdc_core -min 0 $sdc_stream_in
+set_output_delay {*}$sdc_core -max 360 $sdc_stream_out
+set_output_delay {*}$sdc_core -min 0 $sdc_stream_out
+
+# APB, in every mode
+set_input_delay {*}$sdc_apb -max 5000 $sdc_apb_in
+set_input_delay {*}$sdc_apb -min 0 $sdc_apb_in
+set_output_delay {*}$sdc_apb -max 5000 $sdc_apb_out
+set_output_delay {*}$sdc_apb -min 0 $sdc_apb_out
+
+# Scan, 5 ns in shift. In func and in the flow the chains carry no data, and
+# their ports are held to the stream budget.
+set sdc_scan_budget [expr {$sdc_mode eq "shift" ? 5000 : 360}]
+set_input_delay {*}$sdc_core -max $sdc_scan_budget $sdc_scan_in
+set_input_delay {*}$sdc_core -min 0 $sdc_scan_in
+set_output_delay {*}$sdc_core -max $sdc_scan_budget $sdc_scan_out
+set_output_delay {*}$sdc_core -min 0 $sdc_scan_out
+
+# scan_en is static in func and slow in shift. The flow leaves it free and
+# gives its buffer tree the whole core cycle.
+set sdc_enable_budget [expr {$sdc_mode eq "flow" ? 0 : $sdc_scan_budget}]
+set_input_delay {*}$sdc_core -max $sdc_enable_budget [get_ports scan_en]
+set_input_delay {*}$sdc_core -min 0 [get_ports scan_en]
+
+# RESETS
+# rst_n and presetn are asynchronous. Each enters a two-flop synchronizer in
+# its own clock domain, so it has no input delay; the bound keeps its wire to
+# the synchronizer within one core period.
+set_max_delay 909 -ignore_clock_latency -from [get_ports {rst_n presetn}]
+
+# CROSSINGS
+# clk and pclk are asynchronous in func. Every crossing goes through a
+# two-flop synchronizer or is held data qualified by a synchronized request or
+# acknowledge, so its delay must only stay within one core period, the least
+# time between the qualifier's two synchronizer stages.
+if {$sdc_mode ne "shift"} {
+  set_max_delay 909 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
+  set_max_delay 909 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
+}
+# Hold between asynchronous clocks has no meaning; the bounds above stay. In
+# shift both clocks come from the tester at one phase and are timed together.
+if {$sdc_mode ne "shift"} {
+  set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
+  set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
+}

@@ -2,7 +2,7 @@
 package dcn_pkg;
 
   // SIZING
-  localparam int LANES = 2;                                  // MAC lanes per tile, 1 to 4
+  localparam int LANES = 4;                                  // MAC lanes per tile, 1 to 4
 
   localparam int CHANNELS_IN = 32;
   localparam int TILE_CHANNELS = 8;                          // input channels per gather tile

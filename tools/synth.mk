@@ -1,6 +1,6 @@
 GATESYN ?= gatesyn
 EQCHECK ?= eqcheck
-SYNTH_EFFORT ?= medium
+SYNTH_EFFORT ?= high
 SYNTH_LEAK_PRICE ?= 0.2
 SYNTH_DERATE ?= 0.05
 EQCHECK_BUDGET_S ?= 3600
@@ -46,13 +46,11 @@ $(BUILD)/%/1_eqcheck.pass: $(BUILD)/%/1_eqcheck.inputs
 	  -e "s|@LIBS@|$(call eqcheck_list,$(SLOW_LIBS) $(MACRO_LIBS))|" \
 	  -e "s|@CLOCKS@|$(call eqcheck_list,$($*_CLOCKS))|" \
 	  -e "s|@CONTROL_RULE@|$(if $(word 2,$($*_CLOCKS)),off,on)|" \
-	  -e "s|@GOLDEN_X@|$$(grep -qE '^(x|undriven|full_case|parallel_case) ' $(call eqcheck_dir,$*)/in/ref.findings && echo dont_care || echo free)|" \
 	  -e "s|@BUDGET@|$(EQCHECK_BUDGET_S)|" -e "s|@THREADS@|$(THREADS)|" \
 	  tools/eqcheck.yaml.in > $(call eqcheck_dir,$*)/job.yaml
 	@echo "equivalence of $*: $(call eqcheck_dir,$*)/eqcheck.out"
 	@cd $(call eqcheck_dir,$*) && $(EQCHECK) --config job.yaml > eqcheck.out 2>&1; status=$$?; \
-	  grep -h 'Verdict' eqcheck.out; \
-	  if [ $$status -ne 0 ]; then echo "equivalence of $* failed, exit $$status" >&2; exit 1; fi
+	  if [ $$status -ne 0 ]; then grep -h 'diagnosis\|Verdict' eqcheck.out; echo "equivalence of $* failed, exit $$status" >&2; exit 1; fi
 	@grep -h 'Verdict' $(call eqcheck_dir,$*)/eqcheck.out > $@
 
 eqcheck-%: $(BUILD)/%/1_eqcheck.pass

@@ -1,4 +1,4 @@
-set options [dict merge {resets {} blackboxes {} threads 4 effort medium leak_price 0.2 derate 0.05} $argv]
+set options [dict merge {resets {} blackboxes {} threads 4 effort high leak_price 0.2 derate 0.05} $argv]
 set top [dict get $options top]
 set out [dict get $options out]
 file mkdir $out

@@ -196,9 +196,15 @@ class Params:
         assert self.weights2.shape == (PASS2_CHANNELS, TAPS, CHANNELS_IN)
 
 
-def window_of(frame, ty, tx, filler):
-    """16x16x32 window of tile (ty, tx); out-of-frame pixels come from filler."""
-    height, width = frame.shape[:2]
+def window_of(frame, ty, tx, filler, height=None, width=None):
+    """16x16x32 window of tile (ty, tx); out-of-frame pixels come from filler.
+
+    frame may hold only the top-left part of a larger frame of the given size.
+    """
+    if height is None:
+        height, width = frame.shape[:2]
+    assert 8 * ty + 12 <= frame.shape[0] or 8 * ty + 12 > height
+    assert 8 * tx + 12 <= frame.shape[1] or 8 * tx + 12 > width
     window = np.array(filler, dtype=np.int64, copy=True)
     for wy in range(WINDOW):
         for wx in range(WINDOW):
@@ -209,6 +215,9 @@ def window_of(frame, ty, tx, filler):
     return window
 
 
-def tile_order(width, height):
-    return [(ty, tx) for ty in range(height // 8) for tx in range(width // 8)]
+def tile_order(width, height, count=None):
+    """The first count tiles of a job, in raster order over repeated frames."""
+    per_frame = (width // 8) * (height // 8)
+    count = per_frame if count is None else count
+    return [divmod(index % per_frame, width // 8) for index in range(count)]
 

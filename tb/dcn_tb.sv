@@ -5,6 +5,7 @@ module dcn_tb;
   localparam int CASE_WORKLOAD = 0;
   localparam int CASE_EDGES = 1;
   localparam int CASE_SINGLE = 2;
+  localparam int CASE_TALL = 3;
   localparam int PARAM_WORDS = 835;
   localparam int WINDOW_WORDS = 256;
   localparam int TILE_WORDS = 128;
@@ -149,6 +150,10 @@ module dcn_tb;
   logic [31:0]  workload_meta [3];
   logic [31:0]  edges_meta [3];
   logic [31:0]  single_meta [3];
+  logic [255:0] tall_param [PARAM_WORDS];
+  logic [255:0] tall_feat [3 * WINDOW_WORDS];
+  logic [255:0] tall_res [3 * TILE_WORDS];
+  logic [31:0]  tall_meta [3];
 
   task automatic load_cases();
     $readmemh("tests/cases/workload_param.hex", workload_param);
@@ -163,12 +168,17 @@ module dcn_tb;
     $readmemh("tests/cases/workload_meta.hex", workload_meta);
     $readmemh("tests/cases/edges_meta.hex", edges_meta);
     $readmemh("tests/cases/single_meta.hex", single_meta);
-    if (workload_meta[2] != 3 || edges_meta[2] != 4 || single_meta[2] != 2) begin
+    $readmemh("tests/cases/tall_param.hex", tall_param);
+    $readmemh("tests/cases/tall_feat.hex", tall_feat);
+    $readmemh("tests/cases/tall_res.hex", tall_res);
+    $readmemh("tests/cases/tall_meta.hex", tall_meta);
+    if (workload_meta[2] != 3 || edges_meta[2] != 4 || single_meta[2] != 2 || tall_meta[2] != 3) begin
       fail("case files missing or not the expected sizes");
       finish_run();
     end
     if ($isunknown(workload_res[3 * TILE_WORDS - 1]) || $isunknown(edges_res[4 * TILE_WORDS - 1]) ||
-        $isunknown(single_res[2 * TILE_WORDS - 1]) || $isunknown(single_param[PARAM_WORDS - 1])) begin
+        $isunknown(single_res[2 * TILE_WORDS - 1]) || $isunknown(single_param[PARAM_WORDS - 1]) ||
+        $isunknown(tall_res[3 * TILE_WORDS - 1]) || $isunknown(tall_param[PARAM_WORDS - 1])) begin
       fail("case files are short");
       finish_run();
     end
@@ -178,6 +188,7 @@ module dcn_tb;
     case (which)
       CASE_WORKLOAD: return workload_param[index];
       CASE_EDGES: return edges_param[index];
+      CASE_TALL: return tall_param[index];
       default: return single_param[index];
     endcase
   endfunction
@@ -186,6 +197,7 @@ module dcn_tb;
     case (which)
       CASE_WORKLOAD: return workload_feat[index];
       CASE_EDGES: return edges_feat[index];
+      CASE_TALL: return tall_feat[index];
       default: return single_feat[index];
     endcase
   endfunction
@@ -194,6 +206,7 @@ module dcn_tb;
     case (which)
       CASE_WORKLOAD: return workload_res[index];
       CASE_EDGES: return edges_res[index];
+      CASE_TALL: return tall_res[index];
       default: return single_res[index];
     endcase
   endfunction
@@ -202,6 +215,7 @@ module dcn_tb;
     case (which)
       CASE_WORKLOAD: return int'(workload_meta[0]);
       CASE_EDGES: return int'(edges_meta[0]);
+      CASE_TALL: return int'(tall_meta[0]);
       default: return int'(single_meta[0]);
     endcase
   endfunction
@@ -210,6 +224,7 @@ module dcn_tb;
     case (which)
       CASE_WORKLOAD: return int'(workload_meta[1]);
       CASE_EDGES: return int'(edges_meta[1]);
+      CASE_TALL: return int'(tall_meta[1]);
       default: return int'(single_meta[1]);
     endcase
   endfunction
@@ -445,6 +460,7 @@ module dcn_tb;
   int     core_resets = 0;
   int     apb_resets = 0;
   longint start_accept_cycle = 0;
+  bit     framing_expected = 1'b0;                     // a misplaced last was sent since the last core reset
 
   function automatic int tiles_done(logic [31:0] status);
     return int'(status[26:8]);
@@ -470,6 +486,9 @@ module dcn_tb;
     end
     if (status[CORE_IN_RESET] && status != 32'h2) begin
       fail($sformatf("status %h in core reset shows more than core_in_reset", status));
+    end
+    if (status[FRAMING] && !framing_expected) begin
+      fail($sformatf("status %h shows a framing error that no producer made", status));
     end
     if (core_resets != core_resets_before || !rst_n || core_quiet < 12 || status[CORE_IN_RESET]) begin
       return;
@@ -523,6 +542,16 @@ module dcn_tb;
     for (int i = first * WINDOW_WORDS; i < (first + count) * WINDOW_WORDS; i++) begin
       beat.data = feat_word(which, i);
       beat.last = i % WINDOW_WORDS == WINDOW_WORDS - 1;
+      feat_queue.push_back(beat);
+    end
+  endtask
+
+  // One window with feat_last on the given word instead of word 255
+  task automatic feat_queue_framed(int which, int tile, int bad_last);
+    beat_t beat;
+    for (int i = 0; i < WINDOW_WORDS; i++) begin
+      beat.data = feat_word(which, tile * WINDOW_WORDS + i);
+      beat.last = i == bad_last;
       feat_queue.push_back(beat);
     end
   endtask
@@ -601,7 +630,7 @@ module dcn_tb;
       end
     end
     @(posedge pclk);
-    status_expect(32'h07FF_FF07, {5'd0, 19'(job_tiles), 8'h00}, what);
+    status_expect(32'h07FF_FF07, {5'd0, 19'(job_tiles), 5'd0, framing_expected, 2'd0}, what);
     if (expect_queue.size() != 0) begin
       fail($sformatf("%s: %0d result words missing", what, expect_queue.size()));
       expect_queue.delete();
@@ -623,6 +652,7 @@ module dcn_tb;
   // was expected of the stopped job; words already taken were checked.
   task automatic core_reset_begin();
     rst_n = 1'b0;
+    framing_expected = 1'b0;
     core_resets++;
     job_started = 1'b0;
   endtask
@@ -712,7 +742,9 @@ module dcn_tb;
 
   // RUN: FRAME EDGES
   // Four corner tiles of a 16x16 frame whose offsets reach past every edge,
-  // then two single-tile 8x8 frames in one job (tile count above the frame's).
+  // two single-tile 8x8 frames in one job (tile count above the frame's), and
+  // the first three tiles of an 8x4096 frame, whose second and third tiles
+  // have no row edge.
   task automatic run_edges();
     power_on(60.0);
     check_identity();
@@ -720,10 +752,14 @@ module dcn_tb;
     run_job(CASE_EDGES, 0, 4, case_width(CASE_EDGES), case_height(CASE_EDGES), "edges 16x16");
     load_params(CASE_SINGLE);
     run_job(CASE_SINGLE, 0, 2, case_width(CASE_SINGLE), case_height(CASE_SINGLE), "edges 8x8 two frames");
+    load_params(CASE_TALL);
+    run_job(CASE_TALL, 0, 3, case_width(CASE_TALL), case_height(CASE_TALL), "edges 8x4096 rows inside the frame");
   endtask
 
   // RUN: STREAM
-  // Gaps on both input streams, res_ready low at random and in long blocks,
+  // Gaps on both input streams, res_ready low at random and in long blocks
+  // (20,000 cycles is more than a whole tile of results, so the result FIFO
+  // fills and the sequencer must stop),
   // a start before any window is offered, and the next job's window offered
   // while the current job runs: exactly the tile count is taken per job.
   task automatic run_stream();
@@ -744,7 +780,7 @@ module dcn_tb;
     queue_windows(CASE_SINGLE, 0, 1);
     queue_windows(CASE_SINGLE, 1, 1);
     while (res_taken < 20) @(posedge clk);
-    res_block = 9000 + 1000 * (seed % 3);
+    res_block = 20000 - 8000 * (seed % 2);
     wait_job(80000, "stream job 1");
     taken_at_end = feat_taken;
     if (taken_at_end != WINDOW_WORDS) begin
@@ -851,7 +887,7 @@ module dcn_tb;
     if (waits > COMMAND_WAIT_LIMIT) begin
       fail($sformatf("start while busy took %0d wait states", waits));
     end
-    status_expect(32'h0000_000F, 32'h9, "status after a start");
+    status_expect(32'h07FF_FF0F, 32'h9, "status after a start");
     write_expect(REG_TILES, 32'd5, 1'b1, "tiles while busy");
     write_expect(REG_HEIGHT, 32'd12, 1'b1, "bad height while busy");
     write_expect(REG_COMMAND, 32'h0, 1'b0, "command without start while busy");
@@ -909,6 +945,17 @@ module dcn_tb;
     wait_clk(2000);
     @(posedge pclk);
     status_expect(32'h07FF_FF0F, 32'h0000_0108, "no job after an APB reset after one job");
+
+    // core reset alone after one job, parameters offered from the first
+    // cycle after release
+    where = "core reset after one job";
+    @(posedge clk);
+    #(0.3ns);
+    core_reset(min_reset_ns);
+    load_params(CASE_SINGLE);
+    wait_clk(1000);
+    @(posedge pclk);
+    status_expect(32'h07FF_FF0F, 32'h0000_0008, "no job after a core reset after one job");
     run_job(CASE_SINGLE, 1, 1, 8, 8, "resets job 2");
 
     // APB reset alone after two jobs, geometry write in the first cycle after it
@@ -1016,13 +1063,22 @@ module dcn_tb;
     load_params(CASE_SINGLE);
     run_job(CASE_SINGLE, 0, 1, 8, 8, "resets job 7 after a reset in mid result");
 
-    // framing errors: set by a misplaced last, cleared by a core reset
+    // framing errors: set by a misplaced last, which moves no word, and
+    // cleared by a core reset
     where = "framing error";
     mark = wgt_taken;
+    framing_expected = 1'b1;
     queue_params(CASE_SINGLE, 500);
     wait_params_taken(mark + PARAM_WORDS, 4000);
     @(posedge pclk);
     status_expect(32'h0000_000F, 32'hC, "wgt_last on word 500");
+    configure(8, 8, 1);
+    feat_queue_framed(CASE_SINGLE, 0, 77);
+    queue_results(CASE_SINGLE, 0, 1);
+    @(posedge pclk);
+    start_expect(1, 1'b0, "start after a framing error");
+    wait_job(40000, "job with misplaced last marks");
+    status_expect(32'h07FF_FF0F, 32'h0000_010C, "framing error held after the job");
     core_reset(min_reset_ns);
     wait_core_ready();
     status_expect(32'h07FF_FF0F, 32'h0, "framing error cleared by a core reset");
@@ -1318,7 +1374,13 @@ module dcn_tb;
       run_clk();
       run_pclk();
     join_none
-    watchdog_us = 2000;
+    case (test)
+      "edges": watchdog_us = 350;
+      "resets": watchdog_us = 450;
+      "crossing": watchdog_us = 800;
+      "minreset": watchdog_us = 300;
+      default: watchdog_us = 250;
+    endcase
     fork
       begin
         #(watchdog_us * 1us);

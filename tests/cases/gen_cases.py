@@ -68,22 +68,27 @@ def table2_for(reduced, rng):
 
 # CASES
 
-def make_windows(frame, rng):
-    height, width = frame.shape[:2]
+def make_windows(frame, tiles, height, width, rng):
     windows = []
-    for ty, tx in m.tile_order(width, height):
+    for ty, tx in tiles:
         filler = rng.integers(-128, 128, size=(16, 16, m.CHANNELS_IN))
-        windows.append(m.window_of(frame, ty, tx, filler))
+        windows.append(m.window_of(frame, ty, tx, filler, height, width))
     return windows
 
 
-def build_case(name, width, height, frames, style, seed):
+def build_case(name, width, height, tiles, style, seed):
+    """A job of the given tile count; a tall or wide frame is drawn only where its tiles read."""
     rng = np.random.default_rng(seed)
+    order = m.tile_order(width, height, tiles)
     windows = []
-    for _ in range(frames):
-        frame = rng.integers(-128, 128, size=(height, width, m.CHANNELS_IN))
-        windows += make_windows(frame, rng)
-    tiles = m.tile_order(width, height) * frames
+    frames = -(-tiles // ((width // 8) * (height // 8)))
+    for frame_index in range(frames):
+        part = [(ty, tx) for index, (ty, tx) in enumerate(order) if index // ((width // 8) * (height // 8)) == frame_index]
+        rows = min(height, 8 * max(ty for ty, _ in part) + 12)
+        cols = min(width, 8 * max(tx for _, tx in part) + 12)
+        frame = rng.integers(-128, 128, size=(rows, cols, m.CHANNELS_IN))
+        windows += make_windows(frame, part, height, width, rng)
+    tiles = order
     weights1 = rng.integers(-128, 128, size=(m.PASS1_CHANNELS, m.TAPS, m.CHANNELS_IN))
     weights2 = rng.integers(-128, 128, size=(m.PASS2_CHANNELS, m.TAPS, m.CHANNELS_IN))
 
@@ -161,9 +166,10 @@ def write_case(case, folder):
 
 
 CASES = [
-    ("workload", 24, 8, 1, "general", 11),
-    ("edges", 16, 16, 1, "edges", 12),
+    ("workload", 24, 8, 3, "general", 11),
+    ("edges", 16, 16, 4, "edges", 12),
     ("single", 8, 8, 2, "general", 13),
+    ("tall", 8, 4096, 3, "edges", 14),
 ]
 
 
@@ -171,8 +177,8 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--out", default=HERE)
     args = parser.parse_args()
-    for name, width, height, frames, style, seed in CASES:
-        case = build_case(name, width, height, frames, style, seed)
+    for name, width, height, tiles, style, seed in CASES:
+        case = build_case(name, width, height, tiles, style, seed)
         write_case(case, args.out)
         summary = " ".join(f"{k}={v}" for k, v in case["stats"].items())
         print(f"{name}: {width}x{height}, {len(case['windows'])} tiles, {summary}")

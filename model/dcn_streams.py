@@ -50,6 +50,35 @@ def result_words(out):
     return words
 
 
+def result_beats(out, lanes, padding):
+    """Pass-2 beats in schedule order: (pixel, group, LANES bytes), padding lanes from padding()."""
+    beats = []
+    for p in range(m.PIXELS):
+        for g in range(m.groups(m.PASS2_CHANNELS, lanes)):
+            values = []
+            for lane in range(lanes):
+                oc = lanes * g + lane
+                values.append(int(out[p, oc]) if oc < m.PASS2_CHANNELS else padding())
+            beats.append((p, g, values))
+    return beats
+
+
+def pack_beats(beats, lanes):
+    """Result words from beats, dropping the padding channels of the last group."""
+    words = []
+    channels = {}
+    for p, g, values in beats:
+        for lane, value in enumerate(values):
+            oc = lanes * g + lane
+            if oc < m.PASS2_CHANNELS:
+                channels[oc] = value
+        if len(channels) == m.PASS2_CHANNELS:
+            words.append(pack_bytes([channels[oc] for oc in range(32)]))
+            words.append(pack_bytes([channels[oc] for oc in range(32, 64)]))
+            channels = {}
+    return words
+
+
 def unpack_bytes(word, count=32):
     return np.array([((word >> (8 * i)) & 0xFF) - (256 if (word >> (8 * i + 7)) & 1 else 0)
                      for i in range(count)], dtype=np.int64)

@@ -166,6 +166,15 @@ class StreamTest(unittest.TestCase):
         self.assertEqual((words[819 + 3] >> (32 * 5)) & ((1 << 32) - 1), params.table1[29])
         self.assertEqual((words[819 + 8 + 7] >> (32 * 7)) & ((1 << 32) - 1), params.table2[63])
 
+    def test_result_packing_for_every_lane_count(self):
+        rng = np.random.default_rng(5)
+        out = rng.integers(-128, 128, size=(64, 64))
+        for lanes in range(1, 5):
+            beats = s.result_beats(out, lanes, lambda: int(rng.integers(-128, 128)))
+            self.assertEqual(len(beats), 64 * m.groups(64, lanes))
+            self.assertEqual(s.pack_beats(beats, lanes), s.result_words(out))
+        self.assertEqual(m.padded_channels(1, 3), [64, 65])
+
     def test_sigmoid_against_float(self):
         for logit in range(-128, 128):
             exact = 256.0 / (1.0 + np.exp(-logit / 16.0))

@@ -1,0 +1,42 @@
+include = "signoff/dcn_offset.limits.toml"
+design = "designs/dcn_offset.json"
+
+[files]
+synth = "build/dcn_offset/1_synth.v"
+def = "build/dcn_offset/6_final.def"
+gds = "build/dcn_offset/6_final.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["sdc/dcn_offset.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["sdc/dcn_offset.sdc"]
+
+# PORT BUDGETS
+# Each partition keeps 25% of the period on its side of a crossing path, so
+# the outside takes 75%: 682 ps in func.
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.682]
+output_ns = [0.0, 0.682]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 6
+
+# MEMORIES
+[[macro]]
+name = "fakeram7_64x256"
+model = ["sim/macros/fakeram7_64x256.sv"]
+
+[[macro]]
+name = "fakeram7_64x28"
+model = ["sim/macros/fakeram7_64x28.sv"]
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched after the floorplan"

@@ -1,0 +1,42 @@
+include = "signoff/dcn_tile.limits.toml"
+design = "designs/dcn_tile.json"
+
+[files]
+synth = "build/dcn_tile/1_synth.v"
+def = "build/dcn_tile/6_final.def"
+gds = "build/dcn_tile/6_final.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["sdc/dcn_tile.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["sdc/dcn_tile.sdc"]
+
+# PORT BUDGETS
+# Each partition keeps 25% of the period on its side of a crossing path, so
+# the outside takes 75%: 682 ps in func.
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.682]
+output_ns = [0.0, 0.682]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 6
+
+# MEMORIES
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["sim/macros/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["sim/macros/fakeram_256x64.sv"]
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched after the floorplan"

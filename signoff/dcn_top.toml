@@ -1,0 +1,40 @@
+include = "signoff/dcn_top.limits.toml"
+design = "designs/dcn_top.json"
+
+[files]
+synth = "build/dcn_top/1_synth.v"
+def = "build/dcn_top/6_final.def"
+gds = "build/dcn_top/6_final.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["sdc/dcn_top.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["sdc/dcn_top.sdc"]
+
+# MEMORIES
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["sim/macros/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["sim/macros/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["sim/macros/fakeram7_64x256.sv"]
+
+[[macro]]
+name = "fakeram7_64x28"
+model = ["sim/macros/fakeram7_64x28.sv"]
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched after the floorplan"

@@ -64,8 +64,9 @@ module dcn_apb_regs
   logic tile_count_ok;
   logic value_ok;
 
-  assign frame_size_ok = apb_pwdata[2:0] == 3'b000 && apb_pwdata != '0 && apb_pwdata <= 32'd4096;
-  assign tile_count_ok = apb_pwdata != '0 && apb_pwdata <= 32'(MAX_TILES);
+  // Only the fields are judged; the other bits of a write are ignored.
+  assign frame_size_ok = apb_pwdata[2:0] == 3'b000 && apb_pwdata[12:0] != '0 && apb_pwdata[12:0] <= 13'd4096;
+  assign tile_count_ok = apb_pwdata[18:0] != '0 && apb_pwdata[18:0] <= 19'(MAX_TILES);
   assign value_ok = register_index == REG_TILES ? tile_count_ok : frame_size_ok;
 
   // STATUS WORD

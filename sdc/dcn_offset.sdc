@@ -34,9 +34,12 @@ foreach sdc_macro {fakeram7_64x256 fakeram7_64x28} {
 }
 
 # PORT DRIVERS AND LOADS
-# Top-level repeaters drive every pin and take every output.
-set sdc_inputs [delete_from_list [all_inputs] [get_ports clk]]
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y $sdc_inputs
+# Top-level repeaters drive every pin, the clock's too, and take every output.
+# The partition's timing views are written without drivers (SDC_VIEW set),
+# since a view would count the clock driver into every arc.
+if {![info exists ::env(SDC_VIEW)]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 6 [all_outputs]
 
 # PORT BUDGETS
@@ -49,7 +52,7 @@ set_load 6 [all_outputs]
 source /opt/signoff/sdc.tcl
 set sdc_outside [at_mean_arrival clk]
 set sdc_budget [expr {round(0.75 * $sdc_period)}]
-set sdc_data_inputs [delete_from_list $sdc_inputs [get_ports scan_en]]
+set sdc_data_inputs [delete_from_list [all_inputs] [get_ports {clk scan_en}]]
 set_input_delay {*}$sdc_outside -max $sdc_budget $sdc_data_inputs
 set_input_delay {*}$sdc_outside -min 0 $sdc_data_inputs
 set_output_delay {*}$sdc_outside -max $sdc_budget [all_outputs]

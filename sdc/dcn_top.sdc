@@ -55,8 +55,12 @@ set_load 10 $sdc_apb_out
 
 set sdc_scan_in [get_ports scan_in]
 set sdc_scan_out [get_ports scan_out]
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [get_ports {scan_en scan_in rst_n presetn}]
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [get_ports {scan_en scan_in}]
 set_load 10 $sdc_scan_out
+
+# Clocks and resets come in at the west edge beside the APB.
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports {clk pclk}]
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [get_ports {rst_n presetn}]
 
 # PORT BUDGETS
 # Counted from the mean clock arrival at the registers.

@@ -59,6 +59,8 @@ into an ``OR2x2`` it reported::
 
 and make stopped without the pass file.
 
+Excerpts of the logs stand in the tools folder.
+
 Not checked here: hold (clocks are ideal), wires beyond synthesis's estimate,
 and the shift mode's registers behind clock gates. OpenSTA passes no clock
 through a gate whose test enable is held at 1, so in shift mode it lists

@@ -970,8 +970,8 @@ module dcn_tb;
     @(posedge pclk);
     status_expect(32'h07FF_FF0F, 32'h0000_0108, "no job after an APB reset after two jobs");
 
-    // core reset alone after two jobs: a status read and a command during it,
-    // parameters offered from the first cycle after release
+    // core reset alone after two jobs: a status read, a command and geometry
+    // writes during it, parameters offered from the first cycle after release
     where = "core reset after two jobs";
     configure(8, 8, 1);
     @(posedge clk);
@@ -985,13 +985,16 @@ module dcn_tb;
     if (!error) begin
       fail("start during a core reset accepted");
     end
+    write_expect(REG_WIDTH, 32'd16, 1'b0, "width write during a core reset");
+    write_expect(REG_WIDTH, 32'd20, 1'b1, "bad width during a core reset");
+    write_expect(REG_TILES, 32'd0, 1'b1, "bad tiles during a core reset");
     #(min_reset_ns * 1ns);
     core_reset_end();
     fork
       load_params(CASE_SINGLE);
       begin
         @(posedge pclk);
-        read_expect(REG_WIDTH, 32'd8, 1'b0, "width kept by a core reset");
+        read_expect(REG_WIDTH, 32'd16, 1'b0, "width kept by a core reset");
       end
     join
     status_expect(32'h07FF_FF0F, 32'h0000_0008, "after a core reset and a new set");

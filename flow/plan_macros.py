@@ -66,7 +66,8 @@ def plan_tile(outline, lef_dir):
     core_width = core[2] - core[0]
     back_gap = 2 * HALO
     macro_width = 4 * weight_size[0] + 4 * bank_size[0]
-    channel = (core_width - macro_width - 3 * back_gap) / 4
+    # Each of the eight macro origins rounds up to the next site.
+    channel = (core_width - macro_width - 3 * back_gap - 8 * SITE) / 4
     channel = snap(channel, SITE)
     need = max(channel_need(lef_dir, TILE_WEIGHT, weight_size[1]),
                channel_need(lef_dir, TILE_BANK, bank_size[1]))
@@ -83,6 +84,8 @@ def plan_tile(outline, lef_dir):
             placements.append((macro, slot))
         channels.append((x + size[0], slots[0][1], slots[1][0], core[3]))
         x = snap(slots[1][0] + size[0] + back_gap + SITE - 1e-6, SITE, core[0])
+    if placements[-1][1][0] + weight_size[0] > core[2]:
+        sys.exit("tile macro row is wider than the core")
     return placements, channels
 
 

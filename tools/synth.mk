@@ -25,33 +25,50 @@ $(BUILD)/%/1_synth.v: $(BUILD)/%/1_synth.inputs
 	@cat $(@D)/1_synth.summary.rpt
 
 # EQUIVALENCE
-# eqcheck refuses a path through a link and inputs in its working folder, so it
-# runs in the real build folder, with its inputs one folder below.
-eqcheck_dir = $(realpath $(BUILD))/$(1)/1_eqcheck
+# The synthesized netlist, and the placed one with its scan chains. eqcheck
+# refuses a path through a link and inputs in its working folder, so it runs
+# in the real build folder, with its inputs one folder below. The placed
+# netlist's scan outputs are taken off it and off the reference, since the RTL
+# ties them low; its tap cells have no function.
+eqcheck_dir = $(realpath $(BUILD))/$(1)/$(2)_eqcheck
 comma := ,
 eqcheck_list = $(subst ' ','$(comma) ',$(strip $(foreach item,$(1),'$(item)')))
+eqcheck_scan_1_synth :=
+eqcheck_scan_3_place := scan_out
+eqcheck_ignored_1_synth :=
+eqcheck_ignored_3_place := TAPCELL_ASAP7_75t_R TAPCELL_ASAP7_75t_L TAPCELL_ASAP7_75t_SL
 
-$(BUILD)/%/1_eqcheck.inputs: $(BUILD)/%/1_synth.v tools/eqcheck.yaml.in FORCE
-	$(call content_stamp,$(BUILD)/$*/1_synth.v $(call rtl_of,$*) tools/eqcheck.yaml.in $(SLOW_LIBS) $(MACRO_LIBS),$(eqcheck_version) $(gatesyn_version) $($*_CLOCKS) $($*_BOXES) $(EQCHECK_BUDGET_S))
+define eqcheck_stage
+$$(BUILD)/%/$(1)_eqcheck.inputs: $$(BUILD)/%/$(1).v $$(BUILD)/%/1_synth.v tools/eqcheck.yaml.in FORCE
+	$$(call content_stamp,$$(BUILD)/$$*/$(1).v $$(call rtl_of,$$*) tools/eqcheck.yaml.in scripts/drop_output.py $$(SLOW_LIBS) $$(MACRO_LIBS),$$(eqcheck_version) $$(gatesyn_version) $$($$*_CLOCKS) $$($$*_BOXES) $$(EQCHECK_BUDGET_S))
 
-$(BUILD)/%/1_eqcheck.pass: $(BUILD)/%/1_eqcheck.inputs
-	@rm -f $@
-	@rm -rf $(call eqcheck_dir,$*) && mkdir -p $(call eqcheck_dir,$*)/in
-	@cp $(BUILD)/$*/1_synth.v $(call eqcheck_dir,$*)/in/net.v
-	@cp -r $(BUILD)/$*/1_synth.stages $(call eqcheck_dir,$*)/in/st
-	@$(GATESYN) ref --top $* $(addprefix --lib ,$(SLOW_LIBS) $(MACRO_LIBS)) $(addprefix --blackbox ,$($*_BOXES)) \
-	  --threads $(THREADS) -o $(call eqcheck_dir,$*)/in/ref.v --findings $(call eqcheck_dir,$*)/in/ref.findings \
-	  $(call rtl_of,$*) > $(call eqcheck_dir,$*)/ref.log 2>&1 || { tail -20 $(call eqcheck_dir,$*)/ref.log; exit 1; }
-	@sed -e "s|@TOP@|$*|g" \
-	  -e "s|@LIBS@|$(call eqcheck_list,$(SLOW_LIBS) $(MACRO_LIBS))|" \
-	  -e "s|@CLOCKS@|$(call eqcheck_list,$($*_CLOCKS))|" \
-	  -e "s|@CONTROL_RULE@|$(if $(word 2,$($*_CLOCKS)),off,on)|" \
-	  -e "s|@BUDGET@|$(EQCHECK_BUDGET_S)|" -e "s|@THREADS@|$(THREADS)|" \
-	  tools/eqcheck.yaml.in > $(call eqcheck_dir,$*)/job.yaml
-	@echo "equivalence of $*: $(call eqcheck_dir,$*)/eqcheck.out"
-	@cd $(call eqcheck_dir,$*) && $(EQCHECK) --config job.yaml > eqcheck.out 2>&1; status=$$?; \
-	  if [ $$status -ne 0 ]; then grep -h 'diagnosis\|Verdict' eqcheck.out; echo "equivalence of $* failed, exit $$status" >&2; exit 1; fi
-	@grep -h 'Verdict' $(call eqcheck_dir,$*)/eqcheck.out > $@
+$$(BUILD)/%/$(1)_eqcheck.pass: $$(BUILD)/%/$(1)_eqcheck.inputs
+	@rm -f $$@
+	@rm -rf $$(call eqcheck_dir,$$*,$(1)) && mkdir -p $$(call eqcheck_dir,$$*,$(1))/in
+	@cp $$(BUILD)/$$*/$(1).v $$(call eqcheck_dir,$$*,$(1))/in/net.v
+	@$$(foreach port,$$(eqcheck_scan_$(1)),python3 scripts/drop_output.py $$(BUILD)/$$*/$(1).v $$* $$(port) $$(call eqcheck_dir,$$*,$(1))/in/net.v &&) true
+	@cp -r $$(BUILD)/$$*/1_synth.stages $$(call eqcheck_dir,$$*,$(1))/in/st
+	@$$(GATESYN) ref --top $$* $$(addprefix --lib ,$$(SLOW_LIBS) $$(MACRO_LIBS)) $$(addprefix --blackbox ,$$($$*_BOXES)) \
+	  $$(addprefix --remove-port ,$$(eqcheck_scan_$(1))) --threads $$(THREADS) \
+	  -o $$(call eqcheck_dir,$$*,$(1))/in/ref.v --findings $$(call eqcheck_dir,$$*,$(1))/in/ref.findings \
+	  $$(call rtl_of,$$*) > $$(call eqcheck_dir,$$*,$(1))/ref.log 2>&1 || { tail -20 $$(call eqcheck_dir,$$*,$(1))/ref.log; exit 1; }
+	@sed -e "s|@TOP@|$$*|g" \
+	  -e "s|@LIBS@|$$(call eqcheck_list,$$(SLOW_LIBS) $$(MACRO_LIBS))|" \
+	  -e "s|@CLOCKS@|$$(call eqcheck_list,$$($$*_CLOCKS))|" \
+	  -e "s|@CONTROL_RULE@|$$(if $$(word 2,$$($$*_CLOCKS)),off,on)|" \
+	  -e "s|@IGNORED@|$$(call eqcheck_list,$$(eqcheck_ignored_$(1)))|" \
+	  -e "s|@BUDGET@|$$(EQCHECK_BUDGET_S)|" -e "s|@THREADS@|$$(THREADS)|" \
+	  tools/eqcheck.yaml.in > $$(call eqcheck_dir,$$*,$(1))/job.yaml
+	@echo "equivalence of $$* $(1): $$(call eqcheck_dir,$$*,$(1))/eqcheck.out"
+	@cd $$(call eqcheck_dir,$$*,$(1)) && $$(EQCHECK) --config job.yaml > eqcheck.out 2>&1; status=$$$$?; \
+	  if [ $$$$status -ne 0 ]; then grep -h 'diagnosis\|Verdict' eqcheck.out; echo "equivalence of $$* $(1) failed, exit $$$$status" >&2; exit 1; fi
+	@grep -h 'Verdict' $$(call eqcheck_dir,$$*,$(1))/eqcheck.out > $$@
+endef
+$(eval $(call eqcheck_stage,1_synth))
+$(eval $(call eqcheck_stage,3_place))
 
-eqcheck-%: $(BUILD)/%/1_eqcheck.pass
+eqcheck-%: $(BUILD)/%/1_synth_eqcheck.pass
+	@cat $<
+
+eqcheck-place-%: $(BUILD)/%/3_place_eqcheck.pass
 	@cat $<

@@ -6,8 +6,9 @@ FLOW_HOME ?= /opt/orfs/flow
 
 .DELETE_ON_ERROR:
 .SECONDEXPANSION:
-.NOTINTERMEDIATE: $(BUILD)/%/1_synth.inputs $(BUILD)/%/1_eqcheck.inputs $(BUILD)/%/1_eqcheck.pass $(BUILD)/%/1_synth.timing.rpt
-.PHONY: synth synth-all eqcheck eqcheck-all timing timing-all floorplan place FORCE
+.NOTINTERMEDIATE: $(BUILD)/%/1_synth.inputs $(BUILD)/%/1_synth_eqcheck.inputs $(BUILD)/%/1_synth_eqcheck.pass \
+  $(BUILD)/%/3_place_eqcheck.inputs $(BUILD)/%/3_place_eqcheck.pass $(BUILD)/%/1_synth.timing.rpt
+.PHONY: synth synth-all eqcheck eqcheck-all eqcheck-place timing timing-all floorplan place FORCE
 FORCE:
 
 # LEVELS
@@ -50,6 +51,7 @@ synth: $(BUILD)/$(LEVEL)/1_synth.v
 synth-all: $(foreach level,$(LEVELS),$(BUILD)/$(level)/1_synth.v)
 eqcheck: eqcheck-$(LEVEL)
 eqcheck-all: $(addprefix eqcheck-,$(LEVELS))
+eqcheck-place: eqcheck-place-$(LEVEL)
 include tools/synth.mk
 
 # PRE-LAYOUT TIMING
@@ -75,6 +77,10 @@ $(BUILD)/%/1_synth.timing.rpt: $(BUILD)/%/1_synth.v sdc/%.sdc scripts/sta_synth.
 # Floorplan and placement rules come from tools/layout.mk.
 floorplan: $(BUILD)/$(LEVEL)/2_floorplan.odb
 place: $(BUILD)/$(LEVEL)/3_place.odb
+
+# Placement writes its netlist beside the database.
+$(BUILD)/%/3_place.v: $(BUILD)/%/3_place.odb
+	@test -f $@
 -include tools/layout.mk
 ifeq ($(wildcard tools/layout.mk),)
 $(BUILD)/%/2_floorplan.odb $(BUILD)/%/3_place.odb:

@@ -59,6 +59,11 @@ into an ``OR2x2`` it reported::
 
 and make stopped without the pass file.
 
+The placed tile netlist of the layout flow (2,251 scan flops on four chains,
+1,917 tap cells) also proved equal to the tile RTL of ``d0fd148`` with
+``make eqcheck-place-dcn_tile``, with its scan outputs taken off both sides
+and ``scan_en`` at 0.
+
 Excerpts of the logs stand in the tools folder.
 
 Not checked here: hold (clocks are ideal), wires beyond synthesis's estimate,

@@ -43,6 +43,15 @@ Paths nearest their limit, by the estimate:
   clocks ``u_sequencer.last_tile``, +117.9 ps. The APB-to-core crossing
   paths keep +338 ps under their 909 ps bound.
 
+A rerun at ``ef2a5b7``, after the APB geometry-write change, gave the same
+partitions and 5,891 top cells. Its nearest top paths by the estimate start
+at the stream inputs: ``feat_valid`` to ``u_feature_ingress.windows_left[18]``
+(+3.4 ps) and ``wgt_valid`` to ``u_weight_ingress.oc[3]`` (+4.0 ps). Each
+passes nine gates after the 360 ps input budget (+150 ps and +139 ps by ideal
+clocks). They hold for now, but they are the first to watch once the north
+band's wires are real, and a flop at each valid pin would take them off the
+ports.
+
 No path needs an RTL change before layout. SLVT stays far under its 28% share
 with the synthesis setting that counts an SLVT cell 20% larger than its LVT
 twin; at the stock 4% the same tile took 11.2% SLVT for the same estimate. All three levels are below

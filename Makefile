@@ -73,6 +73,14 @@ $(BUILD)/%/1_synth.timing.rpt: $(BUILD)/%/1_synth.v sdc/%.sdc scripts/sta_synth.
 	done
 	@mv $@.new $@
 
+# EARLY SIGN-OFF
+# Constraints and exceptions of each mode, held to the limits on the synthesized netlist.
+.PHONY: early early-all
+early: early-$(LEVEL)
+early-all: $(addprefix early-,$(LEVELS))
+early-%: $(BUILD)/%/1_synth.v
+	signoff run signoff/$*.toml --early $<
+
 # LAYOUT
 # Floorplan and placement rules come from tools/layout.mk.
 floorplan: $(BUILD)/$(LEVEL)/2_floorplan.odb

@@ -15,6 +15,37 @@ sdc = ["sdc/dcn_top.sdc"]
 name = "shift"
 sdc = ["sdc/dcn_top.sdc"]
 
+# PARTITIONS
+[[macro]]
+name = "dcn_tile"
+lef = "build/dcn_tile/dcn_tile.lef"
+
+[[macro]]
+name = "dcn_offset"
+lef = "build/dcn_offset/dcn_offset.lef"
+
+# CLOCK AND RESET PINS
+# The chip's clock and reset buffers drive these pins.
+[[timing.port]]
+name = "clk"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "pclk"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "rst_n"
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "presetn"
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
 # MEMORIES
 [[macro]]
 name = "fakeregfile_128x64"

@@ -762,6 +762,7 @@ module dcn_tb;
   // fills and the sequencer must stop),
   // a start before any window is offered, and the next job's window offered
   // while the current job runs: exactly the tile count is taken per job.
+  // The second job starves between its two tiles.
   task automatic run_stream();
     longint taken_at_end;
     wgt_gap = 20 + 20 * (seed % 2);
@@ -790,14 +791,22 @@ module dcn_tb;
     if (feat_taken != taken_at_end) begin
       fail("stream: feature words taken with no job running");
     end
+    // two tiles, the second window only after the first tile has ended
     @(posedge pclk);
-    start_expect(1, 1'b0, "stream job 2");
+    write_expect(REG_TILES, 32'd2, 1'b0, "stream tiles");
+    start_expect(2, 1'b0, "stream job 2");
     queue_results(CASE_SINGLE, 1, 1);
+    queue_results(CASE_SINGLE, 0, 1);
     wait_clk(300);
     res_block = 4000;
+    while (tiles_seen < 1) @(posedge clk);
+    wait_clk(3000);
+    @(posedge pclk);
+    status_expect(32'h07FF_FF0F, 32'h0000_0109, "stream job 2 waiting for its second window");
+    queue_windows(CASE_SINGLE, 0, 1);
     wait_job(80000, "stream job 2");
-    if (feat_taken != 2 * WINDOW_WORDS) begin
-      fail($sformatf("stream: two jobs took %0d feature words", feat_taken));
+    if (feat_taken != 3 * WINDOW_WORDS) begin
+      fail($sformatf("stream: two jobs of three tiles took %0d feature words", feat_taken));
     end
     wgt_gap = 0;
     feat_gap = 0;
@@ -916,6 +925,42 @@ module dcn_tb;
     @(posedge pclk);
     status_expect(32'h07FF_FF0F, 32'h0000_0208, "after the apb job and a new set");
     run_job(CASE_SINGLE, 1, 1, 8, 8, "apb job after refusals");
+
+    // a start meeting word 0 of a new parameter set, swept over clk cycles:
+    // either the start wins and no word moves while busy, or word 0 is taken
+    // and the start is refused
+    for (int step = 0; step < 22; step++) begin
+      where = $sformatf("start against word 0, step %0d", step);
+      params_before = wgt_taken;
+      @(posedge pclk);
+      fork
+        start_command(1, error);
+        begin
+          #((pclk_ns + step * period_ns) * 1ns);
+          queue_params(CASE_SINGLE, -1);
+        end
+      join
+      wait_clk(40);
+      @(posedge pclk);
+      read_status(status);
+      if (!error) begin
+        if (!status[BUSY] || wgt_taken != params_before) begin
+          fail($sformatf("start accepted against a new set: status %h, %0d words taken", status,
+                         wgt_taken - params_before));
+        end
+        core_reset(min_reset_ns);
+        load_params(CASE_SINGLE);
+      end else begin
+        if (status[BUSY] || wgt_taken == params_before) begin
+          fail($sformatf("start refused against a new set: status %h, %0d words taken", status,
+                         wgt_taken - params_before));
+        end
+        wait_params_taken(params_before + PARAM_WORDS, 4000);
+      end
+      $display("start against word 0, step %0d: %s", step, error ? "refused" : "accepted");
+    end
+    configure(8, 8, 1);
+    run_job(CASE_SINGLE, 0, 1, 8, 8, "apb job after the sweep");
   endtask
 
   // RUN: RESETS

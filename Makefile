@@ -94,3 +94,11 @@ ifeq ($(wildcard tools/layout.mk),)
 $(BUILD)/%/2_floorplan.odb $(BUILD)/%/3_place.odb:
 	@echo "$@: the layout rules (tools/layout.mk) are not in place" >&2; exit 1
 endif
+
+# CONTINUOUS INTEGRATION
+# The checks of every landing, from a clean checkout (.ci/run); the steps are in scripts/ci.mk.
+.PHONY: ci
+ci:
+	@mkdir -p $(BUILD)
+	@python3 scripts/ci.py
+include scripts/ci.mk

@@ -1,0 +1,82 @@
+#!/usr/bin/env python3
+import subprocess
+import sys
+import threading
+import time
+from pathlib import Path
+
+LOGS = Path("build/ci/logs")
+STEP_LIMIT_S = 1800
+MAKE_SETTINGS = ["THREADS=4", "LAYOUT_THREADS=4", "EQCHECK_BUDGET_S=1200"]
+
+# STEPS
+# Each lane runs its steps in order, and the lanes run side by side. A step is
+# a make target; a failed step fails CI, and the steps after it still run.
+LANES = [
+    [
+        ("generated files", "ci-generated"),
+        ("flow of dcn_tile", "ci-flow-dcn_tile"),
+        ("layout checks of dcn_tile", "ci-layout-dcn_tile"),
+        ("constraint matches of dcn_tile", "ci-constraints-dcn_tile"),
+        ("floorplan and scan targets of dcn_tile", "ci-floorplan-dcn_tile"),
+        ("equivalence of placed dcn_tile", "eqcheck-place-dcn_tile"),
+        ("early sign-off of dcn_tile", "ci-early-dcn_tile"),
+        ("early sign-off of dcn_offset", "ci-early-dcn_offset"),
+        ("early sign-off of dcn_top", "ci-early-dcn_top"),
+    ],
+    [("sign-off of dcn_tile", "ci-signoff-dcn_tile")],
+    [("sign-off of dcn_offset", "ci-signoff-dcn_offset")],
+    [("sign-off of dcn_top", "ci-signoff-dcn_top")],
+]
+
+results = []
+printing = threading.Lock()
+
+
+def run_step(name, target):
+    log = LOGS / f"{target}.log"
+    start = time.monotonic()
+    with open(log, "w") as out:
+        try:
+            status = subprocess.run(["make", "--no-print-directory", target, *MAKE_SETTINGS],
+                                    stdout=out, stderr=subprocess.STDOUT, stdin=subprocess.DEVNULL,
+                                    timeout=STEP_LIMIT_S).returncode
+        except subprocess.TimeoutExpired:
+            out.write(f"\nstopped after {STEP_LIMIT_S} s\n")
+            status = "time-out"
+    seconds = time.monotonic() - start
+    passed = status == 0
+    with printing:
+        results.append(passed)
+        print(f"{'PASS' if passed else 'FAIL'} {name}: {seconds:.0f} s, {log}", flush=True)
+        if not passed:
+            for line in log.read_text(errors="replace").splitlines()[-15:]:
+                print(f"    {line}")
+            print(f"    exit {status}", flush=True)
+
+
+def run_lane(steps):
+    for name, target in steps:
+        run_step(name, target)
+
+
+def main():
+    LOGS.mkdir(parents=True, exist_ok=True)
+    start = time.monotonic()
+    threads = [threading.Thread(target=run_lane, args=(lane,)) for lane in LANES]
+    for thread in threads:
+        thread.start()
+    for thread in threads:
+        thread.join()
+    failed = results.count(False)
+    expected = sum(len(lane) for lane in LANES)
+    if len(results) != expected:
+        print(f"{expected - len(results)} steps did not report")
+        failed += expected - len(results)
+    print(f"CI took {time.monotonic() - start:.0f} s")
+    print(f"{results.count(True)} passed, {failed} failed")
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

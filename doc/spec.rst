@@ -127,6 +127,56 @@ buffer happens within three cycles of its command, and the first pass-1 write
 of the next tile comes much later.
 
 Cycles of compute per output tile are ``576 (ceil(27/L) + ceil(64/L))``.
+The bound is 28,000 cycles at two lanes, scaled by ``2/L``.
+
+=======  ==============  =======  =================================
+LANES    compute cycles  bound    left for the pass-1 drain
+=======  ==============  =======  =================================
+1        52,416          56,000   3,584
+2        26,496          28,000   1,504
+3        17,856          18,667   811
+4        13,248          14,000   752
+=======  ==============  =======  =================================
+
+The engine is built with four lanes. The pass-1 drain is the only overhead
+of a tile in steady state, because the next tile's pass 1 follows the last
+pass-2 command at once and its window is loaded while the current tile runs.
+The workload run of the testbench measures 13,288 cycles between the last
+result words of consecutive tiles, so the drain is 40 cycles.
+
+Sizes
+=====
+
+The plan's cell counts were estimates. The lane count was set from the first
+synthesis of the tile at the slow corner, which gave these counts, memories
+and clock gates included:
+
+=======  ======  =====
+LANES    cells   flops
+=======  ======  =====
+1        11,890  1,542
+2        13,258  1,778
+3        15,402  2,016
+4        16,180  2,251
+=======  ======  =====
+
+Four lanes bring the tile nearest its planned 22,000 cells, and no level was
+given logic to meet a figure. The planned sizes are corrected to the first
+synthesis at four lanes (``runs/synthesis.rst``):
+
+=============  =============  ================  ==========
+level          planned        first synthesis   instances
+=============  =============  ================  ==========
+``dcn_tile``   22,000         15,239            4
+``dcn_offset`` 19,000         7,786             1
+``dcn_top``    11,000         5,882             1
+engine         118,000        74,624
+=============  =============  ================  ==========
+
+The engine is therefore about 75,000 cells after synthesis. Scan, clock
+trees, hold buffers and repair add to this in layout, and the placed figures
+stand in ``runs/``. The sign-off limits hold each level to at most 1.5 times
+its locked cell figure, which these counts meet with room.
 
 Weight store map
 ----------------
@@ -261,6 +311,171 @@ Tags (pass, pixel, group, end) go into a FIFO when a group's last broadcast
 leaves and come out when its partial sums arrive, so the round trip's latency
 is not built into the offset partition. A pipeline stage on the partial-sum
 wires at the top changes nothing.
+
+Clocks, resets and crossings
+============================
+
+``clk`` and ``pclk`` are asynchronous, and the partitions have ``clk``
+only, so every crossing is in the top level.
+
+=================================  ==========================================================
+crossing                           scheme
+=================================  ==========================================================
+``rst_n``, ``presetn``             two-flop synchronizer in the reset's own domain, on
+                                   assertion as well as release
+command (``pclk`` to ``clk``)      level request and acknowledge, each through a two-flop
+                                   synchronizer; the command word and the geometry are held
+                                   while the request is up; the acknowledge carries an
+                                   accepted or refused bit
+status snapshot (``clk`` to        level request and acknowledge; the snapshot is loaded in
+``pclk``)                          one core cycle and held while the acknowledge is up
+core-in-reset (``clk`` to          two-flop synchronizer
+``pclk``)
+=================================  ==========================================================
+
+Both resets are synchronized on assertion too. A reset that gated the stream
+ports asynchronously would change ``res_valid`` inside the vector unit's setup
+window, and an APB reset that reached the geometry flops before the request
+flop could start a job with reset geometry, and neither shows in timing
+analysis. The synchronized core reset first closes every stream port from a
+register, and the top level's logic and the partitions' reset inputs follow
+one cycle later. On release the partitions run first and the ports reopen
+last. The cycle tables and the minimum reset lengths are in the interface
+document, section Resets.
+
+The core acts on a rising edge of its synchronized command request only, and
+its edge flop follows the request through the core's own reset. A falling
+request is never a command, so a reset of one domain alone can neither create
+nor repeat a command. Every request is answered, so APB never waits on a
+refused command.
+
+Floorplan
+=========
+
+The strip lies between the shared SRAM slices (north) and the vector unit
+(south). From west to east it holds a narrow top-level region for the APB,
+resets, clock entry and scan, then ``u_tile0``, ``u_tile1``, ``u_offset``,
+``u_tile2`` and ``u_tile3``. Tiles 2 and 3 are mirrored (MY) copies of the one
+hardened tile, so every tile's broadcast and partial-sum pins face the offset
+partition. A north band carries the stream ingress and distribution and a
+south band the broadcast and partial-sum wires, the sequencer next to the
+offset partition and the result packer. Only M7 is free above a partition and
+it runs north-south, so every east-west top-level wire runs in the bands.
+
+Partition outlines follow from the synthesized area at the utilization
+targets (46% for the tile, 50% for the offset partition, standard cells and
+memories over the core). Both partitions share one height, and the widths
+follow. The floorplan scripts derive the outline from the netlist, so the
+figures below are those of the placed partitions recorded in ``runs/``.
+
+Inside a tile the eight memories form one row along the north edge as facing
+pairs, with their pin edges towards a logic channel between them: the weight
+pairs at the two ends and the feature bank pairs in the middle, above the
+corner crossbar. No memory is turned by 90 degrees, because their pins are on
+M4. Each channel leaves room for about five hold buffers on every memory
+input. The feature and weight write pins lie on the north edge above their
+channels, and the broadcast and partial-sum pins on the south edge, on the
+side towards the offset partition.
+
+In the offset partition the 64x256 buffer sits in the north half and the two
+requantization tables next to the reduction. Broadcast and partial-sum pins
+are on the south edge, west half for tiles 0 and 1 and east half for tiles 2
+and 3.
+
+Channels between partitions are 10 um wide against the 12 um allowed.
+
+Clock tree
+==========
+
+The clock enters at the west edge. A top-level spine runs along the north band
+to the middle of the strip, and balanced branches reach each partition's clock
+pin (at the middle of its north edge) and the top level's register groups.
+This keeps the offset partition and the tiles at one latency, which the
+broadcast and partial-sum paths need. Inside a partition the memories' clock
+pins join the register tree, and port registers stay within the kit's port
+skew of the mean arrival.
+
+Clock gates (``ICGx1`` with ``scan_en`` on the test enable) stand behind the
+wrapper ``dcn_clock_gate`` on the pipeline stages of the tiles, the sigmoid,
+requantization and row registers of the offset partition, and the FIFO,
+stream port, status and geometry registers of the top level.
+
+Power grid
+==========
+
+A partition uses M1 to M6: M1 and M2 rails, M5 and M6 straps, and its supply
+pins on M6. The top puts M7 straps over the whole strip and joins the
+partitions' M6 pins. The top is fed where the chip's M8 straps land on its M7
+straps; the integration notes give that pitch. The static drop of 3% per rail
+is shared out as 1.0% inside each partition and 2.0% in the top level's grid,
+with the memory powers of the requirements (3 mW per 128x64, 4 mW per 256x64,
+5 mW per 64x256 and 1 mW per 64x28).
+
+Scan
+====
+
+Scan flops replace the plain flops after the floorplan, and chains are
+stitched by location after global placement: four chains in each partition,
+and eight at the top that join the partitions' chains and the top level's own
+flops on the west edge, with a lockup latch wherever a chain leaves one clock
+tree for another. Reset synchronizers and the first stages of synchronizers
+are not on chains. ``scan_en`` is held low in functional mode and opens every
+clock gate in shift.
+
+ECO readiness
+=============
+
+The first ECO zeroes the weight of every out-of-frame corner instead of moving
+it to its clamped neighbour. It changes only the weights at E3 and uses the
+four out-of-frame flags that the base revision registers at E2. E2 and E3 keep
+at least 60 ps of setup slack at SS for it.
+
+The second ECO adds a sticky saturation flag. The requantization's saturation
+pulse leaves the offset partition on ``spare_out[0]``, the flag takes a spare
+bit of the status snapshot (``STATUS[4]``), and its clear takes a spare bit of
+the command word (``COMMAND[1]``), so the ECO adds no synchronizer. The pulse
+counts only real channels: below 27 in pass 1 and below 64 in pass 2, because
+the padding channels' weights are never written and hold power-up contents.
+A saturation in the same cycle as a clear leaves the flag set, and a core
+reset clears it. The clear is a command without the start bit, which the core
+accepts during a job.
+
+Each partition keeps ``spare_in[1:0]`` and ``spare_out[1:0]`` from freeze,
+tied off with a keep attribute, and spare cells are placed near the
+corner-weight generator and the requantization.
+
+Verification
+============
+
+The reference model (``model/dcn_model.py``) is bit-exact with this
+specification for both passes, the frame clamp of both revisions and the
+sigmoid. The test cases in ``tests/cases`` are generated from it. The
+self-checking top-level testbench (``tb/dcn_tb.sv``) drives only the top
+level's ports and compares every result word with the model. Its runs are:
+
+==============  ===================================================================
+run             what it covers
+==============  ===================================================================
+``workload``    parameter load and three tiles with sustained streams; prints
+                ``FIGURE tile_cycles`` and ``FIGURE lanes``; the activity for power
+``edges``       four corner tiles whose offsets reach past every frame edge
+``stream``      back-pressure on results, gaps on both input streams, windows offered
+                beyond the tile count
+``apb``         every refused access, commands while busy and during a parameter
+                load, back-to-back writes after a start
+``resets``      each reset alone in mid-traffic, an access and a stream transfer in
+                the first cycle after it ends, the next job
+``crossing``    a reset in each cycle of a command crossing, in both domains
+``status``      status polled in every ``pclk`` phase across a job end, a new start
+                and a core reset
+``minreset``    both resets at their minimum length from a random start state,
+                alone and together
+==============  ===================================================================
+
+Assertions in the RTL check that every sample reaches its tile's masked
+sample exactly nine cycles after its offset-buffer read, in every tile, and
+that the four tiles' partial sums arrive in the same cycle. The top level
+prints ``FIGURE sample_latency`` once per job from that check.
 
 Sigmoid unit
 ============

@@ -50,7 +50,8 @@ $(LAYOUT_BUILD)/$(1)/macro_plan.csv: $(LAYOUT_BUILD)/$(1)/2_1_outline.odb $(LAYO
 
 $(LAYOUT_BUILD)/$(1)/floorplan.stamp: $(LAYOUT_BUILD)/$(1)/2_1_outline.odb $(LAYOUT_BUILD)/$(1)/macro_plan.csv \
     $(layout_common) $(LAYOUT_FLOW)/$(1).cfg.tcl $(LAYOUT_FLOW)/finish_floorplan.tcl $(LAYOUT_FLOW)/macros.tcl \
-    $(LAYOUT_FLOW)/pins.tcl $(LAYOUT_FLOW)/taps.tcl $(LAYOUT_FLOW)/pdn.tcl $(LAYOUT_FLOW)/scan_swap.tcl FORCE
+    $(LAYOUT_FLOW)/pins.tcl $(LAYOUT_FLOW)/taps.tcl $(LAYOUT_FLOW)/pdn.tcl $(LAYOUT_FLOW)/scan_swap.tcl \
+    $(LAYOUT_FLOW)/regions.tcl FORCE
 	$$(layout_stamp)
 
 $(LAYOUT_BUILD)/$(1)/2_floorplan.odb: $(LAYOUT_BUILD)/$(1)/floorplan.stamp
@@ -59,7 +60,8 @@ $(LAYOUT_BUILD)/$(1)/2_floorplan.odb: $(LAYOUT_BUILD)/$(1)/floorplan.stamp
 	  || (tail -5 $(LAYOUT_BUILD)/$(1)/2_floorplan.log; exit 1)
 
 $(LAYOUT_BUILD)/$(1)/place.stamp: $(LAYOUT_BUILD)/$(1)/2_floorplan.odb $(layout_common) $(LAYOUT_FLOW)/$(1).cfg.tcl \
-    $(LAYOUT_FLOW)/place.tcl $(LAYOUT_FLOW)/scan_stitch.tcl FORCE
+    $(LAYOUT_FLOW)/place.tcl $(LAYOUT_FLOW)/scan_stitch.tcl $(LAYOUT_SDC_DIR)/$(1).sdc \
+    $(if $(filter dcn_top,$(1)),$(addsuffix _slow.lib,$(layout_views)) $(addsuffix _fast.lib,$(layout_views))) FORCE
 	$$(layout_stamp)
 
 $(LAYOUT_BUILD)/$(1)/3_place.odb: $(LAYOUT_BUILD)/$(1)/place.stamp
@@ -67,7 +69,7 @@ $(LAYOUT_BUILD)/$(1)/3_place.odb: $(LAYOUT_BUILD)/$(1)/place.stamp
 	  $(LAYOUT_TOOL) -exit $(LAYOUT_FLOW)/place.tcl > $(LAYOUT_BUILD)/$(1)/3_place.log 2>&1 \
 	  || (tail -5 $(LAYOUT_BUILD)/$(1)/3_place.log; exit 1)
 
-$(LAYOUT_BUILD)/$(1)/3_place_figures.txt: $(LAYOUT_BUILD)/$(1)/3_place.odb $(LAYOUT_FLOW)/report.tcl
+$(LAYOUT_BUILD)/$(1)/3_place_figures.txt: $(LAYOUT_BUILD)/$(1)/3_place.odb $(LAYOUT_FLOW)/report.tcl $(LAYOUT_SDC_DIR)/$(1).sdc
 	$(call layout_env,$(1)) IN_DB=$(CURDIR)/$(LAYOUT_BUILD)/$(1)/3_place.odb STAGE=3_place \
 	  $(LAYOUT_TOOL) -exit $(LAYOUT_FLOW)/report.tcl > $(LAYOUT_BUILD)/$(1)/3_place_report.log 2>&1 \
 	  || (tail -5 $(LAYOUT_BUILD)/$(1)/3_place_report.log; exit 1)
@@ -89,11 +91,21 @@ endef
 $(foreach level,$(LAYOUT_LEVELS),$(eval $(call layout_level,$(level))))
 
 # PARTITION ABSTRACTS FOR THE TOP
+# LEF and slow view in one session, the fast view in another, each from the
+# constraints without port drivers (SDC_VIEW).
 define layout_abstract
-$(LAYOUT_BUILD)/$(1)/$(1).lef: $(LAYOUT_BUILD)/$(1)/3_place.odb $(LAYOUT_FLOW)/abstract.tcl
-	$(call layout_env,$(1)) IN_DB=$(CURDIR)/$(LAYOUT_BUILD)/$(1)/3_place.odb \
-	  $(LAYOUT_TOOL) -exit $(LAYOUT_FLOW)/abstract.tcl > $(LAYOUT_BUILD)/$(1)/abstract.log 2>&1 \
-	  || (tail -5 $(LAYOUT_BUILD)/$(1)/abstract.log; exit 1)
+$(LAYOUT_BUILD)/$(1)/$(1).lef $(LAYOUT_BUILD)/$(1)/$(1)_slow.lib &: $(LAYOUT_BUILD)/$(1)/3_place.odb $(layout_common) $(LAYOUT_FLOW)/abstract.tcl $(LAYOUT_SDC_DIR)/$(1).sdc
+	$(call layout_env,$(1)) SDC_VIEW=1 CORNER=slow IN_DB=$(CURDIR)/$(LAYOUT_BUILD)/$(1)/3_place.odb \
+	  $(LAYOUT_TOOL) -exit $(LAYOUT_FLOW)/abstract.tcl > $(LAYOUT_BUILD)/$(1)/abstract_slow.log 2>&1 \
+	  || (tail -5 $(LAYOUT_BUILD)/$(1)/abstract_slow.log; exit 1)
+
+$(LAYOUT_BUILD)/$(1)/$(1)_fast.lib: $(LAYOUT_BUILD)/$(1)/3_place.odb $(layout_common) $(LAYOUT_FLOW)/abstract.tcl $(LAYOUT_SDC_DIR)/$(1).sdc
+	$(call layout_env,$(1)) SDC_VIEW=1 CORNER=fast IN_DB=$(CURDIR)/$(LAYOUT_BUILD)/$(1)/3_place.odb \
+	  $(LAYOUT_TOOL) -exit $(LAYOUT_FLOW)/abstract.tcl > $(LAYOUT_BUILD)/$(1)/abstract_fast.log 2>&1 \
+	  || (tail -5 $(LAYOUT_BUILD)/$(1)/abstract_fast.log; exit 1)
+
+layout-views-$(1): $(LAYOUT_BUILD)/$(1)/$(1).lef $(LAYOUT_BUILD)/$(1)/$(1)_slow.lib $(LAYOUT_BUILD)/$(1)/$(1)_fast.lib
+.PHONY: layout-views-$(1)
 endef
 $(foreach p,$(LAYOUT_PARTITIONS),$(eval $(call layout_abstract,$(p))))
 

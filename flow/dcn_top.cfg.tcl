@@ -37,6 +37,15 @@ set pin_plan {
   {res_             south inst:u_offset:0.02:0.98}
 }
 
+# REGIONS
+# Stream control registers sit in the north band above the offset partition,
+# next to the handshake pins, from where fw_valid and fw_window reach all four
+# tiles. Placed freely, the window count went to the west region beside the
+# APB registers, 400 um from feat_valid. Data registers stay above their tiles.
+set register_regions {
+  {stream_control north u_offset 20.0 {u_feature_ingress.* u_weight_ingress.*} {*.fw_data* *.ww_data*}}
+}
+
 # POWER GRID
 # M7 straps run north-south over the whole strip and take the partitions'
 # M6 pins; M5 and M6 straps serve the top's own rows in the bands.
@@ -56,7 +65,13 @@ set pdn_connects {
 set scan_chains 8
 set scan_exclude {*_sync.meta* *rst_meta* *rst_sync*}
 set scan_column_width 20.0
+set lockup_cell DLLx1_ASAP7_75t_R
+set clock_port clk
 
 # PLACEMENT
+# scan_en reaches the far tiles through a branch of its own: shared with the
+# top's scan flops along the bands, its repeaters took 704 ps to u_tile3.
+set partition_masters {dcn_tile dcn_offset}
+set partition_branches {scan_en BUFx12f_ASAP7_75t_L}
 set place_density 0.50
 set setup_margin 0.0

@@ -7,7 +7,7 @@ read_lef $tech_lef
 foreach lef [concat $cell_lefs $macro_lefs] {
   read_lef $lef
 }
-foreach lib [concat $slow_libs $macro_libs] {
+foreach lib [concat $stdcell_libs $macro_libs] {
   read_liberty $lib
 }
 
@@ -15,7 +15,7 @@ foreach lib [concat $slow_libs $macro_libs] {
 set block_views [expr {[info exists ::env(BLOCK_VIEWS)] ? $::env(BLOCK_VIEWS) : ""}]
 foreach view $block_views {
   read_lef $view.lef
-  read_liberty $view.lib
+  read_liberty ${view}_$corner.lib
 }
 
 # DESIGN

@@ -1,5 +1,20 @@
 source $::env(FLOW_DIR)/load.tcl
 
+# PARTITION BRANCHES
+# A port's pins on the partitions get a net of their own, so that their
+# repeaters run along the strip apart from the top's own loads.
+if {[info exists partition_branches]} {
+  foreach {port cell} $partition_branches {
+    set pins {}
+    foreach inst [[ord::get_db_block] getInsts] {
+      if {[[$inst getMaster] getName] in $partition_masters} {
+        lappend pins [get_pins [$inst getName]/$port]
+      }
+    }
+    insert_buffer -buffer_cell $cell -load_pins $pins -buffer_name ${port}_partitions -net_name ${port}_partitions
+  }
+}
+
 # GLOBAL PLACEMENT
 global_placement -timing_driven -density $place_density
 

@@ -9,11 +9,17 @@ foreach vt {R L SL} {
   lappend cell_lefs $lef_dir/asap7sc7p5t_28_${vt}_1x_220121a.lef
 }
 
-# Slow corner, every threshold voltage that synthesis may pick
-set slow_libs {}
+# CORNER
+# One corner a session: slow (SS) for placement and setup, fast (FF) only for
+# a partition's hold view.
+set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "slow"}]
+set corner_code [dict get {slow SS fast FF} $corner]
+
+# Every threshold voltage that synthesis may pick
+set stdcell_libs {}
 foreach vt {RVT LVT SLVT} {
-  foreach group {AO_%_SS_nldm_211120.lib.gz INVBUF_%_SS_nldm_220122.lib.gz OA_%_SS_nldm_211120.lib.gz SIMPLE_%_SS_nldm_211120.lib.gz SEQ_%_SS_nldm_220123.lib} {
-    lappend slow_libs $lib_dir/asap7sc7p5t_[string map [list % $vt] $group]
+  foreach group {AO_%_@_nldm_211120.lib.gz INVBUF_%_@_nldm_220122.lib.gz OA_%_@_nldm_211120.lib.gz SIMPLE_%_@_nldm_211120.lib.gz SEQ_%_@_nldm_220123.lib} {
+    lappend stdcell_libs $lib_dir/asap7sc7p5t_[string map [list % $vt @ $corner_code] $group]
   }
 }
 

@@ -59,7 +59,9 @@ set_output_delay {*}$sdc_outside -max $sdc_budget [all_outputs]
 set_output_delay {*}$sdc_outside -min 0 [all_outputs]
 
 # scan_en is static in func and slow in shift. The flow leaves it free and
-# gives its buffer tree the whole core cycle.
-set sdc_scan_budget [expr {$sdc_mode eq "flow" ? 0 : $sdc_budget}]
+# gives its path two halves of the core cycle, the top's wire from the west
+# edge and this buffer tree. With the whole cycle here the tile's tree took
+# 795 ps, and the top's wire to the far tiles could not fit beside it.
+set sdc_scan_budget [expr {$sdc_mode eq "flow" ? round(0.5 * $sdc_period) : $sdc_budget}]
 set_input_delay {*}$sdc_outside -max $sdc_scan_budget [get_ports scan_en]
 set_input_delay {*}$sdc_outside -min 0 [get_ports scan_en]

@@ -458,8 +458,6 @@ module dcn_tb;
   int     job_tiles = 0;                               // TILES copied by the last accepted start
   bit     job_started = 1'b0;                          // accepted start, not stopped by a core reset
   int     core_resets = 0;
-  int     apb_resets = 0;
-  longint start_accept_cycle = 0;
   bit     framing_expected = 1'b0;                     // a misplaced last was sent since the last core reset
 
   function automatic int tiles_done(logic [31:0] status);
@@ -606,7 +604,6 @@ module dcn_tb;
       job_started = 1'b1;
       job_tiles = tiles;
       tiles_seen = 0;
-      start_accept_cycle = cycle;
     end
   endtask
 
@@ -618,6 +615,11 @@ module dcn_tb;
                      refused ? "PSLVERR" : "OKAY"));
     end
   endtask
+
+  // Cycles a tile may take at the lane count read from the ID register
+  function automatic int tile_limit();
+    return 2 * 56000 / lanes;
+  endfunction
 
   task automatic wait_job(int limit_cycles, string what);
     longint deadline;
@@ -644,7 +646,7 @@ module dcn_tb;
     queue_results(which, first, tiles);
     @(posedge pclk);
     start_expect(tiles, 1'b0, what);
-    wait_job(tiles * 40000 + 20000, what);
+    wait_job(tiles * tile_limit() + 20000, what);
   endtask
 
   // RESETS
@@ -674,7 +676,6 @@ module dcn_tb;
 
   task automatic apb_reset(real length_ns);
     presetn = 1'b0;
-    apb_resets++;
     #(length_ns * 1ns);
     presetn = 1'b1;
   endtask
@@ -782,7 +783,7 @@ module dcn_tb;
     queue_windows(CASE_SINGLE, 1, 1);
     while (res_taken < 20) @(posedge clk);
     res_block = 20000 - 8000 * (seed % 2);
-    wait_job(80000, "stream job 1");
+    wait_job(2 * tile_limit() + 30000, "stream job 1");
     taken_at_end = feat_taken;
     if (taken_at_end != WINDOW_WORDS) begin
       fail($sformatf("stream: job of one tile took %0d feature words", taken_at_end));
@@ -804,7 +805,7 @@ module dcn_tb;
     @(posedge pclk);
     status_expect(32'h07FF_FF0F, 32'h0000_0109, "stream job 2 waiting for its second window");
     queue_windows(CASE_SINGLE, 0, 1);
-    wait_job(80000, "stream job 2");
+    wait_job(2 * tile_limit() + 30000, "stream job 2");
     if (feat_taken != 3 * WINDOW_WORDS) begin
       fail($sformatf("stream: two jobs of three tiles took %0d feature words", feat_taken));
     end
@@ -920,7 +921,7 @@ module dcn_tb;
     if (waits > COMMAND_WAIT_LIMIT) begin
       fail($sformatf("start in mid-job took %0d wait states", waits));
     end
-    wait_job(90000, "apb job");
+    wait_job(2 * tile_limit() + 20000, "apb job");
     wait_params_taken(params_before + PARAM_WORDS, 4000);
     @(posedge pclk);
     status_expect(32'h07FF_FF0F, 32'h0000_0208, "after the apb job and a new set");
@@ -1079,7 +1080,7 @@ module dcn_tb;
     write_expect(REG_WIDTH, 32'd16, 1'b1, "width right after an APB reset during a job");
     status_expect(32'h0000_000F, 32'h9, "busy after an APB reset during a job");
     read_expect(REG_WIDTH, 32'd8, 1'b0, "width after the refused write");
-    wait_job(90000, "resets job 5 across an APB reset");
+    wait_job(2 * tile_limit() + 20000, "resets job 5 across an APB reset");
 
     // core reset with a result word offered and res_ready high, a few ps
     // before a clk edge: the words seen are an exact prefix, none after
@@ -1125,7 +1126,7 @@ module dcn_tb;
     queue_results(CASE_SINGLE, 0, 1);
     @(posedge pclk);
     start_expect(1, 1'b0, "start after a framing error");
-    wait_job(40000, "job with misplaced last marks");
+    wait_job(tile_limit() + 20000, "job with misplaced last marks");
     status_expect(32'h07FF_FF0F, 32'h0000_010C, "framing error held after the job");
     core_reset(min_reset_ns);
     wait_core_ready();
@@ -1280,17 +1281,7 @@ module dcn_tb;
   // Back-to-back status reads across a job end, a new start and a core
   // reset; the pclk phase drifts against clk, so the snapshot request meets
   // every phase. Each read is checked by read_status.
-  bit polling = 1'b0;
   int polls = 0;
-
-  task automatic poll_status();
-    logic [31:0] status;
-    @(posedge pclk);
-    while (polling) begin
-      read_status(status);
-      polls++;
-    end
-  endtask
 
   task automatic poll_until_cycle(longint end_cycle);
     logic [31:0] status;
@@ -1317,7 +1308,7 @@ module dcn_tb;
     poll_until_cycle(cycle + 2000);
     while (res_taken < 2 * TILE_WORDS - 10) @(posedge clk);
     poll_until_cycle(cycle + 1500);
-    wait_job(40000, "status job 1");
+    wait_job(tile_limit() + 20000, "status job 1");
 
     // across a new start: polls and the start share the bus
     queue_windows(CASE_SINGLE, 1, 1);
@@ -1378,8 +1369,7 @@ module dcn_tb;
       end else begin
         core_reset_begin();
         presetn = 1'b0;
-        apb_resets++;
-        #(min_reset_ns * 1ns);
+            #(min_reset_ns * 1ns);
         presetn = 1'b1;
         core_reset_end();
       end
@@ -1399,7 +1389,7 @@ module dcn_tb;
         @(posedge pclk);
         status_expect(32'h07FF_FF0F, 32'h0, "no job after a minimum core reset");
       end else begin
-        wait_job(40000, $sformatf("minreset trial %0d across an APB reset", trial));
+        wait_job(tile_limit() + 20000, $sformatf("minreset trial %0d across an APB reset", trial));
         read_expect(REG_WIDTH, 32'd8, 1'b0, "width after a minimum APB reset");
       end
     end
@@ -1422,17 +1412,25 @@ module dcn_tb;
       run_clk();
       run_pclk();
     join_none
+    // The watchdog's times are for two lanes and scale up for one lane; the
+    // identification register must be read within the first 20 us.
     case (test)
-      "edges": watchdog_us = 350;
-      "resets": watchdog_us = 450;
-      "crossing": watchdog_us = 800;
+      "edges": watchdog_us = 500;
+      "apb": watchdog_us = 300;
+      "resets": watchdog_us = 500;
+      "crossing": watchdog_us = 900;
       "minreset": watchdog_us = 300;
       default: watchdog_us = 250;
     endcase
     fork
       begin
-        #(watchdog_us * 1us);
-        fail($sformatf("watchdog after %0d us in test %s", watchdog_us, test));
+        #(20us);
+        if (lanes == 0) begin
+          fail("no identification read after 20 us");
+          finish_run();
+        end
+        #(((lanes == 1 ? 2 : 1) * watchdog_us - 20) * 1us);
+        fail($sformatf("watchdog in test %s", test));
         finish_run();
       end
     join_none

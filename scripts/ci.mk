@@ -2,7 +2,7 @@
 # scripts/ci.py runs each of these targets, times it and counts the result.
 CI_DIR := $(BUILD)/ci
 CI_SIGNOFF_CHECKS := lock,design,bench,coverage,mutants
-CI_PLACED := dcn_tile
+CI_EARLY_PLACED := dcn_tile dcn_offset
 CI_JOBS := 4
 
 .PHONY: ci-generated
@@ -38,10 +38,10 @@ ci-flow-%: $(BUILD)/%/3_place.odb
 	@ls -l $^
 
 # EARLY SIGN-OFF
-# The placed level on its DEF, every other level on its synthesized netlist.
-# The top's run reads the partitions' LEFs that its configuration names.
-ci_early_input = $(if $(filter $(1),$(CI_PLACED)),$(BUILD)/$(1)/3_place.def,$(BUILD)/$(1)/1_synth.v)
-ci_early_needs = $(if $(filter $(1),$(CI_PLACED)),$(BUILD)/$(1)/3_place.odb,$(BUILD)/$(1)/1_synth.v) \
+# The partitions on their placed DEFs, the top on its synthesized netlist. The
+# offset partition is placed for its LEF anyway, which the top's run reads.
+ci_early_input = $(if $(filter $(1),$(CI_EARLY_PLACED)),$(BUILD)/$(1)/3_place.def,$(BUILD)/$(1)/1_synth.v)
+ci_early_needs = $(if $(filter $(1),$(CI_EARLY_PLACED)),$(BUILD)/$(1)/3_place.odb,$(BUILD)/$(1)/1_synth.v) \
   $(shell sed -n 's/^lef *= *"\(.*\)"/\1/p' signoff/$(1).toml)
 
 ci-early-%: $$(call ci_early_needs,$$*)

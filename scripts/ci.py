@@ -1,4 +1,5 @@
 #!/usr/bin/env python3
+import re
 import subprocess
 import sys
 import threading
@@ -50,7 +51,9 @@ def run_step(name, target):
         results.append(passed)
         print(f"{'PASS' if passed else 'FAIL'} {name}: {seconds:.0f} s, {log}", flush=True)
         if not passed:
-            for line in log.read_text(errors="replace").splitlines()[-15:]:
+            # The log's misses, without the lines that passed
+            lines = [line for line in log.read_text(errors="replace").splitlines() if not re.search(r"\bPASS\b", line)]
+            for line in lines[-20:]:
                 print(f"    {line}")
             print(f"    exit {status}", flush=True)
 

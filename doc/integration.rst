@@ -1,0 +1,81 @@
+=================
+Integration notes
+=================
+
+The engine is one hard block, ``dcn_top``, for the strip between the shared
+SRAM slices and the vector unit. Its ports, stream formats, registers and
+reset behaviour are in the interface document. These notes give what chip
+integration needs beyond that: the views, the edges, the clocks and resets,
+the power feed and what is not yet signed off.
+
+Views
+=====
+
+``make`` builds every view from a clean checkout. The build folder is
+``build/``; nothing built is committed.
+
+==============================  =====================================================
+view                            file
+==============================  =====================================================
+netlist (synthesized)           ``build/LEVEL/1_synth.v``
+placed database and DEF         ``build/LEVEL/3_place.odb``, ``build/LEVEL/3_place.def``
+partition abstract              ``build/LEVEL/LEVEL.lef``
+partition timing views          ``build/LEVEL/LEVEL_slow.lib``, ``build/LEVEL/LEVEL_fast.lib``
+constraints                     ``sdc/LEVEL.sdc`` (both modes, chosen by ``SIGNOFF_MODE``)
+==============================  =====================================================
+
+Routing, GDS, SPEF and the top level's Liberty are not built yet (see the
+README for what is open).
+
+Edges and layers
+================
+
+* Stream inputs (``feat_*``, ``wgt_*``) enter on the north edge. Each tile's
+  64 bits of the feature and weight words stand above that tile, and the
+  handshakes above the offset partition.
+* Stream outputs (``res_*``) leave on the south edge under the offset
+  partition, towards the vector unit.
+* ``clk``, ``pclk``, ``rst_n``, ``presetn``, the APB port and the scan port
+  are on the west edge.
+* Partitions route on M1 to M6 and the top level on M1 to M7. Only M7 runs
+  over the partitions, north to south.
+
+Clocks and resets
+=================
+
+* ``clk`` is 1.1 GHz (909 ps) and ``pclk`` 100 MHz, asynchronous to each
+  other. Scan shift runs every clock at 10 ns with ``scan_en`` high.
+* Stream ports are timed at 360 ps outside the block on ``clk`` in each
+  direction, and the APB port at 5 ns on ``pclk``. The constraints count
+  these budgets from the mean clock arrival at the port registers.
+* Both resets are active low and may be asserted and released at any time.
+  Both clocks must run during a reset. Each reset must be held for at least
+  four ``pclk`` periods (40 ns).
+* After a core reset the producers restart at a window boundary (features,
+  and only after a new start) and at a parameter-set boundary (parameters),
+  and software loads a parameter set before the next start.
+
+Power
+=====
+
+The top level's M7 straps run north-south over the whole strip at a 5.4 um
+pitch. The chip's M8 supply straps are to land on them at most 85 um apart along
+the strip. The top's share of the static drop is 2.0% of each rail, with
+1.0% inside each partition, at the memory powers of the specification. The
+drop has not been measured yet, so the 85 um pitch is the plan's figure and
+not a result.
+
+Scan
+====
+
+Eight chains run from ``scan_in[7:0]`` to ``scan_out[7:0]`` on the west edge,
+in shift mode at 10 ns. Each partition has four chains of its own that the
+top joins. Reset synchronizers and first synchronizer stages are not on
+chains.
+
+ECO readiness
+=============
+
+Each partition keeps ``spare_in[1:0]`` and ``spare_out[1:0]`` from freeze.
+The status word's bit 4 and the command word's bit 1 are kept for the
+saturation flag of the second ECO.

@@ -472,6 +472,11 @@ run             what it covers
                 alone and together
 ==============  ===================================================================
 
+The ECOs add runs of their own when they are built. The second ECO's runs
+set the saturation flag, clear it, set and clear it in the same cycle and
+reset the core, and one run starts from random memory contents with a job
+whose padding channels would saturate, which must leave the flag clear.
+
 Assertions in the RTL check that every sample reaches its tile's masked
 sample exactly nine cycles after its offset-buffer read, in every tile, and
 that the four tiles' partial sums arrive in the same cycle. The top level

@@ -1,5 +1,7 @@
 #!/usr/bin/env python3
+import os
 import re
+import signal
 import subprocess
 import sys
 import threading
@@ -38,11 +40,14 @@ def run_step(name, target):
     log = LOGS / f"{target}.log"
     start = time.monotonic()
     with open(log, "w") as out:
+        process = subprocess.Popen(["make", "--no-print-directory", target, *MAKE_SETTINGS],
+                                   stdout=out, stderr=subprocess.STDOUT, stdin=subprocess.DEVNULL,
+                                   start_new_session=True)
         try:
-            status = subprocess.run(["make", "--no-print-directory", target, *MAKE_SETTINGS],
-                                    stdout=out, stderr=subprocess.STDOUT, stdin=subprocess.DEVNULL,
-                                    timeout=STEP_LIMIT_S).returncode
+            status = process.wait(timeout=STEP_LIMIT_S)
         except subprocess.TimeoutExpired:
+            os.killpg(process.pid, signal.SIGTERM)
+            process.wait()
             out.write(f"\nstopped after {STEP_LIMIT_S} s\n")
             status = "time-out"
     seconds = time.monotonic() - start
@@ -51,8 +56,9 @@ def run_step(name, target):
         results.append(passed)
         print(f"{'PASS' if passed else 'FAIL'} {name}: {seconds:.0f} s, {log}", flush=True)
         if not passed:
-            # The log's misses, without the lines that passed
-            lines = [line for line in log.read_text(errors="replace").splitlines() if not re.search(r"\bPASS\b", line)]
+            # The log's misses, without the lines that passed or that count
+            lines = [line for line in log.read_text(errors="replace").splitlines()
+                     if not re.search(r"\bPASS\b|^\s*\d+ passed, \d+ failed", line)]
             for line in lines[-20:]:
                 print(f"    {line}")
             print(f"    exit {status}", flush=True)

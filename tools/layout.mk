@@ -14,7 +14,7 @@ LAYOUT_LEF_DIR := $(FLOW_HOME)/platforms/asap7/lef
 
 LAYOUT_RESOLUTION_dcn_tile ?= 0.25
 LAYOUT_RESOLUTION_dcn_offset ?= 0.2
-LAYOUT_RESOLUTION_dcn_top ?= 1.2
+LAYOUT_RESOLUTION_dcn_top ?= 0.6
 
 layout_common := $(LAYOUT_FLOW)/platform.tcl $(LAYOUT_FLOW)/load.tcl
 layout_views = $(foreach p,$(LAYOUT_PARTITIONS),$(CURDIR)/$(LAYOUT_BUILD)/$(p)/$(p))
@@ -91,20 +91,20 @@ endef
 $(foreach level,$(LAYOUT_LEVELS),$(eval $(call layout_level,$(level))))
 
 # PARTITION ABSTRACTS FOR THE TOP
-# LEF and slow view in one session, the fast view in another, each from the
-# constraints without port drivers (SDC_VIEW).
+# LEF and slow view in one session, the fast and typical views in one each,
+# all from the constraints without port drivers (SDC_VIEW).
 define layout_abstract
 $(LAYOUT_BUILD)/$(1)/$(1).lef $(LAYOUT_BUILD)/$(1)/$(1)_slow.lib &: $(LAYOUT_BUILD)/$(1)/3_place.odb $(layout_common) $(LAYOUT_FLOW)/abstract.tcl $(LAYOUT_SDC_DIR)/$(1).sdc
 	$(call layout_env,$(1)) SDC_VIEW=1 CORNER=slow IN_DB=$(CURDIR)/$(LAYOUT_BUILD)/$(1)/3_place.odb \
 	  $(LAYOUT_TOOL) -exit $(LAYOUT_FLOW)/abstract.tcl > $(LAYOUT_BUILD)/$(1)/abstract_slow.log 2>&1 \
 	  || (tail -5 $(LAYOUT_BUILD)/$(1)/abstract_slow.log; exit 1)
 
-$(LAYOUT_BUILD)/$(1)/$(1)_fast.lib: $(LAYOUT_BUILD)/$(1)/3_place.odb $(layout_common) $(LAYOUT_FLOW)/abstract.tcl $(LAYOUT_SDC_DIR)/$(1).sdc
-	$(call layout_env,$(1)) SDC_VIEW=1 CORNER=fast IN_DB=$(CURDIR)/$(LAYOUT_BUILD)/$(1)/3_place.odb \
-	  $(LAYOUT_TOOL) -exit $(LAYOUT_FLOW)/abstract.tcl > $(LAYOUT_BUILD)/$(1)/abstract_fast.log 2>&1 \
-	  || (tail -5 $(LAYOUT_BUILD)/$(1)/abstract_fast.log; exit 1)
+$(LAYOUT_BUILD)/$(1)/$(1)_%.lib: $(LAYOUT_BUILD)/$(1)/3_place.odb $(layout_common) $(LAYOUT_FLOW)/abstract.tcl $(LAYOUT_SDC_DIR)/$(1).sdc
+	$(call layout_env,$(1)) SDC_VIEW=1 CORNER=$$* IN_DB=$(CURDIR)/$(LAYOUT_BUILD)/$(1)/3_place.odb \
+	  $(LAYOUT_TOOL) -exit $(LAYOUT_FLOW)/abstract.tcl > $(LAYOUT_BUILD)/$(1)/abstract_$$*.log 2>&1 \
+	  || (tail -5 $(LAYOUT_BUILD)/$(1)/abstract_$$*.log; exit 1)
 
-layout-views-$(1): $(LAYOUT_BUILD)/$(1)/$(1).lef $(LAYOUT_BUILD)/$(1)/$(1)_slow.lib $(LAYOUT_BUILD)/$(1)/$(1)_fast.lib
+layout-views-$(1): $(LAYOUT_BUILD)/$(1)/$(1).lef $(foreach c,slow fast typical,$(LAYOUT_BUILD)/$(1)/$(1)_$(c).lib)
 .PHONY: layout-views-$(1)
 endef
 $(foreach p,$(LAYOUT_PARTITIONS),$(eval $(call layout_abstract,$(p))))

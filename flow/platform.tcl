@@ -10,10 +10,10 @@ foreach vt {R L SL} {
 }
 
 # CORNER
-# One corner a session: slow (SS) for placement and setup, fast (FF) only for
-# a partition's hold view.
+# One corner a session: slow (SS) for placement and setup, fast (FF) and
+# typical (TT) only for a partition's views.
 set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "slow"}]
-set corner_code [dict get {slow SS fast FF} $corner]
+set corner_code [dict get {slow SS fast FF typical TT} $corner]
 
 # Every threshold voltage that synthesis may pick
 set stdcell_libs {}

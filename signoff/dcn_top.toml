@@ -19,10 +19,12 @@ sdc = ["sdc/dcn_top.sdc"]
 [[macro]]
 name = "dcn_tile"
 lef = "build/dcn_tile/dcn_tile.lef"
+lib = { slow = "build/dcn_tile/dcn_tile_slow.lib", typical = "build/dcn_tile/dcn_tile_typical.lib", fast = "build/dcn_tile/dcn_tile_fast.lib" }
 
 [[macro]]
 name = "dcn_offset"
 lef = "build/dcn_offset/dcn_offset.lef"
+lib = { slow = "build/dcn_offset/dcn_offset_slow.lib", typical = "build/dcn_offset/dcn_offset_typical.lib", fast = "build/dcn_offset/dcn_offset_fast.lib" }
 
 # CLOCK AND RESET PINS
 # The chip's clock and reset buffers drive these pins.
@@ -43,6 +45,17 @@ load_ff = 10
 
 [[timing.port]]
 name = "presetn"
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+# SCAN PORTS IN FUNC
+# The chains carry no data in func, and the constraints hold their ports to
+# the stream budget, as the limits do in shift with 5 ns.
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.36]
+output_ns = [0.0, 0.36]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10
 

@@ -5,3 +5,17 @@ r02,dcn_top,97a0851,3_place,-104.8,-161.4,56.5,0,not run,59007.6,throw-away top 
 synth,dcn_tile,8d207d4,1_synth,102.6,0.0,not run,not run,not run,6097.5,ideal clocks and no wires; synthesis's own estimate +2 ps; 4.1% SLVT
 synth,dcn_offset,8d207d4,1_synth,91.9,0.0,not run,not run,not run,2800.5,ideal clocks and no wires; synthesis's own estimate +3 ps; 3.1% SLVT
 synth,dcn_top,8d207d4,1_synth,117.9,0.0,not run,not run,not run,931.5,partitions as black boxes; top's own paths; synthesis's own estimate +2 ps
+r03,dcn_tile,2201f87,3_place,28.8,0.0,-6.7,0,not run,6466.2,LANES 4 netlist; 8 macros; 48.1% utilization; macro row kept inside the core
+r03,dcn_offset,2201f87,3_place,56.5,0.0,-6.7,0,not run,3050.6,LANES 4 netlist; 3 macros; 53.2% utilization
+r04,dcn_top,2201f87 + work tree,3_place,-534.7,-3147.6,-10.4,0,not run,63621.8,partitions as placed views; 35 macros; scan_en to u_tile3 worst
+r05,dcn_tile,2201f87 + work tree,3_place,-51.8,-23652.4,-6.7,0,not run,6476.2,scan_en with 25% of the cycle inside; its tree misses
+r05,dcn_offset,2201f87 + work tree,3_place,-13.6,-3071.1,-10.6,0,not run,3085.3,scan_en with 25% of the cycle inside
+r05,dcn_top,2201f87 + work tree,3_place,-24.1,-250.4,-10.6,0,not run,63632.9,partitions' views at 25%; feat_valid to windows_left worst
+r06,dcn_tile,2201f87 + work tree,3_place,25.5,0.0,-6.7,0,not run,6463.4,scan_en with 50% of the cycle inside
+r06,dcn_offset,2201f87 + work tree,3_place,45.0,0.0,-7.4,0,not run,3049.1,scan_en with 50% of the cycle inside
+r06,dcn_top,2201f87 + work tree,3_place,-73.1,-1880.6,-8.5,0,not run,63622.7,read_entry to res_data worst; repair spent on scan_out[7]
+r07,dcn_top,2201f87 + work tree,3_place,-49.0,-297.2,-10.5,0,not run,63636.0,partition chains joined with 20 lockup latches; feat_valid to windows_left worst
+r08,dcn_top,2201f87 + work tree,3_place,-95.0,-408.1,-10.2,0,not run,63711.8,stream control region above u_offset; scan_en to u_tile3 worst
+r09,dcn_tile,97e6c6c,3_place,27.8,0.0,-6.7,0,not run,6464.5,final placement; early sign-off partial with 5 of 5 passing
+r09,dcn_offset,97e6c6c,3_place,45.0,0.0,-7.4,0,not run,3049.1,final placement; early sign-off partial with 5 of 5 passing
+r09,dcn_top,97e6c6c,3_place,-10.3,-10.3,-10.6,0,not run,63678.2,scan_en branch to the partitions; func mode +75.8 ps; early sign-off partial with 5 of 5 passing

@@ -184,6 +184,26 @@ def main():
             net = pin_net.get((inst, "A"))
     item("scan chains", ends == chains, f"{ends} of {chains} scan outputs driven by a chain's last scan flop")
 
+    # At the top every partition chain joins one of the top's chains
+    if level == "dcn_top":
+        blocks = [c[0] for c in components if c[1] in PARTITIONS]
+        loose = []
+        joined = 0
+        for block in blocks:
+            for chain in range(4):
+                net_in = pin_net.get((block, f"scan_in[{chain}]"))
+                drivers = [(i, p) for i, p in net_pins.get(net_in, []) if i != "PIN" and p in ("Y", "Q", "QN")
+                           or (masters.get(i) in PARTITIONS and p.startswith("scan_out"))]
+                tied = any(masters.get(i, "").startswith("TIE") for i, _ in drivers)
+                net_out = pin_net.get((block, f"scan_out[{chain}]"))
+                loads = [m for m in net_pins.get(net_out, []) if m != (block, f"scan_out[{chain}]")]
+                if drivers and not tied and loads:
+                    joined += 1
+                else:
+                    loose.append(f"{block} chain {chain}")
+        item("partition chains", bool(blocks) and not loose,
+             f"{joined} of {4 * len(blocks)} partition chains joined to the top's chains {loose[:3]}")
+
     print(f"{sum(results)} passed, {len(results) - sum(results)} failed")
     sys.exit(0 if all(results) else 1)
 

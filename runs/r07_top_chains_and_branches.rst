@@ -65,3 +65,9 @@ scan chains                 8, with 20 lockup latches
 The tightest routing spot is in the south band under the offset partition,
 where the result packer sits. Not run: clock tree, routing, and flat timing
 across the partitions, which the views stand in for.
+
+The floorplan check has a new item for the top, that every partition chain
+is joined to one of the top's chains. It passes on r09 (20 of 20) and was
+seen to fail on the floorplan's DEF, where the RTL's tie-offs still stand::
+
+  FAIL partition chains: 0 of 20 partition chains joined to the top's chains ['u_offset chain 0', 'u_offset chain 1', 'u_offset chain 2']

@@ -61,7 +61,8 @@ $(LAYOUT_BUILD)/$(1)/2_floorplan.odb: $(LAYOUT_BUILD)/$(1)/floorplan.stamp
 
 $(LAYOUT_BUILD)/$(1)/place.stamp: $(LAYOUT_BUILD)/$(1)/2_floorplan.odb $(layout_common) $(LAYOUT_FLOW)/$(1).cfg.tcl \
     $(LAYOUT_FLOW)/place.tcl $(LAYOUT_FLOW)/scan_stitch.tcl $(LAYOUT_SDC_DIR)/$(1).sdc \
-    $(if $(filter dcn_top,$(1)),$(addsuffix _slow.lib,$(layout_views)) $(addsuffix _fast.lib,$(layout_views))) FORCE
+    $(if $(filter dcn_top,$(1)),$(addsuffix _slow.lib,$(layout_views)) \
+      $(foreach p,$(LAYOUT_PARTITIONS),$(LAYOUT_BUILD)/$(p)/scan_chains.txt)) FORCE
 	$$(layout_stamp)
 
 $(LAYOUT_BUILD)/$(1)/3_place.odb: $(LAYOUT_BUILD)/$(1)/place.stamp
@@ -103,6 +104,9 @@ $(LAYOUT_BUILD)/$(1)/$(1)_%.lib: $(LAYOUT_BUILD)/$(1)/3_place.odb $(layout_commo
 	$(call layout_env,$(1)) SDC_VIEW=1 CORNER=$$* IN_DB=$(CURDIR)/$(LAYOUT_BUILD)/$(1)/3_place.odb \
 	  $(LAYOUT_TOOL) -exit $(LAYOUT_FLOW)/abstract.tcl > $(LAYOUT_BUILD)/$(1)/abstract_$$*.log 2>&1 \
 	  || (tail -5 $(LAYOUT_BUILD)/$(1)/abstract_$$*.log; exit 1)
+
+# The chain lengths that the top's stitch reads come with the placement
+$(LAYOUT_BUILD)/$(1)/scan_chains.txt: $(LAYOUT_BUILD)/$(1)/3_place.odb ;
 
 layout-views-$(1): $(LAYOUT_BUILD)/$(1)/$(1).lef $(foreach c,slow fast typical,$(LAYOUT_BUILD)/$(1)/$(1)_$(c).lib)
 .PHONY: layout-views-$(1)

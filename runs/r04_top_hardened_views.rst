@@ -40,7 +40,11 @@ The two other suspects did not move the view at placement. Views written
 with and without the port drivers (``SDC_VIEW``) were identical, since clocks
 are ideal there; the driver counts once the tree is built. Derates set in the
 session do not enter the model either (a view written at 1.5 late derate was
-identical). The view step now:
+identical). The top's 5% therefore applies to the view's arcs, and a
+memory's own 10% would be missing from an arc through a memory. No path from
+an input or to an output of either placed partition passes a memory pin
+(``report_checks -through`` the memories' pins found none), so no arc needs
+it. The view step now:
 
 * stops when an output shares its net with another port;
 * writes every corner in a session of its own (slow with the LEF, then fast

@@ -102,3 +102,9 @@ ci:
 	@mkdir -p $(BUILD)
 	@python3 scripts/ci.py
 include scripts/ci.mk
+
+# OWN CHECKS
+# What sign-off doesn't measure (make own-checks); the simulations are in
+# tools/own_checks.mk.
+include scripts/own_checks.mk
+-include tools/own_checks.mk

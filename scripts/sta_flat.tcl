@@ -1,0 +1,105 @@
+# FLAT TIMING ACROSS THE LEVELS
+# One corner and one mode a session. The top's netlist is linked with each
+# partition's own netlist, and every copy of a partition gets its level's
+# parasitics by read_spef -path. PARTITION_SPEF lists "LEVEL FILE" pairs; with
+# no TOP_SPEF the netlists are timed without parasitics.
+set mode $env(SIGNOFF_MODE)
+set corner $env(CORNER)
+set label "$mode $corner"
+
+proc fail {message} {
+  puts "FAIL flat timing $::label: $message"
+  exit 1
+}
+
+set top_spef [expr {[info exists env(TOP_SPEF)] ? $env(TOP_SPEF) : ""}]
+set partition_spef [expr {[info exists env(PARTITION_SPEF)] ? $env(PARTITION_SPEF) : ""}]
+set files [concat $env(LIBS) $env(NETLISTS) $env(SDC) $top_spef]
+foreach {level spef} $partition_spef {
+  lappend files $spef
+}
+if {$top_spef eq "" && $partition_spef ne ""} {
+  fail "partition parasitics without the top's"
+}
+foreach file $files {
+  if {![file isfile $file]} {
+    fail "no $file"
+  }
+}
+
+# DESIGN
+if {[catch {
+  foreach lib $env(LIBS) {
+    read_liberty $lib
+  }
+  foreach netlist $env(NETLISTS) {
+    read_verilog $netlist
+  }
+  link_design $env(TOP)
+} message]} {
+  fail "design not read: $message"
+}
+
+# PARASITICS
+set copies {}
+if {$top_spef ne ""} {
+  if {[catch {read_spef $top_spef} message]} {
+    fail "$top_spef not read: $message"
+  }
+  foreach {level spef} $partition_spef {
+    set instances [get_cells -quiet * -filter "ref_name == $level"]
+    if {![llength $instances]} {
+      fail "no copy of $level in $env(TOP)"
+    }
+    foreach instance $instances {
+      set path [get_full_name $instance]
+      if {[catch {read_spef -path $path $spef} message]} {
+        fail "$spef not read for $path: $message"
+      }
+      lappend copies $path
+    }
+  }
+  puts "note: parasitics of the top and of [llength $copies] partition copies ([join $copies {, }])"
+} else {
+  puts "note: no parasitics read, so every wire and clock is ideal"
+}
+
+# CONSTRAINTS
+# A routed level has its clock tree, so the constraints then count the port
+# budgets from the mean clock arrival and every clock is propagated.
+if {$top_spef ne ""} {
+  set ::clock_tree_built 1
+}
+if {[catch {read_sdc $env(SDC)} message]} {
+  fail "constraints not read: $message"
+}
+if {$top_spef ne ""} {
+  set_propagated_clock [all_clocks]
+}
+if {![llength [all_clocks]] || [llength [get_clocks -quiet clk]] == 0} {
+  fail "no clock clk after the constraints"
+}
+
+# REPORTS
+report_checks -path_delay max -group_path_count 5 -format end
+report_checks -path_delay max -digits 1
+report_checks -path_delay min -group_path_count 5 -format end
+report_checks -path_delay min -digits 1
+
+set failures 0
+foreach {check direction} {setup max hold min} {
+  set slack [sta::worst_slack_cmd $direction]
+  if {$slack > 1e29 || $slack < -1e29} {
+    puts "FAIL $check $label: no constrained path"
+    incr failures
+    continue
+  }
+  set slack [sta::time_sta_ui $slack]
+  set tns [sta::time_sta_ui [sta::total_negative_slack_cmd $direction]]
+  set verdict [expr {$slack < 0 ? "FAIL" : "PASS"}]
+  if {$slack < 0} {
+    incr failures
+  }
+  puts [format "%s %s %s: worst slack %.1f ps, total negative %.1f ps" $verdict $check $label $slack $tns]
+}
+exit [expr {$failures ? 1 : 0}]

@@ -39,10 +39,11 @@ ci-flow-%: $(BUILD)/%/3_place.odb
 
 # EARLY SIGN-OFF
 # The partitions on their placed DEFs, the top on its synthesized netlist. The
-# offset partition is placed for its LEF anyway, which the top's run reads.
+# top's run reads the partitions' LEFs and timing views that its configuration
+# names, so the offset partition is placed too.
 ci_early_input = $(if $(filter $(1),$(CI_EARLY_PLACED)),$(BUILD)/$(1)/3_place.def,$(BUILD)/$(1)/1_synth.v)
-ci_early_needs = $(if $(filter $(1),$(CI_EARLY_PLACED)),$(BUILD)/$(1)/3_place.odb,$(BUILD)/$(1)/1_synth.v) \
-  $(shell sed -n 's/^lef *= *"\(.*\)"/\1/p' signoff/$(1).toml)
+ci_early_views = $(shell grep -o '"build/[^"]*\.\(lef\|lib\)"' signoff/$(1).toml | tr -d '"')
+ci_early_needs = $(if $(filter $(1),$(CI_EARLY_PLACED)),$(BUILD)/$(1)/3_place.odb,$(BUILD)/$(1)/1_synth.v) $(call ci_early_views,$(1))
 
 ci-early-%: $$(call ci_early_needs,$$*)
 	@mkdir -p $(CI_DIR)

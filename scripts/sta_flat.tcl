@@ -40,6 +40,22 @@ if {[catch {
   fail "design not read: $message"
 }
 
+# The linker makes a black box of a cell without Liberty and only warns.
+# Tap cells have no timing.
+set untimed {}
+foreach instance [get_cells -hierarchical *] {
+  if {[get_property $instance is_hierarchical] || [get_property $instance liberty_cell] ne "NULL"} {
+    continue
+  }
+  set master [get_property $instance ref_name]
+  if {![regexp {^TAPCELL_} $master]} {
+    lappend untimed $master
+  }
+}
+if {[llength $untimed]} {
+  fail "[llength $untimed] cells without a timing model, such as [lrange [lsort -unique $untimed] 0 4]"
+}
+
 # PARASITICS
 set copies {}
 if {$top_spef ne ""} {

@@ -4,6 +4,7 @@
 POPPY ?= poppy
 OWN_CELL_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 OWN_MACRO_MODELS := $(wildcard sim/macros/*.sv)
+OWN_RTL ?= rtl
 
 # SCAN SHIFT
 # The chains are traced in the placed netlist and held to the flow's record of
@@ -37,7 +38,7 @@ own-scan-%: $(OWN_DIR)/cells/primitives.v
 # or any from the testbench, fails.
 own-xcheck:
 	@mkdir -p $(OWN_DIR)/xcheck
-	@$(POPPY) sim --top dcn_top_xcheck_tb tb/dcn_top_xcheck_tb.sv $(shell python3 scripts/rtl_files.py dcn_top) $(OWN_MACRO_MODELS) \
+	@$(POPPY) sim --top dcn_top_xcheck_tb tb/dcn_top_xcheck_tb.sv $(shell python3 scripts/rtl_files.py dcn_top --rtl $(OWN_RTL)) $(OWN_MACRO_MODELS) \
 	  sim/cells/ICGx1_ASAP7_75t_R.sv > $(OWN_DIR)/xcheck/run.log 2>&1; \
 	  log=$(OWN_DIR)/xcheck/run.log; \
 	  grep -h '^PASS\|^FAIL' $$log; \

@@ -131,7 +131,7 @@ module dcn_top_xcheck_tb;
   // After reset: register reads, a refused start, a few parameter words, and
   // feature words and result back-pressure that no job takes.
   initial begin
-    int failures = 0;
+    automatic int failures = 0;
 
     #40;
     rst_n = 1'b1;

@@ -116,7 +116,15 @@ module dcn_result_packer
 
   always_ff @(posedge out_clk) begin
     res_data <= read_half ? read_data[ENTRY_BITS-1:256] : read_data[255:0];
-    res_last <= read_half & entry_tile_end[read_entry];
+  end
+
+  // The last mark is a control output, so it is reset like res_valid.
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      res_last <= 1'b0;
+    end else if (load) begin
+      res_last <= read_half & entry_tile_end[read_entry];
+    end
   end
 
   always_ff @(posedge clk) begin

@@ -19,3 +19,4 @@ r08,dcn_top,2201f87 + work tree,3_place,-95.0,-408.1,-10.2,0,not run,63711.8,str
 r09,dcn_tile,97e6c6c,3_place,27.8,0.0,-6.7,0,not run,6464.5,final placement; early sign-off partial with 5 of 5 passing
 r09,dcn_offset,97e6c6c,3_place,45.0,0.0,-7.4,0,not run,3049.1,final placement; early sign-off partial with 5 of 5 passing
 r09,dcn_top,97e6c6c,3_place,-10.3,-10.3,-10.6,0,not run,63678.2,scan_en branch to the partitions; func mode +75.8 ps; early sign-off partial with 5 of 5 passing
+ci,dcn_tile,06e9fc6,3_place,not run,not run,not run,not run,not run,not run,CI from a clean checkout; 8 of 12 steps pass; 4502 scan flop supply pins on no net

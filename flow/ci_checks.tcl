@@ -13,6 +13,14 @@ proc item {name passed detail} {
   }
 }
 
+# Up to three names of a list, for an item's detail
+proc examples {names} {
+  if {[llength $names] == 0} {
+    return ""
+  }
+  return " [lrange $names 0 2]"
+}
+
 proc microns {value} {
   global dbu
   return [format %.3f [expr {$value / double($dbu)}]]
@@ -27,7 +35,7 @@ set lines [split [string trim [read $stream]] \n]
 close $stream
 set unconstrained [lsearch -all -inline -not -exact $lines ""]
 item "constrained endpoints" [expr {[llength $unconstrained] == 0}] \
-  "mode $mode, [llength $unconstrained] lines in $report [lrange $unconstrained 0 4]"
+  "mode $mode, [llength $unconstrained] lines in $report[examples $unconstrained]"
 
 # MACROS
 # Inside the core, apart from each other, unturned, and with the origin on the
@@ -87,16 +95,16 @@ for {set i 0} {$i < [llength $macros]} {incr i} {
 
 set count [llength $macros]
 item "macros placed" [expr {$count > 0 && [llength $unplaced] == 0}] \
-  "$count macros, [llength $unplaced] unplaced [lrange $unplaced 0 2]"
+  "$count macros, [llength $unplaced] unplaced[examples $unplaced]"
 item "macros inside the core" [expr {[llength $outside] == 0}] \
-  "[llength $outside] of $count outside [lrange $outside 0 2]"
+  "[llength $outside] of $count outside[examples $outside]"
 item "macros apart" [expr {[llength $overlaps] == 0}] \
-  "[llength $overlaps] overlapping pairs [lrange $overlaps 0 2]"
+  "[llength $overlaps] overlapping pairs[examples $overlaps]"
 item "macro orientation" [expr {[llength $turned] == 0}] \
-  "[llength $turned] of $count turned by 90 degrees [lrange $turned 0 2]"
+  "[llength $turned] of $count turned by 90 degrees[examples $turned]"
 item "macro grid" [expr {[llength $off_grid] == 0 && [llength $off_sites] == 0}] \
-  "[llength $off_grid] of $count off the [microns $grid] um manufacturing grid [lrange $off_grid 0 2],\
- [llength $off_sites] off the [microns $site_width] x [microns $site_height] um site grid [lrange $off_sites 0 2]"
+  "[llength $off_grid] of $count off the [microns $grid] um manufacturing grid[examples $off_grid],\
+ [llength $off_sites] off the [microns $site_width] x [microns $site_height] um site grid[examples $off_sites]"
 
 # SUPPLY PINS
 # Every supply pin of every instance, macros and taps included, on a supply
@@ -120,8 +128,8 @@ foreach inst [$block getInsts] {
   }
 }
 item "supply pins" [expr {$pins > 0 && [llength $floating] == 0 && [llength $wrong_net] == 0}] \
-  "$pins pins, [llength $floating] on no net [lrange $floating 0 2],\
- [llength $wrong_net] on a net of the other kind [lrange $wrong_net 0 2]"
+  "$pins pins, [llength $floating] on no net[examples $floating],\
+ [llength $wrong_net] on a net of the other kind[examples $wrong_net]"
 
 # SUPPLY NETS
 # check_power_grid stops with an error when a net is in more than one piece.

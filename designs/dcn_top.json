@@ -62,11 +62,13 @@
       "+test=workload +seed=1",
       "+test=edges +seed=2",
       "+test=stream +seed=3",
+      "+test=stream +seed=10",
       "+test=apb +seed=4",
       "+test=resets +seed=5",
       "+test=crossing +seed=6",
       "+test=status +seed=7",
-      "+test=minreset +seed=8"
+      "+test=minreset +seed=8 +verilator+rand+reset+2 +verilator+seed+8",
+      "+test=minreset +seed=9 +verilator+rand+reset+2 +verilator+seed+9"
     ],
     "timescale": "1ns/1ps"
   },

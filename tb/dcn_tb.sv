@@ -329,6 +329,7 @@ module dcn_tb;
   beat_t  expect_queue [$];
   int     res_stall = 0;                               // percent of cycles with res_ready low
   int     res_block = 0;                               // cycles of res_ready held low
+  bit     res_hold_last = 1'b0;                        // take words one at a time up to a tile's last
   bit     monitor_on = 1'b0;
   longint res_taken = 0;
   longint last_cycles [$];
@@ -370,7 +371,9 @@ module dcn_tb;
         last_cycles.push_back(cycle);
       end
     end
-    if (res_block > 0) begin
+    if (res_hold_last) begin
+      res_ready <= res_valid && !res_last && !res_ready;
+    end else if (res_block > 0) begin
       res_block--;
       res_ready <= 1'b0;
     end else begin
@@ -696,6 +699,9 @@ module dcn_tb;
     end while (status[CORE_IN_RESET] || apb_aborted);
   endtask
 
+  // The design's state means nothing until both resets have acted, so the
+  // RTL assertions are held off from time 0 and enabled at the release of
+  // the power-on reset, which lets them watch the release sequence itself.
   task automatic power_on(real length_ns);
     rst_n = 1'b0;
     presetn = 1'b0;
@@ -703,6 +709,26 @@ module dcn_tb;
     presetn = 1'b1;
     #((3.0 + 0.001 * (seed % 101)) * 1ns);
     rst_n = 1'b1;
+    $asserton;
+    wait_core_ready();
+    monitor_on = 1'b1;
+  endtask
+
+  // Each reset alone at the given length, APB first, from whatever state
+  // the design starts in, with both resets high from time 0
+  task automatic power_on_alone(real length_ns);
+    rst_n = 1'b1;
+    presetn = 1'b1;
+    wait_pclk(3);
+    presetn = 1'b0;
+    #(length_ns * 1ns);
+    presetn = 1'b1;
+    wait_pclk(3);
+    #((0.001 * (seed % 101)) * 1ns);
+    rst_n = 1'b0;
+    #(length_ns * 1ns);
+    rst_n = 1'b1;
+    $asserton;
     wait_core_ready();
     monitor_on = 1'b1;
   endtask
@@ -1139,8 +1165,12 @@ module dcn_tb;
   // A reset in each cycle of one start command's crossing: presetn over the
   // pclk cycles and rst_n over the clk cycles from the write's setup to well
   // after its answer. A job must start only if the core took the start, and
-  // with the written tile count: two windows are offered and a job of one
-  // tile would take only one of them.
+  // with the written geometry and tile count: two windows are offered and a
+  // job of one tile would take only one of them. The jobs use a 16x16 frame,
+  // and after an APB reset in mid crossing the first tile's results are
+  // checked up to word 80, which differ from those of the reset geometry
+  // (8x8) from word 10 for the width and word 66 for the height.
+  localparam int CROSSING_WORDS = 80;
   bit crossing_refused;
   bit crossing_aborted;
   bit crossing_done;
@@ -1179,23 +1209,37 @@ module dcn_tb;
 
   task automatic crossing_restore();
     core_reset(min_reset_ns);
-    load_params(CASE_SINGLE);
+    load_params(CASE_EDGES);
     feat_taken = 0;
   endtask
 
   task automatic crossing_arm();
-    configure(8, 8, 2);
+    configure(16, 16, 2);
     feat_taken = 0;
-    queue_windows(CASE_SINGLE, 0, 2);
+    queue_windows(CASE_EDGES, 0, 2);
     @(posedge pclk);
+  endtask
+
+  // The job that a start taken across an APB reset runs has the written geometry
+  task automatic crossing_results(longint mark, string what);
+    longint deadline;
+    deadline = cycle + tile_limit();
+    while (res_taken < mark + CROSSING_WORDS) begin
+      @(posedge clk);
+      if (cycle > deadline) begin
+        fail($sformatf("%s: %0d of %0d result words", what, res_taken - mark, CROSSING_WORDS));
+        break;
+      end
+    end
   endtask
 
   task automatic run_crossing();
     real delay;
     logic [31:0] status;
+    longint mark;
     power_on(60.0);
     check_identity();
-    load_params(CASE_SINGLE);
+    load_params(CASE_EDGES);
     res_stall = 0;
 
     // APB reset 2 ps mark, 1 ps after and half way after each pclk edge
@@ -1227,13 +1271,18 @@ module dcn_tb;
         fail($sformatf("presetn step %0d: start answered OKAY but no job", step));
       end
       read_expect(REG_TILES, 32'd1, 1'b0, $sformatf("tiles after presetn step %0d", step));
+      read_expect(REG_WIDTH, 32'd8, 1'b0, $sformatf("width after presetn step %0d", step));
+      read_expect(REG_HEIGHT, 32'd8, 1'b0, $sformatf("height after presetn step %0d", step));
       if (status[BUSY]) begin
         job_started = 1'b1;
         job_tiles = 2;
+        mark = res_taken;
+        queue_results(CASE_EDGES, 0, 1);
         crossing_running($sformatf("job after presetn step %0d", step));
+        crossing_results(mark, $sformatf("job after presetn step %0d", step));
       end else begin
         crossing_idle($sformatf("presetn step %0d", step));
-        configure(8, 8, 2);
+        configure(16, 16, 2);
         @(posedge pclk);
         start_expect(2, 1'b0, $sformatf("start after presetn step %0d", step));
         crossing_running($sformatf("start after presetn step %0d", step));
@@ -1262,11 +1311,11 @@ module dcn_tb;
         fail($sformatf("rst_n step %0d: start during a core reset answered OKAY", step));
       end
       feat_taken = 0;
-      queue_windows(CASE_SINGLE, 0, 2);
+      queue_windows(CASE_EDGES, 0, 2);
       crossing_idle($sformatf("rst_n step %0d", step));
       @(posedge pclk);
       start_expect(2, 1'b1, $sformatf("start without parameters after rst_n step %0d", step));
-      load_params(CASE_SINGLE);
+      load_params(CASE_EDGES);
       @(posedge pclk);
       start_expect(2, 1'b0, $sformatf("start after rst_n step %0d", step));
       crossing_running($sformatf("start after rst_n step %0d", step));
@@ -1274,7 +1323,7 @@ module dcn_tb;
     end
 
     where = "final job";
-    run_job(CASE_SINGLE, 0, 2, 8, 8, "crossing final job");
+    run_job(CASE_EDGES, 0, 2, 16, 16, "crossing final job");
   endtask
 
   // RUN: STATUS
@@ -1337,18 +1386,67 @@ module dcn_tb;
     status_expect(32'h07FF_FF0F, 32'h0, "after a core reset in the status run");
     load_params(CASE_SINGLE);
     run_job(CASE_SINGLE, 1, 1, 8, 8, "status job 3");
+
+    // snapshot taken when the request arrives
+    for (int step = 0; step < 3; step++) begin
+      snapshot_timing(8 + 6 * step);
+    end
     $display("status: %0d status reads", polls);
+  endtask
+
+  // A status read's request rises at the first pclk edge of the access phase
+  // and reaches the core through a two-flop synchronizer, so the snapshot
+  // shows the core's state of at most four clk cycles after that edge and
+  // is held until the read completes. The job's last result word is held
+  // and taken a set number of clk cycles after the request edge, well after
+  // the snapshot but before the read completes: the read must still show
+  // the job running with no tile done.
+  task automatic snapshot_timing(int delay_clk);
+    logic [31:0] status;
+    where = $sformatf("snapshot %0d clk cycles before the last word", delay_clk);
+    configure(8, 8, 1);
+    queue_windows(CASE_SINGLE, 0, 1);
+    queue_results(CASE_SINGLE, 0, 1);
+    @(posedge pclk);
+    start_expect(1, 1'b0, where);
+    res_hold_last = 1'b1;
+    while (!(res_valid && res_last)) @(posedge clk);
+    wait_pclk(6);
+    fork
+      begin
+        read_status(status);
+        polls++;
+      end
+      begin
+        wait_pclk(2);
+        wait_clk(delay_clk);
+        res_hold_last = 1'b0;
+      end
+    join
+    if (tiles_seen != 1) begin
+      fail("the held last word was not taken during the status read");
+    end else if (apb_aborted || status[BUSY] != 1'b1 || tiles_done(status) != 0) begin
+      fail($sformatf("status %h shows a tile end %0d clk cycles after the request edge", status, delay_clk));
+    end
+    wait_job(tile_limit() + 20000, where);
   endtask
 
   // RUN: MINIMUM RESETS
   // Resets of exactly the minimum length at random moments of a job or a
   // parameter load, core alone, APB alone and both together, each followed
-  // by an access in the first cycle after it and a check of the state.
+  // by an access in the first cycle after it and a check of the state. The
+  // runs start the simulator from a random state, and the power-on reset is
+  // of the minimum length too: both together for an even seed, each alone
+  // for an odd one.
   task automatic run_minreset();
     int kind;
     logic [31:0] status;
     bit core_hit;
-    power_on(min_reset_ns);
+    if (seed % 2 == 0) begin
+      power_on(min_reset_ns);
+    end else begin
+      power_on_alone(min_reset_ns);
+    end
     check_identity();
     for (int trial = 0; trial < 6; trial++) begin
       kind = trial % 3;
@@ -1369,7 +1467,7 @@ module dcn_tb;
       end else begin
         core_reset_begin();
         presetn = 1'b0;
-            #(min_reset_ns * 1ns);
+        #(min_reset_ns * 1ns);
         presetn = 1'b1;
         core_reset_end();
       end
@@ -1401,6 +1499,7 @@ module dcn_tb;
   // MAIN
   initial begin
     int watchdog_us;
+    $assertoff;
     void'($value$plusargs("period_ns=%f", period_ns));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("test=%s", test));

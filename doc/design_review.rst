@@ -52,13 +52,13 @@ Review of the plan
      - high
      - Commands cross as a level request and acknowledge. The core takes a
        rising synchronized request only while idle and out of reset.
-     - ``+test=resets`` and ``+test=crossing``.
+     - ``+test=resets``, ``+test=crossing`` and ``+test=minreset``.
    * - R5
      - Refused writes judged from a status two ``pclk`` edges late.
      - high
      - A command write waits for the core's acknowledge or for core-in-reset.
        Geometry writes count a pending command as busy.
-     - ``+test=apb``.
+     - ``+test=apb`` and ``+test=status``.
    * - R6
      - A word offered at the reset edge, or right after release, was taken
        and lost.
@@ -106,7 +106,7 @@ Second reading
      - high
      - Both resets are synchronized on assertion and release. Ports close from
        registered signals a cycle before the logic resets.
-     - ``+test=resets``.
+     - ``+test=resets`` (core reset) and ``+test=crossing`` (``presetn``).
    * - C3
      - A window beyond the job's last tile is accepted and its fate is
        undefined.

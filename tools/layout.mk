@@ -1,6 +1,7 @@
-# Floorplan and placement of the three levels with the place-and-route tool
-# (laypnr). Included by the root Makefile. Each stage saves its database and
-# is redone when the content of one of its inputs changes.
+# Floorplan, placement, clock tree, routing and hand-off views of the three
+# levels with the place-and-route tool (laypnr), and the GDS merge in KLayout.
+# Included by the root Makefile. Each stage saves its database and is redone
+# when the content of one of its inputs changes.
 
 LAYOUT_TOOL ?= laypnr
 LAYOUT_PICTURE_TOOL ?= openroad
@@ -16,7 +17,10 @@ LAYOUT_RESOLUTION_dcn_tile ?= 0.25
 LAYOUT_RESOLUTION_dcn_offset ?= 0.2
 LAYOUT_RESOLUTION_dcn_top ?= 0.6
 
-layout_common := $(LAYOUT_FLOW)/platform.tcl $(LAYOUT_FLOW)/load.tcl
+LAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+LAYOUT_ROUTE_WNS_FLOOR_PS ?= -15
+
+layout_common := $(LAYOUT_FLOW)/platform.tcl $(LAYOUT_FLOW)/load.tcl $(LAYOUT_FLOW)/derates.tcl
 layout_views = $(foreach p,$(LAYOUT_PARTITIONS),$(CURDIR)/$(LAYOUT_BUILD)/$(p)/$(p))
 
 # Stamp of the inputs' content: its time changes only when a hash does.
@@ -91,25 +95,109 @@ endef
 
 $(foreach level,$(LAYOUT_LEVELS),$(eval $(call layout_level,$(level))))
 
+# CLOCK TREE, ROUTING AND FINAL DATABASE
+# Sessions from the tree on load the slow and fast corners together. The
+# detailed route starts only on a global route without overflow whose setup
+# slack at the slow corner is above LAYOUT_ROUTE_WNS_FLOOR_PS.
+layout_corners := CORNERS="slow fast"
+layout_after_tree := $(layout_corners) CLOCK_TREE_BUILT=1
+LAYOUT_PLATFORM := $(FLOW_HOME)/platforms/asap7
+layout_gds_lefs = $(LAYOUT_LEF_DIR)/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(LAYOUT_LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(patsubst %,$(LAYOUT_LEF_DIR)/%.lef,fakeregfile_128x64 fakeram_256x64 fakeram7_64x256 fakeram7_64x28) \
+  $(if $(filter dcn_top,$(1)),$(addsuffix .lef,$(layout_views)))
+layout_gds_cells = $(foreach vt,R L SL,$(LAYOUT_PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+define layout_route
+# $(1): level
+$(LAYOUT_BUILD)/$(1)/cts.stamp: $(LAYOUT_BUILD)/$(1)/3_place.odb $(layout_common) $(LAYOUT_FLOW)/$(1).cfg.tcl \
+    $(LAYOUT_FLOW)/cts.tcl $(LAYOUT_SDC_DIR)/$(1).sdc FORCE
+	$$(layout_stamp)
+
+$(LAYOUT_BUILD)/$(1)/4_cts.odb: $(LAYOUT_BUILD)/$(1)/cts.stamp
+	$(call layout_env,$(1)) $(layout_corners) IN_DB=$(CURDIR)/$(LAYOUT_BUILD)/$(1)/3_place.odb \
+	  $(LAYOUT_TOOL) -exit $(LAYOUT_FLOW)/cts.tcl > $(LAYOUT_BUILD)/$(1)/4_cts.log 2>&1 \
+	  || (tail -5 $(LAYOUT_BUILD)/$(1)/4_cts.log; exit 1)
+
+$(LAYOUT_BUILD)/$(1)/grt.stamp: $(LAYOUT_BUILD)/$(1)/4_cts.odb $(layout_common) $(LAYOUT_FLOW)/$(1).cfg.tcl \
+    $(LAYOUT_FLOW)/global_route.tcl $(LAYOUT_FLOW)/figures.tcl $(LAYOUT_SDC_DIR)/$(1).sdc FORCE
+	$$(layout_stamp)
+
+$(LAYOUT_BUILD)/$(1)/5_1_grt.odb: $(LAYOUT_BUILD)/$(1)/grt.stamp
+	$(call layout_env,$(1)) $(layout_after_tree) IN_DB=$(CURDIR)/$(LAYOUT_BUILD)/$(1)/4_cts.odb \
+	  $(LAYOUT_TOOL) -exit $(LAYOUT_FLOW)/global_route.tcl > $(LAYOUT_BUILD)/$(1)/5_1_grt.log 2>&1 \
+	  || (tail -5 $(LAYOUT_BUILD)/$(1)/5_1_grt.log; exit 1)
+	awk '/^Total /{total = $$$$NF} END {print "overflow", total}' $(LAYOUT_BUILD)/$(1)/5_1_grt.log >> $(LAYOUT_BUILD)/$(1)/5_1_grt_figures.txt
+	cat $(LAYOUT_BUILD)/$(1)/5_1_grt_figures.txt
+
+$(LAYOUT_BUILD)/$(1)/route.stamp: $(LAYOUT_BUILD)/$(1)/5_1_grt.odb $(layout_common) $(LAYOUT_FLOW)/$(1).cfg.tcl \
+    $(LAYOUT_FLOW)/detail_route.tcl FORCE
+	$$(layout_stamp)
+
+$(LAYOUT_BUILD)/$(1)/5_route.odb: $(LAYOUT_BUILD)/$(1)/route.stamp
+	awk -v floor=$(LAYOUT_ROUTE_WNS_FLOOR_PS) '/^overflow / && $$$$2 > 0 {print "global route overflows: " $$$$2; bad = 1} \
+	  /^wns_slow_ps / && $$$$2 < floor {print "setup at global route " $$$$2 " ps, under " floor; bad = 1} END {exit bad}' \
+	  $(LAYOUT_BUILD)/$(1)/5_1_grt_figures.txt
+	$(call layout_env,$(1)) $(layout_after_tree) IN_DB=$(CURDIR)/$(LAYOUT_BUILD)/$(1)/5_1_grt.odb \
+	  $(LAYOUT_TOOL) -exit $(LAYOUT_FLOW)/detail_route.tcl > $(LAYOUT_BUILD)/$(1)/5_route.log 2>&1 \
+	  || (tail -5 $(LAYOUT_BUILD)/$(1)/5_route.log; exit 1)
+
+$(LAYOUT_BUILD)/$(1)/final.stamp: $(LAYOUT_BUILD)/$(1)/5_route.odb $(layout_common) $(LAYOUT_FLOW)/$(1).cfg.tcl \
+    $(LAYOUT_FLOW)/final.tcl $(LAYOUT_FLOW)/figures.tcl $(LAYOUT_SDC_DIR)/$(1).sdc FORCE
+	$$(layout_stamp)
+
+$(LAYOUT_BUILD)/$(1)/6_final.odb $(LAYOUT_BUILD)/$(1)/6_final.def $(LAYOUT_BUILD)/$(1)/6_final.v \
+    $(LAYOUT_BUILD)/$(1)/6_final.sdc $(LAYOUT_BUILD)/$(1)/6_final.spef &: $(LAYOUT_BUILD)/$(1)/final.stamp
+	$(call layout_env,$(1)) $(layout_after_tree) IN_DB=$(CURDIR)/$(LAYOUT_BUILD)/$(1)/5_route.odb \
+	  $(LAYOUT_TOOL) -exit $(LAYOUT_FLOW)/final.tcl > $(LAYOUT_BUILD)/$(1)/6_final.log 2>&1 \
+	  || (tail -5 $(LAYOUT_BUILD)/$(1)/6_final.log; exit 1)
+
+# The fake memories ship no layout, so their cells stay empty in the GDS
+$(LAYOUT_BUILD)/$(1)/6_final.gds: $(LAYOUT_BUILD)/$(1)/6_final.def $(LAYOUT_FLOW)/merge_gds.py
+	$(LAYOUT_PYTHON) $(LAYOUT_FLOW)/merge_gds.py --tech $(LAYOUT_PLATFORM)/KLayout/asap7.lyt \
+	  --lef $(call layout_gds_lefs,$(1)) --gds $(layout_gds_cells) --allow-empty 'fake.*' \
+	  --top $(1) $$< $$@ > $(LAYOUT_BUILD)/$(1)/6_final_gds.log 2>&1 \
+	  || (tail -5 $(LAYOUT_BUILD)/$(1)/6_final_gds.log; exit 1)
+
+$(LAYOUT_BUILD)/$(1)/6_final.png: $(LAYOUT_BUILD)/$(1)/6_final.def $(LAYOUT_FLOW)/picture.tcl
+	QT_QPA_PLATFORM=offscreen FLOW_DIR=$(LAYOUT_FLOW) DEF=$(LAYOUT_BUILD)/$(1)/6_final.def IMAGE=$$@ \
+	  RESOLUTION=$(LAYOUT_RESOLUTION_$(1)) $(if $(filter dcn_top,$(1)),BLOCK_VIEWS="$(layout_views)") \
+	  $(LAYOUT_PICTURE_TOOL) -no_init -exit $(LAYOUT_FLOW)/picture.tcl > $(LAYOUT_BUILD)/$(1)/6_final_picture.log 2>&1
+
+cts-$(1): $(LAYOUT_BUILD)/$(1)/4_cts.odb
+grt-$(1): $(LAYOUT_BUILD)/$(1)/5_1_grt.odb
+route-$(1): $(LAYOUT_BUILD)/$(1)/5_route.odb
+final-$(1): $(LAYOUT_BUILD)/$(1)/6_final.gds $(LAYOUT_BUILD)/$(1)/6_final.png
+.PHONY: cts-$(1) grt-$(1) route-$(1) final-$(1)
+endef
+
+$(foreach level,$(LAYOUT_LEVELS),$(eval $(call layout_route,$(level))))
+
 # PARTITION ABSTRACTS FOR THE TOP
 # LEF and slow view in one session, the fast and typical views in one each,
-# all from the constraints without port drivers (SDC_VIEW).
+# all from the constraints without port drivers (SDC_VIEW), on the routed
+# database (LAYOUT_VIEW_STAGE; 3_place gives placed views for an early top).
+LAYOUT_VIEW_STAGE ?= 6_final
+layout_view_env = $(if $(filter 3_place,$(LAYOUT_VIEW_STAGE)),,CLOCK_TREE_BUILT=1)
+
 define layout_abstract
-$(LAYOUT_BUILD)/$(1)/$(1).lef $(LAYOUT_BUILD)/$(1)/$(1)_slow.lib &: $(LAYOUT_BUILD)/$(1)/3_place.odb $(layout_common) $(LAYOUT_FLOW)/abstract.tcl $(LAYOUT_SDC_DIR)/$(1).sdc
-	$(call layout_env,$(1)) SDC_VIEW=1 CORNER=slow IN_DB=$(CURDIR)/$(LAYOUT_BUILD)/$(1)/3_place.odb \
+$(LAYOUT_BUILD)/$(1)/$(1).lef $(LAYOUT_BUILD)/$(1)/$(1)_slow.lib &: $(LAYOUT_BUILD)/$(1)/$(LAYOUT_VIEW_STAGE).odb $(layout_common) $(LAYOUT_FLOW)/abstract.tcl $(LAYOUT_SDC_DIR)/$(1).sdc
+	$(call layout_env,$(1)) $(layout_view_env) SDC_VIEW=1 CORNER=slow IN_DB=$(CURDIR)/$(LAYOUT_BUILD)/$(1)/$(LAYOUT_VIEW_STAGE).odb \
 	  $(LAYOUT_TOOL) -exit $(LAYOUT_FLOW)/abstract.tcl > $(LAYOUT_BUILD)/$(1)/abstract_slow.log 2>&1 \
 	  || (tail -5 $(LAYOUT_BUILD)/$(1)/abstract_slow.log; exit 1)
 
-$(LAYOUT_BUILD)/$(1)/$(1)_%.lib: $(LAYOUT_BUILD)/$(1)/3_place.odb $(layout_common) $(LAYOUT_FLOW)/abstract.tcl $(LAYOUT_SDC_DIR)/$(1).sdc
-	$(call layout_env,$(1)) SDC_VIEW=1 CORNER=$$* IN_DB=$(CURDIR)/$(LAYOUT_BUILD)/$(1)/3_place.odb \
+$(LAYOUT_BUILD)/$(1)/$(1)_%.lib: $(LAYOUT_BUILD)/$(1)/$(LAYOUT_VIEW_STAGE).odb $(layout_common) $(LAYOUT_FLOW)/abstract.tcl $(LAYOUT_SDC_DIR)/$(1).sdc
+	$(call layout_env,$(1)) $(layout_view_env) SDC_VIEW=1 CORNER=$$* IN_DB=$(CURDIR)/$(LAYOUT_BUILD)/$(1)/$(LAYOUT_VIEW_STAGE).odb \
 	  $(LAYOUT_TOOL) -exit $(LAYOUT_FLOW)/abstract.tcl > $(LAYOUT_BUILD)/$(1)/abstract_$$*.log 2>&1 \
 	  || (tail -5 $(LAYOUT_BUILD)/$(1)/abstract_$$*.log; exit 1)
 
 # The chain lengths that the top's stitch reads come with the placement
 $(LAYOUT_BUILD)/$(1)/scan_chains.txt: $(LAYOUT_BUILD)/$(1)/3_place.odb ;
 
+# Hand-off views: LEF, Liberty at three corners, netlist, constraints,
+# parasitics and GDS
 layout-views-$(1): $(LAYOUT_BUILD)/$(1)/$(1).lef $(foreach c,slow fast typical,$(LAYOUT_BUILD)/$(1)/$(1)_$(c).lib)
-.PHONY: layout-views-$(1)
+handoff-$(1): layout-views-$(1) $(foreach f,v sdc spef gds,$(LAYOUT_BUILD)/$(1)/6_final.$(f))
+.PHONY: layout-views-$(1) handoff-$(1)
 endef
 $(foreach p,$(LAYOUT_PARTITIONS),$(eval $(call layout_abstract,$(p))))
 

@@ -24,7 +24,25 @@ if {[llength $shared] > 0} {
 # The model is written without derates, whatever the session sets, and the
 # top's 5% applies to its arcs. A memory's own 10% would be missing from an
 # arc through a memory, which registered ports leave none of.
-estimate_parasitics -placement
+# A routed database is extracted, and the constraints are read again, so
+# that the port budgets count from the mean arrival on the real wires.
+set routed 0
+foreach net [$block getNets] {
+  if {[$net getWire] ne "NULL"} {
+    set routed 1
+    break
+  }
+}
+if {$routed} {
+  extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+  if {[info exists ::clock_tree_built]} {
+    read_sdc $::env(SDC)
+    source $::env(FLOW_DIR)/derates.tcl
+    set_propagated_clock [all_clocks]
+  }
+} else {
+  estimate_parasitics -placement
+}
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $::env(BUILD)/$::env(LEVEL).lef
 }

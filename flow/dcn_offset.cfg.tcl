@@ -50,3 +50,18 @@ set scan_column_width 10.0
 # PLACEMENT
 set place_density 0.65
 set setup_margin 0.0
+
+# CLOCK TREE
+# LVT buffers, M5 for the clock wires' estimate, and a skew bound that keeps
+# port registers within the kit's port-skew bound of the mean arrival.
+set clock_wire_layer M5
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+set memory_clock_buffer BUFx8_ASAP7_75t_L
+set clock_max_skew 25
+set clock_max_slew 50
+set hold_margin 15
+
+# ROUTING
+set route_adjustments {}
+set route_threads 4

@@ -27,6 +27,35 @@ def snap(value, grid, origin=0.0):
     return origin + math.floor((value - origin) / grid + 1e-6) * grid
 
 
+def on_pin_track(y, core_y, lef_dir, master):
+    """Highest row at or below y whose memory pins (M4, left edge) sit on M4 tracks."""
+    pitch, offset = 0.048, 0.012
+    text = (Path(lef_dir) / f"{master}.lef").read_text()
+    rect = re.search(r"PIN .*?LAYER M4 ;\s*RECT [\d.]+ ([\d.]+) [\d.]+ ([\d.]+) ;", text, re.S)
+    pin_y = (float(rect.group(1)) + float(rect.group(2))) / 2
+    for step in range(0, 16):
+        candidate = round(y - step * ROW, 3)
+        phase = (candidate + pin_y - offset) / pitch
+        if candidate >= core_y and abs(phase - round(phase)) < 1e-3:
+            return candidate
+    sys.exit(f"no row near {y} puts the pins of {master} on M4 tracks")
+
+
+def clear_of_m5(x, width, lef_dir, master):
+    """Origin at or east of x such that no M5 track runs over the mirrored east pin edge."""
+    pitch, offset = 0.048, 0.012
+    text = (Path(lef_dir) / f"{master}.lef").read_text()
+    rect = re.search(r"PIN .*?LAYER M4 ;\s*RECT ([\d.]+) [\d.]+ ([\d.]+) [\d.]+ ;", text, re.S)
+    pin_width = float(rect.group(2)) - float(rect.group(1))
+    for step in range(0, 9):
+        candidate = round(x + step * SITE, 3)
+        edge = candidate + width
+        first = math.ceil((edge - pin_width - 0.006 - offset) / pitch - 1e-6)
+        if offset + first * pitch > edge + 1e-6:
+            return candidate
+    sys.exit(f"no origin near {x} keeps M5 tracks off the pins of {master}")
+
+
 def input_pins(lef_dir, master):
     text = (Path(lef_dir) / f"{master}.lef").read_text()
     return len(re.findall(r"DIRECTION INPUT", text))
@@ -43,11 +72,14 @@ def by_master(outline, master):
     return sorted(found, key=lambda m: natural_key(m["name"]))
 
 
-def facing_pair(x, y_top, core, size, channel):
+def facing_pair(x, y_top, core, size, channel, lef_dir, master):
     """Left macro mirrored so that both pin edges face the channel between them."""
     width, height = size
-    y = snap(y_top - height, ROW, core[1])
-    left = (x, y, "MY")
+    # The router reaches a memory pin only on a track of its layer
+    y = on_pin_track(snap(y_top - height, ROW, core[1]), core[1], lef_dir, master)
+    # A mirrored memory's pins could not be reached where an M5 track runs
+    # over them: 465 router markers at one bank, none once it moved 4 sites.
+    left = (clear_of_m5(x, width, lef_dir, master), y, "MY")
     right = (snap(x + width + channel + SITE - 1e-6, SITE, core[0]), y, "R0")
     return [left, right]
 
@@ -79,7 +111,7 @@ def plan_tile(outline, lef_dir):
     x = core[0]
     for pair, size in ((weights[0:2], weight_size), (banks[0:2], bank_size),
                        (banks[2:4], bank_size), (weights[2:4], weight_size)):
-        slots = facing_pair(x, core[3], core, size, channel)
+        slots = facing_pair(x, core[3], core, size, channel, lef_dir, pair[0]["master"])
         for macro, slot in zip(pair, slots):
             placements.append((macro, slot))
         channels.append((x + size[0], slots[0][1], slots[1][0], core[3]))
@@ -104,7 +136,7 @@ def plan_offset(outline, lef_dir):
     # tap select and position logic, which then feeds both broadcast halves.
     buffer = buffers[0]
     x = snap(core[0] + 0.4 * core_width, SITE, core[0])
-    y = snap(core[3] - buffer["height"], ROW, core[1])
+    y = on_pin_track(snap(core[3] - buffer["height"], ROW, core[1]), core[1], lef_dir, OFFSET_BUFFER)
     placements.append((buffer, (x, y, "R0")))
     channels.append((core[0], y, x, core[3]))
 
@@ -116,7 +148,7 @@ def plan_offset(outline, lef_dir):
     y_top = core[1] + 0.15 * core_height + height
     if y_top + 2 * HALO > y:
         sys.exit("requantization tables reach the offset buffer")
-    slots = facing_pair(x, y_top, core, (width, height), channel)
+    slots = facing_pair(x, y_top, core, (width, height), channel, lef_dir, OFFSET_TABLE)
     for macro, slot in zip(tables, slots):
         placements.append((macro, slot))
     channels.append((x + width, slots[0][1], slots[1][0], slots[0][1] + height))

@@ -1,0 +1,37 @@
+source $::env(FLOW_DIR)/load.tcl
+source $::env(FLOW_DIR)/figures.tcl
+
+# GUIDES
+# The global route of the last stage is made again, with its adjustments.
+foreach {layer share} $route_adjustments {
+  set_global_routing_layer_adjustment $layer $share
+}
+global_route
+
+# DETAILED ROUTE
+# The thread count is pinned, since the router's result depends on it.
+set_thread_count $route_threads
+detailed_route -output_drc $::env(BUILD)/5_route_drc.rpt -droute_end_iter 64 -verbose 1
+
+# REPAIR ON EXTRACTED WIRES
+# Global routes misjudge the clock tree's latency by tens of ps, so hold and
+# the port paths are repaired once more on the extracted layout, and the
+# changed nets are routed again.
+extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+read_sdc $::env(SDC)
+source $::env(FLOW_DIR)/derates.tcl
+set_propagated_clock [all_clocks]
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+global_route -start_incremental
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+global_route -end_incremental
+detailed_route -output_drc $::env(BUILD)/5_route_drc.rpt -droute_end_iter 64 -verbose 1
+set_thread_count $::env(THREADS)
+global_connect
+
+set antenna_violations [check_antennas -report_file $::env(BUILD)/5_route_antennas.rpt]
+
+write_db $::env(BUILD)/5_route.odb

@@ -1,0 +1,39 @@
+source $::env(FLOW_DIR)/load.tcl
+source $::env(FLOW_DIR)/figures.tcl
+set block [ord::get_db_block]
+
+# FILL
+filler_placement $fill_cells
+global_connect
+check_placement
+
+# FINAL DATABASE AND HAND-OFF NETLIST
+# Written before extraction, which drops the router's patches.
+write_db $::env(BUILD)/6_final.odb
+write_def $::env(BUILD)/6_final.def
+write_verilog -remove_cells $fill_cells $::env(BUILD)/6_final.v
+write_sdc $::env(BUILD)/6_final.sdc
+
+# EXTRACTED TIMING
+# One set of extraction rules serves both corners. The timer sees an
+# extraction only with -for_timing, which keeps no couplings for the SPEF,
+# so the layout is extracted twice.
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $::env(BUILD)/6_final.spef
+extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+read_sdc $::env(SDC)
+source $::env(FLOW_DIR)/derates.tcl
+set_propagated_clock [all_clocks]
+
+set report $::env(BUILD)/6_final_paths.rpt
+report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -fields {fanout cap slew} -digits 1 > $report
+report_checks -path_delay min -group_path_count 5 -digits 1 >> $report
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+report_clock_skew -digits 1 >> $report
+
+set drc_markers 0
+if {[file exists $::env(BUILD)/5_route_drc.rpt]} {
+  set drc_markers [llength [regexp -all -inline {violation type} [exec cat $::env(BUILD)/5_route_drc.rpt]]]
+}
+set antenna_violations [check_antennas]
+write_stage_figures 6_final [list drc $drc_markers antenna $antenna_violations]

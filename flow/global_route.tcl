@@ -1,0 +1,45 @@
+source $::env(FLOW_DIR)/load.tcl
+source $::env(FLOW_DIR)/figures.tcl
+set_wire_rc -clock -layer $clock_wire_layer
+
+# LAYER ADJUSTMENTS
+foreach {layer share} $route_adjustments {
+  set_global_routing_layer_adjustment $layer $share
+}
+
+# GLOBAL ROUTE
+# Overflow is allowed here so that the stage reports it; the detailed route
+# does not start on a route that overflows.
+global_route -allow_congestion -verbose -congestion_report_file $::env(BUILD)/5_1_grt_congestion.rpt
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+# REPAIR ON GLOBAL ROUTES
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+global_route -end_incremental
+check_placement
+
+# ANTENNAS
+# The ASAP7 technology LEF holds no antenna rules, so the check is expected
+# to find nothing. A violation stops the stage, since the kit has no diode.
+set antenna_violations [check_antennas -report_file $::env(BUILD)/5_1_grt_antennas.rpt]
+if {$antenna_violations > 0} {
+  error "$antenna_violations antenna violations on the global routes"
+}
+
+estimate_parasitics -global_routing
+report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -fields {fanout cap slew} -digits 1 \
+  > $::env(BUILD)/5_1_grt_paths.rpt
+report_checks -path_delay min -group_path_count 5 -digits 1 >> $::env(BUILD)/5_1_grt_paths.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $::env(BUILD)/5_1_grt_paths.rpt
+report_clock_skew -digits 1 >> $::env(BUILD)/5_1_grt_paths.rpt
+write_stage_figures 5_1_grt [list antenna $antenna_violations]
+
+# New clock, repair and hold cells join the supply nets
+global_connect
+write_db $::env(BUILD)/5_1_grt.odb

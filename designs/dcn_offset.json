@@ -71,8 +71,8 @@
   "spec": "doc/spec.rst",
   "model": "model/dcn_model.py",
   "macros": [
-    "sim/macros/fakeram7_64x256.sv",
-    "sim/macros/fakeram7_64x28.sv"
+    "fakeram7_64x256",
+    "fakeram7_64x28"
   ],
   "platform": "asap7",
   "flow": {

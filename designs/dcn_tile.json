@@ -71,8 +71,8 @@
   "spec": "doc/spec.rst",
   "model": "model/dcn_model.py",
   "macros": [
-    "sim/macros/fakeregfile_128x64.sv",
-    "sim/macros/fakeram_256x64.sv"
+    "fakeregfile_128x64",
+    "fakeram_256x64"
   ],
   "platform": "asap7",
   "flow": {

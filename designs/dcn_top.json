@@ -75,10 +75,12 @@
   "spec": "doc/spec.rst",
   "model": "model/dcn_model.py",
   "macros": [
-    "sim/macros/fakeregfile_128x64.sv",
-    "sim/macros/fakeram_256x64.sv",
-    "sim/macros/fakeram7_64x256.sv",
-    "sim/macros/fakeram7_64x28.sv"
+    "fakeregfile_128x64",
+    "fakeram_256x64",
+    "fakeram7_64x256",
+    "fakeram7_64x28",
+    "dcn_tile",
+    "dcn_offset"
   ],
   "platform": "asap7",
   "flow": {

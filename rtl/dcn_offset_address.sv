@@ -357,6 +357,11 @@ module dcn_offset_address
 
   assign bcw_valid = e3_valid;
 
+  // E0 to E3, three cycles without a stall, in both copies
+  assert property (@(posedge clk) disable iff (!rst_n)
+    e3_valid == $past(cmd_valid_q, 4) && bce_valid == $past(cmd_valid_q, 4))
+    else $error("broadcast not three cycles after its E0");
+
   always_ff @(posedge clk) begin
     bcw_pass <= e2_pass;
     bcw_tap <= e2_tap;

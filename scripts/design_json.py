@@ -29,7 +29,7 @@ MACRO_MODELS = {
 }
 
 LEVELS = {
-    "dcn_top": {"macros": list(MACRO_MODELS), "instance": None},
+    "dcn_top": {"macros": list(MACRO_MODELS) + ["dcn_tile", "dcn_offset"], "instance": None},
     "dcn_tile": {"macros": ["fakeregfile_128x64", "fakeram_256x64"], "instance": "dut.u_tile0"},
     "dcn_offset": {"macros": ["fakeram7_64x256", "fakeram7_64x28"], "instance": "dut.u_offset"},
 }
@@ -71,7 +71,7 @@ def design(level):
         "bench": bench,
         "spec": "doc/spec.rst",
         "model": "model/dcn_model.py",
-        "macros": [MACRO_MODELS[name] for name in settings["macros"]],
+        "macros": settings["macros"],
         "platform": "asap7",
         "flow": {"config": f"flow/{level}.cfg.tcl", "sdc": [f"sdc/{level}.sdc"]},
         "goal": {"figure": "tile_cycles_times_lanes", "claimed": None},

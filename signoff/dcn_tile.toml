@@ -34,6 +34,16 @@ model = ["sim/macros/fakeregfile_128x64.sv"]
 name = "fakeram_256x64"
 model = ["sim/macros/fakeram_256x64.sv"]
 
+# MEMORIES OF THE OTHER PARTITIONS
+# The partition is tested where it stands, so the bench needs these models too.
+[[macro]]
+name = "fakeram7_64x256"
+model = ["sim/macros/fakeram7_64x256.sv"]
+
+[[macro]]
+name = "fakeram7_64x28"
+model = ["sim/macros/fakeram7_64x28.sv"]
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0 }

@@ -745,6 +745,18 @@ module dcn_tb;
     $display("FIGURE lanes %0d", lanes);
   endtask
 
+  function automatic int compute_cycles();
+    return 576 * ((27 + lanes - 1) / lanes + (64 + lanes - 1) / lanes);
+  endfunction
+
+  // Pass 2 waits for the last pass-1 row. The shortest drain that the
+  // specification allows: the offset partition's command flop, E0 to E4,
+  // eight cycles to the partial sums and one a lane, the sigmoid's 14
+  // stages and the row write.
+  function automatic int drain_cycles();
+    return 1 + 4 + 8 + (lanes - 1) + 14 + 1;
+  endfunction
+
   // RUN: WORKLOAD
   // Three tiles of a 24x8 frame with sustained streams; the interval between
   // the last words of the second and third tiles is the steady-state figure.
@@ -763,6 +775,10 @@ module dcn_tb;
       $display("FIGURE tile_cycles %0d", interval);
       if (interval * lanes > 56000) begin
         fail($sformatf("tile interval %0d cycles exceeds %0d at %0d lanes", interval, 56000 / lanes, lanes));
+      end
+      if (interval < compute_cycles() + drain_cycles()) begin
+        fail($sformatf("tile interval %0d cycles: pass 2 began before the last pass-1 row could be written",
+                       interval));
       end
     end
   endtask

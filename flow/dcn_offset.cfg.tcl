@@ -61,7 +61,10 @@ set memory_clock_buffer BUFx8_ASAP7_75t_L
 set clock_max_skew 25
 set clock_max_slew 50
 set hold_margin 15
+set port_buffer BUFx2_ASAP7_75t_R
 
 # ROUTING
+# No layer adjustment: at global route M2 to M6 were 6 to 14% used and no
+# place was above 85% of what the detailed route can fill.
 set route_adjustments {}
 set route_threads 4

@@ -56,7 +56,12 @@ set memory_clock_buffer BUFx8_ASAP7_75t_L
 set clock_max_skew 25
 set clock_max_slew 50
 set hold_margin 15
+set port_buffer BUFx2_ASAP7_75t_R
 
 # ROUTING
+# No layer adjustment: at global route M2 to M6 were 7 to 19% used, and the
+# only crowding (119% on 1.7% of the die) lies at the feature banks' pin
+# edges, which a layer adjustment does not thin out. The detailed route then
+# closed without a marker.
 set route_adjustments {}
 set route_threads 4

@@ -36,4 +36,24 @@ if {[file exists $::env(BUILD)/5_route_drc.rpt]} {
   set drc_markers [llength [regexp -all -inline {violation type} [exec cat $::env(BUILD)/5_route_drc.rpt]]]
 }
 set antenna_violations [check_antennas]
-write_stage_figures 6_final [list drc $drc_markers antenna $antenna_violations]
+
+# AREA
+# Standard cells with taps, fill left out, and macros over the core area
+set dbu [$block getDefUnits]
+set core [$block getCoreArea]
+set core_area [expr {[$core dx] * double([$core dy]) / ($dbu * $dbu)}]
+set cell_area 0.0
+set macro_area 0.0
+set cells 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[$master getWidth] * double([$master getHeight]) / ($dbu * $dbu)}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } elseif {[$master getName] ni $fill_cells} {
+    set cell_area [expr {$cell_area + $area}]
+    incr cells
+  }
+}
+write_stage_figures 6_final [list drc $drc_markers antenna $antenna_violations cells $cells \
+  cell_area_um2 [format %.1f $cell_area] utilization_pct [format %.1f [expr {100.0 * ($cell_area + $macro_area) / $core_area}]]]

@@ -17,6 +17,38 @@ report_worst_slack -min -digits 1
 
 # REPAIR ON GLOBAL ROUTES
 global_route -start_incremental
+
+# PORT BUFFERS
+# Every port that switches meets a buffer or inverter of its own. After the hold repair
+# of the tree stage a few ports still reach logic directly, and these get one.
+set block [ord::get_db_block]
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ni {SIGNAL}} {
+    continue
+  }
+  set bare 0
+  if {[$bterm getIoType] eq "INPUT"} {
+    foreach iterm [$net getITerms] {
+      if {![regexp {^(BUF|INV)} [[[$iterm getInst] getMaster] getName]]} {
+        set bare 1
+      }
+    }
+  } else {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![regexp {^(BUF|INV)} [[[$driver getInst] getMaster] getName]] \
+        || [llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 1} {
+      set bare 1
+    }
+  }
+  if {$bare} {
+    set name [$bterm getName]
+    insert_buffer -buffer_cell $port_buffer -net [get_nets [$net getName]] \
+      -buffer_name port_[regsub -all {[^A-Za-z0-9]} $name _] -net_name port_[regsub -all {[^A-Za-z0-9]} $name _]
+    puts "port buffer on $name"
+  }
+}
+
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin

@@ -6,6 +6,7 @@ module dcn_tb;
   localparam int CASE_EDGES = 1;
   localparam int CASE_SINGLE = 2;
   localparam int CASE_TALL = 3;
+  localparam int CASE_INNER = 4;
   localparam int PARAM_WORDS = 835;
   localparam int WINDOW_WORDS = 256;
   localparam int TILE_WORDS = 128;
@@ -154,6 +155,10 @@ module dcn_tb;
   logic [255:0] tall_feat [3 * WINDOW_WORDS];
   logic [255:0] tall_res [3 * TILE_WORDS];
   logic [31:0]  tall_meta [3];
+  logic [255:0] inner_param [PARAM_WORDS];
+  logic [255:0] inner_feat [5 * WINDOW_WORDS];
+  logic [255:0] inner_res [5 * TILE_WORDS];
+  logic [31:0]  inner_meta [3];
 
   task automatic load_cases();
     $readmemh("tests/cases/workload_param.hex", workload_param);
@@ -172,13 +177,19 @@ module dcn_tb;
     $readmemh("tests/cases/tall_feat.hex", tall_feat);
     $readmemh("tests/cases/tall_res.hex", tall_res);
     $readmemh("tests/cases/tall_meta.hex", tall_meta);
-    if (workload_meta[2] != 3 || edges_meta[2] != 4 || single_meta[2] != 2 || tall_meta[2] != 3) begin
+    $readmemh("tests/cases/inner_param.hex", inner_param);
+    $readmemh("tests/cases/inner_feat.hex", inner_feat);
+    $readmemh("tests/cases/inner_res.hex", inner_res);
+    $readmemh("tests/cases/inner_meta.hex", inner_meta);
+    if (workload_meta[2] != 3 || edges_meta[2] != 4 || single_meta[2] != 2 || tall_meta[2] != 3 ||
+        inner_meta[2] != 5) begin
       fail("case files missing or not the expected sizes");
       finish_run();
     end
     if ($isunknown(workload_res[3 * TILE_WORDS - 1]) || $isunknown(edges_res[4 * TILE_WORDS - 1]) ||
         $isunknown(single_res[2 * TILE_WORDS - 1]) || $isunknown(single_param[PARAM_WORDS - 1]) ||
-        $isunknown(tall_res[3 * TILE_WORDS - 1]) || $isunknown(tall_param[PARAM_WORDS - 1])) begin
+        $isunknown(tall_res[3 * TILE_WORDS - 1]) || $isunknown(tall_param[PARAM_WORDS - 1]) ||
+        $isunknown(inner_res[5 * TILE_WORDS - 1]) || $isunknown(inner_param[PARAM_WORDS - 1])) begin
       fail("case files are short");
       finish_run();
     end
@@ -189,6 +200,7 @@ module dcn_tb;
       CASE_WORKLOAD: return workload_param[index];
       CASE_EDGES: return edges_param[index];
       CASE_TALL: return tall_param[index];
+      CASE_INNER: return inner_param[index];
       default: return single_param[index];
     endcase
   endfunction
@@ -198,6 +210,7 @@ module dcn_tb;
       CASE_WORKLOAD: return workload_feat[index];
       CASE_EDGES: return edges_feat[index];
       CASE_TALL: return tall_feat[index];
+      CASE_INNER: return inner_feat[index];
       default: return single_feat[index];
     endcase
   endfunction
@@ -207,6 +220,7 @@ module dcn_tb;
       CASE_WORKLOAD: return workload_res[index];
       CASE_EDGES: return edges_res[index];
       CASE_TALL: return tall_res[index];
+      CASE_INNER: return inner_res[index];
       default: return single_res[index];
     endcase
   endfunction
@@ -216,6 +230,7 @@ module dcn_tb;
       CASE_WORKLOAD: return int'(workload_meta[0]);
       CASE_EDGES: return int'(edges_meta[0]);
       CASE_TALL: return int'(tall_meta[0]);
+      CASE_INNER: return int'(inner_meta[0]);
       default: return int'(single_meta[0]);
     endcase
   endfunction
@@ -225,6 +240,7 @@ module dcn_tb;
       CASE_WORKLOAD: return int'(workload_meta[1]);
       CASE_EDGES: return int'(edges_meta[1]);
       CASE_TALL: return int'(tall_meta[1]);
+      CASE_INNER: return int'(inner_meta[1]);
       default: return int'(single_meta[1]);
     endcase
   endfunction
@@ -787,7 +803,9 @@ module dcn_tb;
   // Four corner tiles of a 16x16 frame whose offsets reach past every edge,
   // two single-tile 8x8 frames in one job (tile count above the frame's), and
   // the first three tiles of an 8x4096 frame, whose second and third tiles
-  // have no row edge.
+  // have no row edge. Last, five tiles of 16x16 frames: the feature port
+  // rewrites nothing once the next frame's first window is in, and tile 3,
+  // which has no top or left edge, reads window pixel (1, 1) after that.
   task automatic run_edges();
     power_on(60.0);
     check_identity();
@@ -797,6 +815,8 @@ module dcn_tb;
     run_job(CASE_SINGLE, 0, 2, case_width(CASE_SINGLE), case_height(CASE_SINGLE), "edges 8x8 two frames");
     load_params(CASE_TALL);
     run_job(CASE_TALL, 0, 3, case_width(CASE_TALL), case_height(CASE_TALL), "edges 8x4096 rows inside the frame");
+    load_params(CASE_INNER);
+    run_job(CASE_INNER, 0, 5, case_width(CASE_INNER), case_height(CASE_INNER), "edges 16x16 two frames");
   endtask
 
   // RUN: STREAM

@@ -170,6 +170,7 @@ CASES = [
     ("edges", 16, 16, 4, "edges", 12),
     ("single", 8, 8, 2, "general", 13),
     ("tall", 8, 4096, 3, "edges", 14),
+    ("inner", 16, 16, 5, "edges", 15),
 ]
 
 

@@ -457,8 +457,11 @@ level's ports and compares every result word with the model. Its runs are:
 run             what it covers
 ==============  ===================================================================
 ``workload``    parameter load and three tiles with sustained streams; prints
-                ``FIGURE tile_cycles`` and ``FIGURE lanes``; the activity for power
-``edges``       four corner tiles whose offsets reach past every frame edge
+                ``FIGURE tile_cycles`` and ``FIGURE lanes``; the tile interval must
+                hold the shortest pass-1 drain; the activity for power
+``edges``       four corner tiles whose offsets reach past every frame edge, a
+                tall frame, and five inner tiles whose windows are reloaded
+                between reads
 ``stream``      back-pressure on results, gaps on both input streams, windows offered
                 beyond the tile count
 ``apb``         every refused access, commands while busy and during a parameter
@@ -467,9 +470,9 @@ run             what it covers
                 the first cycle after it ends, the next job
 ``crossing``    a reset in each cycle of a command crossing, in both domains
 ``status``      status polled in every ``pclk`` phase across a job end, a new start
-                and a core reset
+                and a core reset; a snapshot taken when its request arrives
 ``minreset``    both resets at their minimum length from a random start state,
-                alone and together
+                alone and together (two seeds)
 ==============  ===================================================================
 
 The ECOs add runs of their own when they are built. The second ECO's runs

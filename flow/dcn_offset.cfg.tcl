@@ -41,6 +41,11 @@ set pdn_connects {
   {M2 M5 {}}
   {M5 M6 {}}
 }
+# M5 straps over the memories, joining their M4 supply bars. At a 2.7 um
+# pitch each requantization table (1 mW on 6 um of height, under a single M6
+# strap) dropped 1.04% of VDD and 1.08% of VSS; half the pitch doubles the
+# vias from its bars to the M6 strap.
+set memory_straps {0.12 0.072 1.35 0.675}
 
 # SCAN
 set scan_chains 4

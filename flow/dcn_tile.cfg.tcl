@@ -36,6 +36,8 @@ set pdn_connects {
   {M2 M5 {}}
   {M5 M6 {}}
 }
+# M5 straps over the memories, joining their M4 supply bars
+set memory_straps {0.12 0.072 2.7 1.35}
 
 # SCAN
 set scan_chains 4

@@ -33,7 +33,8 @@ foreach inst [[ord::get_db_block] getInsts] {
 if {[llength $memory_cells] > 0} {
   define_pdn_grid -name memories -voltage_domains CORE -macro -cells $memory_cells \
     -halo {0.5 0.5 0.5 0.5}
-  add_pdn_stripe -grid memories -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 1.35
+  lassign $memory_straps width spacing pitch offset
+  add_pdn_stripe -grid memories -layer M5 -width $width -spacing $spacing -pitch $pitch -offset $offset
   add_pdn_connect -grid memories -layers {M4 M5}
   add_pdn_connect -grid memories -layers {M5 M6}
 }

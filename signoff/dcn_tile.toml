@@ -50,3 +50,14 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched after the floorplan"
+
+# SPARE PORTS
+[[allow]]
+what = "constant_output"
+names = ["spare_out"]
+reason = "spare outputs kept from freeze for the functional ECOs, tied low until an ECO drives them"
+
+[[allow]]
+what = "unread_input"
+names = ["spare_in"]
+reason = "spare inputs kept from freeze for the functional ECOs, read by no logic until an ECO uses them"

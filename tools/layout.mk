@@ -105,17 +105,21 @@ LAYOUT_PLATFORM := $(FLOW_HOME)/platforms/asap7
 layout_gds_lefs = $(LAYOUT_LEF_DIR)/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(LAYOUT_LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
   $(patsubst %,$(LAYOUT_LEF_DIR)/%.lef,fakeregfile_128x64 fakeram_256x64 fakeram7_64x256 fakeram7_64x28) \
   $(if $(filter dcn_top,$(1)),$(addsuffix .lef,$(layout_views)))
-layout_gds_cells = $(foreach vt,R L SL,$(LAYOUT_PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+layout_gds_cells = $(foreach vt,R L SL,$(LAYOUT_PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) \
+  $(if $(filter dcn_top,$(1)),$(foreach p,$(LAYOUT_PARTITIONS),$(CURDIR)/$(LAYOUT_BUILD)/$(p)/6_final.gds))
+
+# The top's tree (spine, hub and partition branches) has a script of its own.
+LAYOUT_CTS_SCRIPT_dcn_top := top_clock.tcl
 
 define layout_route
 # $(1): level
 $(LAYOUT_BUILD)/$(1)/cts.stamp: $(LAYOUT_BUILD)/$(1)/3_place.odb $(layout_common) $(LAYOUT_FLOW)/$(1).cfg.tcl \
-    $(LAYOUT_FLOW)/cts.tcl $(LAYOUT_SDC_DIR)/$(1).sdc FORCE
+    $(LAYOUT_FLOW)/$(or $(LAYOUT_CTS_SCRIPT_$(1)),cts.tcl) $(LAYOUT_SDC_DIR)/$(1).sdc FORCE
 	$$(layout_stamp)
 
 $(LAYOUT_BUILD)/$(1)/4_cts.odb: $(LAYOUT_BUILD)/$(1)/cts.stamp
 	$(call layout_env,$(1)) $(layout_corners) IN_DB=$(CURDIR)/$(LAYOUT_BUILD)/$(1)/3_place.odb \
-	  $(LAYOUT_TOOL) -exit $(LAYOUT_FLOW)/cts.tcl > $(LAYOUT_BUILD)/$(1)/4_cts.log 2>&1 \
+	  $(LAYOUT_TOOL) -exit $(LAYOUT_FLOW)/$(or $(LAYOUT_CTS_SCRIPT_$(1)),cts.tcl) > $(LAYOUT_BUILD)/$(1)/4_cts.log 2>&1 \
 	  || (tail -5 $(LAYOUT_BUILD)/$(1)/4_cts.log; exit 1)
 
 $(LAYOUT_BUILD)/$(1)/grt.stamp: $(LAYOUT_BUILD)/$(1)/4_cts.odb $(layout_common) $(LAYOUT_FLOW)/$(1).cfg.tcl \
@@ -154,7 +158,7 @@ $(LAYOUT_BUILD)/$(1)/6_final.odb $(LAYOUT_BUILD)/$(1)/6_final.def $(LAYOUT_BUILD
 # The fake memories ship no layout, so their cells stay empty in the GDS
 $(LAYOUT_BUILD)/$(1)/6_final.gds: $(LAYOUT_BUILD)/$(1)/6_final.def $(LAYOUT_FLOW)/merge_gds.py
 	$(LAYOUT_PYTHON) $(LAYOUT_FLOW)/merge_gds.py --tech $(LAYOUT_PLATFORM)/KLayout/asap7.lyt \
-	  --lef $(call layout_gds_lefs,$(1)) --gds $(layout_gds_cells) --allow-empty 'fake.*' \
+	  --lef $(call layout_gds_lefs,$(1)) --gds $(call layout_gds_cells,$(1)) --allow-empty 'fake.*' \
 	  --top $(1) $$< $$@ > $(LAYOUT_BUILD)/$(1)/6_final_gds.log 2>&1 \
 	  || (tail -5 $(LAYOUT_BUILD)/$(1)/6_final_gds.log; exit 1)
 

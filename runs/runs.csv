@@ -20,3 +20,13 @@ r09,dcn_tile,97e6c6c,3_place,27.8,0.0,-6.7,0,not run,6464.5,final placement; ear
 r09,dcn_offset,97e6c6c,3_place,45.0,0.0,-7.4,0,not run,3049.1,final placement; early sign-off partial with 5 of 5 passing
 r09,dcn_top,97e6c6c,3_place,-10.3,-10.3,-10.6,0,not run,63678.2,scan_en branch to the partitions; func mode +75.8 ps; early sign-off partial with 5 of 5 passing
 ci,dcn_tile,06e9fc6,3_place,not run,not run,not run,not run,not run,not run,CI from a clean checkout; 8 of 12 steps pass; 4502 scan flop supply pins on no net
+r10a,dcn_tile,work tree on 1812664,5_1_grt,4.0,0.0,15.0,0,not run,not measured,detailed route refused to start: 840 memory pins off their M4 tracks (DRT-0073); hold at FF
+r10a,dcn_offset,work tree on 1812664,5_1_grt,4.0,0.0,15.0,0,not run,not measured,detailed route refused to start: 611 memory pins off their M4 tracks (DRT-0073); hold at FF
+r10b,dcn_tile,work tree on 1812664,5_route,2.3,0.0,15.1,0,465,not measured,memories on M4 tracks; 465 markers at bank 2 whose pins lie under an M5 track; WNS and hold at global route
+r10b,dcn_offset,work tree on 1812664,5_route,23.1,0.0,14.5,0,0,not measured,memories on M4 tracks; routed clean; WNS and hold at global route
+r10c,dcn_tile,a47745b,6_final,1.7,0.0,17.3,0,0,6592.2,memories clear of M5 tracks and on clock buffers of their own; repair on the extracted layout; area without taps (sign-off's); first full sign-off
+r10d,dcn_tile,687f48c,6_final,1.7,0.0,17.2,0,0,6652.4,4 port buffers; second full sign-off
+r10d,dcn_offset,687f48c,6_final,19.1,0.0,15.1,0,0,3146.8,36 port buffers; first full sign-off: ir 1.04% VDD and 1.08% VSS at the requantization tables
+r10e,dcn_offset,84ecc8d,6_final,9.5,0.0,15.0,0,0,3169.8,M5 straps over the memories at 1.35 um
+r10s,dcn_tile,3631297,6_final,1.8,0.0,16.5,0,0,6596.3,sign-off of r10d: SIGNOFF PASS; slack at SS and FF from sign-off; IR 0.61%; area without taps (sign-off's)
+r10s,dcn_offset,3631297,6_final,11.9,0.0,14.2,0,0,3133.3,sign-off of r10e: SIGNOFF OPEN on structure (ps1_valid to ps3_valid unread); IR 0.71%; area without taps (sign-off's)

@@ -34,7 +34,9 @@ foreach net [$block getNets] {
   }
 }
 if {$routed} {
-  extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $::env(BUILD)/abstract_$corner.spef
+  read_spef $::env(BUILD)/abstract_$corner.spef
   if {[info exists ::clock_tree_built]} {
     read_sdc $::env(SDC)
     source $::env(FLOW_DIR)/derates.tcl

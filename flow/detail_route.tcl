@@ -14,10 +14,12 @@ set_thread_count $route_threads
 detailed_route -output_drc $::env(BUILD)/5_route_drc.rpt -droute_end_iter 64 -verbose 1
 
 # REPAIR ON EXTRACTED WIRES
-# Global routes misjudge the clock tree's latency by tens of ps, so hold and
-# the port paths are repaired once more on the extracted layout, and the
-# changed nets are routed again.
-extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+# Hold and setup are repaired once more on the extracted layout, and the
+# changed nets are routed again: in the tile the global routes' estimate had
+# put hold at FF 9 ps above what the extraction then showed.
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $::env(BUILD)/5_route.spef
+read_spef $::env(BUILD)/5_route.spef
 read_sdc $::env(SDC)
 source $::env(FLOW_DIR)/derates.tcl
 set_propagated_clock [all_clocks]

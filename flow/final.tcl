@@ -15,12 +15,11 @@ write_verilog -remove_cells $fill_cells $::env(BUILD)/6_final.v
 write_sdc $::env(BUILD)/6_final.sdc
 
 # EXTRACTED TIMING
-# One set of extraction rules serves both corners. The timer sees an
-# extraction only with -for_timing, which keeps no couplings for the SPEF,
-# so the layout is extracted twice.
+# One set of extraction rules serves both corners. The timer sees the
+# extraction only once its SPEF is read back.
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $::env(BUILD)/6_final.spef
-extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+read_spef $::env(BUILD)/6_final.spef
 read_sdc $::env(SDC)
 source $::env(FLOW_DIR)/derates.tcl
 set_propagated_clock [all_clocks]

@@ -51,8 +51,9 @@ tile, but its report came from an extraction that never reached the timer::
   [INFO LPN-0014] Timing and power see no wires until write_spef and read_spef bring them this extraction
   [WARNING STA-9772] The design is placed, but its wires have no parasitics
 
-Extraction with ``-for_timing`` feeds the timer, and the final stage now
-extracts twice (once with couplings for the SPEF). The same report showed a
+The stages now write the extraction's SPEF and read it back, which brings
+it to the timer; the final DEFs came out the same as with the router's own
+``-for_timing`` option, which the first fix used. The same report showed a
 real fault from the Liberty pin loads alone: a memory clock pin loads 25 fF,
 and a leaf buffer that drove one (BUFx4, 33 fF) clocked its 17 registers and
 the memory 23 ps after the other leaves, so hold into the memory and the

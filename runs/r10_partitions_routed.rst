@@ -94,6 +94,16 @@ pitch, so its current reaches the M6 strap through the vias of the few
 memory-grid M5 straps that cross its M4 bars. Those M5 straps are now at a
 1.35 um pitch in the offset partition (2.7 um before, and still in the tile).
 
+Checks of the flow
+------------------
+
+The gate before the detailed route was tried on a figures file with an
+overflow of 3 and -20 ps: it stopped with both messages and exit status 1.
+The GDS merge without its allowance for the fake memories stopped with
+``error: cell fakeram7_64x256 has no layout`` and wrote no GDS. The antenna
+check after global route stops the stage on any violation, but with no rules
+in the LEF it was not seen to fail.
+
 Figures
 -------
 

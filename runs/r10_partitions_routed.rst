@@ -131,6 +131,12 @@ sign-off port skew                 5.5 ps         6.4 ps
 verdict                            SIGNOFF PASS   SIGNOFF OPEN
 =================================  =============  =============
 
+The first ECO needs 60 ps of setup slack at SS on E2 and E3 of the
+corner-weight generator. On the routed offset partition, in func mode with
+the flow's derates and the final SPEF, the E2 registers keep 174.7 ps and
+the E3 broadcast registers 75.0 ps (``bce_weight[7]``, with ``bcw_weight[7]``
+at 85.6 ps).
+
 The offset partition stays open on ``structure`` alone: its ``ps1_valid``
 to ``ps3_valid`` inputs feed only an assertion, so synthesis removes their
 flops and the ports reach no logic. That is listed in the pending file for

@@ -62,7 +62,8 @@ module dcn_offset_reduce
 
   logic beat;
 
-  assign beat = ps_valid_q[0];
+  // A beat takes all four tiles' sums, which the lockstep schedule brings together.
+  assign beat = &ps_valid_q;
 
   // TAG FIFO
   logic [TAG_W-1:0]     entries [DEPTH];

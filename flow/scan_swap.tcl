@@ -56,3 +56,6 @@ foreach inst [$block getInsts] {
   incr swapped
 }
 puts "scan flops: $swapped swapped, $kept kept plain"
+
+# The new flops need their supply pins joined again
+global_connect

@@ -75,3 +75,27 @@ set partition_masters {dcn_tile dcn_offset}
 set partition_branches {scan_en BUFx12f_ASAP7_75t_L}
 set place_density 0.50
 set setup_margin 0.0
+
+# CLOCK TREE
+# A spine in the north band from the west port to a hub at the middle of the
+# strip. From the hub, the register tree and one branch for each partition,
+# balanced at the slow corner to within the tolerance, counting each
+# partition's own insertion delay from its view.
+set clock_wire_layer M5
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+set clock_delay_buffer BUFx2_ASAP7_75t_L
+set clock_max_skew 25
+set clock_max_slew 50
+set clock_balance_tolerance 6
+set clock_delay_spread 1.5
+set clock_tree_options {-clone_clock_gates}
+set spine_y 90.3
+set spine_step 90.0
+set hold_margin 10
+set hold_repair_options {-max_buffer_percent 100}
+set port_buffer BUFx2_ASAP7_75t_R
+
+# ROUTING
+set route_adjustments {}
+set route_threads 4

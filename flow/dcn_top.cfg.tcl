@@ -94,6 +94,7 @@ set spine_y 90.3
 set spine_step 90.0
 set hold_margin 10
 set hold_repair_options {-max_buffer_percent 100}
+set hold_repair_modes {shift}
 set port_buffer BUFx2_ASAP7_75t_R
 
 # ROUTING

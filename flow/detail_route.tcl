@@ -28,6 +28,9 @@ report_worst_slack -min -digits 1
 global_route -start_incremental
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
+if {[info exists hold_repair_modes]} {
+  source $::env(FLOW_DIR)/hold_modes.tcl
+}
 detailed_placement
 global_route -end_incremental
 detailed_route -output_drc $::env(BUILD)/5_route_drc.rpt -droute_end_iter 64 -verbose 1

@@ -52,6 +52,9 @@ foreach bterm [$block getBTerms] {
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
+if {[info exists hold_repair_modes]} {
+  source $::env(FLOW_DIR)/hold_modes.tcl
+}
 detailed_placement
 global_route -end_incremental
 check_placement

@@ -300,17 +300,7 @@ repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options
 
-# Hold between the two trees is timed in shift alone, where both clocks come
-# in phase, so hold is repaired once more under the shift constraints.
-set ::env(SIGNOFF_MODE) shift
-read_sdc $::env(SDC)
-source $::env(FLOW_DIR)/derates.tcl
-set_propagated_clock [all_clocks]
-repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options
-unset ::env(SIGNOFF_MODE)
-read_sdc $::env(SDC)
-source $::env(FLOW_DIR)/derates.tcl
-set_propagated_clock [all_clocks]
+source $::env(FLOW_DIR)/hold_modes.tcl
 detailed_placement
 check_placement
 

@@ -46,6 +46,36 @@ proc clock_net_of {cell} {
   return $cell
 }
 
+# DEAD PORT TIES
+# The stitch moved each scan output port to the end of its chain and left the
+# RTL's tie-low behind, on a net that still bears the port's name. A netlist
+# written from the layout joins the two by that name, so the tie cells, their
+# buffers and the nets go.
+set dead_cells 0
+foreach bterm [$block getBTerms] {
+  set net [$block findNet [$bterm getName]]
+  if {$net eq "NULL" || [$bterm getNet] eq $net || [llength [$net getBTerms]] > 0} {
+    continue
+  }
+  set drivers [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? [$iterm getInst] : [continue]}}]
+  if {[llength $drivers] != [llength [$net getITerms]]} {
+    continue
+  }
+  foreach driver $drivers {
+    set input [[$driver findITerm A] getNet]
+    odb::dbInst_destroy $driver
+    incr dead_cells
+    if {$input ne "NULL" && [llength [$input getITerms]] == 1} {
+      set tie [[lindex [$input getITerms] 0] getInst]
+      odb::dbInst_destroy $tie
+      odb::dbNet_destroy $input
+      incr dead_cells
+    }
+  }
+  odb::dbNet_destroy $net
+}
+puts "dead port tie cells removed: $dead_cells"
+
 # PLAN POINTS
 # The spine runs in the north band at spine_y. The hub stands at the middle
 # of the strip, over the offset partition's clock pin.

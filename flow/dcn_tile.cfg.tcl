@@ -57,7 +57,11 @@ set clock_root_buffer BUFx12f_ASAP7_75t_L
 set memory_clock_buffer BUFx8_ASAP7_75t_L
 set clock_max_skew 25
 set clock_max_slew 50
-set hold_margin 15
+# The tile's input ports carry a zero minimum delay, so their hold buffers
+# cost setup at SS on the same paths: at 15 ps the worst input missed setup by
+# 0.3 ps at sign-off with 16.4 ps of hold left. 10 ps still covers the 4 to
+# 6 ps that flat timing reads worse inside a block.
+set hold_margin 10
 set port_buffer BUFx2_ASAP7_75t_R
 
 # ROUTING

@@ -89,10 +89,11 @@ set_output_delay {*}$sdc_core -max $sdc_scan_budget $sdc_scan_out
 set_output_delay {*}$sdc_core -min 0 $sdc_scan_out
 
 # The pclk registers take scan_in and scan_en only through the scan mux,
-# which shift times with its own budget. Outside shift the crossing bound
-# would count from the core tree's mean arrival, so it is lifted there.
+# which carries data in shift alone. Outside shift the crossing bound would
+# count from the core tree's mean arrival, so these two ports are held to
+# the shift budget instead.
 if {$sdc_mode ne "shift"} {
-  set_false_path -from [get_ports {scan_in* scan_en}] -to [get_clocks pclk]
+  set_max_delay 5000 -ignore_clock_latency -from [get_ports {scan_in* scan_en}] -to [get_clocks pclk]
 }
 
 # scan_en is static in func and slow in shift. The flow leaves it free and

@@ -1,10 +1,15 @@
 include = "signoff/dcn_top.limits.toml"
 design = "designs/dcn_top.json"
+patience = 2
+
+# The layout's folder; a run on a kept copy names it with -D layout=FOLDER.
+[vars]
+layout = "dcn_top"
 
 [files]
 synth = "build/dcn_top/1_synth.v"
-def = "build/dcn_top/6_final.def"
-gds = "build/dcn_top/6_final.gds"
+def = "build/$layout/6_final.def"
+gds = "build/$layout/6_final.gds"
 
 # MODES
 [[mode]]
@@ -19,11 +24,15 @@ sdc = ["sdc/dcn_top.sdc"]
 [[macro]]
 name = "dcn_tile"
 lef = "build/dcn_tile/dcn_tile.lef"
+gds = "build/dcn_tile/6_final.gds"
+report = "build/so_full_dcn_tile/report.json"
 lib = { slow = "build/dcn_tile/dcn_tile_slow.lib", typical = "build/dcn_tile/dcn_tile_typical.lib", fast = "build/dcn_tile/dcn_tile_fast.lib" }
 
 [[macro]]
 name = "dcn_offset"
 lef = "build/dcn_offset/dcn_offset.lef"
+gds = "build/dcn_offset/6_final.gds"
+report = "build/so_full_dcn_offset/report.json"
 lib = { slow = "build/dcn_offset/dcn_offset_slow.lib", typical = "build/dcn_offset/dcn_offset_typical.lib", fast = "build/dcn_offset/dcn_offset_fast.lib" }
 
 # CLOCK AND RESET PINS
@@ -82,3 +91,59 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched after the floorplan"
+
+# POWER FEED
+# The chip's M8 straps land on the top's M7 straps at most 85 um apart along
+# the strip, as the integration notes give: one point for each rail every
+# 15 straps (81 um), at mid height, and one on the last strap.
+[power]
+sources.VDD = [
+  ["M7", 3.752, 47.0], ["M7", 84.752, 47.0], ["M7", 165.752, 47.0], ["M7", 246.752, 47.0],
+  ["M7", 327.752, 47.0], ["M7", 408.752, 47.0], ["M7", 489.752, 47.0], ["M7", 570.752, 47.0],
+  ["M7", 651.752, 47.0], ["M7", 732.752, 47.0], ["M7", 813.752, 47.0], ["M7", 856.952, 47.0],
+]
+sources.VSS = [
+  ["M7", 3.080, 47.0], ["M7", 84.080, 47.0], ["M7", 165.080, 47.0], ["M7", 246.080, 47.0],
+  ["M7", 327.080, 47.0], ["M7", 408.080, 47.0], ["M7", 489.080, 47.0], ["M7", 570.080, 47.0],
+  ["M7", 651.080, 47.0], ["M7", 732.080, 47.0], ["M7", 813.080, 47.0], ["M7", 856.280, 47.0],
+]
+
+# STRUCTURE
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches (DLLx1, open while the clock is low) where a scan chain leaves one clock tree for another"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "the APB write data is 32 bits wide and no register of the map is wider than the 19-bit tile count"
+
+# CROSSINGS
+# The plan's crossings between clk and pclk, and the two resets.
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_regs.command_request", "u_apb_regs.status_request", "u_cmd_sync.core_acknowledge", "u_status_sync.core_acknowledge", "core_in_reset"]
+reason = "command and status requests and acknowledges, and core-in-reset, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "presetn"]
+to = ["u_core_reset.u_sync.meta", "u_apb_reset.u_sync.meta"]
+reason = "asynchronous resets, released through a synchronizer in their own domain"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_regs.command_bits", "u_apb_regs.tile_count", "u_apb_regs.tiles_x", "u_apb_regs.tiles_y"]
+reason = "command word and configuration, held while the command request is up and taken on its synchronized rising edge"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_status_sync.snapshot", "u_cmd_sync.accepted"]
+reason = "status snapshot and command result, held until the acknowledge and read after it is synchronized"
+
+[[crossing]]
+scheme = "other"
+from = ["u_apb_regs.apb_prdata", "u_apb_reset.u_sync.q"]
+to = ["scan_lockup_*"]
+reason = "scan chain links into lockup latches, whose outputs reach only scan inputs that scan_en holds off in func"

@@ -30,3 +30,9 @@ r10d,dcn_offset,687f48c,6_final,19.1,0.0,15.1,0,0,3146.8,36 port buffers; first 
 r10e,dcn_offset,84ecc8d,6_final,9.5,0.0,15.0,0,0,3169.8,M5 straps over the memories at 1.35 um
 r10s,dcn_tile,3631297,6_final,1.8,0.0,16.5,0,0,6596.3,sign-off of r10d: SIGNOFF PASS; slack at SS and FF from sign-off; IR 0.61%; area without taps (sign-off's)
 r10s,dcn_offset,3631297,6_final,11.9,0.0,14.2,0,0,3133.3,sign-off of r10e: SIGNOFF OPEN on structure (ps1_valid to ps3_valid unread); IR 0.71%; area without taps (sign-off's)
+r11a,dcn_top,work tree on eeeaed9,5_route,-298.6,-28441.9,11.5,0,1070,not measured,delay cells gathered at the hub and legalized into the channel mouth west of u_offset; extraction refused 276 shorts; WNS is scan_en in the flow's mode
+r11b,dcn_top,work tree on eeeaed9,5_1_grt,-2648.4,-1216186.4,-1320.6,0,not run,not measured,hand-built clock nets left as signal nets: repairs buffered the offset's branch to 3.5 ns
+r11c,dcn_top,work tree on eeeaed9,5_1_grt,-725.4,-221303.5,-77.5,433,not run,not measured,hard blockages in the four channels; 900 cells pushed into the bands; taken out
+r11d,dcn_top,dd5abf2,6_final,-266.4,-14924.6,11.9,0,0,2525.0,clock nets under dont_touch and delay cells in a row; partial sign-off: setup func SS -71.8 (lockup to SI); hold shift SS -126.9 and FF -44.3
+r11e,dcn_top,570e63c,6_final,-264.7,-16944.0,10.4,0,0,2544.8,hold also repaired in shift at global and detailed route; first full sign-off FAIL: setup func SS -248.8 (wgt_valid); hold shift SS -130.1 and FF -47.0; ir 43.8%
+r11f,dcn_top,97ac025,6_final,-116.1,-246.9,12.4,0,0,2471.9,dead scan output ties removed; full sign-off: setup met in func and shift at SS TT FF; hold shift SS -125.4 TT -75.9 FF -44.1; see r11 for the rest

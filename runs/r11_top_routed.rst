@@ -139,13 +139,15 @@ record. What fails stands in the pending list with its figure and cause:
 
 Setup is met in func and shift at SS, TT and FF. ``structure``,
 ``crossings`` and ``constrained`` pass with the entries added in this run.
-The first full run (r11e) also failed ``lvs`` on the tile's GDS, which was
-rewritten while the top's GDS was merged; the top's GDS was merged again and
-``lvs`` passes on it (``--only lvs``, 7 of 7). The full run's ``drc`` read
-the first merge. Its ``ir`` read a drop of 43.8% on VDD and 42.8% on VSS at
-the centre of ``u_tile1``, fed at the 12 points 81 um apart on single M7
-straps: the top has no layer above M7, so the current spreads to the other
-straps only through M6 in the bands and the partitions' pins.
+The full run failed ``lvs`` on the tile: the tile's GDS was written anew
+(at 07:00) eight seconds after the top's GDS had been merged from the old
+one. The top's GDS was merged again, and ``lvs`` passes on it
+(``--only lvs``, 7 of 7); the full run's ``drc`` read the first merge.
+The first full run (r11e, stopped before ``drc`` to sign off r11f instead)
+read a drop of 43.8% on VDD and 42.8% on VSS at the centre of
+``u_tile1``, fed at the 12 points 81 um apart on single M7 straps. The top
+has no layer above M7, so the current reaches the other straps only
+through M6 in the bands and the partitions' pins.
 
 Not run: a drop with sources on every M7 strap under the chip's M8 straps,
 and flat timing across the partitions.

@@ -2,7 +2,7 @@
 # scripts/ci.py runs each of these targets, times it and counts the result.
 CI_DIR := $(BUILD)/ci
 CI_SIGNOFF_CHECKS := lock,design,bench,coverage,mutants
-CI_EARLY_PLACED := dcn_tile dcn_offset
+CI_EARLY_PLACED := dcn_tile dcn_offset dcn_top
 CI_JOBS := 4
 
 .PHONY: ci-generated

@@ -2,8 +2,12 @@
 # Some paths are timed for hold only by another mode's constraints (in the
 # top's shift mode, those between the clk and pclk trees). Hold is repaired
 # under each listed mode, and the flow's constraints are then read again.
+# read_sdc adds to what is loaded, so the flow's hold false paths between the
+# two clocks are taken back first; otherwise they hide the very paths that
+# the other mode times.
 foreach mode $hold_repair_modes {
   set ::env(SIGNOFF_MODE) $mode
+  unset_path_exceptions -hold -from [all_clocks] -to [all_clocks]
   read_sdc $::env(SDC)
   source $::env(FLOW_DIR)/derates.tcl
   set_propagated_clock [all_clocks]

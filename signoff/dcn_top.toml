@@ -1,4 +1,4 @@
-include = "signoff/dcn_top.limits.toml"
+include = ["signoff/dcn_top.limits.toml", "signoff/dcn_top.feed.toml"]
 design = "designs/dcn_top.json"
 patience = 2
 
@@ -87,26 +87,14 @@ model = ["sim/macros/fakeram7_64x28.sv"]
 
 # SCAN
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "u_tile*/scan_in*" = 0, "u_offset/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in and stitched after the floorplan"
+reason = "scan flops are swapped in and stitched after the floorplan, and the top's chains feed the partitions' scan inputs, which the RTL ties low"
 
 # POWER FEED
-# The chip's M8 straps land on the top's M7 straps at most 85 um apart along
-# the strip, as the integration notes give: one point for each rail every
-# 15 straps (81 um), at mid height, and one on the last strap.
-[power]
-sources.VDD = [
-  ["M7", 3.752, 47.0], ["M7", 84.752, 47.0], ["M7", 165.752, 47.0], ["M7", 246.752, 47.0],
-  ["M7", 327.752, 47.0], ["M7", 408.752, 47.0], ["M7", 489.752, 47.0], ["M7", 570.752, 47.0],
-  ["M7", 651.752, 47.0], ["M7", 732.752, 47.0], ["M7", 813.752, 47.0], ["M7", 856.952, 47.0],
-]
-sources.VSS = [
-  ["M7", 3.080, 47.0], ["M7", 84.080, 47.0], ["M7", 165.080, 47.0], ["M7", 246.080, 47.0],
-  ["M7", 327.080, 47.0], ["M7", 408.080, 47.0], ["M7", 489.080, 47.0], ["M7", 570.080, 47.0],
-  ["M7", 651.080, 47.0], ["M7", 732.080, 47.0], ["M7", 813.080, 47.0], ["M7", 856.280, 47.0],
-]
+# The feed points are in signoff/dcn_top.feed.toml, written from the final
+# DEF by scripts/power_feed.py.
 
 # STRUCTURE
 [[allow]]

@@ -108,3 +108,19 @@ include scripts/ci.mk
 # tools/own_checks.mk.
 include scripts/own_checks.mk
 -include tools/own_checks.mk
+
+# SIGN-OFF
+# Every level from its RTL to GDS and views, the sign-off command on each
+# level into build/signoff/LEVEL (partitions first, since the top's levels
+# check reads their reports there), then the own checks. The feed points of the top follow its final DEF.
+SIGNOFF_JOBS ?= 8
+.PHONY: signoff signoff-layout
+signoff-layout: final-dcn_tile layout-views-dcn_tile final-dcn_offset layout-views-dcn_offset final-dcn_top
+	python3 scripts/power_feed.py $(BUILD)/dcn_top/6_final.def $(BUILD)/dcn_top/feed.toml --pitch 85
+	cmp $(BUILD)/dcn_top/feed.toml signoff/dcn_top.feed.toml
+
+signoff: signoff-layout
+	signoff run signoff/dcn_tile.toml -j $(SIGNOFF_JOBS)
+	signoff run signoff/dcn_offset.toml -j $(SIGNOFF_JOBS)
+	signoff run signoff/dcn_top.toml -j $(SIGNOFF_JOBS)
+	$(MAKE) own-checks OWN_STAGE=final

@@ -25,14 +25,14 @@ sdc = ["sdc/dcn_top.sdc"]
 name = "dcn_tile"
 lef = "build/dcn_tile/dcn_tile.lef"
 gds = "build/dcn_tile/6_final.gds"
-report = "build/so_full_dcn_tile/report.json"
+report = "build/signoff/dcn_tile/report.json"
 lib = { slow = "build/dcn_tile/dcn_tile_slow.lib", typical = "build/dcn_tile/dcn_tile_typical.lib", fast = "build/dcn_tile/dcn_tile_fast.lib" }
 
 [[macro]]
 name = "dcn_offset"
 lef = "build/dcn_offset/dcn_offset.lef"
 gds = "build/dcn_offset/6_final.gds"
-report = "build/so_full_dcn_offset/report.json"
+report = "build/signoff/dcn_offset/report.json"
 lib = { slow = "build/dcn_offset/dcn_offset_slow.lib", typical = "build/dcn_offset/dcn_offset_typical.lib", fast = "build/dcn_offset/dcn_offset_fast.lib" }
 
 # CLOCK AND RESET PINS

@@ -10,40 +10,40 @@ It is built in ASAP7 for a 1.1 GHz core clock as a strip of four gather tiles
 the APB registers, the clock-domain crossings, the sequencer and the stream
 distribution. 35 SRAM macros in all.
 
-![The placed strip: tiles 0 and 1, the offset partition, tiles 2 and 3 (mirrored)](runs/dcn_top_place.png)
+![The routed strip: tiles 0 and 1, the offset partition, tiles 2 and 3 (mirrored)](runs/dcn_top_route.png)
 
-The picture is the placed top level of run r09 (861.5 x 94.0 um).
+The picture is the routed top level of run r11 (861.5 x 94.0 um).
 
 ## Status
 
-The design is **not signed off**. All three levels are synthesized at full
-size and placed with scan flops and clock gates, and the self-checking
-testbench passes every run on the RTL. Clock trees, routing, GDS and the full
-sign-off run are the next work; until they exist, no layout figure below is a
-sign-off result.
+The design is **not signed off**. Both partitions pass the sign-off command
+(SIGNOFF PASS for `dcn_tile` and `dcn_offset`); the top level is routed and
+has GDS, and its full sign-off run fails on the items listed in
+`signoff/pending`. RTL freeze has not been declared, and the two ECOs are
+not built.
 
 | target | requirement | measured | source |
 |---|---|---|---|
-| throughput | at most 28,000 x 2 / L cycles per output tile (14,000 at L = 4) | 13,288 cycles at L = 4 | bench `+test=workload`, commit 4287fe5 |
-| offset read to sample | at most 9 cycles | 9 cycles, every sample in every tile (RTL assertion) | bench, all runs, commit 4287fe5 |
-| core clock at SS | 909 ps, setup uncertainty 30 ps, 5% OCV, 10% on memories | worst slack at placement +27.8 ps (tile), +45.0 ps (offset), -10.3 ps (top, flow constraints; +75.8 ps in func) | runs r09, commit 97e6c6c |
-| hold at FF, 8 ps uncertainty | met | not measured (no clock tree yet) | |
-| utilization | tile 46%, offset partition 50% | 48.1%, 53.2% at placement | runs r09 |
-| outline | strip about 1:10, channels at most 12 um | 861.5 x 94.0 um (1:9.2), channels 10.26 um | runs r09 |
-| SLVT share | at most 28% of cells per level | 4.1%, 3.1%, 0.1% after synthesis | `runs/synthesis.rst`, commit 8d207d4 |
-| static IR drop | 3% per rail (1% per partition, 2% top) | not measured | |
-| layers | partitions M1-M6, top M1-M7 | held by the flow's settings and the floorplan check | runs r09 |
-| cell count | about 118,000 placed (estimate) | 74,624 after synthesis at L = 4; see the specification, section Sizes | `runs/synthesis.rst` |
+| throughput | at most 28,000 x 2 / L cycles per output tile (14,000 at L = 4) | 13,288 cycles at L = 4 | sign-off bench figure `bench_tile_cycles`, every level, runs r12 and r13 |
+| offset read to sample | at most 9 cycles | 9 cycles on every sample in every tile (RTL assertions) | `bench_sample_latency`, runs r12 and r13 |
+| core clock at SS, hold at FF | 909 ps, 30 ps setup and 8 ps hold uncertainty, 5% OCV, 10% on memories | tile +2.6 ps setup, +12.5 ps hold; offset +14.4 ps, +15.9 ps; top: see pending | sign-off, r13 (tile, cd33c85), r12 (offset, 28c9e45), r14 (top) |
+| utilization | tile 46%, offset partition 50% | 49.3%, 55.2% | sign-off `placement`, r12 and r13 |
+| outline | strip about 1:10, channels at most 12 um | 861.5 x 94.0 um (1:9.2), channels 10.26 um | `flow/check_floorplan.py`, r09 |
+| SLVT share | at most 28% of cells per level | under 10% at every level after placement | `make own-vt-LEVEL`, `runs/own_checks.rst` |
+| static IR drop | 3% per rail (1% per partition, 2% top) | tile 0.60%, offset 0.71%; top: see pending | sign-off `ir` |
+| layers | partitions M1-M6, top M1-M7 | held by the flow and by sign-off's routing check | r12, r13 |
+| cells | about 118,000 placed (estimate) | 4 x 17,700 + 9,362 placed in the partitions, 25,074 in the top | sign-off figures, flow figures of r14 |
 
 Closed: the specification, interface and review documents, the reference
-model, the RTL of every unit at full size, the testbench (bench, coverage and
-mutant checks of the sign-off command pass on the RTL), synthesis and
-equivalence of every level, floorplans, power grid, scan insertion and
-placement of every level within 5% of the period.
+model, the RTL of every unit, the testbench (bench, coverage and mutant checks
+pass), synthesis and equivalence of every level, and both partitions through
+routing, GDS, views and a passing sign-off run.
 
-Open: clock trees, hold repair, routing, GDS, hand-off views, the full
-sign-off run of every level, static IR drop, the two ECOs. Nothing is listed
-in `signoff/pending` yet because no full sign-off run exists.
+Open (each with its figure and cause in `signoff/pending`): at the top, setup
+at SS on the stream inputs behind hold buffers, one port without a buffer,
+one scan link that crosses from `pclk` into a `clk` lockup latch, the static
+IR drop, and the levels check, which needs the top's own run to pass. RTL
+freeze and the two ECOs follow.
 
 ## Layout of the repository
 
@@ -51,16 +51,17 @@ in `signoff/pending` yet because no full sign-off run exists.
 |---|---|
 | `rtl/` | SystemVerilog, one module per file; memories, clock gates and synchronizers behind wrappers |
 | `sim/` | behavioural models of the memories and of the clock-gate cell, for simulation |
-| `tb/` | the top-level testbench (`dcn_tb.sv`) and unit benches |
+| `tb/` | the top-level testbench (`dcn_tb.sv`), the four-state check and unit benches |
 | `model/` | the bit-exact Python reference model |
 | `tests/cases/` | generated test cases and their generator |
 | `sdc/` | constraints per level, both modes |
-| `flow/` | floorplan, pins, power grid, scan, placement and report scripts (OpenROAD commands) |
+| `flow/` | floorplan, pins, power grid, scan, placement, clock tree, routing and final scripts (OpenROAD commands) |
 | `tools/` | everything that names the implementation tools: make includes, the synthesis script, log excerpts, and `tools/README.rst` with versions and which tool runs each step |
-| `signoff/` | sign-off configuration of each level; the locked limits |
+| `signoff/` | sign-off configuration of each level, the locked limits, the pending list |
 | `designs/` | design descriptions for the sign-off command, generated by `scripts/design_json.py` |
+| `scripts/` | the project's own checks, CI steps and generators |
 | `doc/` | specification (the plan), interface, design review, integration notes |
-| `runs/` | the run table, run records and layout pictures |
+| `runs/` | the run table, run records, sign-off excerpts and layout pictures |
 
 ## Building and testing
 
@@ -70,7 +71,7 @@ KLayout, Python 3 with NumPy, and the installed sign-off command `signoff`,
 whose verdict is the project's sign-off.
 
     make ci                      # the test command: what CI runs
+    make signoff                 # every level to GDS, the sign-off command on each, the own checks
     make synth LEVEL=dcn_tile    # one stage of one level
-    make layout-dcn_top          # floorplan and placement, with the check
 
 `build/` holds everything built; nothing in it is committed.

@@ -1,6 +1,7 @@
 # MODE
-# signoff names the mode (func or shift). The flow leaves it unset: scan_en
-# then stays free, so that hold repair also sees the shift paths.
+# signoff names the mode (func or shift). The flow leaves it unset and times
+# the top as in func; its hold in shift is repaired in a pass of its own
+# under the shift constraints (hold_repair_modes in flow/dcn_top.cfg.tcl).
 set sdc_mode flow
 if {[info exists ::env(SIGNOFF_MODE)]} {
   set sdc_mode $::env(SIGNOFF_MODE)
@@ -20,7 +21,10 @@ set_clock_uncertainty -hold 8 [get_clocks pclk]
 # SCAN ENABLE
 # Held in each mode, so that functional paths and shift paths are each timed
 # at their own clock; low selects the functional data and opens no clock gate.
-if {$sdc_mode eq "func"} {
+# The flow holds it low too. With scan_en free, the port budgets counted from
+# the mean arrival of every scan flop, not of the stream registers, and hold
+# repair put 4,125 buffers on the stream inputs that then missed setup.
+if {$sdc_mode in {func flow}} {
   set_case_analysis 0 [get_ports scan_en]
 }
 # High selects the chain inputs and opens every clock gate for shift.
@@ -96,8 +100,7 @@ if {$sdc_mode ne "shift"} {
   set_max_delay 5000 -ignore_clock_latency -from [get_ports {scan_in* scan_en}] -to [get_clocks pclk]
 }
 
-# scan_en is static in func and slow in shift. The flow leaves it free and
-# gives its buffer tree the whole core cycle.
+# scan_en is static in func and in the flow, and slow in shift.
 set sdc_enable_budget [expr {$sdc_mode eq "flow" ? 0 : $sdc_scan_budget}]
 set_input_delay {*}$sdc_core -max $sdc_enable_budget [get_ports scan_en]
 set_input_delay {*}$sdc_core -min 0 [get_ports scan_en]

@@ -132,6 +132,6 @@ reason = "status snapshot and command result, held until the acknowledge and rea
 
 [[crossing]]
 scheme = "other"
-from = ["u_apb_regs.apb_prdata", "u_apb_reset.u_sync.q"]
+from = ["u_apb_regs.apb_prdata"]
 to = ["scan_lockup_*"]
 reason = "scan chain links into lockup latches, whose outputs reach only scan inputs that scan_en holds off in func"

@@ -26,6 +26,8 @@ LAYOUT_ROUTE_WNS_FLOOR_PS_dcn_top ?= -400
 
 layout_common := $(LAYOUT_FLOW)/platform.tcl $(LAYOUT_FLOW)/load.tcl $(LAYOUT_FLOW)/derates.tcl
 layout_views = $(foreach p,$(LAYOUT_PARTITIONS),$(CURDIR)/$(LAYOUT_BUILD)/$(p)/$(p))
+# The same files as make names them in the partitions' rules
+layout_view_files = $(foreach p,$(LAYOUT_PARTITIONS),$(LAYOUT_BUILD)/$(p)/$(p))
 
 # Stamp of the inputs' content: its time changes only when a hash does.
 define layout_stamp
@@ -46,7 +48,7 @@ define layout_level
 # $(1): level
 $(LAYOUT_BUILD)/$(1)/outline.stamp: $(LAYOUT_BUILD)/$(1)/1_synth.v $(LAYOUT_SDC_DIR)/$(1).sdc \
     $(layout_common) $(LAYOUT_FLOW)/floorplan.tcl $(LAYOUT_FLOW)/$(1).cfg.tcl \
-    $(if $(filter dcn_top,$(1)),$(addsuffix .lef,$(layout_views))) FORCE
+    $(if $(filter dcn_top,$(1)),$(addsuffix .lef,$(layout_view_files))) FORCE
 	$$(layout_stamp)
 
 $(LAYOUT_BUILD)/$(1)/2_1_outline.odb: $(LAYOUT_BUILD)/$(1)/outline.stamp
@@ -69,7 +71,7 @@ $(LAYOUT_BUILD)/$(1)/2_floorplan.odb: $(LAYOUT_BUILD)/$(1)/floorplan.stamp
 
 $(LAYOUT_BUILD)/$(1)/place.stamp: $(LAYOUT_BUILD)/$(1)/2_floorplan.odb $(layout_common) $(LAYOUT_FLOW)/$(1).cfg.tcl \
     $(LAYOUT_FLOW)/place.tcl $(LAYOUT_FLOW)/scan_stitch.tcl $(LAYOUT_SDC_DIR)/$(1).sdc \
-    $(if $(filter dcn_top,$(1)),$(addsuffix _slow.lib,$(layout_views)) \
+    $(if $(filter dcn_top,$(1)),$(addsuffix _slow.lib,$(layout_view_files)) \
       $(foreach p,$(LAYOUT_PARTITIONS),$(LAYOUT_BUILD)/$(p)/scan_chains.txt)) FORCE
 	$$(layout_stamp)
 

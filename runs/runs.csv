@@ -36,3 +36,8 @@ r11c,dcn_top,work tree on eeeaed9,5_1_grt,-725.4,-221303.5,-77.5,433,not run,not
 r11d,dcn_top,dd5abf2,6_final,-266.4,-14924.6,11.9,0,0,2525.0,clock nets under dont_touch and delay cells in a row; partial sign-off: setup func SS -71.8 (lockup to SI); hold shift SS -126.9 and FF -44.3
 r11e,dcn_top,570e63c,6_final,-264.7,-16944.0,10.4,0,0,2544.8,hold also repaired in shift at global and detailed route; first full sign-off FAIL: setup func SS -248.8 (wgt_valid); hold shift SS -130.1 and FF -47.0; ir 43.8%
 r11f,dcn_top,97ac025,6_final,-116.1,-246.9,12.4,0,0,2471.9,dead scan output ties removed; full sign-off: setup met in func and shift at SS TT FF; hold shift SS -125.4 TT -75.9 FF -44.1; see r11 for the rest
+r12,dcn_offset,28c9e45,6_final,14.4,0.0,15.9,0,0,3133.3,reduction beat from all four partial-sum valids; scan flops' supplies joined at the swap; sign-off SIGNOFF PASS
+r12,dcn_tile,26e94ec,6_final,-0.3,-0.6,16.4,0,0,6596.3,scan flops' supplies joined at the swap; sign-off FAIL on slack: bc_tap[2] to e4_tap[2] behind four hold buffers
+r13,dcn_tile,cd33c85,6_final,2.6,0.0,12.5,0,0,6596.3,hold margin 10 ps; sign-off SIGNOFF PASS
+r14a,dcn_top,74b9d33,6_final,-32.9,-2289.0,met,0,0,2631.9,shift hold pass takes back the flow's hold false paths first; full sign-off: setup func SS -32.9 ps on 155 stream input ends behind hold buffers; ir 16.6% on the M8 feed model
+r14b,dcn_top,c8c0f08,6_final,0.0,0.0,-100.1,0,0,2614.5,scan_en held low in the flow; full sign-off: setup met in every mode and corner; hold shift SS -100.1 ps on 6 scan_in ends; ir 16.6%

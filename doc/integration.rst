@@ -11,21 +11,25 @@ the power feed and what is not yet signed off.
 Views
 =====
 
-``make`` builds every view from a clean checkout. The build folder is
-``build/``; nothing built is committed.
+``make signoff`` builds every view from a clean checkout and runs the sign-off
+command on each level. The build folder is ``build/``; nothing built is
+committed.
 
 ==============================  =====================================================
 view                            file
 ==============================  =====================================================
 netlist (synthesized)           ``build/LEVEL/1_synth.v``
-placed database and DEF         ``build/LEVEL/3_place.odb``, ``build/LEVEL/3_place.def``
+routed database, DEF, netlist   ``build/LEVEL/6_final.odb``, ``6_final.def``, ``6_final.v``
+GDS (the top's holds the        ``build/LEVEL/6_final.gds``
+partitions')
+parasitics                      ``build/LEVEL/6_final.spef``
 partition abstract              ``build/LEVEL/LEVEL.lef``
-partition timing views          ``build/LEVEL/LEVEL_slow.lib``, ``build/LEVEL/LEVEL_fast.lib``
+partition timing views          ``build/LEVEL/LEVEL_slow.lib``, ``_typical.lib``, ``_fast.lib``
 constraints                     ``sdc/LEVEL.sdc`` (both modes, chosen by ``SIGNOFF_MODE``)
 ==============================  =====================================================
 
-Routing, GDS, SPEF and the top level's Liberty are not built yet (see the
-README for what is open).
+The top level's own Liberty view is not built. The memories have typical
+views only, so every figure that passes through a memory is an estimate.
 
 Edges and layers
 ================
@@ -59,11 +63,12 @@ Power
 =====
 
 The top level's M7 straps run north-south over the whole strip at a 5.4 um
-pitch. The chip's M8 supply straps are to land on them at most 85 um apart along
-the strip. The top's share of the static drop is 2.0% of each rail, with
+pitch. The chip's M8 supply straps run east-west, cross every M7 strap and
+are to lie at most 85 um apart. The top's share of the static drop is 2.0% of each rail, with
 1.0% inside each partition, at the memory powers of the specification. The
-drop has not been measured yet, so the 85 um pitch is the plan's figure and
-not a result.
+drop with one M8 row at that pitch, in its worst phase, reads 16.6% at the
+top against its 2% share, and 4.0% with rows every 20 um, so the pitch alone
+does not close it (``signoff/pending``).
 
 Scan
 ====

@@ -12,7 +12,7 @@ distribution. 35 SRAM macros in all.
 
 ![The routed strip: tiles 0 and 1, the offset partition, tiles 2 and 3 (mirrored)](runs/dcn_top_route.png)
 
-The picture is the routed top level of run r11 (861.5 x 94.0 um).
+The picture is the routed top level of run r14b (861.5 x 94.0 um).
 
 ## Status
 
@@ -26,24 +26,23 @@ not built.
 |---|---|---|---|
 | throughput | at most 28,000 x 2 / L cycles per output tile (14,000 at L = 4) | 13,288 cycles at L = 4 | sign-off bench figure `bench_tile_cycles`, every level, runs r12 and r13 |
 | offset read to sample | at most 9 cycles | 9 cycles on every sample in every tile (RTL assertions) | `bench_sample_latency`, runs r12 and r13 |
-| core clock at SS, hold at FF | 909 ps, 30 ps setup and 8 ps hold uncertainty, 5% OCV, 10% on memories | tile +2.6 ps setup, +12.5 ps hold; offset +14.4 ps, +15.9 ps; top: see pending | sign-off, r13 (tile, cd33c85), r12 (offset, 28c9e45), r14 (top) |
+| core clock at SS, hold at FF | 909 ps, 30 ps setup and 8 ps hold uncertainty, 5% OCV, 10% on memories | tile +2.6 ps setup, +12.5 ps hold; offset +14.4 ps, +15.9 ps; top: setup met in both modes at every corner, hold met in func, -100.1 ps in shift on 6 scan_in paths | sign-off, r13 (tile, cd33c85), r12 (offset, 28c9e45), r14b (top, c8c0f08) |
 | utilization | tile 46%, offset partition 50% | 49.3%, 55.2% | sign-off `placement`, r12 and r13 |
 | outline | strip about 1:10, channels at most 12 um | 861.5 x 94.0 um (1:9.2), channels 10.26 um | `flow/check_floorplan.py`, r09 |
 | SLVT share | at most 28% of cells per level | under 10% at every level after placement | `make own-vt-LEVEL`, `runs/own_checks.rst` |
-| static IR drop | 3% per rail (1% per partition, 2% top) | tile 0.60%, offset 0.71%; top: see pending | sign-off `ir` |
+| static IR drop | 3% per rail (1% per partition, 2% top) | tile 0.60%, offset 0.71%; top 16.6% on the M8 feed model (open) | sign-off `ir`, r12, r13, r14b |
 | layers | partitions M1-M6, top M1-M7 | held by the flow and by sign-off's routing check | r12, r13 |
-| cells | about 118,000 placed (estimate) | 4 x 17,700 + 9,362 placed in the partitions, 25,074 in the top | sign-off figures, flow figures of r14 |
+| cells | about 118,000 placed (estimate) | 4 x 17,700 + 9,362 placed in the partitions, 25,549 in the top | sign-off figures; flow figures of r14b |
 
 Closed: the specification, interface and review documents, the reference
 model, the RTL of every unit, the testbench (bench, coverage and mutant checks
 pass), synthesis and equivalence of every level, and both partitions through
 routing, GDS, views and a passing sign-off run.
 
-Open (each with its figure and cause in `signoff/pending`): at the top, setup
-at SS on the stream inputs behind hold buffers, one port without a buffer,
-one scan link that crosses from `pclk` into a `clk` lockup latch, the static
-IR drop, and the levels check, which needs the top's own run to pass. RTL
-freeze and the two ECOs follow.
+Open (each with its figure and cause in `signoff/pending`): at the top, hold
+in shift on six paths from `scan_in` ports to the first `pclk` flops of
+chains, the static IR drop, and the levels check, which needs the top's own
+run to pass. RTL freeze and the two ECOs follow.
 
 ## Layout of the repository
 

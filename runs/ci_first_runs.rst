@@ -90,8 +90,26 @@ Not covered
 
 * CI places and checks only the tile. The offset partition is placed for its
   views and its early run, without the layout checks.
-* The top's early run uses its synthesized netlist, since CI does not place
-  the top.
+* The top's early run now uses its placed DEF. On its synthesized netlist
+  the bound from ``scan_in`` and ``scan_en`` to the ``pclk`` registers
+  matched no path, because the chains are stitched only in layout. Placing
+  the top in CI first needs the partitions' routed views, which its stage
+  prerequisites now name as the partitions' rules do.
 * Synthesis reads the constraints in the flow's setting only, so its log
   shows unmatched constraints of that setting. The layout sessions read all
   three modes.
+
+Clean run after the fixes
+-------------------------
+
+A clone of commit a3508db, with the locked folder beside it, ran ``.ci/run``
+in 410 s::
+
+  PASS early sign-off of dcn_top: 108 s
+  PASS sign-off of dcn_top: 410 s
+  12 passed, 0 failed
+
+The scan flops' supply pins are joined at the swap (commit 26e94ec), the
+partitions' benches build with the other partition's memory models (commit
+9599dce), and the top's design description lists the partitions among its
+macros.

@@ -3,7 +3,7 @@ EQCHECK ?= eqcheck
 SYNTH_EFFORT ?= high
 SYNTH_LEAK_PRICE ?= 0.2
 SYNTH_DERATE ?= 0.05
-EQCHECK_BUDGET_S ?= 3600
+EQUIVALENCE_BUDGET_S ?= 3600
 
 gatesyn_version := $(shell $(GATESYN) --version)
 eqcheck_version := $(shell $(EQCHECK) --version)
@@ -39,10 +39,10 @@ eqcheck_ignored_1_synth :=
 eqcheck_ignored_3_place := TAPCELL_ASAP7_75t_R TAPCELL_ASAP7_75t_L TAPCELL_ASAP7_75t_SL
 
 define eqcheck_stage
-$$(BUILD)/%/$(1)_eqcheck.inputs: $$(BUILD)/%/$(1).v $$(BUILD)/%/1_synth.v tools/eqcheck.yaml.in FORCE
-	$$(call content_stamp,$$(BUILD)/$$*/$(1).v $$(call rtl_of,$$*) tools/eqcheck.yaml.in scripts/drop_output.py $$(SLOW_LIBS) $$(MACRO_LIBS),$$(eqcheck_version) $$(gatesyn_version) $$($$*_CLOCKS) $$($$*_BOXES) $$(EQCHECK_BUDGET_S))
+$$(BUILD)/%/$(1)_equivalence.inputs: $$(BUILD)/%/$(1).v $$(BUILD)/%/1_synth.v tools/eqcheck.yaml.in FORCE
+	$$(call content_stamp,$$(BUILD)/$$*/$(1).v $$(call rtl_of,$$*) tools/eqcheck.yaml.in scripts/drop_output.py $$(SLOW_LIBS) $$(MACRO_LIBS),$$(eqcheck_version) $$(gatesyn_version) $$($$*_CLOCKS) $$($$*_BOXES) $$(EQUIVALENCE_BUDGET_S))
 
-$$(BUILD)/%/$(1)_eqcheck.pass: $$(BUILD)/%/$(1)_eqcheck.inputs
+$$(BUILD)/%/$(1)_equivalence.pass: $$(BUILD)/%/$(1)_equivalence.inputs
 	@rm -f $$@
 	@rm -rf $$(call eqcheck_dir,$$*,$(1)) && mkdir -p $$(call eqcheck_dir,$$*,$(1))/in
 	@cp $$(BUILD)/$$*/$(1).v $$(call eqcheck_dir,$$*,$(1))/in/net.v
@@ -57,7 +57,7 @@ $$(BUILD)/%/$(1)_eqcheck.pass: $$(BUILD)/%/$(1)_eqcheck.inputs
 	  -e "s|@CLOCKS@|$$(call eqcheck_list,$$($$*_CLOCKS))|" \
 	  -e "s|@CONTROL_RULE@|$$(if $$(word 2,$$($$*_CLOCKS)),off,on)|" \
 	  -e "s|@IGNORED@|$$(call eqcheck_list,$$(eqcheck_ignored_$(1)))|" \
-	  -e "s|@BUDGET@|$$(EQCHECK_BUDGET_S)|" -e "s|@THREADS@|$$(THREADS)|" \
+	  -e "s|@BUDGET@|$$(EQUIVALENCE_BUDGET_S)|" -e "s|@THREADS@|$$(THREADS)|" \
 	  tools/eqcheck.yaml.in > $$(call eqcheck_dir,$$*,$(1))/job.yaml
 	@echo "equivalence of $$* $(1): $$(call eqcheck_dir,$$*,$(1))/eqcheck.out"
 	@cd $$(call eqcheck_dir,$$*,$(1)) && $$(EQCHECK) --config job.yaml > eqcheck.out 2>&1; status=$$$$?; \
@@ -67,8 +67,8 @@ endef
 $(eval $(call eqcheck_stage,1_synth))
 $(eval $(call eqcheck_stage,3_place))
 
-eqcheck-%: $(BUILD)/%/1_synth_eqcheck.pass
+equivalence-%: $(BUILD)/%/1_synth_equivalence.pass
 	@cat $<
 
-eqcheck-place-%: $(BUILD)/%/3_place_eqcheck.pass
+equivalence-place-%: $(BUILD)/%/3_place_equivalence.pass
 	@cat $<

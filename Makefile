@@ -6,9 +6,9 @@ FLOW_HOME ?= /opt/orfs/flow
 
 .DELETE_ON_ERROR:
 .SECONDEXPANSION:
-.NOTINTERMEDIATE: $(BUILD)/%/1_synth.inputs $(BUILD)/%/1_synth_eqcheck.inputs $(BUILD)/%/1_synth_eqcheck.pass \
-  $(BUILD)/%/3_place_eqcheck.inputs $(BUILD)/%/3_place_eqcheck.pass $(BUILD)/%/1_synth.timing.rpt
-.PHONY: synth synth-all eqcheck eqcheck-all eqcheck-place timing timing-all floorplan place FORCE
+.NOTINTERMEDIATE: $(BUILD)/%/1_synth.inputs $(BUILD)/%/1_synth_equivalence.inputs $(BUILD)/%/1_synth_equivalence.pass \
+  $(BUILD)/%/3_place_equivalence.inputs $(BUILD)/%/3_place_equivalence.pass $(BUILD)/%/1_synth.timing.rpt
+.PHONY: synth synth-all equivalence equivalence-all equivalence-place timing timing-all floorplan place FORCE
 FORCE:
 
 # LEVELS
@@ -49,9 +49,9 @@ endef
 # SYNTHESIS AND EQUIVALENCE
 synth: $(BUILD)/$(LEVEL)/1_synth.v
 synth-all: $(foreach level,$(LEVELS),$(BUILD)/$(level)/1_synth.v)
-eqcheck: eqcheck-$(LEVEL)
-eqcheck-all: $(addprefix eqcheck-,$(LEVELS))
-eqcheck-place: eqcheck-place-$(LEVEL)
+equivalence: equivalence-$(LEVEL)
+equivalence-all: $(addprefix equivalence-,$(LEVELS))
+equivalence-place: equivalence-place-$(LEVEL)
 include tools/synth.mk
 
 # PRE-LAYOUT TIMING

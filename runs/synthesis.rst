@@ -2,7 +2,7 @@ Synthesis of the three levels
 =============================
 
 We synthesized every level from a clean export of commit ``8d207d4`` (LANES =
-4) with ``make synth-all``, then ran ``make eqcheck-all`` and ``make
+4) with ``make synth-all``, then ran ``make equivalence-all`` and ``make
 timing-all``. Synthesis works at the slow corner (SS, 0.63 V, 100 C) with LVT,
 SLVT and RVT cells, keeps registers by name and stored value, and builds the
 top with the tiles and the offset partition as black boxes. The memories'
@@ -70,7 +70,7 @@ and make stopped without the pass file.
 
 The placed tile netlist of the layout flow (2,251 scan flops on four chains,
 1,917 tap cells) also proved equal to the tile RTL of ``d0fd148`` with
-``make eqcheck-place-dcn_tile``, with its scan outputs taken off both sides
+``make equivalence-place-dcn_tile``, with its scan outputs taken off both sides
 and ``scan_en`` at 0.
 
 Excerpts of the logs stand in the tools folder.

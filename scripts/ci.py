@@ -10,7 +10,7 @@ from pathlib import Path
 
 LOGS = Path("build/ci/logs")
 STEP_LIMIT_S = 1800
-MAKE_SETTINGS = ["THREADS=4", "LAYOUT_THREADS=4", "EQCHECK_BUDGET_S=1200"]
+MAKE_SETTINGS = ["THREADS=4", "LAYOUT_THREADS=4", "EQUIVALENCE_BUDGET_S=1200"]
 
 # STEPS
 # Each lane runs its steps in order, and the lanes run side by side. A step is
@@ -22,7 +22,7 @@ LANES = [
         ("layout checks of dcn_tile", "ci-layout-dcn_tile"),
         ("constraint matches of dcn_tile", "ci-constraints-dcn_tile"),
         ("floorplan and scan targets of dcn_tile", "ci-floorplan-dcn_tile"),
-        ("equivalence of placed dcn_tile", "eqcheck-place-dcn_tile"),
+        ("equivalence of placed dcn_tile", "equivalence-place-dcn_tile"),
         ("early sign-off of dcn_tile", "ci-early-dcn_tile"),
         ("early sign-off of dcn_offset", "ci-early-dcn_offset"),
         ("early sign-off of dcn_top", "ci-early-dcn_top"),

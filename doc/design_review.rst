@@ -26,8 +26,9 @@ Review of the plan
      - high
      - The interpolated sample is registered at E8 and the masked sample at
        E9, which uses the reserve cycle, so the broadcast closes in one cycle.
-     - Tile placement timing at SS (``runs/``), the latency assertion in
-       ``dcn_top`` and ``FIGURE sample_latency`` of ``+test=workload``.
+     - The tile's routed sign-off at SS (run r13, slack passes), the latency
+       assertions in ``dcn_offset``, ``dcn_top`` and ``dcn_tile``, and
+       ``FIGURE sample_latency`` in every bench run.
    * - R2
      - Tags from a fixed-latency copy of the command put every result on the
        wrong channel once a repeater was added on the top-level wires.

@@ -85,3 +85,24 @@ Not run yet
   the corner names of those files are assumed.
 * The IR drop sum needs ``ir_drop_pct`` from full sign-off runs of all three
   levels. It adds each level's worst rail, which bounds the sum on every rail.
+
+Routed levels
+-------------
+
+``make own-checks OWN_STAGE=final`` on the routed levels of runs r13 (tile),
+r12 (offset) and r14b (top), at commit 3f1947a, with the parasitics of the
+sign-off runs: 12 targets, 2 failed.
+
+* Scan shift passes on every chain of all three levels (4, 4 and 8 chains,
+  the top's through 20 lockup latches), and no control output is unknown
+  after reset.
+* Flat timing fails: setup func at SS -6.8 ps on the top's feature ingress
+  registers (``u_feature_ingress.fw_data[146]``), which the top's own run on
+  the partitions' views passes, and hold in shift at SS -94.3 ps and at FF
+  -30.1 ps on the ``scan_in`` paths that the top's sign-off also fails.
+  Every other mode and corner passes.
+* SLVT stays at 6.7% or less of every level's cells.
+* The drop sum fails: 16.8% at the top and 0.7% in the offset partition
+  against 3% per rail.
+* The floorplan targets pass at every level (utilization 48.1% and 53.2% at
+  placement, channels 10.26 um, strip 1:9.2, no macro turned, layers held).

@@ -17,9 +17,10 @@ The picture is the routed top level of run r14b (861.5 x 94.0 um).
 ## Status
 
 The design is **not signed off**. Both partitions pass the sign-off command
-(SIGNOFF PASS for `dcn_tile` and `dcn_offset`); the top level is routed and
-has GDS, and its full sign-off run fails on the items listed in
-`signoff/pending`. RTL freeze has not been declared, and the two ECOs are
+(SIGNOFF PASS for `dcn_tile` and `dcn_offset`). The top level is routed, has
+GDS and passes 27 checks, DRC, LVS and levels among them, and its full run
+ends SIGNOFF OPEN on hold in shift and the static IR drop, both listed in
+`signoff/pending` (run r14b, `runs/signoff_dcn_top.txt`). RTL freeze has not been declared, and the two ECOs are
 not built.
 
 | target | requirement | measured | source |

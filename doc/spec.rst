@@ -485,6 +485,24 @@ sample exactly nine cycles after its offset-buffer read, in every tile, and
 that the four tiles' partial sums arrive in the same cycle. The top level
 prints ``FIGURE sample_latency`` once per job from that check.
 
+RTL freeze
+==========
+
+The RTL is frozen at commit 53d5db6, the last change that the first full
+sign-off runs called for (the reduction takes a beat only when all four
+partial sums are valid). The outlines below follow from the utilization
+targets and are frozen with it, together with the pins, the memories, the
+power grid and the clock tree. Changes after freeze are ECOs on the frozen
+databases.
+
+==============  ===================  ===================  ===============
+level           die (um)             core (um)            die area (um2)
+==============  ===================  ===================  ===============
+``dcn_tile``    179.82 x 77.76       177.66 x 75.60       13,983
+``dcn_offset``  77.976 x 77.76       75.816 x 75.60       6,063
+``dcn_top``     861.462 x 93.96      859.302 x 91.80      80,943
+==============  ===================  ===================  ===============
+
 Sigmoid unit
 ============
 

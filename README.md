@@ -20,8 +20,12 @@ The design is **not signed off**. Both partitions pass the sign-off command
 (SIGNOFF PASS for `dcn_tile` and `dcn_offset`). The top level is routed, has
 GDS and passes 27 checks, DRC, LVS and levels among them, and its full run
 ends SIGNOFF OPEN on hold in shift and the static IR drop, both listed in
-`signoff/pending` (run r14b, `runs/signoff_dcn_top.txt`). RTL freeze has not been declared, and the two ECOs are
-not built.
+`signoff/pending` (run r14b, `runs/signoff_dcn_top.txt`).
+
+RTL freeze is declared at commit 53d5db6, with the outlines of the
+specification (section RTL freeze): `dcn_tile` 179.82 x 77.76 um,
+`dcn_offset` 77.976 x 77.76 um and `dcn_top` 861.462 x 93.96 um. The two
+ECOs are not built yet.
 
 | target | requirement | measured | source |
 |---|---|---|---|
@@ -43,7 +47,7 @@ routing, GDS, views and a passing sign-off run.
 Open (each with its figure and cause in `signoff/pending`): at the top, hold
 in shift on six paths from `scan_in` ports to the first `pclk` flops of
 chains, the static IR drop, and the levels check, which needs the top's own
-run to pass. RTL freeze and the two ECOs follow.
+run to pass. The two ECOs follow.
 
 ## Layout of the repository
 

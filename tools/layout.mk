@@ -210,7 +210,7 @@ layout-views-$(1): $(LAYOUT_BUILD)/$(1)/$(1).lef $(foreach c,slow fast typical,$
 handoff-$(1): layout-views-$(1) $(foreach f,v sdc spef gds,$(LAYOUT_BUILD)/$(1)/6_final.$(f))
 .PHONY: layout-views-$(1) handoff-$(1)
 endef
-$(foreach p,$(LAYOUT_PARTITIONS),$(eval $(call layout_abstract,$(p))))
+$(foreach p,$(LAYOUT_LEVELS),$(eval $(call layout_abstract,$(p))))
 
 LAYOUT_PLAN_ARGS_dcn_top = $(shell sed -n 's/^set \(west_region\|south_band\|channel\)_*[a-z]* \([0-9.]*\).*/\1 \2/p' $(LAYOUT_FLOW)/dcn_top.cfg.tcl)
 

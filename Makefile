@@ -115,7 +115,7 @@ include scripts/own_checks.mk
 # check reads their reports there), then the own checks. The feed points of the top follow its final DEF.
 SIGNOFF_JOBS ?= 8
 .PHONY: signoff signoff-layout
-signoff-layout: final-dcn_tile layout-views-dcn_tile final-dcn_offset layout-views-dcn_offset final-dcn_top
+signoff-layout: handoff-dcn_tile handoff-dcn_offset handoff-dcn_top final-dcn_tile final-dcn_offset final-dcn_top
 	python3 scripts/power_feed.py $(BUILD)/dcn_top/6_final.def $(BUILD)/dcn_top/feed.toml --pitch 85
 	cmp $(BUILD)/dcn_top/feed.toml signoff/dcn_top.feed.toml
 

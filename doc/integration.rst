@@ -23,13 +23,15 @@ routed database, DEF, netlist   ``build/LEVEL/6_final.odb``, ``6_final.def``, ``
 GDS (the top's holds the        ``build/LEVEL/6_final.gds``
 partitions')
 parasitics                      ``build/LEVEL/6_final.spef``
-partition abstract              ``build/LEVEL/LEVEL.lef``
-partition timing views          ``build/LEVEL/LEVEL_slow.lib``, ``_typical.lib``, ``_fast.lib``
+abstract                        ``build/LEVEL/LEVEL.lef``
+timing views                    ``build/LEVEL/LEVEL_slow.lib``, ``_typical.lib``, ``_fast.lib``
 constraints                     ``sdc/LEVEL.sdc`` (both modes, chosen by ``SIGNOFF_MODE``)
 ==============================  =====================================================
 
-The top level's own Liberty view is not built. The memories have typical
-views only, so every figure that passes through a memory is an estimate.
+``make handoff-LEVEL`` builds the views of one level. Each timing view is
+written in a session of its own, from the constraints without port drivers.
+The memories have typical views only, so every figure that passes through a
+memory is an estimate.
 
 Edges and layers
 ================

@@ -63,7 +63,7 @@ set pdn_connects {
 
 # SCAN
 set scan_chains 8
-set scan_exclude {*_sync.meta* *rst_meta* *rst_sync*}
+set scan_exclude {*_sync.meta* *rst_meta* *rst_sync* u_core_reset.* u_apb_reset.*}
 set scan_column_width 20.0
 set lockup_cell DLLx1_ASAP7_75t_R
 set clock_port clk
@@ -74,7 +74,12 @@ set clock_port clk
 set partition_masters {dcn_tile dcn_offset}
 set partition_branches {scan_en BUFx12f_ASAP7_75t_L}
 set place_density 0.50
-set setup_margin 0.0
+# The stream inputs' hold buffers are sized at the fast corner, where the
+# routed top kept 95 ps of hold in hand while the slow corner held 9 ps of
+# setup; flat timing then counts from the later mean arrival of every
+# partition's registers and read -6.8 ps. Setup repair keeps 25 ps in hand,
+# so it trims those chains.
+set setup_margin 25.0
 
 # CLOCK TREE
 # A spine in the north band from the west port to a hub at the middle of the

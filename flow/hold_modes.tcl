@@ -2,12 +2,15 @@
 # Some paths are timed for hold only by another mode's constraints (in the
 # top's shift mode, those between the clk and pclk trees). Hold is repaired
 # under each listed mode, and the flow's constraints are then read again.
-# read_sdc adds to what is loaded, so the flow's hold false paths between the
-# two clocks are taken back first; otherwise they hide the very paths that
-# the other mode times.
+# read_sdc adds to what is loaded, so the flow's exceptions are taken back
+# first. Its hold false paths between the two clocks hide the very paths that
+# the other mode times, and its delay bounds on the crossings and the scan
+# ports fail every shift path from scan_in, so repair took back each hold
+# buffer there as a setup loss.
 foreach mode $hold_repair_modes {
   set ::env(SIGNOFF_MODE) $mode
-  unset_path_exceptions -hold -from [all_clocks] -to [all_clocks]
+  unset_path_exceptions -from [all_clocks] -to [all_clocks]
+  unset_path_exceptions -from [get_ports {scan_in* scan_en}] -to [get_clocks pclk]
   read_sdc $::env(SDC)
   source $::env(FLOW_DIR)/derates.tcl
   set_propagated_clock [all_clocks]

@@ -65,12 +65,26 @@ Power
 =====
 
 The top level's M7 straps run north-south over the whole strip at a 5.4 um
-pitch. The chip's M8 supply straps run east-west, cross every M7 strap and
-are to lie at most 85 um apart. The top's share of the static drop is 2.0% of each rail, with
-1.0% inside each partition, at the memory powers of the specification. The
-drop with one M8 row at that pitch, in its worst phase, reads 16.6% at the
-top against its 2% share, and 4.0% with rows every 20 um, so the pitch alone
-does not close it (``signoff/pending``).
+pitch, 0.544 um wide, and join the partitions' M6 pins by V6 arrays of six
+cuts. The chip's M8 supply straps run east-west and must cross every M7
+strap with a VDD and a VSS row at most 20 um apart. The top's share of the
+static drop is 2.0% of each rail, with 1.0% inside each partition.
+
+The pitch follows from the measured power. The five partitions draw 326 mW
+of the top's 332 mW, about 4 W/mm2 over the strip, and each M7 strap carries
+about 3 mA. Fed from one M8 row, a strap's far end drops by half its current
+times its resistance (63 ohms over 85 um), so the 85 um pitch of the first
+plan reads 13.5% with the partitions' current spread evenly over their pins.
+At 20 um the same analysis reads 0.42% on VDD and 0.44% on VSS
+(``make own-ir-top``), and 1.15% on the worse rail with the offset
+partition's own 0.71%.
+
+The sign-off command's own drop analysis takes each partition's current in
+at the middle of each of its pin straps, which reads about 4% at 20 um at the
+middle of a tile. That item stays open in ``signoff/pending`` with the own
+analysis standing in. The own analysis draws the top's own cells at the
+nearest via of the top's M6 lines and leaves their rails and M2 to M5 out.
+The top's cells draw 6 mW.
 
 Scan
 ====

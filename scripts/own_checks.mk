@@ -9,9 +9,9 @@ OWN_DIR ?= $(BUILD)/own_checks
 OWN_LEVELS := dcn_tile dcn_offset dcn_top
 OWN_PARTITIONS := dcn_tile dcn_offset
 OWN_TARGETS := $(addprefix own-scan-,$(OWN_LEVELS)) own-xcheck own-timing-flat \
-  $(addprefix own-vt-,$(OWN_LEVELS)) own-ir $(addprefix own-floorplan-,$(OWN_LEVELS))
+  $(addprefix own-vt-,$(OWN_LEVELS)) own-ir own-ir-top $(addprefix own-floorplan-,$(OWN_LEVELS))
 
-.PHONY: own-checks own-timing-flat own-ir own-xcheck
+.PHONY: own-checks own-timing-flat own-ir own-ir-top own-xcheck
 
 # Every check runs, and the count of failed targets decides.
 own-checks:
@@ -73,6 +73,18 @@ own-vt-%:
 # IR DROP OF THE LEVELS TOGETHER
 own-ir:
 	@python3 scripts/ir_budget.py --top dcn_top --partitions $(OWN_PARTITIONS) --reports $(BUILD)/signoff --limits signoff
+
+# The top's grid with each partition's current spread evenly over the vias on
+# its supply pins, fed at the chip's M8 rows, and the rail's sum with the
+# worst partition. It stands in for the top's sign-off drop, which takes each
+# partition's current in at the middle of its pin straps.
+own-ir-top:
+	@python3 scripts/top_grid_drop.py --def $(BUILD)/signoff/dcn_top/layout/final.def \
+	  --lef $(foreach level,$(OWN_PARTITIONS),$(BUILD)/$(level)/$(level).lef) \
+	  --power $(BUILD)/signoff/dcn_top/power/instances.tsv \
+	  --partition-reports $(foreach level,$(OWN_PARTITIONS),$(BUILD)/signoff/$(level)/report.json) \
+	  --rc $(FLOW_HOME)/platforms/asap7/setRC.tcl --tech-lef $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
+	  --pitch $(M8_PITCH_UM) --limits signoff/dcn_top.limits.toml
 
 # FLOORPLAN TARGETS
 # The placed level's utilization, keep-outs, pin edges, layers and chains, and

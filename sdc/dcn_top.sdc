@@ -47,24 +47,28 @@ foreach sdc_macro {fakeregfile_128x64 fakeram_256x64 fakeram7_64x256 fakeram7_64
 }
 
 # PORT DRIVERS AND LOADS
+# The hand-off timing views are written without drivers (SDC_VIEW set), since
+# a view would count the clock driver into every arc.
 set sdc_stream_in [get_ports {feat_* wgt_* res_*} -filter "direction == input"]
 set sdc_stream_out [get_ports {feat_* wgt_* res_*} -filter "direction == output"]
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y $sdc_stream_in
 set_load 6 $sdc_stream_out
 
 set sdc_apb_in [get_ports apb_* -filter "direction == input"]
 set sdc_apb_out [get_ports apb_* -filter "direction == output"]
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y $sdc_apb_in
 set_load 10 $sdc_apb_out
 
 set sdc_scan_in [get_ports scan_in]
 set sdc_scan_out [get_ports scan_out]
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [get_ports {scan_en scan_in}]
 set_load 10 $sdc_scan_out
 
 # Clocks and resets come in at the west edge beside the APB.
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports {clk pclk}]
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [get_ports {rst_n presetn}]
+if {![info exists ::env(SDC_VIEW)]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y $sdc_stream_in
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y $sdc_apb_in
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [get_ports {scan_en scan_in}]
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports {clk pclk}]
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [get_ports {rst_n presetn}]
+}
 
 # PORT BUDGETS
 # Counted from the mean clock arrival at the registers.

@@ -75,8 +75,8 @@ of the top's 332 mW, about 4 W/mm2 over the strip, and each M7 strap carries
 about 3 mA. Fed from one M8 row, a strap's far end drops by half its current
 times its resistance (63 ohms over 85 um), so the 85 um pitch of the first
 plan reads 13.5% with the partitions' current spread evenly over their pins.
-At 20 um the same analysis reads 0.42% on VDD and 0.44% on VSS
-(``make own-ir-top``), and 1.15% on the worse rail with the offset
+At 20 um the same analysis reads 0.43% on VDD and 0.45% on VSS
+(``make own-ir-top``, run r15), and 1.16% on the worse rail with the offset
 partition's own 0.71%.
 
 The sign-off command's own drop analysis takes each partition's current in

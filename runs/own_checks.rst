@@ -106,3 +106,28 @@ sign-off runs: 12 targets, 2 failed.
   against 3% per rail.
 * The floorplan targets pass at every level (utilization 48.1% and 53.2% at
   placement, channels 10.26 um, strip 1:9.2, no macro turned, layers held).
+
+Routed levels, run r15
+----------------------
+
+``make own-checks OWN_STAGE=final`` at commit 1fd1ed6, on the routed levels
+of r13 (tile), r12 (offset) and r15 (top) rebuilt from a clean build folder,
+with the parasitics of their full sign-off runs: 13 targets, 1 failed.
+
+* Scan shift passes on every chain of all three levels, and no control
+  output is unknown after reset.
+* Flat timing passes in both modes at SS and FF: setup func 0.0 ps (the
+  lockup latch ends), hold func and shift +30.5 ps at SS and +11.4 ps at FF,
+  setup shift +374.3 ps at SS.
+* SLVT stays at 6.7% or less of every level's cells.
+* ``own-ir-top`` passes: 0.43% on VDD and 0.45% on VSS at the top with the
+  chip's M8 rows every 20 um, and 1.14% and 1.16% with the offset
+  partition's own drop, against 2% and 3%.
+* ``own-ir`` fails and stays in: it adds the sign-off command's top figure
+  (3.96%, the point-load analysis of the open ``tool:`` row) to the offset
+  partition's 0.71%, 4.67% against 3%.
+* The floorplan targets pass at every level.
+
+The top grid drop check was seen to fail on a bad input: with one M8 row
+every 85 um on the r14b layout it read 13.5% against the top's 2% share.
+It models neither the top cells' rails nor M2 to M5 (5.9 mW of 332 mW).

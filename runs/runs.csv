@@ -41,3 +41,4 @@ r12,dcn_tile,26e94ec,6_final,-0.3,-0.6,16.4,0,0,6596.3,scan flops' supplies join
 r13,dcn_tile,cd33c85,6_final,2.6,0.0,12.5,0,0,6596.3,hold margin 10 ps; sign-off SIGNOFF PASS
 r14a,dcn_top,74b9d33,6_final,-32.9,-2289.0,met,0,0,2631.9,shift hold pass takes back the flow's hold false paths first; full sign-off: setup func SS -32.9 ps on 155 stream input ends behind hold buffers; ir 16.6% on the M8 feed model
 r14b,dcn_top,c8c0f08,6_final,0.0,0.0,-100.1,0,0,2501.8,scan_en held low in the flow; full sign-off SIGNOFF OPEN (27 passed): setup met in every mode and corner; hold shift SS -100.1 ps on 6 scan_in ends; ir 16.8%; drc, lvs, levels pass
+r15,dcn_top,1fd1ed6,6_final,0.0,0.0,11.4,0,0,2466.1,shift pass takes back every flow exception; reset synchronizers off the chains; setup margin 25 ps; M8 rows every 20 um; full sign-off SIGNOFF OPEN (28 passed): only ir open as a tool row (3.96% on point loads; own-ir-top 0.43%); flat timing met

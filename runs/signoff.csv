@@ -32,17 +32,17 @@ dcn_tile,wire_length_um,130553
 dcn_top,bench_lanes,4
 dcn_top,bench_sample_latency,9
 dcn_top,bench_tile_cycles,13288
-dcn_top,cell_area_um2,2501.84
+dcn_top,cell_area_um2,2466.12
 dcn_top,core_area_um2,78883.9
 dcn_top,die_area_um2,80943
-dcn_top,excepted_endpoints,488
+dcn_top,excepted_endpoints,560
 dcn_top,exceptions,8
-dcn_top,hold_slack_ns,-0.10013
+dcn_top,hold_slack_ns,0.011431
 dcn_top,max_delays_ns,5.909
 dcn_top,period_ns,0.909
-dcn_top,power_mw,332.273
+dcn_top,power_mw,332.128
 dcn_top,setup_slack_ns,0
 dcn_top,synth_cells,5877
 dcn_top,tile_cycles_times_lanes,53152
-dcn_top,timed_endpoints,12140
-dcn_top,wire_length_um,248764
+dcn_top,timed_endpoints,12120
+dcn_top,wire_length_um,248151

@@ -12,15 +12,19 @@ distribution. 35 SRAM macros in all.
 
 ![The routed strip: tiles 0 and 1, the offset partition, tiles 2 and 3 (mirrored)](runs/dcn_top_route.png)
 
-The picture is the routed top level of run r14b (861.5 x 94.0 um).
+The picture is the routed top level of run r15 (861.5 x 94.0 um).
 
 ## Status
 
 The design is **not signed off**. Both partitions pass the sign-off command
 (SIGNOFF PASS for `dcn_tile` and `dcn_offset`). The top level is routed, has
-GDS and passes 27 checks, DRC, LVS and levels among them, and its full run
-ends SIGNOFF OPEN on hold in shift and the static IR drop, both listed in
-`signoff/pending` (run r14b, `runs/signoff_dcn_top.txt`).
+GDS and passes every check but the static IR drop, so its full run ends
+SIGNOFF OPEN (run r15, `runs/signoff_dcn_top.txt`). The drop item is a
+`tool:` row in `signoff/pending`. The command's analysis takes each
+partition's current in at the middle of each of its supply pins and reads
+3.96% at the top, against a 2% share. Our own analysis of the same grid
+(`make own-ir-top`), with each partition's current spread over its pin vias,
+stands in for it and reads 0.43%.
 
 RTL freeze is declared at commit 53d5db6, with the outlines of the
 specification (section RTL freeze): `dcn_tile` 179.82 x 77.76 um,
@@ -31,23 +35,27 @@ ECOs are not built yet.
 |---|---|---|---|
 | throughput | at most 28,000 x 2 / L cycles per output tile (14,000 at L = 4) | 13,288 cycles at L = 4 | sign-off bench figure `bench_tile_cycles`, every level, runs r12 and r13 |
 | offset read to sample | at most 9 cycles | 9 cycles on every sample in every tile (RTL assertions) | `bench_sample_latency`, runs r12 and r13 |
-| core clock at SS, hold at FF | 909 ps, 30 ps setup and 8 ps hold uncertainty, 5% OCV, 10% on memories | tile +2.6 ps setup, +12.5 ps hold; offset +14.4 ps, +15.9 ps; top: setup met in both modes at every corner, hold met in func, -100.1 ps in shift on 6 scan_in paths | sign-off, r13 (tile, cd33c85), r12 (offset, 28c9e45), r14b (top, c8c0f08) |
+| core clock at SS, hold at FF | 909 ps, 30 ps setup and 8 ps hold uncertainty, 5% OCV, 10% on memories | tile +2.6 ps setup, +12.5 ps hold; offset +14.4 ps, +15.9 ps; top: setup and hold met in both modes at every corner (+0.0 ps setup, +11.4 ps hold); flat timing across the levels met in both modes at SS and FF | sign-off, r13 (tile, cd33c85), r12 (offset, 28c9e45), r15 (top, 1fd1ed6); `make own-timing-flat`, r15 |
 | utilization | tile 46%, offset partition 50% | 49.3%, 55.2% | sign-off `placement`, r12 and r13 |
 | outline | strip about 1:10, channels at most 12 um | 861.5 x 94.0 um (1:9.2), channels 10.26 um | `flow/check_floorplan.py`, r09 |
 | SLVT share | at most 28% of cells per level | under 10% at every level after placement | `make own-vt-LEVEL`, `runs/own_checks.rst` |
-| static IR drop | 3% per rail (1% per partition, 2% top) | tile 0.60%, offset 0.71%; top 16.6% on the M8 feed model (open) | sign-off `ir`, r12, r13, r14b |
+| static IR drop | 3% per rail (1% per partition, 2% top) | tile 0.60%, offset 0.71%; top 0.43% (own analysis) and 3.96% (sign-off, point loads, open as a tool row), with the chip's M8 rows every 20 um | sign-off `ir`, r12, r13, r15; `make own-ir-top`, r15 |
 | layers | partitions M1-M6, top M1-M7 | held by the flow and by sign-off's routing check | r12, r13 |
-| cells | about 118,000 placed (estimate) | 4 x 17,700 + 9,362 placed in the partitions, 25,549 in the top | sign-off figures; flow figures of r14b |
+| cells | about 118,000 placed (estimate) | 4 x 17,700 + 9,362 placed in the partitions, 24,832 in the top | sign-off figures; flow figures of r15 |
 
 Closed: the specification, interface and review documents, the reference
 model, the RTL of every unit, the testbench (bench, coverage and mutant checks
 pass), synthesis and equivalence of every level, and both partitions through
 routing, GDS, views and a passing sign-off run.
 
-Open (each with its figure and cause in `signoff/pending`): at the top, hold
-in shift on six paths from `scan_in` ports to the first `pclk` flops of
-chains, the static IR drop, and the levels check, which needs the top's own
-run to pass. The two ECOs follow.
+Open, each with its figure and cause in `signoff/pending`:
+
+- the top's static IR drop in the sign-off command (a `tool:` row, with
+  `make own-ir-top` standing in), and the own sum of the levels' drops,
+  which takes the command's top figure;
+- the tile's setup margin at its input ports is thin (+2.6 ps), because its
+  zero minimum input delay needs about 140 ps of hold buffers at SS;
+- the two ECOs, which are not built yet.
 
 ## Layout of the repository
 

@@ -27,3 +27,10 @@ uncertainty_ns = [0.008, 0.030]
 [power]
 macro_mw.fakeram7_64x256 = 5.0
 macro_mw.fakeram7_64x28 = 1.0
+
+# outline: the 50% utilization target applied to the synthesized cell and
+# memory area, frozen at RTL freeze (77.976 x 77.76 um = 6,063 um2)
+[[goal]]
+figure = "die_area_um2"
+min = 6030
+max = 6100

@@ -27,3 +27,10 @@ uncertainty_ns = [0.008, 0.030]
 [power]
 macro_mw.fakeregfile_128x64 = 3.0
 macro_mw.fakeram_256x64 = 4.0
+
+# outline: the 46% utilization target applied to the synthesized cell and
+# memory area, frozen at RTL freeze (179.82 x 77.76 um = 13,983 um2)
+[[goal]]
+figure = "die_area_um2"
+min = 13900
+max = 14050

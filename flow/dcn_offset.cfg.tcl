@@ -41,6 +41,8 @@ set pdn_connects {
   {M2 M5 {}}
   {M5 M6 {}}
 }
+# Pin pieces of 5.4 um, cut where the top's M7 straps leave room
+set pdn_pin_segments {5.4 1.188}
 # M5 straps over the memories, joining their M4 supply bars. At a 2.7 um
 # pitch each requantization table (1 mW on 6 um of height, under a single M6
 # strap) dropped 1.04% of VDD and 1.08% of VSS; half the pitch doubles the

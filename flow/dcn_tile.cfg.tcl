@@ -36,6 +36,9 @@ set pdn_connects {
   {M2 M5 {}}
   {M5 M6 {}}
 }
+# Pin pieces of 5.4 um, cut at 0.108 um plus whole steps: at the top these
+# cuts fall midway between the M7 straps for every tile, mirrored or not.
+set pdn_pin_segments {5.4 0.108}
 # M5 straps over the memories, joining their M4 supply bars
 set memory_straps {0.12 0.072 2.7 1.35}
 

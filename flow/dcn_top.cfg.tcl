@@ -48,12 +48,15 @@ set register_regions {
 
 # POWER GRID
 # M7 straps run north-south over the whole strip and take the partitions'
-# M6 pins; M5 and M6 straps serve the top's own rows in the bands.
+# M6 pins; M5 and M6 straps serve the top's own rows in the bands. M7 carries
+# almost no top signal over the partitions, and 0.544 um is its widest strap,
+# so the straps stand 2.7 um apart, twice as many as the bands need. The
+# offset puts the partitions' pin cuts between straps (flow/pdn.tcl checks it).
 set pdn_pin_layers M7
 set pdn_straps {
   {M5 0.12 0.072 5.4 0.300}
   {M6 0.288 0.096 5.4 0.513}
-  {M7 0.544 0.128 5.4 2.0}
+  {M7 0.544 0.128 2.7 2.85}
 }
 set pdn_connects {
   {M2 M5 {}}

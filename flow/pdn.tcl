@@ -51,3 +51,94 @@ if {[llength $block_views] > 0} {
 }
 
 pdngen
+
+# SUPPLY PIN SEGMENTS
+# A level above takes a partition's current in at the middle of each of its
+# supply pin shapes. Each M6 pin strap is therefore described as pieces of
+# one segment length, so that the current spreads over every M7 strap above
+# it. The cuts lie between the top's M7 straps at every copy of the partition.
+if {[info exists pdn_pin_segments]} {
+  lassign $pdn_pin_segments segment_length segment_start
+  set block [ord::get_db_block]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set step [expr {round($segment_length * $dbu)}]
+  set start [expr {round($segment_start * $dbu)}]
+  foreach net_name {VDD VSS} {
+    set bterm [$block findBTerm $net_name]
+    foreach bpin [$bterm getBPins] {
+      set shapes {}
+      foreach box [$bpin getBoxes] {
+        lappend shapes [list [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+      odb::dbBPin_destroy $bpin
+      foreach shape $shapes {
+        lassign $shape layer x0 y0 x1 y1
+        set edges [list $x0]
+        for {set cut [expr {$start + $step * int(ceil(double($x0 - $start) / $step))}]} {$cut < $x1} {incr cut $step} {
+          if {$cut > $x0} {
+            lappend edges $cut
+          }
+        }
+        lappend edges $x1
+        foreach left [lrange $edges 0 end-1] right [lrange $edges 1 end] {
+          set pin [odb::dbBPin_create $bterm]
+          odb::dbBox_create $pin $layer $left $y0 $right $y1
+          $pin setPlacementStatus FIRM
+        }
+      }
+    }
+    puts "supply pin $net_name: [llength [$bterm getBPins]] segments"
+  }
+}
+
+# A partition pin cut under a top strap would split the vias there.
+if {[llength $block_views] > 0} {
+  set block [ord::get_db_block]
+  set straps {}
+  foreach net_name {VDD VSS} {
+    foreach swire [[$block findNet $net_name] getSWires] {
+      foreach box [$swire getWires] {
+        if {![$box isVia] && [[$box getTechLayer] getName] eq "M7"} {
+          lappend straps [list [$box xMin] [$box xMax]]
+        }
+      }
+    }
+  }
+  set split 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni $partition_cells} {
+      continue
+    }
+    set transform [$inst getTransform]
+    set edges {}
+    foreach mterm [[$inst getMaster] getMTerms] {
+      if {[$mterm getSigType] ni {POWER GROUND}} {
+        continue
+      }
+      foreach mpin [$mterm getMPins] {
+        foreach geometry [$mpin getGeometry] {
+          set rect [odb::Rect]
+          $rect init [$geometry xMin] [$geometry yMin] [$geometry xMax] [$geometry yMax]
+          $transform apply $rect
+          dict incr edges "[$rect yMin] [$rect xMin]"
+          dict incr edges "[$rect yMin] [$rect xMax]"
+        }
+      }
+    }
+    dict for {edge count} $edges {
+      if {$count < 2} {
+        continue
+      }
+      set x [lindex $edge 1]
+      foreach strap $straps {
+        if {$x > [lindex $strap 0] && $x < [lindex $strap 1]} {
+          incr split
+        }
+      }
+    }
+  }
+  puts "partition supply pin cuts under a top M7 strap: $split"
+  if {$split > 0} {
+    error "$split partition supply pin cuts lie under a top M7 strap"
+  }
+}

@@ -52,11 +52,20 @@ set_load 6 [all_outputs]
 source /opt/signoff/sdc.tcl
 set sdc_outside [at_mean_arrival clk]
 set sdc_budget [expr {round(0.75 * $sdc_period)}]
-set sdc_data_inputs [delete_from_list [all_inputs] [get_ports {clk scan_en}]]
+
+# Every data port has a flop next to its pin on both sides, so a partition
+# output changes no earlier than 15 ps after its mean clock arrival at FF, and
+# the inputs take that as their minimum delay. The derivation is in the
+# specification's clocking section. The scan inputs keep a zero minimum,
+# since the top's chains reach them through lockup latches.
+set sdc_min_budget 15
+set sdc_data_inputs [delete_from_list [all_inputs] [get_ports {clk scan_en scan_in*}]]
 set_input_delay {*}$sdc_outside -max $sdc_budget $sdc_data_inputs
-set_input_delay {*}$sdc_outside -min 0 $sdc_data_inputs
+set_input_delay {*}$sdc_outside -min $sdc_min_budget $sdc_data_inputs
+set_input_delay {*}$sdc_outside -max $sdc_budget [get_ports scan_in*]
+set_input_delay {*}$sdc_outside -min 0 [get_ports scan_in*]
 set_output_delay {*}$sdc_outside -max $sdc_budget [all_outputs]
-set_output_delay {*}$sdc_outside -min 0 [all_outputs]
+set_output_delay {*}$sdc_outside -min [expr {-$sdc_min_budget}] [all_outputs]
 
 # scan_en is static in func and slow in shift. The flow leaves it free and
 # gives its path two halves of the core cycle, the top's wire from the west

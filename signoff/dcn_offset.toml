@@ -17,11 +17,13 @@ sdc = ["sdc/dcn_offset.sdc"]
 
 # PORT BUDGETS
 # Each partition keeps 25% of the period on its side of a crossing path, so
-# the outside takes 75%: 682 ps in func.
+# the outside takes 75%: 682 ps in func. An output changes no earlier than
+# 15 ps after the mean clock arrival at FF, and an input takes that as its
+# minimum delay (scan inputs keep zero).
 [[timing.port]]
 name = "*"
-input_ns = [0.0, 0.682]
-output_ns = [0.0, 0.682]
+input_ns = [0.015, 0.682]
+output_ns = [-0.015, 0.682]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 6
 

@@ -103,6 +103,10 @@ set spine_step 90.0
 set hold_margin 10
 set hold_repair_options {-max_buffer_percent 100}
 set hold_repair_modes {shift}
+# Repaired on the tree stage's wire estimate, about half of the top's hold
+# buffers were spare on the routed layout (run r15, runs/top_cells.rst), and
+# no later step takes a buffer back. Hold is first repaired on global routes.
+set hold_from_routes 1
 set port_buffer BUFx2_ASAP7_75t_R
 
 # ROUTING

@@ -325,12 +325,14 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
 # REPAIR
-# Hold is repaired with both corners loaded.
+# Hold is repaired with both corners loaded. Where hold_from_routes is set,
+# hold waits for the global routes.
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options
-
-source $::env(FLOW_DIR)/hold_modes.tcl
+if {![info exists hold_from_routes]} {
+  repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options
+  source $::env(FLOW_DIR)/hold_modes.tcl
+}
 detailed_placement
 check_placement
 

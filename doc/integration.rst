@@ -61,6 +61,32 @@ Clocks and resets
   and only after a new start) and at a parameter-set boundary (parameters),
   and software loads a parameter set before the next start.
 
+The clock distribution was measured flat on the routed levels of run r15
+(``make own-clock-flat``, functional mode). The chip's ``clk`` tree sees
+about 610 ps of insertion delay behind the port at SS and 384 ps at FF, and
+``pclk`` about 674 ps and 389 ps.
+
+============================  ===============  ===============
+clk, mean insertion delay     SS (ps)          FF (ps)
+============================  ===============  ===============
+top level's registers         601.8            376.1
+``u_tile0``, ``u_tile3``      601.5, 600.1     387.7, 387.3
+``u_tile1``, ``u_tile2``      616.7, 617.1     384.8, 386.3
+``u_offset``                  620.7            381.3
+spread of the means           20.6             11.6
+skew over the strip           56.4             35.8
+============================  ===============  ===============
+
+The spread of the means misses the specification's 10 ps at both corners.
+The branches were balanced on the placement's wire estimates. The near tiles
+and the offset partition carry 9 and 13 delay cells on their branches, the
+far tiles 4 behind three repeaters, and cells and long wires scale apart
+between the corners and between estimated and routed wires. Flat timing
+of the same layout still meets hold in func, by +30.5 ps at SS and +11.4 ps
+at FF. In shift the timing analysis sees no rising edge behind the clock
+gates, so that mode was measured only at the 2,541 ungated sinks, whose
+means lie within 2 ps of those above (spread 22.6 ps at SS, 11.4 ps at FF).
+
 Power
 =====
 

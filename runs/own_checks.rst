@@ -1,7 +1,7 @@
 Own checks on the placed levels
 ===============================
 
-We ran ``make own-checks`` at commit e6a1d7a on the synthesized netlists
+``make own-checks`` was run at commit e6a1d7a on the synthesized netlists
 (04:07 to 04:09) and the placed netlists, DEFs and chain records of the
 three levels (04:30 for the partitions, 04:36 for the top). Nothing is
 routed, so the checks that need routing or a full sign-off run fail as
@@ -131,3 +131,93 @@ with the parasitics of their full sign-off runs: 13 targets, 1 failed.
 The top grid drop check was seen to fail on a bad input: with one M8 row
 every 85 um on the r14b layout it read 13.5% against the top's 2% share.
 It models neither the top cells' rails nor M2 to M5 (5.9 mW of 332 mW).
+
+Clock distribution, run r15
+---------------------------
+
+``make own-clock-flat OWN_STAGE=final`` was run at commit 444fd4a with the
+new check's script and rules (the top's constraints as in r15), on the routed netlists and SS and FF
+parasitics that the full sign-off runs of r15 left in ``build/signoff``
+(tile of r13, offset of r12, top of r15). Each of the four sessions links
+the whole strip and reads the insertion delay from the ``clk`` and ``pclk``
+ports at every register and memory clock pin, midway between early and
+late. The check fails in every session.
+
+=========  =====  ======  =======  ======  =======  ======  =======  ======  =======
+group      sinks  SS min  SS mean  SS max  SS skew  FF min  FF mean  FF max  FF skew
+=========  =====  ======  =======  ======  =======  ======  =======  ======  =======
+top        2229   585.2   601.8    616.4   31.2     364.7   376.1    389.0   24.3
+u_tile0    2271   595.6   601.5    626.0   30.4     382.6   387.7    400.5   18.0
+u_tile1    2271   610.8   616.7    641.3   30.4     379.7   384.8    397.7   18.0
+u_tile2    2271   611.2   617.1    641.6   30.4     381.2   386.3    399.1   18.0
+u_tile3    2271   594.2   600.1    624.7   30.4     382.2   387.3    400.2   18.0
+u_offset   1761   598.4   620.7    639.4   41.0     370.0   381.3    390.3   20.3
+strip      13074  585.2   609.3    641.6   56.4     364.7   384.1    400.5   35.8
+pclk, top  87     670.2   673.8    676.2   6.0      382.6   389.3    391.4   8.8
+=========  =====  ======  =======  ======  =======  ======  =======  ======  =======
+
+The table gives the insertion delays in func, in ps, for ``clk`` unless
+named. The check's lines::
+
+  FAIL balance clk func SS: level means 20.6 ps apart (u_tile3 600.1 to u_offset 620.7), bound 10.0 ps; strip skew 56.4 ps over 13074 sinks
+  FAIL balance clk func FF: level means 11.6 ps apart (top 376.1 to u_tile0 387.7), bound 10.0 ps; strip skew 35.8 ps over 13074 sinks
+  FAIL sinks shift SS: 10620 of 13161 sinks without the rising edge of exactly one clock, 10620 of them reached by a falling edge alone, ...
+  FAIL balance clk shift SS: level means 22.6 ps apart (u_tile3 599.0 to u_offset 621.6), bound 10.0 ps; strip skew 55.7 ps over 2493 sinks
+  FAIL sinks shift FF: 10620 of 13161 sinks without the rising edge of exactly one clock, 10620 of them reached by a falling edge alone, ...
+  FAIL balance clk shift FF: level means 11.4 ps apart (top 375.9 to u_tile0 387.3), bound 10.0 ps; strip skew 35.8 ps over 2493 sinks
+
+* The spread of the levels' means misses the specification's 10 ps by
+  10.6 ps at SS and 1.6 ps at FF. At SS the near tiles and the offset
+  partition are 15 to 20 ps later than the far tiles and the top's
+  registers. Their branches carry 9 and 13 delay cells, the far tiles' 4
+  behind three repeaters, and the tree was balanced on the placement's wire
+  estimates (the flow's clock report of r15 gave gaps of -2.5 to +9.4 ps
+  at SS).
+* The arrival at the partitions' first clock buffer is 470.8 ps (``u_tile0``),
+  486.0, 486.3, 469.4 and 507.7 ps (``u_offset``) at SS, and the hub's output
+  235.3 ps. The tile's own tree adds 130.7 ps against the 140.0 ps of its
+  timing view.
+* No crossing fails on this. The flat timing of the same layout meets hold
+  in func by +30.5 ps at SS and +11.4 ps at FF. The miss stands against the
+  bound, which assumes that repair left only the hold margin.
+* In shift, OpenSTA carries no rising edge through the kit's clock gate
+  once ``scan_en`` holds its test enable high, since the condition of the
+  gate's fall-only arc is then true and that arc replaces the unconditional
+  one. 10,620 sinks behind clock gates get only the falling edge, so shift
+  was measured on the 2,541 ungated sinks alone. A hold report in shift to
+  a gated tile flop (``u_tile0/u_interpolator.mask_e5[2]``) found no path,
+  so the shift sessions of the flat timing check do not time these
+  registers either.
+* ``pclk`` is reported and not bounded. Its registers are all in the top.
+
+With ``OWN_STAGE=place`` the check fails at once, because a placed netlist
+has no clock tree::
+
+  FAIL clock distribution: the netlists of OWN_STAGE=place hold no clock tree to measure; the check reads the routed levels (OWN_STAGE=final)
+
+Seen to fail on a bad input
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make own-clock-flat-fault`` copies the top's final netlist, puts three
+``BUFx2`` delay cells between ``u_tile3``'s branch driver and its clock pin,
+and runs the same check on the copy. The target passes only if every
+session fails with the faulted copy as the latest level::
+
+  FAIL balance clk func SS: level means 45.6 ps apart (u_tile0 601.5 to u_tile3 647.1), bound 10.0 ps; strip skew 86.4 ps over 13074 sinks
+  FAIL balance clk func FF: level means 35.0 ps apart (top 376.1 to u_tile3 411.2), bound 10.0 ps; strip skew 59.3 ps over 13074 sinks
+  FAIL balance clk shift SS: level means 45.6 ps apart (u_tile0 600.4 to u_tile3 646.0), bound 10.0 ps; strip skew 85.7 ps over 2493 sinks
+  FAIL balance clk shift FF: level means 34.9 ps apart (top 375.9 to u_tile3 410.8), bound 10.0 ps; strip skew 59.3 ps over 2493 sinks
+  PASS clock fault: with 3 delay cells ahead of its clock pin, u_tile3 failed 4 of 4 sessions as the latest level
+
+The three cells moved ``u_tile3`` by 47.0 ps at SS and 23.9 ps at FF, and
+no other group moved. The first try put one cell ahead of ``u_tile0`` and
+moved that copy by 12.5 ps at SS and 4.7 ps at FF. It became the latest
+level at FF only, ``u_offset`` staying later at SS, and the shift sessions
+of that try stopped on the unclocked sinks before the balance, so the
+target failed. On a layout that already misses the bound, one cell shows
+only in the copy's mean. The added cells have no parasitics, and the top's
+SPEF still names the tile's pin on the branch net (warning 1651), so the
+fault's delay is that of the cells alone.
+
+Not checked: the skew inside each level, which its own sign-off times, and
+the branches' arrival in shift behind the clock gates.

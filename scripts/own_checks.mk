@@ -1,17 +1,18 @@
 # OWN CHECKS
 # What sign-off does not measure: scan shift through every chain, unknown
-# control outputs after reset, flat timing across the levels, the SLVT share
-# of each level, the sum of the levels' IR drops, and the floorplan targets.
+# control outputs after reset, flat timing and the clock distribution across
+# the levels, the SLVT share of each level, the sum of the levels' IR drops,
+# and the floorplan targets.
 # Each check reads what the build has left and builds nothing, so a missing
 # netlist, report or view fails it. The simulation rules are in
 # tools/own_checks.mk.
 OWN_DIR ?= $(BUILD)/own_checks
 OWN_LEVELS := dcn_tile dcn_offset dcn_top
 OWN_PARTITIONS := dcn_tile dcn_offset
-OWN_TARGETS := $(addprefix own-scan-,$(OWN_LEVELS)) own-xcheck own-timing-flat \
+OWN_TARGETS := $(addprefix own-scan-,$(OWN_LEVELS)) own-xcheck own-timing-flat own-clock-flat \
   $(addprefix own-vt-,$(OWN_LEVELS)) own-ir own-ir-top $(addprefix own-floorplan-,$(OWN_LEVELS))
 
-.PHONY: own-checks own-timing-flat own-ir own-ir-top own-xcheck
+.PHONY: own-checks own-timing-flat own-clock-flat own-clock-flat-fault own-ir own-ir-top own-xcheck
 
 # Every check runs, and the count of failed targets decides.
 own-checks:
@@ -63,6 +64,80 @@ own-timing-flat:
 	  done; \
 	done; \
 	exit $$status
+
+# CLOCK DISTRIBUTION
+# Insertion delay from the clk and pclk ports to every register and memory
+# clock pin of the strip, read as in the flat timing check from the levels'
+# routed netlists and parasitics. The placed netlists hold no clock tree, so
+# only OWN_STAGE=final measures anything. The bound in ps on the spread of
+# the levels' mean insertion delays is the specification's (Clock tree).
+OWN_CLOCK_BALANCE := 10
+OWN_MEMORIES := $(basename $(notdir $(MACRO_LIBS)))
+OWN_CLOCK_DIR ?= $(OWN_DIR)/clock
+OWN_CLOCK_TOP_NETLIST ?= $(call own_netlist_final,dcn_top)
+own_clock_netlists = $(foreach level,$(OWN_PARTITIONS),$(call own_netlist_final,$(level))) $(OWN_CLOCK_TOP_NETLIST)
+own_clock_header := clock mode  cor group      sinks     min    mean     max   skew
+
+own-clock-flat:
+	@test "$(OWN_STAGE)" = final || { echo "FAIL clock distribution: the netlists of OWN_STAGE=$(OWN_STAGE) hold no clock tree to measure; the check reads the routed levels (OWN_STAGE=final)"; exit 1; }
+	@mkdir -p $(OWN_CLOCK_DIR)
+	@status=0; \
+	echo "$(own_clock_header)" > $(OWN_CLOCK_DIR)/distribution.txt; \
+	for mode in $(OWN_MODES); do \
+	  for corner in $(OWN_CORNERS); do \
+	    log=$(OWN_CLOCK_DIR)/$${mode}_$${corner}.log; table=$(OWN_CLOCK_DIR)/$${mode}_$${corner}.txt; \
+	    rm -f $$table; \
+	    libs="$(own_libs_slow)"; top_spef="$(call own_spef_final,dcn_top,slow)"; \
+	    partition_spef="$(foreach level,$(OWN_PARTITIONS),$(level) $(call own_spef_final,$(level),slow))"; \
+	    if [ $$corner = fast ]; then \
+	      libs="$(own_libs_fast)"; top_spef="$(call own_spef_final,dcn_top,fast)"; \
+	      partition_spef="$(foreach level,$(OWN_PARTITIONS),$(level) $(call own_spef_final,$(level),fast))"; \
+	    fi; \
+	    env SIGNOFF_MODE=$$mode CORNER=$$corner TOP=dcn_top LIBS="$$libs" NETLISTS="$(own_clock_netlists)" \
+	      TOP_SPEF="$$top_spef" PARTITION_SPEF="$$partition_spef" SDC=sdc/dcn_top.sdc \
+	      CLOCKS="clk pclk" BALANCED_CLOCKS=clk BALANCE=$(OWN_CLOCK_BALANCE) MEMORIES="$(OWN_MEMORIES)" TABLE=$$table \
+	      sta -no_init -exit scripts/clock_flat.tcl > $$log 2>&1 || status=1; \
+	    test -f $$table && cat $$table >> $(OWN_CLOCK_DIR)/distribution.txt; \
+	    grep -h '^PASS\|^FAIL' $$log || echo "FAIL clock distribution $$mode $$corner: no verdict, the session ended with: $$(tail -n 1 $$log)"; \
+	    grep -q '^PASS balance clk' $$log && grep -q '^PASS sinks pclk' $$log || status=1; \
+	  done; \
+	done; \
+	cat $(OWN_CLOCK_DIR)/distribution.txt; \
+	exit $$status
+
+# The same check on a copy of the top's netlist in which one partition's
+# branch drives its clock pin through extra delay buffers. It must fail with
+# that copy as the latest level in every mode and corner.
+OWN_CLOCK_FAULT_COPY ?= u_tile3
+OWN_CLOCK_FAULT_BUFFERS ?= 3
+OWN_CLOCK_FAULT_CELL := BUFx2_ASAP7_75t_L
+
+own-clock-flat-fault:
+	@mkdir -p $(OWN_CLOCK_DIR)/fault
+	@awk -v copy=$(OWN_CLOCK_FAULT_COPY) -v count=$(OWN_CLOCK_FAULT_BUFFERS) -v cell=$(OWN_CLOCK_FAULT_CELL) ' \
+	  $$2 == copy && $$3 ~ /^\(/ { inside = 1 } \
+	  inside && match($$0, /\.clk\([^)]*\)/) { \
+	    branch = substr($$0, RSTART + 5, RLENGTH - 6); sub(/\.clk\([^)]*\)/, ".clk(clk_fault_" count ")") \
+	  } \
+	  inside && /\);$$/ { inside = 0 } \
+	  /^endmodule/ && branch != "" { \
+	    for (step = 1; step <= count; step++) { \
+	      print " wire clk_fault_" step ";"; \
+	      print " " cell " clk_fault_delay_" step " (.A(" (step == 1 ? branch : "clk_fault_" (step - 1)) "), .Y(clk_fault_" step "));" \
+	    } \
+	    branch = "" \
+	  } \
+	  { print }' $(call own_netlist_final,dcn_top) > $(OWN_CLOCK_DIR)/fault/dcn_top.v
+	@grep -q 'clk_fault_delay_1 ' $(OWN_CLOCK_DIR)/fault/dcn_top.v || { echo "FAIL clock fault: no clock pin of $(OWN_CLOCK_FAULT_COPY) found"; exit 1; }
+	@$(MAKE) --no-print-directory own-clock-flat OWN_STAGE=final OWN_CLOCK_DIR=$(OWN_CLOCK_DIR)/fault \
+	  OWN_CLOCK_TOP_NETLIST=$(OWN_CLOCK_DIR)/fault/dcn_top.v > $(OWN_CLOCK_DIR)/fault/check.log; \
+	  status=$$?; grep '^PASS\|^FAIL' $(OWN_CLOCK_DIR)/fault/check.log; \
+	  seen=$$(grep -c '^FAIL balance clk .* to $(OWN_CLOCK_FAULT_COPY) ' $(OWN_CLOCK_DIR)/fault/check.log); \
+	  if [ $$status -ne 0 ] && [ $$seen -eq $(words $(foreach mode,$(OWN_MODES),$(OWN_CORNERS))) ]; then \
+	    echo "PASS clock fault: with $(OWN_CLOCK_FAULT_BUFFERS) delay cells ahead of its clock pin, $(OWN_CLOCK_FAULT_COPY) failed $$seen of $(words $(foreach mode,$(OWN_MODES),$(OWN_CORNERS))) sessions as the latest level"; \
+	  else \
+	    echo "FAIL clock fault: $(OWN_CLOCK_FAULT_COPY) failed as the latest level in $$seen of $(words $(foreach mode,$(OWN_MODES),$(OWN_CORNERS))) sessions"; exit 1; \
+	  fi
 
 # SLVT SHARE
 OWN_VT_STAGES ?= 1_synth 3_place

@@ -69,8 +69,9 @@ A window is 256 words in raster order: word ``16 wy + wx`` is window pixel
 (``wy``, ``wx``), and channel ``c`` sits in bits ``8c+7:8c`` as INT8.
 ``feat_last`` is high on word 255 and low on the others. The window of output
 tile (``ty``, ``tx``) starts at frame pixel (``8 ty - 4``, ``8 tx - 4``).
-Pixels that lie outside the frame are don't-care; the engine replicates the
-frame's edge instead (specification, section Frame clamp).
+Pixels that lie outside the frame are don't-care. The base revision
+replicates the frame's edge instead, and with the first ECO an out-of-frame
+corner has weight zero (specification, sections Frame clamp and ECOs).
 
 Windows are sent in the order of the job's tiles. A job of ``N`` tiles takes
 exactly ``N`` windows. Tiles run in raster order (``tx`` inner) from tile (0, 0)
@@ -131,8 +132,8 @@ offset    register        access  reset        fields
 0x000     ``ID``          RO      0x0DC0_000L  ``[31:16]`` 0x0DC0 engine code, ``[3:0]`` LANES
                                                (``L``, MAC lanes a tile)
 0x004     ``COMMAND``     WO      (reads 0)    ``[0]`` start, ``[1]`` saturation-flag clear
-                                               (no effect in this revision), ``[31:2]`` kept
-                                               for later commands
+                                               (second ECO; no effect in the base revision),
+                                               ``[31:2]`` kept for later commands
 0x008     ``WIDTH``       RW      8            ``[12:0]`` frame width ``W``: 8 to 4096, a
                                                multiple of 8
 0x00C     ``HEIGHT``      RW      8            ``[12:0]`` frame height ``H``: 8 to 4096, a
@@ -153,7 +154,9 @@ bits     field                   meaning
                                  last word; held until a core reset
 3        ``params_complete``     a whole parameter set has been written; cleared by a core reset
                                  and by the first word of a parameter set
-4        reserved                kept for the saturation flag of a later revision; reads 0
+4        ``saturation``          second ECO: a requantized value of a real channel has saturated
+                                 since the last clear or core reset (section Saturation flag).
+                                 Base revision: reserved, reads 0
 7:5      reserved                reads 0
 26:8     ``tiles_done``          tiles of the current or last job whose last result word has been
                                  taken; cleared by an accepted start
@@ -185,13 +188,37 @@ it. A refused command has no effect.
   ``HEIGHT`` and ``TILES``, sets ``busy``, clears ``tiles_done`` and begins to
   take windows.
 * A command with the start bit clear is accepted whenever the core is out of
-  reset, also while a job runs. It does nothing in this revision.
+  reset, also while a job runs. With bit 1 set it clears the saturation flag
+  in the second ECO's revision, and otherwise it does nothing. In the base
+  revision it does nothing.
 
 A read of ``STATUS`` and a valid write to a geometry register each take a
 fresh snapshot of the core's state (PREADY low meanwhile, about five ``pclk``
 cycles). The core loads every status field in one cycle, so ``busy`` and
 ``tiles_done`` always agree. A geometry write then completes with PSLVERR and
 no change if the snapshot shows ``busy``, and otherwise updates the register.
+
+Saturation flag
+---------------
+
+The flag exists in the revision with the second ECO. In the base revision
+``STATUS[4]`` reads 0 and ``COMMAND[1]`` has no effect.
+
+* Set: a requantized value saturates when ``sat8`` changes it, that is when
+  the value before saturation lies outside -128 to 127. A value of exactly 127
+  or -128 is not a saturation, and neither is the clamp of an offset to -48 to
+  48. It counts for output channels 0 to 26 of pass 1 (offsets and mask
+  logits) and 0 to 63 of pass 2, and never for a padding channel. A
+  ``STATUS`` read that begins after a tile's last result word has been taken
+  shows every saturation of that tile's two passes.
+* Clear: a ``COMMAND`` write with bit 0 clear and bit 1 set. The core accepts
+  it (OKAY) whenever it is out of reset, also during a job, and clears the
+  flag in the cycle in which it decides the command, before the write
+  completes. A ``STATUS`` read after the write has completed shows 1 only if
+  a value saturated after the write began.
+* A ``COMMAND`` write with both bits set is a start. Bit 1 is then ignored,
+  whether the start is accepted or refused.
+* Reset: a core reset clears the flag. An APB reset alone leaves it as it is.
 
 When requests meet
 ==================
@@ -232,6 +259,24 @@ missing on word 255                                 count: every word is written
 missing on word 834                                 the engine's count puts them; the set ends after
                                                     835 words and then sets ``params_complete``
 unmapped offset                                     PSLVERR, read data zero, no change
+saturation in the core cycle in which a clear is    the flag stays set (second ECO)
+decided
+clear while ``busy``                                OKAY, the flag clears and the job goes on. A
+                                                    later saturation of the job sets it again
+                                                    (second ECO)
+clear and start in one write (``COMMAND`` = 3)      a start alone; the flag does not change
+                                                    (second ECO)
+clear while the flag is clear                       OKAY, no change (second ECO)
+clear while the core is in reset, or waiting for    PSLVERR as for any command; the reset clears
+the core when a core reset starts                   the flag (second ECO)
+saturation in flight when a core reset starts       lost; the flag is clear after the reset, and
+                                                    the first ``STATUS`` read after it shows 0 in
+                                                    bit 4 (second ECO)
+clear cut short by an APB reset                     taken or not, as any command; ``STATUS`` shows
+                                                    which unless a value saturated after the write
+                                                    began (second ECO)
+saturation during an APB reset                      the flag is set; the first ``STATUS`` read
+                                                    after the reset shows it (second ECO)
 ==================================================  ===============================================
 
 After a framing error the producer and the engine disagree on word
@@ -252,12 +297,13 @@ Core reset alone
 
 A core reset stops the running job and empties the engine: windows,
 results in flight, the result FIFO, ``busy``, ``tiles_done``,
-``framing_error`` and ``params_complete`` are cleared. ``feat_ready``,
-``wgt_ready`` and ``res_valid`` go low and stay low until the reset sequence
-ends. The APB registers keep their values, and ``STATUS`` shows
-``core_in_reset``. The producers restart at a window boundary (features, and
-only after a new start) and at a parameter-set boundary (parameters), and a
-new parameter set must be loaded before the next start.
+``framing_error``, ``params_complete`` and, with the second ECO, the
+saturation flag are cleared. ``feat_ready``, ``wgt_ready`` and ``res_valid``
+go low and stay low until the reset sequence ends. The APB registers keep
+their values, and ``STATUS`` shows ``core_in_reset``. The producers restart at
+a window boundary (features, and only after a new start) and at a
+parameter-set boundary (parameters), and a new parameter set must be loaded
+before the next start.
 
 In ``clk`` cycles, counted from the first ``clk`` edge after ``rst_n`` falls
 (edge 1), with one cycle of uncertainty from the synchronizer:
@@ -289,11 +335,11 @@ APB reset alone
 
 An APB reset returns ``WIDTH``, ``HEIGHT`` and ``TILES`` to their reset values
 and ends any transfer in progress. A running job completes with the
-configuration it copied, and the streams are not affected. A command whose
-write is cut short by the reset may or may not have been taken by the core;
-``STATUS`` shows which. No command is ever created or repeated by a reset of
-either domain alone, because the core acts only on a rising request, and a
-falling request is never a command.
+configuration it copied, and the streams and the saturation flag are not
+affected. A command whose write is cut short by the reset may or may not have
+been taken by the core; ``STATUS`` shows which. No command is ever created or
+repeated by a reset of either domain alone, because the core acts only on a
+rising request, and a falling request is never a command.
 
 In ``pclk`` cycles from the first ``pclk`` edge after ``presetn`` falls (edge
 1): the synchronized reset is low at edge 2, no new transfer is started from

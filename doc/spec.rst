@@ -349,6 +349,37 @@ request is never a command, so a reset of one domain alone can neither create
 nor repeat a command. Every request is answered, so APB never waits on a
 refused command.
 
+Port budgets
+------------
+
+A path between partitions runs from a flop next to one partition's pin,
+through the top level's wires, to a flop next to the other partition's pin.
+Each partition keeps 25% of the period on its side, so every partition port
+sees 75% of the period outside (682 ps in func, 7,500 ps in shift). Budgets
+count from the mean clock arrival at the level's registers.
+
+The minimum delay follows from what the other side guarantees. In the fast
+timing views of run r15 the earliest output change of a tile comes 112.5 ps
+after its clock pin (``ps_data[6]``), 23.9 ps after its mean register arrival
+of 88.7 ps, and that of the offset partition 102.6 ps after its clock pin, or
+25.2 ps after its mean arrival of 77.3 ps. The top's branches are balanced to
+6 ps and its wires only add delay, so we use:
+
+=================================  =============  =============
+ports                              minimum        maximum
+=================================  =============  =============
+partition data inputs              15 ps          682 ps
+partition outputs                  -15 ps         682 ps
+partition ``scan_in``, ``scan_en`` 0 ps           682 ps
+=================================  =============  =============
+
+A minimum output delay of -15 ps makes each partition keep its outputs
+stable for 15 ps after its mean clock arrival, which is the guarantee that
+its neighbours' inputs rely on. The scan inputs keep zero because the top's
+chains reach them through lockup latches. Flat timing across the levels at
+SS and FF in both modes checks the budget wherever a top-level path is
+shorter than it says.
+
 Floorplan
 =========
 
@@ -395,6 +426,19 @@ broadcast and partial-sum paths need. Inside a partition the memories' clock
 pins join the register tree, and port registers stay within the kit's port
 skew of the mean arrival.
 
+The mean insertion delay from ``clk`` of the top level's own registers and
+that of each partition copy (its registers and memories) must lie within
+10 ps of each other, at SS and at FF and in both modes. Each level's
+sign-off takes the registers beyond its ports at its own mean clock arrival,
+because the port budgets count from that arrival. A neighbour whose
+registers are clocked earlier than that mean takes the difference from the
+hold slack of every crossing, and hold repair leaves at least 10 ps over the
+8 ps uncertainty (10 ps in the tiles and the top, 15 ps in the offset
+partition). The branches are balanced to 6 ps at SS when the
+tree is built, which leaves 4 ps for the fast corner and the routed wires.
+The skew inside a level is timed by that level's sign-off and has no bound
+here, and neither has ``pclk``, whose registers are all in the top level.
+
 Clock gates (``ICGx1`` with ``scan_en`` on the test enable) stand behind the
 wrapper ``dcn_clock_gate`` on the pipeline stages of the tiles, the sigmoid,
 requantization and row registers of the offset partition, and the FIFO,
@@ -404,8 +448,11 @@ Power grid
 ==========
 
 A partition uses M1 to M6: M1 and M2 rails, M5 and M6 straps, and its supply
-pins on M6. The top puts M7 straps over the whole strip and joins the
-partitions' M6 pins. The top is fed where the chip's M8 straps land on its M7
+pins on M6. Each M6 pin strap is described as pieces of 5.4 um, so that the
+partition's current reaches the top level at every piece and not at the middle
+of a strap. The top puts M7 straps 2.7 um apart over the whole strip, and the
+pieces' ends lie between them at every copy of a partition, so that every
+crossing has whole V6 arrays. The top is fed where the chip's M8 straps land on its M7
 straps; the integration notes give that pitch. The static drop of 3% per rail
 is shared out as 1.0% inside each partition and 2.0% in the top level's grid,
 with the memory powers of the requirements (3 mW per 128x64, 4 mW per 256x64,
@@ -422,27 +469,135 @@ tree for another. Reset synchronizers and the first stages of synchronizers
 are not on chains. ``scan_en`` is held low in functional mode and opens every
 clock gate in shift.
 
-ECO readiness
-=============
+ECOs
+====
 
-The first ECO zeroes the weight of every out-of-frame corner instead of moving
-it to its clamped neighbour. It changes only the weights at E3 and uses the
-four out-of-frame flags that the base revision registers at E2. E2 and E3 keep
-at least 60 ps of setup slack at SS for it.
-
-The second ECO adds a sticky saturation flag. The requantization's saturation
-pulse leaves the offset partition on ``spare_out[0]``, the flag takes a spare
-bit of the status snapshot (``STATUS[4]``), and its clear takes a spare bit of
-the command word (``COMMAND[1]``), so the ECO adds no synchronizer. The pulse
-counts only real channels: below 27 in pass 1 and below 64 in pass 2, because
-the padding channels' weights are never written and hold power-up contents.
-A saturation in the same cycle as a clear leaves the flag set, and a core
-reset clears it. The clear is a command without the start bit, which the core
-accepts during a job.
+Two functional ECOs follow netlist freeze, and both revisions are delivered.
+Each ECO is a patch of the RTL in ``eco/`` and a layout stage on the routed
+base database of every level that it changes. The build applies the patches
+with ``patch -p1`` to a copy of the RTL, the first before the second. They
+change different files, so each also applies alone to the base RTL. The frozen
+RTL and scripts stay as they are, and make still rebuilds the base revision.
 
 Each partition keeps ``spare_in[1:0]`` and ``spare_out[1:0]`` from freeze,
-tied off with a keep attribute, and spare cells are placed near the
-corner-weight generator and the requantization.
+tied off with a keep attribute. The base layout places no spare cells, so
+every cell that an ECO adds is a new instance.
+
+First ECO: out-of-frame corners
+-------------------------------
+
+The corner-weight generator at E3 gives every out-of-frame corner a weight of
+zero, from the flags that E2 registers (``e2_row_out``, ``e2_col_out``). The
+other corner keeps its own axis weight, ``16 - f`` or ``f``, so the weights of
+a sample that reaches past the frame sum to less than 256. Bank addresses,
+corner selects and the nine cycles from E0 to E9 are those of the base
+revision. The reference model's ``zero_out_of_frame`` rule is the same corner
+by corner, and the ``*_res_eco1.hex`` cases hold this revision's results.
+
+* Level and unit: the offset partition, ``u_address`` at E3.
+* Ports and registers: none added. ``bcw_weight`` and ``bce_weight`` carry the
+  new weights.
+* ``e2_row_above`` and ``e2_col_above`` lose their only reader. Synthesis of
+  the patched RTL drops them, while the ECO leaves them placed, on their
+  chains, as inputs of the base cone.
+
+Second ECO: saturation flag
+---------------------------
+
+The requantizer registers a pulse at R5 when ``sat8`` changes the value of a
+real output channel (below 27 in pass 1, below 64 in pass 2). Padding channels
+are left out, because their weights are never written and hold power-up
+contents. The clamp of offsets to -48 to 48 is not a saturation. The pulse
+leaves the offset partition through a port flop on ``spare_out[0]``. In the
+top level, in the ``clk`` domain, the pulse sets ``saturation_flag``, and a
+command without the start bit and with ``COMMAND[1]`` clears it. A pulse in
+the clearing cycle leaves the flag set, and the core reset clears it. The flag
+is bit 3 of the status snapshot, which APB reads as ``STATUS[4]``. The clear
+comes through the command crossing, so the ECO adds no synchronizer, clock or
+clock gate. The interface document gives the register behaviour (section
+Saturation flag).
+
+* Levels and units: the offset partition (``u_requant`` and the port flop) and
+  the top (the flag and the status snapshot).
+* Ports: ``spare_out[0]`` of ``u_offset``. ``spare_out[1]`` and every
+  ``spare_in`` stay spare. The offset partition's timing views are written
+  again, because ``spare_out[0]`` gains a clock-to-output arc, and its LEF is
+  unchanged.
+
+Sizes and timing
+----------------
+
+The figures come from synthesis of the frozen RTL (commit 53d5db6) with the
+patches applied, at the slow corner, beside a synthesis of the base RTL in the
+same way. The routed figure is the sign-off of run r12 (func mode, SS). Every
+slack below is an estimate before layout.
+
+==============================  ======================  ============================
+figure                          first ECO               second ECO
+==============================  ======================  ============================
+flops added                     none                    2 in ``dcn_offset``, 1 in
+                                                        ``dcn_top``
+cells of the patched cones,     214 (base: 225)         5 in ``dcn_offset`` and 3 in
+flops aside                                             ``dcn_top`` of their own
+cells added by the layout       41                      7 in ``dcn_offset`` and 4 in
+stage, flops included                                   ``dcn_top``
+path that it adds to or         E2 to E3                R4 to the pulse flop (new)
+lengthens
+synthesis slack, estimate       +71.1 ps (base +81.4)   +69.6 ps
+slack with ideal clocks,        +174.7 ps (base         not timed
+layout form                     +187.6)
+routed base                     +117.9 ps               no such path
+==============================  ======================  ============================
+
+* First ECO. A straight copy of the patched cone would add 214 cells, over the
+  limit of 150. The stage therefore keeps the base cone and ties its four
+  out-of-frame inputs to "in frame", so that it computes the unclamped
+  products, and gates the nine bits of each corner with that corner's enable
+  (both its row and its column in frame). That is one tie cell, four AND2 for
+  the enables and 36 AND2 for the bits, shared by the west and east port
+  flops. Built on the base synthesized netlist, this form is proven equal to
+  the patched RTL. It adds one gate after the base cone, which takes
+  12.9 ps with ideal clocks. We expect about +105 ps on E2 to E3 after the
+  ECO, above the 60 ps that the base keeps for it. Synthesis moves this
+  figure by about 10 ps on its own, since the second ECO alone, which leaves
+  E3 as it is, gives +70.0 ps there.
+* Second ECO. The shift and range check in the pulse's cone (about 260
+  cells) are shared with the result's clamp, and the base netlist already has
+  the saturation net. The stage taps it and adds the channel and pass check,
+  the pulse flop and the port flop. Built on the base synthesized netlist,
+  this form of the offset partition is also proven equal to the patched RTL.
+  In the top, the flag and three gates are added, and the snapshot's bit 3 and
+  the read-data bit 4, both fed by a constant in the base, take their new
+  inputs. The top's synthesis leaves the partitions as black boxes, so the
+  path from ``spare_out[0]`` to the flag is timed only in the top's layout,
+  with the new timing view. The flag's path to the snapshot is not among the
+  top's 500 worst endpoints in synthesis, so it has more than +389 ps.
+* Three flops are added against the requirements' estimate of six.
+
+Layout stage
+------------
+
+Each ECO runs as a scripted stage after the final stage of every level that
+it changes, on that level's routed base database:
+
+1. The patched RTL is synthesized as in the base flow.
+2. The fan-in cones of the registers whose function changes are copied into
+   the database and joined to the base nets at their boundary. Where the base
+   netlist already holds a net of the new cone, found by equivalence, the copy
+   stops at that net (the forms above).
+3. New cells are placed in free sites beside their fan-in and fan-out and
+   legalized with every unchanged cell locked, so that only cells next to the
+   new ones can move.
+4. New flops are swapped to scan flops, join the nearest leaf buffer of the
+   existing clock tree, and are stitched into the nearest chain between two
+   neighbouring flops.
+5. Only the touched nets are routed again, the fill is redone, and the stage
+   writes the ECO database, netlist, parasitics, GDS and timing views.
+
+Per partition and per ECO, at most 150 cells are added and 300 moved. Pins,
+memories, power grid and clock tree are frozen. The ECO netlist is proven
+equal to the patched RTL, and each ECO database has its own sign-off
+configuration with the same limits, a ``[frozen]`` table and its own targets.
 
 Verification
 ============

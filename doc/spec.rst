@@ -147,9 +147,9 @@ result words of consecutive tiles, so the drain is 40 cycles.
 Sizes
 =====
 
-The plan's cell counts were estimates. The lane count was set from the first
-synthesis of the tile at the slow corner, which gave these counts, memories
-and clock gates included:
+The plan's cell counts were estimates of the placed design. The lane count
+was set from the first synthesis of the tile at the slow corner, which gave
+these counts, memories and clock gates included:
 
 =======  ======  =====
 LANES    cells   flops
@@ -161,22 +161,29 @@ LANES    cells   flops
 =======  ======  =====
 
 Four lanes bring the tile nearest its planned 22,000 cells, and no level was
-given logic to meet a figure. The planned sizes are corrected to the first
-synthesis at four lanes (``runs/synthesis.rst``):
+given logic to meet a figure. Run r15 gives each level's standard cells after
+synthesis and as placed. Placed counts include tap and end-cap cells and leave
+fill and decap cells out.
 
-=============  =============  ================  ==========
-level          planned        first synthesis   instances
-=============  =============  ================  ==========
-``dcn_tile``   22,000         15,239            4
-``dcn_offset`` 19,000         7,786             1
-``dcn_top``    11,000         5,882             1
-engine         118,000        74,624
-=============  =============  ================  ==========
+==============  =======  ===========  =======  ============  =========
+level           planned  synthesized  placed   without taps  instances
+==============  =======  ===========  =======  ============  =========
+``dcn_tile``    22,000   15,239       19,624   17,700        4
+``dcn_offset``  19,000   7,797        10,611   9,362         1
+``dcn_top``     11,000   5,877        24,832   20,968        1
+engine          118,000  74,630       113,939  101,130
+==============  =======  ===========  =======  ============  =========
 
-The engine is therefore about 75,000 cells after synthesis. Scan, clock
-trees, hold buffers and repair add to this in layout, and the placed figures
-stand in ``runs/``. The sign-off limits hold each level to at most 1.5 times
-its locked cell figure, which these counts meet with room.
+The engine places about 114,000 cells, near the plan's 118,000, although
+it synthesizes to about 75,000. Layout adds hold buffers (15,070), tap and
+end-cap cells (12,809), repeaters (11,024) and clock cells (748). The
+partitions place within their planned counts. The top places more than
+twice its planned count, because the stream inputs take 4,188 hold buffers
+under their zero minimum input delay and the band wires take 7,855
+repeaters. The census of every level and the cells that could still go are
+in the run record "r15: what the top's 24,832 cells are". The sign-off limits
+hold each level's synthesized cells to at most 1.5 times its locked cell
+figure.
 
 Weight store map
 ----------------

@@ -17,6 +17,16 @@ PSUM_BITS = 22
 RSUM_BITS = 24
 
 
+# REVISIONS
+# The first ECO zeroes the weights of out-of-frame corners. The second adds
+# the saturation flag on top of the first.
+REVISIONS = {
+    "base": {"zero_out_of_frame": False, "saturation_flag": False},
+    "eco1": {"zero_out_of_frame": True, "saturation_flag": False},
+    "eco2": {"zero_out_of_frame": True, "saturation_flag": True},
+}
+
+
 # NUMBER HELPERS
 
 def wrap(value, bits):
@@ -30,13 +40,23 @@ def sat8(value):
     return max(-128, min(127, value))
 
 
-def requantize(acc, entry):
+def requantize_unsaturated(acc, entry):
     multiplier = entry & ((1 << 22) - 1)
     shift = (entry >> 22) & 63
     product = acc * multiplier
     if shift == 0:
-        return sat8(product)
-    return sat8((product + (1 << (shift - 1))) >> shift)
+        return product
+    return (product + (1 << (shift - 1))) >> shift
+
+
+def requantize(acc, entry):
+    return sat8(requantize_unsaturated(acc, entry))
+
+
+def requantize_saturates(acc, entry):
+    """True when sat8 changes the value, so 127 and -128 reached exactly do not count."""
+    value = requantize_unsaturated(acc, entry)
+    return value != sat8(value)
 
 
 def taps():
@@ -172,6 +192,39 @@ def run_tile(window, edges, params, zero_out_of_frame=False):
     offsets, masks, values = pass1(window, edges, params.weights1, params.table1, zero_out_of_frame)
     out = pass2(window, edges, offsets, masks, params.weights2, params.table2, zero_out_of_frame)
     return out, offsets, masks
+
+
+# SATURATION FLAG
+# The second ECO's sticky flag counts a requantization that saturates on a
+# real channel only: the padding channels' weights are never written.
+
+def saturates(reduced, table, channels):
+    """True when any pixel of one pass saturates on a channel below the given count."""
+    return any(requantize_saturates(int(reduced[p, oc]), table[oc])
+               for p in range(reduced.shape[0]) for oc in range(min(channels, reduced.shape[1])))
+
+
+def tile_saturation(window, edges, params, revision="eco2"):
+    """Whether pass 1 and pass 2 of one tile saturate on a real channel, as the flag sees them.
+
+    Revisions without the flag report neither pass.
+    """
+    switches = REVISIONS[revision]
+    zero = switches["zero_out_of_frame"]
+    if not switches["saturation_flag"]:
+        return False, False
+    reduced1 = convolve(gather(window, edges, zero_out_of_frame=zero), params.weights1)
+    offsets, masks, _ = pass1(window, edges, params.weights1, params.table1, zero)
+    reduced2 = convolve(gather(window, edges, offsets, masks, zero), params.weights2)
+    return (saturates(reduced1, params.table1, PASS1_CHANNELS),
+            saturates(reduced2, params.table2, PASS2_CHANNELS))
+
+
+def flag_next(flag, saturation, clear, core_reset=False):
+    """The flag after one core cycle: a saturation in the cycle of a clear leaves it set."""
+    if core_reset:
+        return False
+    return saturation or (flag and not clear)
 
 
 def offset_row(offsets, masks):

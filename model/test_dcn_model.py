@@ -153,6 +153,66 @@ class NumberTest(unittest.TestCase):
                 self.assertTrue(-128 <= m.mask_sample(s, mask) <= 127)
 
 
+class SaturationTest(unittest.TestCase):
+
+    QUIET = (40 << 22) | 1                  # every sum rounds to zero
+    LOUD = (1 << 22) - 1                    # shift 0: every non-zero sum saturates
+
+    def setUp(self):
+        self.rng = np.random.default_rng(9)
+        self.window = self.rng.integers(-128, 128, size=(16, 16, 32))
+        self.edges = m.tile_edges(0, 0, 8, 8)
+        self.params = m.Params(self.rng.integers(-128, 128, size=(27, 9, 32)),
+                               self.rng.integers(-128, 128, size=(64, 9, 32)),
+                               [self.QUIET] * 27 + [self.LOUD] * 37, [self.QUIET] * 64)
+
+    def test_only_clipped_values_count(self):
+        self.assertFalse(m.requantize_saturates(127, 1))
+        self.assertTrue(m.requantize_saturates(128, 1))
+        self.assertFalse(m.requantize_saturates(-128, 1))
+        self.assertTrue(m.requantize_saturates(-129, 1))
+        self.assertFalse(m.requantize_saturates(254, (1 << 22) | 1))
+        self.assertTrue(m.requantize_saturates(255, (1 << 22) | 1))
+        self.assertFalse(m.requantize_saturates(-257, (1 << 22) | 1))
+        self.assertTrue(m.requantize_saturates(-259, (1 << 22) | 1))
+        self.assertEqual(m.requantize(255, (1 << 22) | 1), 127)
+
+    def test_padding_channels_never_count(self):
+        padding = self.rng.integers(-128, 128, size=(1, 9, 32))
+        weights = np.concatenate([self.params.weights1, padding])
+        reduced = m.convolve(m.gather(self.window, self.edges, zero_out_of_frame=True), weights)
+        self.assertTrue(m.saturates(reduced, self.params.table1, 28))
+        self.assertFalse(m.saturates(reduced, self.params.table1, m.PASS1_CHANNELS))
+        self.assertEqual(m.tile_saturation(self.window, self.edges, self.params), (False, False))
+        wide = self.rng.integers(-1000, 1000, size=(64, 66))
+        wide[5, 64] = 200
+        self.assertTrue(m.saturates(wide, [self.QUIET] * 64 + [1, 1], 66))
+        self.assertFalse(m.saturates(wide, [self.QUIET] * 64 + [1, 1], m.PASS2_CHANNELS))
+
+    def test_each_pass_and_last_real_channel(self):
+        table1 = list(self.params.table1)
+        table1[26] = self.LOUD
+        params = m.Params(self.params.weights1, self.params.weights2, table1, self.params.table2)
+        self.assertEqual(m.tile_saturation(self.window, self.edges, params), (True, False))
+        table2 = [self.QUIET] * 63 + [self.LOUD]
+        params = m.Params(self.params.weights1, self.params.weights2, self.params.table1, table2)
+        self.assertEqual(m.tile_saturation(self.window, self.edges, params), (False, True))
+
+    def test_revisions_without_the_flag(self):
+        params = m.Params(self.params.weights1, self.params.weights2, [self.LOUD] * 64, [self.LOUD] * 64)
+        self.assertEqual(m.tile_saturation(self.window, self.edges, params), (True, True))
+        for revision in ("base", "eco1"):
+            self.assertEqual(m.tile_saturation(self.window, self.edges, params, revision), (False, False))
+
+    def test_flag_register(self):
+        self.assertTrue(m.flag_next(False, True, False))
+        self.assertTrue(m.flag_next(True, False, False))
+        self.assertFalse(m.flag_next(True, False, True))
+        self.assertTrue(m.flag_next(True, True, True))
+        self.assertTrue(m.flag_next(False, True, True))
+        self.assertFalse(m.flag_next(True, True, False, core_reset=True))
+
+
 class StreamTest(unittest.TestCase):
 
     def test_parameter_words(self):

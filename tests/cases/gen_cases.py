@@ -66,6 +66,53 @@ def table2_for(reduced, rng):
     return table
 
 
+# ENTRIES AT THE SATURATION LIMIT
+# The flag cases need entries that bring a channel's largest sum exactly to
+# 127 or -128 without saturating, or just past it at one pixel only.
+LOUD = (1 << 22) - 1                   # shift 0: every non-zero sum saturates
+FLAG_REVISION = "eco2"
+
+def unsaturated(values, entry):
+    return np.array([m.requantize_unsaturated(int(v), entry) for v in values], dtype=np.int64)
+
+
+def limit_entries(extreme, target):
+    """Entries around the one that maps extreme to target, finest shift first."""
+    shift = min(63, max(1, int(np.floor(np.log2(((1 << 22) - 1) * abs(extreme) / 130.0)))))
+    estimate = int(round(target * (1 << shift) / extreme))
+    for multiplier in range(max(1, estimate - 4), min(1 << 22, estimate + 5)):
+        yield (shift << 22) | multiplier
+
+
+def entry_at_limit(values):
+    """Entry under which the channel's largest sum reaches 127 or -128 and nothing saturates."""
+    values = np.asarray(values, dtype=np.int64)
+    for extreme, target in sorted(((int(values.max()), 127), (int(values.min()), -128)), key=lambda x: -abs(x[0])):
+        if extreme * target <= 0:
+            continue
+        for entry in limit_entries(extreme, target):
+            result = unsaturated(values, entry)
+            if result.max() <= 127 and result.min() >= -128 and target in result:
+                return entry
+    raise ValueError("no entry reaches the limit without saturating")
+
+
+def entry_saturating_once(values, owner, tile):
+    """Entry under which exactly one sum saturates, by one step, and it belongs to the given tile."""
+    values = np.asarray(values, dtype=np.int64)
+    index = int(np.argmax(np.abs(values)))
+    extreme = int(values[index])
+    if owner[index] != tile:
+        return None
+    target = 128 if extreme > 0 else -129
+    for entry in limit_entries(extreme, target):
+        result = unsaturated(values, entry)
+        over = np.flatnonzero((result > 127) | (result < -128))
+        if len(over) == 1 and over[0] == index and result[index] == target:
+            return entry
+    return None
+
+
 # CASES
 
 def make_windows(frame, tiles, height, width, rng):
@@ -120,8 +167,84 @@ def build_case(name, width, height, tiles, style, seed):
         stats["sat_hi"] += int(np.sum(results[False][-1] == 127))
         stats["sat_lo"] += int(np.sum(results[False][-1] == -128))
         stats["out_of_frame"] += count_out_of_frame(edge, offsets)
+    flags = [m.tile_saturation(w, e, params, FLAG_REVISION) for w, e in zip(windows, edges)]
     return {"name": name, "width": width, "height": height, "params": params, "windows": windows,
-            "results": results, "stats": stats}
+            "results": results, "stats": stats, "flags": flags}
+
+
+# FLAG CASES
+# 8x8 frames, one tile a frame, chosen for the second ECO's revision
+# (out-of-frame corners at weight zero). In "saturate" tile 0 saturates
+# nowhere, tile 1 only on channel 26 of pass 1 and tile 2 only on channel 63
+# of pass 2, each at one pixel. In "padding" no real channel saturates, and
+# every table 1 entry from 27 up saturates on any non-zero sum, so the
+# padding channel would saturate from any power-up weights.
+
+
+def flag_tables(windows, edges, weights1, weights2, style, rng):
+    zero = m.REVISIONS[FLAG_REVISION]["zero_out_of_frame"]
+    owner = np.repeat(np.arange(len(windows)), m.PIXELS)
+    sums1 = np.concatenate([m.convolve(m.gather(w, e, zero_out_of_frame=zero), weights1)
+                            for w, e in zip(windows, edges)])
+    table1 = [entry_at_limit(sums1[:, oc]) for oc in range(m.PASS1_CHANNELS)]
+    if style == "saturate":
+        table1[m.PASS1_CHANNELS - 1] = entry_saturating_once(sums1[:, m.PASS1_CHANNELS - 1], owner, 1)
+        table1 += [int(e) for e in rng.integers(0, 1 << 28, size=64 - m.PASS1_CHANNELS)]
+    else:
+        table1 += [LOUD] * (64 - m.PASS1_CHANNELS)
+    if None in table1:
+        return None
+    samples = []
+    for window, edge in zip(windows, edges):
+        offsets, masks, _ = m.pass1(window, edge, weights1, table1, zero)
+        samples.append(m.gather(window, edge, offsets, masks, zero))
+    sums2 = np.concatenate([m.convolve(x, weights2) for x in samples])
+    table2 = [entry_at_limit(sums2[:, oc]) for oc in range(m.PASS2_CHANNELS)]
+    if style == "saturate":
+        table2[m.PASS2_CHANNELS - 1] = entry_saturating_once(sums2[:, m.PASS2_CHANNELS - 1], owner, 2)
+    if None in table2:
+        return None
+    return table1, table2
+
+
+FLAG_EXPECTED = {"saturate": [(False, False), (True, False), (False, True)],
+                 "padding": [(False, False), (False, False)]}
+
+
+def build_flag_case(name, tiles, style, seed):
+    """A flag case; the seed moves on until the channel's largest sum lies in the chosen tile."""
+    for attempt in range(200):
+        rng = np.random.default_rng(seed + 1000 * attempt)
+        order = m.tile_order(8, 8, tiles)
+        windows = []
+        for ty, tx in order:
+            frame = rng.integers(-128, 128, size=(8, 8, m.CHANNELS_IN))
+            windows += make_windows(frame, [(ty, tx)], 8, 8, rng)
+        weights1 = rng.integers(-128, 128, size=(m.PASS1_CHANNELS, m.TAPS, m.CHANNELS_IN))
+        weights2 = rng.integers(-128, 128, size=(m.PASS2_CHANNELS, m.TAPS, m.CHANNELS_IN))
+        edges = [m.tile_edges(ty, tx, 8, 8) for ty, tx in order]
+        tables = flag_tables(windows, edges, weights1, weights2, style, rng)
+        if tables is not None:
+            break
+    else:
+        raise ValueError(f"{name}: no seed gives the planned saturation")
+    params = m.Params(weights1, weights2, *tables)
+    flags = [m.tile_saturation(w, e, params, FLAG_REVISION) for w, e in zip(windows, edges)]
+    if flags != FLAG_EXPECTED[style]:
+        raise ValueError(f"{name}: tiles saturate as {flags}")
+    results = {zero: [m.run_tile(w, e, params, zero_out_of_frame=zero)[0] for w, e in zip(windows, edges)]
+               for zero in (False, True)}
+    zero = m.REVISIONS[FLAG_REVISION]["zero_out_of_frame"]
+    padding = rng.integers(-128, 128, size=(1, m.TAPS, m.CHANNELS_IN))
+    stats = {"seed": seed + 1000 * attempt, "at_limit": 0, "padding_saturated": 0}
+    for window, edge, out in zip(windows, edges, results[True]):
+        sums = m.convolve(m.gather(window, edge, zero_out_of_frame=zero), np.concatenate([weights1, padding]))
+        stats["padding_saturated"] += sum(m.requantize_saturates(int(x), params.table1[m.PASS1_CHANNELS])
+                                          for x in sums[:, m.PASS1_CHANNELS])
+        values = m.requantize_all(sums[:, :m.PASS1_CHANNELS], params.table1)
+        stats["at_limit"] += int(np.sum((values == 127) | (values == -128)) + np.sum((out == 127) | (out == -128)))
+    return {"name": name, "width": 8, "height": 8, "params": params, "windows": windows,
+            "results": results, "stats": stats, "flags": flags}
 
 
 def count_out_of_frame(edges, offsets):
@@ -163,6 +286,8 @@ def write_case(case, folder):
     for zero, suffix in ((False, "res"), (True, "res_eco1")):
         words = [w for out in case["results"][zero] for w in s.result_words(out)]
         write_words(os.path.join(folder, f"{name}_{suffix}.hex"), words)
+    flags = [2 * pass2 + pass1 for pass1, pass2 in case["flags"]]
+    write_words(os.path.join(folder, f"{name}_sat_eco2.hex"), flags, digits=1)
 
 
 CASES = [
@@ -174,15 +299,23 @@ CASES = [
 ]
 
 
+FLAG_CASES = [
+    ("saturate", 3, "saturate", 15021),
+    ("padding", 2, "padding", 22),
+]
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--out", default=HERE)
     args = parser.parse_args()
-    for name, width, height, tiles, style, seed in CASES:
-        case = build_case(name, width, height, tiles, style, seed)
+    cases = [build_case(*row) for row in CASES] + [build_flag_case(*row) for row in FLAG_CASES]
+    for case in cases:
         write_case(case, args.out)
         summary = " ".join(f"{k}={v}" for k, v in case["stats"].items())
-        print(f"{name}: {width}x{height}, {len(case['windows'])} tiles, {summary}")
+        flags = " ".join(f"{int(p1)}{int(p2)}" for p1, p2 in case["flags"])
+        print(f"{case['name']}: {case['width']}x{case['height']}, {len(case['windows'])} tiles, {summary}, "
+              f"saturation by tile (pass 1, pass 2) {flags}")
 
 
 if __name__ == "__main__":

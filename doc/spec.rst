@@ -287,32 +287,32 @@ the same in every tile, so the four tiles' partial sums arrive together.
 Offset partition ports
 ----------------------
 
-==================  ===========  ===================================================
-port                width        meaning
-==================  ===========  ===================================================
-``cmd_valid``       1            one command a cycle from the sequencer
-``cmd_pass``        1            0 for pass 1, 1 for pass 2
-``cmd_pixel``       6            output pixel
-``cmd_group``       6            output group
-``cmd_tap``         4            tap
-``cmd_first``       1            first tap of the group
-``cmd_last``        1            last tap of the group
-``cmd_end``         1            last command of the pass for this tile
-``cmd_window``      1            window slot
-``cmd_edge``        4            frame edges of this tile: {first row, last row, first column, last column}
-``pw_valid``        1            requantization entry write
-``pw_table``        1            0 for table 1 (pass 1), 1 for table 2 (pass 2)
-``pw_addr``         6            entry
-``pw_data``         28           entry value
-``bcw_*``, ``bce_*``  see above  broadcast to the west and east tiles
-``ps0_*`` .. ``ps3_*``  23       partial sums from tile 0 to 3 (valid and data)
-``rq_valid``        1            pass-2 result beat
-``rq_data``         8 LANES      lane ``l`` in bits ``8l+7:8l`` (channel ``LANES g + l``)
-``rq_pixel``        6            output pixel
-``rq_group``        6            output group
-``rq_end``          1            last beat of the tile's pass 2
-``st_pass1_done``   1            one-cycle pulse: the last pass-1 row of the tile is written
-==================  ===========  ===================================================
+======================  ===========  ===================================================
+port                    width        meaning
+======================  ===========  ===================================================
+``cmd_valid``           1            one command a cycle from the sequencer
+``cmd_pass``            1            0 for pass 1, 1 for pass 2
+``cmd_pixel``           6            output pixel
+``cmd_group``           6            output group
+``cmd_tap``             4            tap
+``cmd_first``           1            first tap of the group
+``cmd_last``            1            last tap of the group
+``cmd_end``             1            last command of the pass for this tile
+``cmd_window``          1            window slot
+``cmd_edge``            4            frame edges of this tile: {first row, last row, first column, last column}
+``pw_valid``            1            requantization entry write
+``pw_table``            1            0 for table 1 (pass 1), 1 for table 2 (pass 2)
+``pw_addr``             6            entry
+``pw_data``             28           entry value
+``bcw_*``, ``bce_*``    see above    broadcast to the west and east tiles
+``ps0_*`` .. ``ps3_*``  23           partial sums from tile 0 to 3 (valid and data)
+``rq_valid``            1            pass-2 result beat
+``rq_data``             8 LANES      lane ``l`` in bits ``8l+7:8l`` (channel ``LANES g + l``)
+``rq_pixel``            6            output pixel
+``rq_group``            6            output group
+``rq_end``              1            last beat of the tile's pass 2
+``st_pass1_done``       1            one-cycle pulse: the last pass-1 row of the tile is written
+======================  ===========  ===================================================
 
 Tags (pass, pixel, group, end) go into a FIFO when a group's last broadcast
 leaves and come out when its partial sums arrive, so the round trip's latency

@@ -377,7 +377,7 @@ ports                              minimum        maximum
 =================================  =============  =============
 partition data inputs              15 ps          682 ps
 partition outputs                  -15 ps         682 ps
-partition ``scan_in``, ``scan_en`` 0 ps           682 ps
+``scan_in`` and ``scan_en``        0 ps           682 ps
 =================================  =============  =============
 
 A minimum output delay of -15 ps makes each partition keep its outputs

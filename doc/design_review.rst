@@ -132,3 +132,83 @@ Second reading
      - The ECO qualifies the saturation pulse by channel number (below 27 in
        pass 1, below 64 in pass 2).
      - Not built yet (second ECO); the rule stands in the specification.
+
+Review of the ECO plan
+======================
+
+The ECO plan (specification, section ECOs, and the interface's saturation
+flag) was reviewed against the requirements alone, by working its cases
+through it. Cases that held are not listed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - The requantizer's registers are clock-gated, so R4 keeps the last beat
+       of a job. A pulse taken from the saturation net alone would repeat
+       every cycle after a saturating last beat and undo a clear.
+     - high
+     - The pulse is qualified by R4's valid, which the reset clears, and both
+       new flops of the offset partition reset to 0.
+     - Equivalence of the ECO netlist with the ECO RTL, whose pulse takes
+       R4's valid. No bench case ends a job on a saturating beat, so
+       ``+test=saturation`` does not reach this case.
+   * - E2
+     - "The nearest leaf buffer" can be a gated leaf (status snapshot,
+       requantizer) or a ``pclk`` leaf, which would lose or hold pulses.
+     - medium
+     - New flops join an ungated ``clk`` leaf, as their RTL flops are clocked.
+     - Equivalence (clock source and edge) and the frozen clock tree in the
+       ECO sign-off.
+   * - E3
+     - A flop stitched between two ``pclk`` flops changes clock tree twice
+       without a lockup latch.
+     - low
+     - New flops are stitched only between flops of their own tree, and the
+       chain records and the scan shift are renewed on the ECO databases.
+     - Own scan shift of the ECO databases.
+   * - E4
+     - Base synthesis may have removed the flops that the ECO taps (a command
+       bit without reader, a status bit with a constant input), so the top
+       could need more flops than planned.
+     - medium
+     - The stage finds the tapped base flops by query and adds what is
+       missing; the count is recorded per ECO.
+     - The ECO stage's cell report and the ``cells_added`` goal.
+   * - E5
+     - Two ECOs on one partition could give two databases, neither matching
+       the RTL with both patches.
+     - medium
+     - The offset partition's ECO revision is the base database with ECO 1
+       and then ECO 2; the top takes ECO 2 with the offset's ECO views.
+     - The ECO make rules and sign-off configurations.
+   * - E6
+     - The new path from ``spare_out[0]`` to the flag crosses the strip with
+       no repair step in the plan.
+     - medium
+     - Repair of the touched nets only, counted against the 150-cell limit.
+     - The ECO top's sign-off slack.
+   * - E7
+     - A clear between a tile's saturation and its last word contradicts "a
+       read after the last word shows every saturation".
+     - low
+     - The interface adds "unless a clear or a core reset was decided after
+       it".
+     - ``+test=saturation``.
+   * - E8
+     - A pulse that meets a snapshot load had no stated outcome.
+     - low
+     - The interface states that it shows in the next read.
+     - ``+test=saturation`` (the step sweep of a clear against a pulse).
+   * - E9
+     - With the first ECO, pass 1 at a frame edge is zero-padded, which the
+       plan did not say.
+     - low
+     - The specification's frame clamp states it for both revisions.
+     - ``+test=edges`` against the ``*_res_eco1.hex`` results.

@@ -210,7 +210,9 @@ The flag exists in the revision with the second ECO. In the base revision
   48. It counts for output channels 0 to 26 of pass 1 (offsets and mask
   logits) and 0 to 63 of pass 2, and never for a padding channel. A
   ``STATUS`` read that begins after a tile's last result word has been taken
-  shows every saturation of that tile's two passes.
+  shows every saturation of that tile's two passes, unless a clear or a core
+  reset was decided after it. A pulse that reaches the flag in the cycle in
+  which the core loads a snapshot shows in the next read.
 * Clear: a ``COMMAND`` write with bit 0 clear and bit 1 set. The core accepts
   it (OKAY) whenever it is out of reset, also during a job, and clears the
   flag in the cycle in which it decides the command, before the write

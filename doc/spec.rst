@@ -65,7 +65,9 @@ The base revision replicates the edge pixel. When the two clamped corner rows
 are equal, the whole axis weight (16) goes to corner 1 if corner 0 lay above
 the frame (``i0 < lo``), and to corner 0 otherwise; the other corner's weight is
 zero. A corner at row 16 only occurs with ``f = 0`` and is clamped to 15.
-Both passes use the clamp, so pass 1 also replicates the edge.
+Both passes use the clamp, so in the base revision pass 1 also replicates the
+edge. With the first ECO an out-of-frame corner weighs zero in both passes,
+so pass 1 at a frame edge is a zero-padded convolution.
 
 The corner weight of corner (``i``, ``j``) is the product of the row and column
 axis weights, 9 bits unsigned from 0 to 256; the four sum to 256 in the base

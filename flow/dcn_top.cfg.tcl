@@ -107,6 +107,9 @@ set hold_repair_modes {shift}
 # buffers were spare on the routed layout (run r15, runs/top_cells.rst), and
 # no later step takes a buffer back. Hold is first repaired on global routes.
 set hold_from_routes 1
+# With hold repaired on the global routes, a rebuilt gate once took wgt_valid
+# straight from its pin, past the port buffer (run r16b).
+set keep_port_buffers 1
 set port_buffer BUFx2_ASAP7_75t_R
 
 # ROUTING

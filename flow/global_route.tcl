@@ -49,6 +49,11 @@ foreach bterm [$block getBTerms] {
   }
 }
 
+# Later repairs may rebuild logic up to a port; where keep_port_buffers is set
+# they keep each port's own buffer in front of it.
+if {[info exists keep_port_buffers]} {
+  set_opt_config -keep_port_buffers 1
+}
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin

@@ -115,7 +115,7 @@ include scripts/own_checks.mk
 # check reads their reports there), then the own checks. The feed points of the top follow its final DEF.
 SIGNOFF_JOBS ?= 8
 # The chip's M8 supply straps, east-west, as the integration notes state
-M8_PITCH_UM := 20
+M8_PITCH_UM := 40
 .PHONY: signoff signoff-layout
 signoff-layout: handoff-dcn_tile handoff-dcn_offset handoff-dcn_top final-dcn_tile final-dcn_offset final-dcn_top
 	python3 scripts/power_feed.py $(BUILD)/dcn_top/6_final.def $(BUILD)/dcn_top/feed.toml --pitch $(M8_PITCH_UM)

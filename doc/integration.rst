@@ -90,27 +90,39 @@ means lie within 2 ps of those above (spread 22.6 ps at SS, 11.4 ps at FF).
 Power
 =====
 
-The top level's M7 straps run north-south over the whole strip at a 5.4 um
-pitch, 0.544 um wide, and join the partitions' M6 pins by V6 arrays of six
-cuts. The chip's M8 supply straps run east-west and must cross every M7
-strap with a VDD and a VSS row at most 20 um apart. The top's share of the
-static drop is 2.0% of each rail, with 1.0% inside each partition.
+The top level's M7 straps run north-south over the whole strip, 0.544 um
+wide at a 2.7 um pitch, and join the partitions' M6 pins by V6 arrays. Each
+partition pin strap is described as 5.4 um pieces, whose ends lie between the
+top's M7 straps. The chip's M8 supply straps run east-west and must cross
+every M7 strap, with a VDD and a VSS row at most 40 um apart. The top's share
+of the static drop is 2.0% of each rail, with 1.0% inside each partition.
 
-The pitch follows from the measured power. The five partitions draw 326 mW
-of the top's 332 mW, about 4 W/mm2 over the strip, and each M7 strap carries
-about 3 mA. Fed from one M8 row, a strap's far end drops by half its current
-times its resistance (63 ohms over 85 um), so the 85 um pitch of the first
-plan reads 13.5% with the partitions' current spread evenly over their pins.
-At 20 um the same analysis reads 0.43% on VDD and 0.45% on VSS
-(``make own-ir-top``, run r15), and 1.16% on the worse rail with the offset
-partition's own 0.71%.
+The pitch follows from the measured power. The five partitions draw 326 mW of
+the top's 332 mW, about 4 W/mm2 over the strip, and each M7 strap carries
+about 1.5 mA. The two analyses of run r16c, with the first M8 row one pitch
+north of the south edge:
 
-The sign-off command's own drop analysis takes each partition's current in
-at the middle of each of its pin straps, which reads about 4% at 20 um at the
-middle of a tile. That item stays open in ``signoff/pending`` with the own
-analysis standing in. The own analysis draws the top's own cells at the
-nearest via of the top's M6 lines and leaves their rails and M2 to M5 out.
-The top's cells draw 6 mW.
+===========  ========================  ===========================
+M8 pitch     sign-off ``ir``            ``make own-ir-top``
+             (VDD / VSS)                (VDD / VSS)
+===========  ========================  ===========================
+20 um        0.89% / 0.79%             0.22% / 0.23%
+30 um                                  0.64% / 0.66%
+40 um        see runs/                 1.27% / 1.30%
+50 um                                  2.16% / 2.19%
+85 um        1.44% / 1.50%             7.07% / 7.14%
+90 um        2.23% / 2.26%
+===========  ========================  ===========================
+
+The sign-off command keeps the top within its share up to 85 um. Our own
+analysis carries each partition's current only through the top's straps, from
+the pin pieces where it enters, and passes up to 40 um. The command lets the
+current pass between a partition's pins inside the partition, which the own
+analysis leaves out, so the real figure lies between the two. We therefore
+ask for 40 um, where both hold. Sign-off feeds the top at that pitch. The own
+analysis draws the top's own cells at the nearest via of the top's M6 lines
+and leaves their rails and M2 to M5 out (6 mW). The worst point in the
+command's analysis is at the clock hub's buffers in the north band.
 
 Scan
 ====

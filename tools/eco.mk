@@ -1,0 +1,133 @@
+# Functional ECOs on the frozen layouts (make eco). Included by the root
+# Makefile after tools/synth.mk and tools/layout.mk. The patches in eco/ are
+# applied to a copy of the RTL and bench, the copy is synthesized with the
+# base recipe, and flow/eco.tcl patches each touched level's routed database
+# in the layout tool (laypnr), the first ECO's corner weights by the scripted
+# edit of flow/eco_weights.tcl. The base build is read, never written.
+
+ECO_PATCHES ?= eco1 eco2
+ECO_BUILD ?= $(BUILD)/eco
+ECO_SRC := $(ECO_BUILD)/src
+ECO_LEVELS := dcn_offset dcn_top
+ECO_PARTITION := dcn_offset
+
+# PATCHED SOURCES
+# RTL and bench patches in the order of ECO_PATCHES. The copy is made anew
+# whenever a patch or a base source changes.
+eco_patch_files = $(foreach p,$(ECO_PATCHES),eco/$(p).patch $(wildcard eco/$(p)_tb.patch))
+
+$(ECO_BUILD)/src.inputs: FORCE
+	$(call content_stamp,$(eco_patch_files) $(wildcard rtl/*.sv tb/*.sv),$(ECO_PATCHES))
+
+$(ECO_SRC)/.patched: $(ECO_BUILD)/src.inputs
+	@rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
+	@cp -a rtl tb $(ECO_SRC)/
+	@for patch in $(eco_patch_files); do \
+	  echo "applying $$patch"; \
+	  patch -p1 -s -N -d $(ECO_SRC) < $$patch || exit 1; \
+	done
+	@touch $@
+
+# SYNTHESIS OF THE PATCHED RTL
+# The base recipe and options, with the output folder and the RTL list taken
+# from the copy (later keys of the option list override earlier ones). The
+# list is read when the recipe runs, after the copy is made.
+eco_rtl_list = python3 scripts/rtl_files.py $(1) --rtl $(ECO_SRC)/rtl $(if $($(1)_BOXES),--boxes $($(1)_BOXES))
+eco_synth_options = $(call synth_options,$(1)) out $(ECO_BUILD)/$(1)
+
+define eco_synth
+$(ECO_BUILD)/$(1)/1_synth.inputs: $(ECO_SRC)/.patched FORCE
+	$$(call content_stamp,$(ECO_SRC)/rtl/*.sv sdc/$(1).sdc tools/synth.tcl $(SLOW_LIBS) $(MACRO_LIBS),$(gatesyn_version) $$(call eco_synth_options,$(1)))
+
+$(ECO_BUILD)/$(1)/1_synth.v: $(ECO_BUILD)/$(1)/1_synth.inputs
+	@rm -rf $$(@D)/1_synth.stages
+	@echo "synthesis of $(1) with $(ECO_PATCHES): $$(@D)/1_synth.log"
+	@rtl="$$$$($(call eco_rtl_list,$(1)))" && test -n "$$$$rtl" && \
+	  $(GATESYN) tools/synth.tcl $$(call eco_synth_options,$(1)) rtl "$$$$rtl" > $$(@D)/1_synth.log 2>&1 \
+	  || { tail -20 $$(@D)/1_synth.log; exit 1; }
+	@cat $$(@D)/1_synth.summary.rpt
+endef
+$(foreach level,$(ECO_LEVELS),$(eval $(call eco_synth,$(level))))
+
+# ECO LAYOUT
+# Each level starts from its routed base database. The top reads the ECO
+# views of the offset partition and the base views of the tile.
+eco_views = $(CURDIR)/$(LAYOUT_BUILD)/dcn_tile/dcn_tile $(CURDIR)/$(ECO_BUILD)/$(ECO_PARTITION)/$(ECO_PARTITION)
+eco_gds_cells = $(foreach vt,R L SL,$(LAYOUT_PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) \
+  $(if $(filter dcn_top,$(1)),$(CURDIR)/$(LAYOUT_BUILD)/dcn_tile/6_final.gds $(CURDIR)/$(ECO_BUILD)/$(ECO_PARTITION)/6_final.gds)
+eco_gds_lefs = $(LAYOUT_LEF_DIR)/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(LAYOUT_LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(patsubst %,$(LAYOUT_LEF_DIR)/%.lef,fakeregfile_128x64 fakeram_256x64 fakeram7_64x256 fakeram7_64x28) \
+  $(if $(filter dcn_top,$(1)),$(addsuffix .lef,$(eco_views)))
+
+define eco_env
+FLOW_DIR=$(LAYOUT_FLOW) LEVEL=$(1) THREADS=$(LAYOUT_THREADS) $(layout_after_tree) ECO_PATCHES="$(ECO_PATCHES)" \
+BUILD=$(CURDIR)/$(ECO_BUILD)/$(1) BASE=$(CURDIR)/$(LAYOUT_BUILD)/$(1) \
+NETLIST=$(CURDIR)/$(ECO_BUILD)/$(1)/1_synth.v \
+SDC=$(CURDIR)/$(LAYOUT_SDC_DIR)/$(1).sdc \
+$(if $(filter dcn_top,$(1)),BLOCK_VIEWS="$(eco_views)")
+endef
+
+# The base files are hashed into the stamp but are no prerequisites, so that
+# the ECO never rebuilds the base: a missing one stops the stage.
+eco_base_files = $(LAYOUT_BUILD)/$(1)/6_final.odb $(LAYOUT_BUILD)/$(1)/scan_chains.txt \
+  $(if $(filter dcn_top,$(1)),$(foreach p,$(LAYOUT_PARTITIONS),$(LAYOUT_BUILD)/$(p)/scan_chains.txt) \
+    $(LAYOUT_BUILD)/dcn_tile/dcn_tile.lef $(foreach c,slow fast,$(LAYOUT_BUILD)/dcn_tile/dcn_tile_$(c).lib))
+
+define eco_layout
+$(ECO_BUILD)/$(1)/eco.stamp: $(ECO_BUILD)/$(1)/1_synth.v \
+    $(layout_common) $(LAYOUT_FLOW)/$(1).cfg.tcl $(LAYOUT_FLOW)/eco.tcl $(LAYOUT_FLOW)/eco_weights.tcl $(LAYOUT_FLOW)/figures.tcl $(LAYOUT_SDC_DIR)/$(1).sdc \
+    $(if $(filter dcn_top,$(1)),$(ECO_BUILD)/$(ECO_PARTITION)/$(ECO_PARTITION).lef $(foreach c,slow fast,$(ECO_BUILD)/$(ECO_PARTITION)/$(ECO_PARTITION)_$(c).lib) \
+      $(ECO_BUILD)/$(ECO_PARTITION)/scan_chains.txt) FORCE
+	@for file in $(call eco_base_files,$(1)); do \
+	  test -f $$$$file || { echo "$$$$file: the base layout is not built (make handoff-LEVEL final-LEVEL)" >&2; exit 1; }; \
+	done
+	@mkdir -p $$(@D)
+	@sha256sum $$(filter-out FORCE,$$^) $(call eco_base_files,$(1)) | sed 's| .*/| |' > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+
+$(ECO_BUILD)/$(1)/5_route.odb $(ECO_BUILD)/$(1)/scan_chains.txt $(ECO_BUILD)/$(1)/eco_cells.rpt &: $(ECO_BUILD)/$(1)/eco.stamp
+	$(call eco_env,$(1)) IN_DB=$(CURDIR)/$(LAYOUT_BUILD)/$(1)/6_final.odb \
+	  $(LAYOUT_TOOL) -exit $(LAYOUT_FLOW)/eco.tcl > $(ECO_BUILD)/$(1)/5_route.log 2>&1 \
+	  || (tail -5 $(ECO_BUILD)/$(1)/5_route.log; exit 1)
+	cat $(ECO_BUILD)/$(1)/eco_cells.rpt
+
+# Fill, hand-off netlist and extraction as in the base flow
+$(ECO_BUILD)/$(1)/6_final.odb $(ECO_BUILD)/$(1)/6_final.def $(ECO_BUILD)/$(1)/6_final.v \
+    $(ECO_BUILD)/$(1)/6_final.sdc $(ECO_BUILD)/$(1)/6_final.spef &: $(ECO_BUILD)/$(1)/5_route.odb $(LAYOUT_FLOW)/final.tcl
+	$(call eco_env,$(1)) IN_DB=$(CURDIR)/$(ECO_BUILD)/$(1)/5_route.odb \
+	  $(LAYOUT_TOOL) -exit $(LAYOUT_FLOW)/final.tcl > $(ECO_BUILD)/$(1)/6_final.log 2>&1 \
+	  || (tail -5 $(ECO_BUILD)/$(1)/6_final.log; exit 1)
+
+$(ECO_BUILD)/$(1)/6_final.gds: $(ECO_BUILD)/$(1)/6_final.def $(LAYOUT_FLOW)/merge_gds.py
+	$(LAYOUT_PYTHON) $(LAYOUT_FLOW)/merge_gds.py --tech $(LAYOUT_PLATFORM)/KLayout/asap7.lyt \
+	  --lef $(call eco_gds_lefs,$(1)) --gds $(call eco_gds_cells,$(1)) --allow-empty 'fake.*' \
+	  --top $(1) $$< $$@ > $(ECO_BUILD)/$(1)/6_final_gds.log 2>&1 \
+	  || (tail -5 $(ECO_BUILD)/$(1)/6_final_gds.log; exit 1)
+
+eco-$(1): $(ECO_BUILD)/$(1)/6_final.gds
+.PHONY: eco-$(1)
+endef
+$(foreach level,$(ECO_LEVELS),$(eval $(call eco_layout,$(level))))
+
+# VIEWS OF THE ECO PARTITION
+# As the base flow makes them: LEF and slow view in one session, the fast and
+# typical views in one each.
+eco_view_env = $(call eco_env,$(ECO_PARTITION)) CLOCK_TREE_BUILT=1 SDC_VIEW=1 \
+  IN_DB=$(CURDIR)/$(ECO_BUILD)/$(ECO_PARTITION)/6_final.odb
+
+$(ECO_BUILD)/$(ECO_PARTITION)/$(ECO_PARTITION).lef $(ECO_BUILD)/$(ECO_PARTITION)/$(ECO_PARTITION)_slow.lib &: \
+    $(ECO_BUILD)/$(ECO_PARTITION)/6_final.odb $(layout_common) $(LAYOUT_FLOW)/abstract.tcl $(LAYOUT_SDC_DIR)/$(ECO_PARTITION).sdc
+	$(eco_view_env) CORNERS=slow CORNER=slow $(LAYOUT_TOOL) -exit $(LAYOUT_FLOW)/abstract.tcl \
+	  > $(ECO_BUILD)/$(ECO_PARTITION)/abstract_slow.log 2>&1 || (tail -5 $(ECO_BUILD)/$(ECO_PARTITION)/abstract_slow.log; exit 1)
+
+$(ECO_BUILD)/$(ECO_PARTITION)/$(ECO_PARTITION)_%.lib: $(ECO_BUILD)/$(ECO_PARTITION)/6_final.odb $(layout_common) \
+    $(LAYOUT_FLOW)/abstract.tcl $(LAYOUT_SDC_DIR)/$(ECO_PARTITION).sdc
+	$(eco_view_env) CORNERS=$* CORNER=$* $(LAYOUT_TOOL) -exit $(LAYOUT_FLOW)/abstract.tcl \
+	  > $(ECO_BUILD)/$(ECO_PARTITION)/abstract_$*.log 2>&1 || (tail -5 $(ECO_BUILD)/$(ECO_PARTITION)/abstract_$*.log; exit 1)
+
+eco-views: $(ECO_BUILD)/$(ECO_PARTITION)/$(ECO_PARTITION).lef \
+  $(foreach c,slow fast typical,$(ECO_BUILD)/$(ECO_PARTITION)/$(ECO_PARTITION)_$(c).lib)
+
+# The partition and its views first, then the top
+eco-all: eco-$(ECO_PARTITION) eco-views eco-dcn_top
+.PHONY: eco-views eco-all

@@ -95,6 +95,13 @@ $(BUILD)/%/2_floorplan.odb $(BUILD)/%/3_place.odb:
 	@echo "$@: the layout rules (tools/layout.mk) are not in place" >&2; exit 1
 endif
 
+# FUNCTIONAL ECOS
+# The patches in eco/ on a copy of the RTL, synthesized and laid onto the
+# routed base databases (rules in tools/eco.mk).
+.PHONY: eco
+eco: eco-all
+-include tools/eco.mk
+
 # CONTINUOUS INTEGRATION
 # The checks of every landing, from a clean checkout (.ci/run); the steps are in scripts/ci.mk.
 .PHONY: ci

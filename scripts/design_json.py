@@ -85,14 +85,31 @@ def design(level):
     return doc
 
 
+# The ECO revisions read the patched copy of the RTL and bench that make
+# writes (make eco), and run the second ECO's saturation and padding tests as well.
+ECO_SOURCE = "build/eco/src/"
+ECO_LEVELS = {"dcn_offset_eco": "dcn_offset", "dcn_top_eco": "dcn_top"}
+ECO_BENCH_RUNS = ["+test=saturation +seed=11", "+test=padding +seed=13 +verilator+rand+reset+2 +verilator+seed+13"]
+
+
+def eco_design(level):
+    doc = design(level)
+    doc["files"] = [ECO_SOURCE + name for name in doc["files"]]
+    doc["bench"]["files"] = [ECO_SOURCE + name for name in doc["bench"]["files"]]
+    doc["bench"]["plusargs"] = BENCH_RUNS + ECO_BENCH_RUNS
+    return doc
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--check", action="store_true", help="fail if a committed file differs")
     args = parser.parse_args()
     stale = []
-    for level in LEVELS:
+    docs = {level: design(level) for level in LEVELS}
+    docs.update({name: eco_design(level) for name, level in ECO_LEVELS.items()})
+    for level, doc in docs.items():
         path = ROOT / "designs" / f"{level}.json"
-        text = json.dumps(design(level), indent=2) + "\n"
+        text = json.dumps(doc, indent=2) + "\n"
         if args.check:
             if not path.exists() or path.read_text() != text:
                 stale.append(str(path.relative_to(ROOT)))

@@ -131,3 +131,19 @@ eco-views: $(ECO_BUILD)/$(ECO_PARTITION)/$(ECO_PARTITION).lef \
 # The partition and its views first, then the top
 eco-all: eco-$(ECO_PARTITION) eco-views eco-dcn_top
 .PHONY: eco-views eco-all
+
+# CLEAR AGAINST A SATURATION PULSE
+# The ECO bench's one case that forces the offset partition's pulse, which
+# sign-off's bench may not do, built in Verilator with the define. The bench
+# is written for Verilator, as sign-off runs it.
+ECO_SIM_FILES = $(shell python3 -c "import json; d = json.load(open('designs/dcn_top_eco.json')); print(' '.join(d['files'] + [f for f in d['bench']['files'] if f not in d['files']]))")
+.PHONY: own-eco-clear
+own-eco-clear: $(ECO_SRC)/.patched
+	@rm -rf $(ECO_BUILD)/clear && mkdir -p $(ECO_BUILD)/clear
+	@verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -DDCN_FORCE_PULSE --top-module dcn_tb \
+	  -Mdir $(ECO_BUILD)/clear/obj $(wildcard sim/macros/*.sv) sim/cells/ICGx1_ASAP7_75t_R.sv $(ECO_SIM_FILES) \
+	  > $(ECO_BUILD)/clear/build.log 2>&1 || { tail -20 $(ECO_BUILD)/clear/build.log; exit 1; }
+	@$(ECO_BUILD)/clear/obj/Vdcn_tb +test=saturation +seed=11 > $(ECO_BUILD)/clear/run.log 2>&1; status=$$?; \
+	  grep -h 'BENCH' $(ECO_BUILD)/clear/run.log | tail -3; \
+	  if [ $$status -ne 0 ] || ! grep -q 'BENCH PASS' $(ECO_BUILD)/clear/run.log; then \
+	    echo "FAIL own-eco-clear: exit $$status, see $(ECO_BUILD)/clear/run.log"; exit 1; fi

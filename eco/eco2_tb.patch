@@ -1,8 +1,7 @@
-diff --git a/tb/dcn_tb.sv b/tb/dcn_tb.sv
-index f20b7bd..1e450ba 100644
---- a/tb/dcn_tb.sv
-+++ b/tb/dcn_tb.sv
-@@ -7,6 +7,8 @@ module dcn_tb;
+diff -ruN a/tb/dcn_tb.sv b/tb/dcn_tb.sv
+--- a/tb/dcn_tb.sv	2026-12-23 20:30:18.017055842 +0000
++++ b/tb/dcn_tb.sv	2026-12-23 20:30:18.024852353 +0000
+@@ -7,6 +7,8 @@
    localparam int CASE_SINGLE = 2;
    localparam int CASE_TALL = 3;
    localparam int CASE_INNER = 4;
@@ -11,7 +10,7 @@ index f20b7bd..1e450ba 100644
    localparam int PARAM_WORDS = 835;
    localparam int WINDOW_WORDS = 256;
    localparam int TILE_WORDS = 128;
-@@ -22,6 +24,9 @@ module dcn_tb;
+@@ -22,6 +24,9 @@
    localparam int CORE_IN_RESET = 1;
    localparam int FRAMING = 2;
    localparam int PARAMS = 3;
@@ -21,7 +20,7 @@ index f20b7bd..1e450ba 100644
  
    // LIMITS
    localparam int APB_WAIT_LIMIT = 64;                 // pclk cycles of one access
-@@ -159,6 +164,23 @@ module dcn_tb;
+@@ -159,6 +164,23 @@
    logic [255:0] inner_feat [5 * WINDOW_WORDS];
    logic [255:0] inner_res [5 * TILE_WORDS];
    logic [31:0]  inner_meta [3];
@@ -45,7 +44,7 @@ index f20b7bd..1e450ba 100644
  
    task automatic load_cases();
      $readmemh("tests/cases/workload_param.hex", workload_param);
-@@ -181,15 +203,35 @@ module dcn_tb;
+@@ -181,15 +203,35 @@
      $readmemh("tests/cases/inner_feat.hex", inner_feat);
      $readmemh("tests/cases/inner_res_eco1.hex", inner_res);
      $readmemh("tests/cases/inner_meta.hex", inner_meta);
@@ -83,7 +82,7 @@ index f20b7bd..1e450ba 100644
        fail("case files are short");
        finish_run();
      end
-@@ -201,6 +243,8 @@ module dcn_tb;
+@@ -201,6 +243,8 @@
        CASE_EDGES: return edges_param[index];
        CASE_TALL: return tall_param[index];
        CASE_INNER: return inner_param[index];
@@ -92,7 +91,7 @@ index f20b7bd..1e450ba 100644
        default: return single_param[index];
      endcase
    endfunction
-@@ -211,6 +255,8 @@ module dcn_tb;
+@@ -211,6 +255,8 @@
        CASE_EDGES: return edges_feat[index];
        CASE_TALL: return tall_feat[index];
        CASE_INNER: return inner_feat[index];
@@ -101,7 +100,7 @@ index f20b7bd..1e450ba 100644
        default: return single_feat[index];
      endcase
    endfunction
-@@ -221,6 +267,8 @@ module dcn_tb;
+@@ -221,6 +267,8 @@
        CASE_EDGES: return edges_res[index];
        CASE_TALL: return tall_res[index];
        CASE_INNER: return inner_res[index];
@@ -110,7 +109,7 @@ index f20b7bd..1e450ba 100644
        default: return single_res[index];
      endcase
    endfunction
-@@ -231,6 +279,8 @@ module dcn_tb;
+@@ -231,6 +279,8 @@
        CASE_EDGES: return int'(edges_meta[0]);
        CASE_TALL: return int'(tall_meta[0]);
        CASE_INNER: return int'(inner_meta[0]);
@@ -119,7 +118,7 @@ index f20b7bd..1e450ba 100644
        default: return int'(single_meta[0]);
      endcase
    endfunction
-@@ -241,10 +291,24 @@ module dcn_tb;
+@@ -241,10 +291,24 @@
        CASE_EDGES: return int'(edges_meta[1]);
        CASE_TALL: return int'(tall_meta[1]);
        CASE_INNER: return int'(inner_meta[1]);
@@ -144,7 +143,7 @@ index f20b7bd..1e450ba 100644
    // CLOCKS
    task automatic run_clk();
      int high_ps;
-@@ -341,6 +405,37 @@ module dcn_tb;
+@@ -341,6 +405,37 @@
      end
    end
  
@@ -182,7 +181,7 @@ index f20b7bd..1e450ba 100644
    // RESULT CONSUMER
    beat_t  expect_queue [$];
    int     res_stall = 0;                               // percent of cycles with res_ready low
-@@ -364,6 +459,7 @@ module dcn_tb;
+@@ -364,6 +459,7 @@
  
    always @(posedge clk) begin
      beat_t expected;
@@ -190,7 +189,7 @@ index f20b7bd..1e450ba 100644
      if (monitor_on && held_valid && core_quiet > 8 && rst_n) begin
        if (!res_valid || {res_last, res_data} != held_word) begin
          fail("res_valid or the result word changed before it was taken");
-@@ -377,6 +473,15 @@ module dcn_tb;
+@@ -377,6 +473,15 @@
          fail($sformatf("unexpected result word %h", res_data));
        end else begin
          expected = expect_queue.pop_front();
@@ -206,7 +205,7 @@ index f20b7bd..1e450ba 100644
          if (res_data !== expected.data || res_last !== expected.last) begin
            fail($sformatf("result word %0d: got %h last %b, expected %h last %b", res_taken,
                           res_data, res_last, expected.data, expected.last));
-@@ -438,6 +543,9 @@ module dcn_tb;
+@@ -438,6 +543,9 @@
      end
      apb_psel <= 1'b0;
      apb_penable <= 1'b0;
@@ -216,7 +215,7 @@ index f20b7bd..1e450ba 100644
    endtask
  
    task automatic apb_read(input logic [11:0] address, output logic [31:0] data, output bit error);
-@@ -487,10 +595,14 @@ module dcn_tb;
+@@ -487,10 +595,14 @@
      int  seen_before;
      int  core_resets_before;
      bit  started_before;
@@ -231,7 +230,7 @@ index f20b7bd..1e450ba 100644
      apb_read(REG_STATUS, status, error);
      if (apb_aborted) begin
        return;
-@@ -498,7 +610,7 @@ module dcn_tb;
+@@ -498,7 +610,7 @@
      if (error) begin
        fail("status read refused");
      end
@@ -240,7 +239,7 @@ index f20b7bd..1e450ba 100644
        fail($sformatf("status %h has reserved bits set", status));
      end
      if (status[CORE_IN_RESET] && status != 32'h2) begin
-@@ -510,6 +622,13 @@ module dcn_tb;
+@@ -510,6 +622,13 @@
      if (core_resets != core_resets_before || !rst_n || core_quiet < 12 || status[CORE_IN_RESET]) begin
        return;
      end
@@ -254,7 +253,7 @@ index f20b7bd..1e450ba 100644
      if (!started_before || !job_started) begin
        return;
      end
-@@ -556,6 +675,9 @@ module dcn_tb;
+@@ -556,6 +675,9 @@
  
    task automatic queue_windows(int which, int first, int count);
      beat_t beat;
@@ -264,7 +263,7 @@ index f20b7bd..1e450ba 100644
      for (int i = first * WINDOW_WORDS; i < (first + count) * WINDOW_WORDS; i++) begin
        beat.data = feat_word(which, i);
        beat.last = i % WINDOW_WORDS == WINDOW_WORDS - 1;
-@@ -571,6 +693,7 @@ module dcn_tb;
+@@ -571,6 +693,7 @@
        beat.last = i == bad_last;
        feat_queue.push_back(beat);
      end
@@ -272,7 +271,7 @@ index f20b7bd..1e450ba 100644
    endtask
  
    task automatic queue_results(int which, int first, int count);
-@@ -579,6 +702,7 @@ module dcn_tb;
+@@ -579,6 +702,7 @@
        beat.data = res_word(which, i);
        beat.last = i % TILE_WORDS == TILE_WORDS - 1;
        expect_queue.push_back(beat);
@@ -280,7 +279,7 @@ index f20b7bd..1e450ba 100644
      end
    endtask
  
-@@ -655,6 +779,7 @@ module dcn_tb;
+@@ -655,6 +779,7 @@
      if (expect_queue.size() != 0) begin
        fail($sformatf("%s: %0d result words missing", what, expect_queue.size()));
        expect_queue.delete();
@@ -288,7 +287,7 @@ index f20b7bd..1e450ba 100644
      end
    endtask
  
-@@ -676,14 +801,18 @@ module dcn_tb;
+@@ -676,14 +801,18 @@
      framing_expected = 1'b0;
      core_resets++;
      job_started = 1'b0;
@@ -307,7 +306,7 @@ index f20b7bd..1e450ba 100644
      rst_n = 1'b1;
    endtask
  
-@@ -1044,7 +1173,7 @@ module dcn_tb;
+@@ -1044,7 +1173,7 @@
      apb_reset(min_reset_ns);
      @(posedge pclk);
      read_status(status);
@@ -316,7 +315,7 @@ index f20b7bd..1e450ba 100644
        fail($sformatf("status %h right after an APB reset after one job", status));
      end
      read_expect(REG_WIDTH, 32'd8, 1'b0, "width after APB reset");
-@@ -1532,6 +1661,443 @@ module dcn_tb;
+@@ -1532,6 +1661,449 @@
      run_job(CASE_SINGLE, 0, 1, 8, 8, "minreset final job");
    endtask
  
@@ -436,9 +435,11 @@ index f20b7bd..1e450ba 100644
 +        begin
 +          delay_ps = pulse_ps - longint'($realtime * 1000.0);
 +          #(delay_ps * 1ps);
++`ifdef DCN_FORCE_PULSE
 +          force dut.u_offset.spare_out[0] = 1'b1;
 +          #(period_ps * 1ps);
 +          release dut.u_offset.spare_out[0];
++`endif
 +        end
 +      join
 +      if (apb_aborted || error) begin
@@ -560,7 +561,11 @@ index f20b7bd..1e450ba 100644
 +    wait_job(tile_limit() + 20000, where);
 +    flag_expect(1'b0, where);
 +
++    // Sign-off's bench may not reach inside the design, so this case runs
++    // only where DCN_FORCE_PULSE is defined (make own-eco-clear).
++`ifdef DCN_FORCE_PULSE
 +    clear_meets_saturation();
++`endif
 +
 +    // core reset alone in mid-job with the flag set, a status read in the
 +    // first pclk cycle after it, then a tile without saturation
@@ -760,7 +765,7 @@ index f20b7bd..1e450ba 100644
    // MAIN
    initial begin
      int watchdog_us;
-@@ -1555,6 +2121,7 @@ module dcn_tb;
+@@ -1555,6 +2127,7 @@
        "resets": watchdog_us = 500;
        "crossing": watchdog_us = 900;
        "minreset": watchdog_us = 300;
@@ -768,7 +773,7 @@ index f20b7bd..1e450ba 100644
        default: watchdog_us = 250;
      endcase
      fork
-@@ -1569,15 +2136,20 @@ module dcn_tb;
+@@ -1569,15 +2142,20 @@
          finish_run();
        end
      join_none

@@ -107,3 +107,42 @@ The port buffers rose because the tree stage's hold buffers no longer stand
 at the ports. Left open from the census: hold buffers on the shift paths into
 D pins, the chain segments that cross between ``clk`` and ``pclk``, and the
 design-repair repeaters over the partitions (3,802 in r16c).
+
+Hold at the top's stream inputs
+-------------------------------
+
+The r16c sign-off passed with +6.9 ps of hold at FF on the flops behind the
+top's stream input ports (``feat_data``, whose minimum input delay of 0 is the
+specification's), against the flow's 10 ps margin. r16d aims the top's hold
+repair at 15 ps: the flow's final report then reads +15.9 ps at FF, and
+sign-off reads +4.9 ps at ``u_feature_ingress.fw_data[153]`` and +15.6 ps at
+every other register (6,275 hold buffers). The flow and sign-off disagree on
+these input paths by about 11 ps, which is not explained yet, so the +10 ps
+target stays missed there. r16d passes sign-off: 28 checks, at a 40 um M8
+feed (0.90% VDD, 0.66% VSS).
+
+ECO layouts on the base
+-----------------------
+
+Run r16e lays both ECOs onto the r16a offset partition and the r16d top
+(``make eco``). ECO 1 goes in the specification's small form
+(``flow/eco_weights.tcl``): two tie cells, four enables and 33 AND2, since
+three weight bits are constant in the patched netlist. The first build with a
+plain copy of the weight cone added 327 cells to the offset partition, over
+the limit of 150.
+
+========================  =============  =============  =======================
+level                     cells added    cells moved    flow setup / hold (ps)
+========================  =============  =============  =======================
+``dcn_offset``, ECO 1      45             0              +11.6 / +16.0
+``dcn_offset``, ECO 2      11             0              +11.9 / +16.0
+``dcn_offset``, both       56             0              +11.7 / +15.9
+``dcn_top``, ECO 2         21             1              -0.0 / +14.7
+========================  =============  =============  =======================
+
+The offset partition's ECO revision passes sign-off (28 checks, frozen and
+equivalence among them, ``runs/signoff_dcn_offset_eco.txt``): setup +17.3 ps
+at SS, hold +15.1 ps at FF, IR 0.71%. Its first run failed ``design``: the
+bench forced ``spare_out[0]`` inside the design for the case of a saturation
+in the clear's cycle. That case now runs only with ``DCN_FORCE_PULSE``
+defined (``make own-eco-clear``), and the sign-off bench leaves it out.

@@ -42,3 +42,10 @@ r13,dcn_tile,cd33c85,6_final,2.6,0.0,12.5,0,0,6596.3,hold margin 10 ps; sign-off
 r14a,dcn_top,74b9d33,6_final,-32.9,-2289.0,met,0,0,2631.9,shift hold pass takes back the flow's hold false paths first; full sign-off: setup func SS -32.9 ps on 155 stream input ends behind hold buffers; ir 16.6% on the M8 feed model
 r14b,dcn_top,c8c0f08,6_final,0.0,0.0,-100.1,0,0,2501.8,scan_en held low in the flow; full sign-off SIGNOFF OPEN (27 passed): setup met in every mode and corner; hold shift SS -100.1 ps on 6 scan_in ends; ir 16.8%; drc, lvs, levels pass
 r15,dcn_top,1fd1ed6,6_final,0.0,0.0,11.4,0,0,2466.1,shift pass takes back every flow exception; reset synchronizers off the chains; setup margin 25 ps; M8 rows every 20 um; full sign-off SIGNOFF OPEN (28 passed): only ir open as a tool row (3.96% on point loads; own-ir-top 0.43%); flat timing met
+r16a,dcn_tile,444fd4a,6_final,21.9,0.0,12.7,0,0,2630.4,15 ps minimum port delays; M6 supply pins in 5.4 um pieces; full sign-off SIGNOFF PASS; input ports +27.7 ps setup at SS; IR 0.61%
+r16a,dcn_offset,444fd4a,6_final,21.7,0.0,15.2,0,0,1386.2,15 ps minimum port delays; M6 supply pins in 5.4 um pieces; full sign-off SIGNOFF PASS; IR 0.71%
+r16a,dcn_top,444fd4a,6_final,0.0,0.0,11.3,0,0,2539.5,M7 straps at 2.7 um over the partitions' pin pieces; slack and IR runs only; IR 0.89% at a 40 um M8 pitch and 1.43% at 85 um
+r16b,dcn_top,6770650,6_final,0.0,0.0,5.8,0,0,2536.2,hold repaired first on global routes (5815 hold buffers); full sign-off FAIL on electrical: wgt_valid reached logic past its port buffer
+r16c,dcn_top,7e71b07,6_final,0.0,0.0,6.9,0,0,2428.3,port buffers kept through repair; full sign-off SIGNOFF PASS (28 passed) at a 20 um feed; IR 0.90% at 40 um; hold at the stream input flops +6.9 ps at FF
+r16d,dcn_top,ff4b204,6_final,0.0,0.0,4.9,0,0,2463.2,hold repair aimed at 15 ps; full sign-off SIGNOFF PASS (28 passed) at a 40 um feed; IR 0.90%; flops +68.2 ps setup at SS; hold +4.9 ps at the stream input flops and +15.6 ps at other registers at FF
+r16e,dcn_offset_eco,0f1f443,6_final,17.3,0.0,15.1,0,0,1391.2,ECO 1 in the small form and ECO 2 on the r16a base; 56 cells added and 0 moved; full sign-off SIGNOFF PASS (28 passed)

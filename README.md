@@ -12,50 +12,62 @@ distribution. 35 SRAM macros in all.
 
 ![The routed strip: tiles 0 and 1, the offset partition, tiles 2 and 3 (mirrored)](runs/dcn_top_route.png)
 
-The picture is the routed top level of run r15 (861.5 x 94.0 um).
+The picture is the routed top level of run r16d (861.5 x 94.0 um).
 
 ## Status
 
-The design is **not signed off**. Both partitions pass the sign-off command
-(SIGNOFF PASS for `dcn_tile` and `dcn_offset`). The top level is routed, has
-GDS and passes every check but the static IR drop, so its full run ends
-SIGNOFF OPEN (run r15, `runs/signoff_dcn_top.txt`). The drop item is a
-`tool:` row in `signoff/pending`. The command's analysis takes each
-partition's current in at the middle of each of its supply pins and reads
-3.96% at the top, against a 2% share. Our own analysis of the same grid
-(`make own-ir-top`), with each partition's current spread over its pin vias,
-stands in for it and reads 0.43%.
+The base revision is **signed off**: every level ends SIGNOFF PASS on a full
+run of the sign-off command. `dcn_tile` and `dcn_offset` are layouts of run
+r16a (commit 444fd4a) and `dcn_top` of run r16d (commit ff4b204); the
+partitions' inputs did not change between those commits, and their databases
+rebuilt at ff4b204 are byte-identical. The excerpts are in
+`runs/signoff_dcn_*.txt` and the figures in `runs/signoff.csv`. The own
+checks pass but one, the clock balance between the levels, which stands in
+`signoff/pending`.
+
+The ECO revision (both ECOs) is built by `make eco` on the base databases.
+`dcn_offset` with both ECOs passes sign-off (run r16e, 56 cells added, none
+moved). The top's ECO run was still going when these figures were written,
+so the ECO top is **not signed off** here. `dcn_tile` is the same in both
+revisions.
 
 RTL freeze is declared at commit 53d5db6, with the outlines of the
 specification (section RTL freeze): `dcn_tile` 179.82 x 77.76 um,
-`dcn_offset` 77.976 x 77.76 um and `dcn_top` 861.462 x 93.96 um. The two
-ECOs are not built yet.
+`dcn_offset` 77.976 x 77.76 um and `dcn_top` 861.462 x 93.96 um.
 
-| target | requirement | measured | source |
+| target | requirement | measured (base) | source |
 |---|---|---|---|
-| throughput | at most 28,000 x 2 / L cycles per output tile (14,000 at L = 4) | 13,288 cycles at L = 4 | sign-off bench figure `bench_tile_cycles`, every level, runs r12 and r13 |
-| offset read to sample | at most 9 cycles | 9 cycles on every sample in every tile (RTL assertions) | `bench_sample_latency`, runs r12 and r13 |
-| core clock at SS, hold at FF | 909 ps, 30 ps setup and 8 ps hold uncertainty, 5% OCV, 10% on memories | tile +2.6 ps setup, +12.5 ps hold; offset +14.4 ps, +15.9 ps; top: setup and hold met in both modes at every corner (+0.0 ps setup, +11.4 ps hold); flat timing across the levels met in both modes at SS and FF | sign-off, r13 (tile, cd33c85), r12 (offset, 28c9e45), r15 (top, 1fd1ed6); `make own-timing-flat`, r15 |
-| utilization | tile 46%, offset partition 50% | 49.3%, 55.2% | sign-off `placement`, r12 and r13 |
-| outline | strip about 1:10, channels at most 12 um | 861.5 x 94.0 um (1:9.2), channels 10.26 um | `flow/check_floorplan.py`, r09 |
-| SLVT share | at most 28% of cells per level | under 10% at every level after placement | `make own-vt-LEVEL`, `runs/own_checks.rst` |
-| static IR drop | 3% per rail (1% per partition, 2% top) | tile 0.60%, offset 0.71%; top 0.43% (own analysis) and 3.96% (sign-off, point loads, open as a tool row), with the chip's M8 rows every 20 um | sign-off `ir`, r12, r13, r15; `make own-ir-top`, r15 |
-| layers | partitions M1-M6, top M1-M7 | held by the flow and by sign-off's routing check | r12, r13 |
-| cells | about 118,000 placed (estimate) | 4 x 17,700 + 9,362 placed in the partitions, 24,832 in the top | sign-off figures; flow figures of r15 |
+| throughput | at most 28,000 x 2 / L cycles per output tile (14,000 at L = 4) | 13,288 cycles at L = 4 | sign-off bench figure `bench_tile_cycles`, every level, r16a, r16d, r16e |
+| offset read to sample | at most 9 cycles | 9 cycles on every sample in every tile (RTL assertions), also with ECO 1 | `bench_sample_latency`, r16a, r16d, r16e |
+| core clock at SS, hold at FF | 909 ps, 30 ps setup and 8 ps hold uncertainty, 5% OCV, 10% on memories | tile +21.9 ps setup, +12.7 ps hold; offset +21.7, +15.2 ps (ECO +17.3, +15.1); top: flops +68.2 ps setup, lockup latches 0.0 ps (they borrow), hold +15.6 ps at registers and +4.9 ps at the stream input flops | sign-off `slack`, r16a, r16d, r16e; `scripts/port_slack.py` |
+| flat timing | both modes at SS and FF | met; setup 0.0 ps at latch ends, hold +32.3 ps at SS and +12.6 ps at FF in func, +12.9 ps at FF in shift | `make own-timing-flat`, r16d |
+| utilization | tile 46%, offset partition 50% | outlines sized at 46% and 50% of the synthesized cell and memory area (13,983 and 6,063 um2, locked goals); placed with tree, repair and taps: 49.3% and 55.0% | sign-off `placement` and `goals`, r16a |
+| outline | strip about 1:10, channels at most 12 um | 861.5 x 94.0 um (1:9.2), channels 10.26 um | `flow/check_floorplan.py` |
+| SLVT share | at most 28% of cells per level | under 7% at every level after placement | `make own-vt-LEVEL`, r16 |
+| static IR drop | 3% per rail (1% per partition, 2% top) | tile 0.61%, offset 0.71%, top 0.90% (VDD) and 0.66% (VSS) with the chip's M8 rows every 40 um; own analysis of the top 1.27%; sum 1.60% | sign-off `ir`, r16a, r16d; `make own-ir-top`, `make own-ir` |
+| layers | partitions M1-M6, top M1-M7 | held by the flow and by sign-off's routing check | r16a, r16d |
+| cells | about 118,000 placed (estimate) | 4 x 17,689 + 9,299 in the partitions, 20,584 in the top (without taps), 100,639 in all | sign-off `placement`, r16a, r16d |
+| ECO limits | at most 150 cells added and 300 moved per partition and ECO | offset: ECO 1 45, ECO 2 11 added, 0 moved; top: ECO 2 21 added, 1 moved | `eco_cells.rpt` of each ECO stage, sign-off `goals`, r16e |
 
 Closed: the specification, interface and review documents, the reference
-model, the RTL of every unit, the testbench (bench, coverage and mutant checks
-pass), synthesis and equivalence of every level, and both partitions through
-routing, GDS, views and a passing sign-off run.
+model, the RTL, the testbench, synthesis and equivalence of every level, the
+base layouts of every level with a passing sign-off run, the top's drop as
+sign-off measures it (3.96% in r15, 0.90% now), the partitions' port budgets,
+the census of the top's cells (`runs/top_cells.rst`), the flat clock check,
+both ECO patches, their bench and model, the ECO layout stage and the ECO
+offset partition's sign-off.
 
-Open, each with its figure and cause in `signoff/pending`:
+Open:
 
-- the top's static IR drop in the sign-off command (a `tool:` row, with
-  `make own-ir-top` standing in), and the own sum of the levels' drops,
-  which takes the command's top figure;
-- the tile's setup margin at its input ports is thin (+2.6 ps), because its
-  zero minimum input delay needs about 140 ps of hold buffers at SS;
-- the two ECOs, which are not built yet.
+- the levels' mean clock arrivals lie 24.4 ps apart at SS and 14.6 ps at FF
+  against the specification's 10 ps (`make own-clock-flat`, in
+  `signoff/pending`); flat timing passes;
+- hold at the top's stream input flops reads +4.9 ps at FF in sign-off, under
+  the +10 ps that the closure aimed at, while the flow reads +15.9 ps;
+- the ECO top's sign-off run, the ECO revision's timing views, `make signoff`
+  for both revisions from a clean checkout, and release 1.0;
+- half of the top's hold buffers and the design-repair repeaters over the
+  partitions that `runs/top_cells.rst` counts as removable.
 
 ## Layout of the repository
 

@@ -78,8 +78,8 @@ Review of the plan
      - medium
      - A spare status bit, a spare command bit and ``spare_out[0]`` of the
        offset partition are kept from freeze.
-     - The ECO's frozen-database comparison and its bench runs (not built
-       yet).
+     - The ECO offset partition's sign-off (frozen and crossings pass, run
+       r16e) and ``+test=saturation``.
 
 Second reading
 ==============
@@ -131,7 +131,8 @@ Second reading
      - medium
      - The ECO qualifies the saturation pulse by channel number (below 27 in
        pass 1, below 64 in pass 2).
-     - Not built yet (second ECO); the rule stands in the specification.
+     - ``+test=padding`` from random memory contents, in the ECO offset
+       partition's sign-off bench (run r16e).
 
 Review of the ECO plan
 ======================

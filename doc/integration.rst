@@ -132,9 +132,23 @@ in shift mode at 10 ns. Each partition has four chains of its own that the
 top joins. Reset synchronizers and first synchronizer stages are not on
 chains.
 
-ECO readiness
-=============
+Revisions
+=========
 
-Each partition keeps ``spare_in[1:0]`` and ``spare_out[1:0]`` from freeze.
-The status word's bit 4 and the command word's bit 1 are kept for the
-saturation flag of the second ECO.
+Two revisions are built. The base revision is the frozen design. The ECO
+revision carries both ECOs of the specification (section ECOs): ``make eco``
+applies ``eco/eco1.patch`` and ``eco/eco2.patch`` to a copy of the RTL,
+synthesizes it and lays the change onto the base databases, into
+``build/eco/``. Either ECO can be left out with ``ECO_PATCHES``.
+
+* ``dcn_tile`` is the same in both revisions.
+* ``dcn_offset``: the corner weights of out-of-frame corners are zero (ECO 1),
+  and ``spare_out[0]`` carries the registered saturation pulse (ECO 2). Its
+  LEF is unchanged, and its timing views gain the clock-to-output arc of
+  ``spare_out[0]``. Run r16e: SIGNOFF PASS, 56 cells added, none moved.
+* ``dcn_top``: ``STATUS[4]`` reads the saturation flag and ``COMMAND[1]``
+  clears it (interface, section Saturation flag). The power feed is the base
+  revision's. The ECO top's sign-off is not recorded yet.
+
+The ports, pins, outline, memories, power grid and clock tree are those of
+the base revision in both.

@@ -1,7 +1,7 @@
 CI from a clean checkout
 ========================
 
-We ran ``.ci/run`` three times on fresh clones of main, as CI does: as root,
+``.ci/run`` ran three times on fresh clones of main, as CI does: as root,
 with ``env -i PATH=$PATH CI=true`` (no HOME), no standard input, and ``build/``
 a plain folder. The last run, at 06e9fc6, took 412 s. The top's partial
 sign-off run (testbench, coverage and mutants) sets that time alone. The

@@ -1,7 +1,7 @@
 r01: gather tile placed with its memories
 =========================================
 
-We placed ``dcn_tile`` from the synthesized netlist (12,541 cells, 1,778
+``dcn_tile`` was placed from the synthesized netlist (12,541 cells, 1,778
 registers) through floorplan, scan flop replacement, timing-driven global
 placement, chain stitching, repair and legalization. Timing is at the slow
 corner with ideal clocks, 30 ps setup uncertainty, 5% on-chip variation and

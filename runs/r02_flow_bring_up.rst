@@ -1,7 +1,7 @@
 r02: offset partition and top on throw-away netlists
 ====================================================
 
-Before the offset partition and the top were synthesized, we ran the flow on
+Before the offset partition and the top were synthesized, the flow ran on
 throw-away netlists that carry the real port lists, the real memory wrappers
 and the partitions as blocks, to bring up the macro plan, pins, grid and
 strip. Their timing and area are not the design's and are kept only to show

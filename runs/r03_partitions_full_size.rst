@@ -1,7 +1,7 @@
 r03: both partitions placed at full size, LANES = 4
 ===================================================
 
-We placed ``dcn_tile`` and ``dcn_offset`` from their synthesized LANES = 4
+``dcn_tile`` and ``dcn_offset`` were placed from their synthesized LANES = 4
 netlists through floorplan, scan flop replacement, timing-driven global
 placement, chain stitching, repair and legalization. Timing is at SS with
 ideal clocks, 30 ps setup uncertainty, 5% on-chip variation and 15.5% late

@@ -25,7 +25,7 @@ View of the offset partition
 
 The earlier bring-up (r02) read 711 ps clock to output on ``bcw_word[21]``
 from the offset partition's view, against 252 ps inside the placed
-partition. We timed that throw-away partition again and found the cause in
+partition. Timing that throw-away partition again showed the cause in
 its netlist, not in the view writer: ``bcw_word[21]`` was a buffer behind the
 port net of ``bcw_word[5]``, so the model's arc depended on the load of the
 other port, which the top never sees. With 46 fF on ``bcw_word[5]`` the

@@ -3,8 +3,8 @@ r05: scan_en budget between the top and the partitions
 
 ``scan_en`` is held at 0 in func and switches at 10 ns in shift, so only the
 flow times it at the core clock, to build its buffer trees. With the whole
-cycle inside each partition the top missed by 534.7 ps (r04). We tried two
-splits of the cycle in the partitions' constraints.
+cycle inside each partition the top missed by 534.7 ps (r04). Two
+splits of the cycle in the partitions' constraints were tried.
 
 ==================  =========================  ==========  ==========  ==========
 run                 scan_en input delay        dcn_tile    dcn_offset  dcn_top

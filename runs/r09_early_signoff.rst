@@ -1,7 +1,7 @@
 r09 early sign-off on the placed levels
 =======================================
 
-We ran the sign-off command's early mode on each level's placed DEF, the
+The sign-off command's early mode ran on each level's placed DEF, the
 databases of r09::
 
   signoff run signoff/LEVEL.toml --early build/LEVEL/3_place.def --out build/so_early_LEVEL

@@ -1,8 +1,8 @@
 r10: both partitions from placement to GDS
 ==========================================
 
-We added the clock tree, global route, detailed route and final stages and
-took ``dcn_tile`` and ``dcn_offset`` through them, side by side with four
+The clock tree, global route, detailed route and final stages were added, and
+``dcn_tile`` and ``dcn_offset`` went through them, side by side with four
 threads each. From the tree on, each session loads SS and FF together, the
 memories' typical views at both, and hold is repaired with a 15 ps margin.
 Every stage took under a minute, so each fix below was tried on the full

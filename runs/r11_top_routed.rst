@@ -1,7 +1,7 @@
 r11: the top from placement to GDS
 ==================================
 
-We took ``dcn_top`` from placement through the clock tree, global and
+``dcn_top`` went from placement through the clock tree, global and
 detailed route, fill and the GDS merge, on the partitions' routed views of
 r10 (LEF, Liberty at SS, TT and FF, and GDS). The top's netlist was
 synthesized again first, since the RTL had changed after r09 (``res_last``

@@ -1,7 +1,7 @@
 Synthesis of the three levels
 =============================
 
-We synthesized every level from a clean export of commit ``8d207d4`` (LANES =
+Every level was synthesized from a clean export of commit ``8d207d4`` (LANES =
 4) with ``make synth-all``, then ran ``make equivalence-all`` and ``make
 timing-all``. Synthesis works at the slow corner (SS, 0.63 V, 100 C) with LVT,
 SLVT and RVT cells, keeps registers by name and stored value, and builds the

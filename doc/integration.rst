@@ -148,7 +148,8 @@ synthesizes it and lays the change onto the base databases, into
   ``spare_out[0]``. Run r16e: SIGNOFF PASS, 56 cells added, none moved.
 * ``dcn_top``: ``STATUS[4]`` reads the saturation flag and ``COMMAND[1]``
   clears it (interface, section Saturation flag). The power feed is the base
-  revision's. The ECO top's sign-off is not recorded yet.
+  revision's. The ECO top fails sign-off's slew limit on the flag's new
+  nets (11 pins, worst 0.579 ns at SS against 0.32 ns) and is not signed off.
 
 The ports, pins, outline, memories, power grid and clock tree are those of
 the base revision in both.

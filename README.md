@@ -27,9 +27,12 @@ checks pass but one, the clock balance between the levels, which stands in
 
 The ECO revision (both ECOs) is built by `make eco` on the base databases.
 `dcn_offset` with both ECOs passes sign-off (run r16e, 56 cells added, none
-moved). The top's ECO run was still going when these figures were written,
-so the ECO top is **not signed off** here. `dcn_tile` is the same in both
-revisions.
+moved). The ECO top is **not signed off**: its sign-off run fails
+`electrical`, since 11 pins on the new status-bit nets exceed the 0.32 ns
+slew limit (worst 0.579 ns at SS), and the ECO stage repairs only setup and
+hold. A repair of slew in the stage was tried and broke the route
+(extraction found shorts), so it is not in the stage. `dcn_tile` is the same
+in both revisions.
 
 RTL freeze is declared at commit 53d5db6, with the outlines of the
 specification (section RTL freeze): `dcn_tile` 179.82 x 77.76 um,
@@ -64,8 +67,9 @@ Open:
   `signoff/pending`); flat timing passes;
 - hold at the top's stream input flops reads +4.9 ps at FF in sign-off, under
   the +10 ps that the closure aimed at, while the flow reads +15.9 ps;
-- the ECO top's sign-off run, the ECO revision's timing views, `make signoff`
-  for both revisions from a clean checkout, and release 1.0;
+- the ECO top's slew on the new status-bit nets and its sign-off, the ECO
+  revision's timing views, `make signoff` for both revisions from a clean
+  checkout, and release 1.0;
 - half of the top's hold buffers and the design-repair repeaters over the
   partitions that `runs/top_cells.rst` counts as removable.
 

@@ -75,3 +75,10 @@ set port_buffer BUFx2_ASAP7_75t_R
 # place was above 85% of what the detailed route can fill.
 set route_adjustments {}
 set route_threads 4
+
+# ECO
+# Repeaters of the ECO stage's new nets (flow/eco.tcl): a BUFx4 driving
+# 100 um of the platform's signal wire (32 ohm and 0.17 fF a micron) with a
+# few loads stays well inside the 320 ps slew limit at SS.
+set repeater_span_um 100
+set repeater_cell BUFx4_ASAP7_75t_R

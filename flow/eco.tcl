@@ -414,17 +414,28 @@ if {$weights_edited} {
   error "the new netlist has no change against the base database"
 }
 
-# Base nets by value, a gate's output before a buffer's
-foreach net_name [array names base_driver] {
+# Base nets by value: a gate's output first, then a buffer's, and a port's
+# own net last, since a port reaches its logic only through its buffer
+# (sign-off's electrical check counts a new gate on a port's net).
+proc driver_rank {inst} {
+  global base_master
+  if {$inst eq "port"} {
+    return 2
+  }
+  if {$inst ne "const" && [is_buffer [cell_function $base_master($inst)]]} {
+    return 1
+  }
+  return 0
+}
+foreach net_name [lsort [array names base_driver]] {
   set number [identity base $net_name]
   if {![telling [lindex $number 0]]} {
     continue
   }
-  lassign $base_driver($net_name) inst pin
-  set buffered [expr {$inst ni {port const} && [is_buffer [cell_function $base_master($inst)]]}]
-  if {![info exists base_net_of($number)] || (!$buffered && $base_net_of_buffered($number))} {
+  set rank [driver_rank [lindex $base_driver($net_name) 0]]
+  if {![info exists base_net_of($number)] || $rank < $base_net_of_rank($number)} {
     set base_net_of($number) $net_name
-    set base_net_of_buffered($number) $buffered
+    set base_net_of_rank($number) $rank
   }
 }
 
@@ -647,6 +658,10 @@ puts "added cells: [llength $added_cells], removed cells: [llength $removed_cell
 # PLACEMENT
 # Each new cell goes to the mean of the placed pins that it connects, the
 # cells that reach none of them in a later round.
+proc pin_centre {term} {
+  set box [$term getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
 proc placed_neighbours {cell} {
   set xs {}
   set ys {}
@@ -660,9 +675,10 @@ proc placed_neighbours {cell} {
       if {$inst eq $cell || [$inst getPlacementStatus] eq "NONE"} {
         continue
       }
-      set box [$inst getBBox]
-      lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
-      lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+      # The pin's own shape, since a partition's pins lie far from its centre
+      lassign [pin_centre $other] x y
+      lappend xs $x
+      lappend ys $y
     }
   }
   return [list $xs $ys]
@@ -694,18 +710,151 @@ if {[llength $unplaced] > 0} {
   error "cells with no placed neighbour: [llength $unplaced]"
 }
 
-# Only the new cells move in legalization
-set locked {}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $added_cells} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
+# Only the new cells move in legalization. A mean place can lie over a
+# partition, and legalization then moves the cell to the nearest free row.
+proc legalize_new_cells {} {
+  global block added_cells
+  set new [dict create]
+  foreach cell $added_cells {
+    dict set new [$cell getName] 1
+  }
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $new [$inst getName]]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
   }
 }
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
+legalize_new_cells
+
+# REPEATERS
+# The base's long nets got repeaters from the flow's design repair, which
+# the ECO stage does not run. A net of the ECO whose loads lie further than
+# repeater_span_um from its driver (Manhattan distance, pin to pin) gets a
+# chain of repeaters toward them instead, one each repeater_span_um, so
+# that its slew stays within the cells' limit at SS. Only new cells' loads
+# move behind a repeater when the driver is a base cell, so that the base's
+# own loads keep their timing.
+proc eco_net_pins {net} {
+  set driver ""
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    } else {
+      lappend loads $iterm
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "INPUT"} {
+      set driver $bterm
+    } else {
+      lappend loads $bterm
+    }
+  }
+  return [list $driver $loads]
 }
+proc distance {a b} {
+  return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+}
+set repeaters {}
+if {![info exists repeater_span_um]} {
+  error "repeater_span_um is not set in the level's configuration"
+}
+set span [expr {int($repeater_span_um * [$block getDbUnitsPerMicron])}]
+set eco_nets [dict create]
+foreach cell $added_cells {
+  foreach iterm [$cell getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$iterm getSigType] ni {POWER GROUND CLOCK}} {
+      dict set eco_nets [$net getName] 1
+    }
+  }
+}
+foreach name [lsort [dict keys $eco_nets]] {
+  set net [$block findNet $name]
+  set chain 0
+  while {1} {
+    lassign [eco_net_pins $net] driver loads
+    if {$driver eq "" || [$driver getTypeName] eq "dbBTerm"} {
+      break
+    }
+    set driver_inst [$driver getInst]
+    if {[regexp {^TIE} [[$driver_inst getMaster] getName]]} {
+      break
+    }
+    set from [pin_centre $driver]
+    # The far loads on the side of the farthest one, which the repeater
+    # takes over
+    set candidates {}
+    set farthest ""
+    set longest 0
+    foreach load $loads {
+      if {[$load getTypeName] eq "dbBTerm"} {
+        continue
+      }
+      if {$driver_inst ni $added_cells && [$load getInst] ni $added_cells} {
+        continue
+      }
+      set to [pin_centre $load]
+      if {[distance $from $to] > $span} {
+        lappend candidates $load $to
+        if {[distance $from $to] > $longest} {
+          set longest [distance $from $to]
+          set farthest $to
+        }
+      }
+    }
+    if {[llength $candidates] == 0} {
+      break
+    }
+    if {$chain >= 16} {
+      error "$name: still loads beyond the span after $chain repeaters"
+    }
+    set far {}
+    set xs {}
+    set ys {}
+    foreach {load to} $candidates {
+      if {[distance $to $farthest] < [distance $from $to]} {
+        lappend far $load
+        lappend xs [lindex $to 0]
+        lappend ys [lindex $to 1]
+      }
+    }
+    set target [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+    set share [expr {min(1.0, double($span) / max(1, [distance $from $target]))}]
+    set x [expr {([lindex $from 0] + $share * ([lindex $target 0] - [lindex $from 0])) / [$block getDbUnitsPerMicron]}]
+    set y [expr {([lindex $from 1] + $share * ([lindex $target 1] - [lindex $from 1])) / [$block getDbUnitsPerMicron]}]
+    set pins {}
+    foreach load $far {
+      lappend pins [sta::db_to_sta_pin $load]
+    }
+    touch $net
+    set buffer [insert_buffer -buffer_cell $repeater_cell -load_pins $pins -location [list $x $y] \
+      -buffer_name eco_repeater_[llength $repeaters] -net_name eco_repeater_net_[llength $repeaters] -load_pins_on_diff_nets]
+    set buffer [sta::sta_to_db_inst $buffer]
+    lappend added_cells $buffer
+    lappend repeaters $buffer
+    # The next repeater counts from where this one is legal
+    legalize_new_cells
+    set net [[$buffer findITerm Y] getNet]
+    touch $net
+    incr chain
+    lassign [pin_centre [$buffer findITerm A]] placed_x placed_y
+    puts [format "repeater %s on %s at (%.1f, %.1f) um, legal at (%.1f, %.1f), for %d loads" [$buffer getName] $name $x $y \
+      [expr {$placed_x / [$block getDbUnitsPerMicron]}] [expr {$placed_y / [$block getDbUnitsPerMicron]}] [llength $far]]
+  }
+}
+puts "repeaters: [llength $repeaters]"
+
 check_placement
 
 # CLOCK

@@ -109,28 +109,42 @@ eco-$(1): $(ECO_BUILD)/$(1)/6_final.gds
 endef
 $(foreach level,$(ECO_LEVELS),$(eval $(call eco_layout,$(level))))
 
-# VIEWS OF THE ECO PARTITION
+# VIEWS OF THE ECO LEVELS
 # As the base flow makes them: LEF and slow view in one session, the fast and
-# typical views in one each.
-eco_view_env = $(call eco_env,$(ECO_PARTITION)) CLOCK_TREE_BUILT=1 SDC_VIEW=1 \
-  IN_DB=$(CURDIR)/$(ECO_BUILD)/$(ECO_PARTITION)/6_final.odb
+# typical views in one each. The top's views and the partition's are the
+# ECO revision's hand-off; the partition's also serve the ECO top.
+eco_view_env = $(call eco_env,$(1)) CLOCK_TREE_BUILT=1 SDC_VIEW=1 IN_DB=$(CURDIR)/$(ECO_BUILD)/$(1)/6_final.odb
 
-$(ECO_BUILD)/$(ECO_PARTITION)/$(ECO_PARTITION).lef $(ECO_BUILD)/$(ECO_PARTITION)/$(ECO_PARTITION)_slow.lib &: \
-    $(ECO_BUILD)/$(ECO_PARTITION)/6_final.odb $(layout_common) $(LAYOUT_FLOW)/abstract.tcl $(LAYOUT_SDC_DIR)/$(ECO_PARTITION).sdc
-	$(eco_view_env) CORNERS=slow CORNER=slow $(LAYOUT_TOOL) -exit $(LAYOUT_FLOW)/abstract.tcl \
-	  > $(ECO_BUILD)/$(ECO_PARTITION)/abstract_slow.log 2>&1 || (tail -5 $(ECO_BUILD)/$(ECO_PARTITION)/abstract_slow.log; exit 1)
+define eco_level_views
+$(ECO_BUILD)/$(1)/$(1).lef $(ECO_BUILD)/$(1)/$(1)_slow.lib &: \
+    $(ECO_BUILD)/$(1)/6_final.odb $(layout_common) $(LAYOUT_FLOW)/abstract.tcl $(LAYOUT_SDC_DIR)/$(1).sdc
+	$$(call eco_view_env,$(1)) CORNERS=slow CORNER=slow $(LAYOUT_TOOL) -exit $(LAYOUT_FLOW)/abstract.tcl \
+	  > $(ECO_BUILD)/$(1)/abstract_slow.log 2>&1 || (tail -5 $(ECO_BUILD)/$(1)/abstract_slow.log; exit 1)
 
-$(ECO_BUILD)/$(ECO_PARTITION)/$(ECO_PARTITION)_%.lib: $(ECO_BUILD)/$(ECO_PARTITION)/6_final.odb $(layout_common) \
-    $(LAYOUT_FLOW)/abstract.tcl $(LAYOUT_SDC_DIR)/$(ECO_PARTITION).sdc
-	$(eco_view_env) CORNERS=$* CORNER=$* $(LAYOUT_TOOL) -exit $(LAYOUT_FLOW)/abstract.tcl \
-	  > $(ECO_BUILD)/$(ECO_PARTITION)/abstract_$*.log 2>&1 || (tail -5 $(ECO_BUILD)/$(ECO_PARTITION)/abstract_$*.log; exit 1)
+$(ECO_BUILD)/$(1)/$(1)_%.lib: $(ECO_BUILD)/$(1)/6_final.odb $(layout_common) \
+    $(LAYOUT_FLOW)/abstract.tcl $(LAYOUT_SDC_DIR)/$(1).sdc
+	$$(call eco_view_env,$(1)) CORNERS=$$* CORNER=$$* $(LAYOUT_TOOL) -exit $(LAYOUT_FLOW)/abstract.tcl \
+	  > $(ECO_BUILD)/$(1)/abstract_$$*.log 2>&1 || (tail -5 $(ECO_BUILD)/$(1)/abstract_$$*.log; exit 1)
 
-eco-views: $(ECO_BUILD)/$(ECO_PARTITION)/$(ECO_PARTITION).lef \
-  $(foreach c,slow fast typical,$(ECO_BUILD)/$(ECO_PARTITION)/$(ECO_PARTITION)_$(c).lib)
+# Picture of the ECO layout, as the base flow draws it
+$(ECO_BUILD)/$(1)/6_final.png: $(ECO_BUILD)/$(1)/6_final.def $(LAYOUT_FLOW)/picture.tcl
+	QT_QPA_PLATFORM=offscreen FLOW_DIR=$(LAYOUT_FLOW) DEF=$$< IMAGE=$$@ \
+	  RESOLUTION=$(LAYOUT_RESOLUTION_$(1)) $(if $(filter dcn_top,$(1)),BLOCK_VIEWS="$(eco_views)") \
+	  $(LAYOUT_PICTURE_TOOL) -no_init -exit $(LAYOUT_FLOW)/picture.tcl > $(ECO_BUILD)/$(1)/6_final_picture.log 2>&1
+
+eco-views-$(1): $(ECO_BUILD)/$(1)/$(1).lef $(foreach c,slow fast typical,$(ECO_BUILD)/$(1)/$(1)_$(c).lib)
+# Hand-off of the ECO revision: views, netlist, constraints, parasitics, GDS
+# and picture
+eco-handoff-$(1): eco-views-$(1) $(foreach f,v sdc spef gds png,$(ECO_BUILD)/$(1)/6_final.$(f))
+.PHONY: eco-views-$(1) eco-handoff-$(1)
+endef
+$(foreach level,$(ECO_LEVELS),$(eval $(call eco_level_views,$(level))))
+eco-views: eco-views-$(ECO_PARTITION)
 
 # The partition and its views first, then the top
 eco-all: eco-$(ECO_PARTITION) eco-views eco-dcn_top
-.PHONY: eco-views eco-all
+eco-handoff: eco-handoff-$(ECO_PARTITION) eco-handoff-dcn_top
+.PHONY: eco-views eco-all eco-handoff
 
 # CLEAR AGAINST A SATURATION PULSE
 # The ECO bench's one case that forces the offset partition's pulse, which

@@ -117,19 +117,41 @@ include scripts/own_checks.mk
 -include tools/own_checks.mk
 
 # SIGN-OFF
-# Every level from its RTL to GDS and views, the sign-off command on each
-# level into build/signoff/LEVEL (partitions first, since the top's levels
-# check reads their reports there), then the own checks. The feed points of the top follow its final DEF.
+# Both revisions: every level from its RTL to GDS and views, the ECO stage on
+# the routed base levels, then the sign-off command on each level of each
+# revision into build/signoff/NAME (partitions first, since a top's levels
+# check reads their reports there), the own checks on the base and the
+# drop sum of the ECO revision. Every run goes on after a failure, and the
+# count of failures decides. SIGNOFF_RELEASE=1 runs each level with the
+# release bars. The feed points of the top follow its final DEF.
 SIGNOFF_JOBS ?= 8
+SIGNOFF_RELEASE ?=
+SIGNOFF_CONFIGS := dcn_tile dcn_offset dcn_top dcn_offset_eco dcn_top_eco
 # The chip's M8 supply straps, east-west, as the integration notes state
 M8_PITCH_UM := 40
-.PHONY: signoff signoff-layout
+.PHONY: signoff signoff-layout signoff-eco-layout own-ir-eco
 signoff-layout: handoff-dcn_tile handoff-dcn_offset handoff-dcn_top final-dcn_tile final-dcn_offset final-dcn_top
 	python3 scripts/power_feed.py $(BUILD)/dcn_top/6_final.def $(BUILD)/dcn_top/feed.toml --pitch $(M8_PITCH_UM)
 	cmp $(BUILD)/dcn_top/feed.toml signoff/dcn_top.feed.toml
 
-signoff: signoff-layout
-	signoff run signoff/dcn_tile.toml -j $(SIGNOFF_JOBS)
-	signoff run signoff/dcn_offset.toml -j $(SIGNOFF_JOBS)
-	signoff run signoff/dcn_top.toml -j $(SIGNOFF_JOBS)
-	$(MAKE) own-checks OWN_STAGE=final
+# The ECO revision's layouts and views; its grid is the base's, so the base
+# feed points serve it.
+signoff-eco-layout: signoff-layout
+	$(MAKE) eco-all eco-handoff
+
+signoff: signoff-eco-layout
+	@failed=0; \
+	for config in $(SIGNOFF_CONFIGS); do \
+	  signoff run signoff/$$config.toml -j $(SIGNOFF_JOBS) $(if $(SIGNOFF_RELEASE),--release) \
+	    || { failed=$$((failed + 1)); echo "FAIL sign-off of $$config"; }; \
+	done; \
+	$(MAKE) --no-print-directory own-checks OWN_STAGE=final || { failed=$$((failed + 1)); echo "FAIL own checks"; }; \
+	$(MAKE) --no-print-directory own-ir-eco || { failed=$$((failed + 1)); echo "FAIL own-ir-eco"; }; \
+	echo "sign-off: $(words $(SIGNOFF_CONFIGS)) runs and the own checks, $$failed failed"; \
+	test $$failed -eq 0
+
+# The drop sum of the ECO revision: the ECO top with the worst of its
+# partitions (the base tile, the ECO offset partition)
+own-ir-eco:
+	@python3 scripts/ir_budget.py --top dcn_top --partitions $(OWN_PARTITIONS) --reports $(BUILD)/signoff --limits signoff \
+	  --run dcn_top=dcn_top_eco dcn_offset=dcn_offset_eco

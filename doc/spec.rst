@@ -594,14 +594,22 @@ it changes, on that level's routed base database:
    the database and joined to the base nets at their boundary. Where the base
    netlist already holds a net of the new cone, found by equivalence, the copy
    stops at that net (the forms above).
-3. New cells are placed in free sites beside their fan-in and fan-out and
-   legalized with every unchanged cell locked, so that only cells next to the
-   new ones can move.
+3. New cells are placed at the mean of the pins that they connect and
+   legalized with every unchanged cell locked, so that only new cells move.
+   The base's long nets have repeaters from the flow's design repair, which
+   the stage does not run: a net of the ECO whose loads lie more than 100 um
+   from its driver gets a BUFx4 repeater each 100 um toward them, each one
+   legalized before the next is placed. Behind a base driver only the new
+   loads move to a repeater. A new gate takes a port's value from the port's
+   buffer, never from the port's own net.
 4. New flops are swapped to scan flops, join the nearest leaf buffer of the
    existing clock tree, and are stitched into the nearest chain between two
    neighbouring flops.
-5. Only the touched nets are routed again, the fill is redone, and the stage
-   writes the ECO database, netlist, parasitics, GDS and timing views.
+5. Only the touched nets are routed again. Where the extracted timing then
+   shows a setup or hold violation, the stage repairs it with the unchanged
+   cells locked and routes what the repair changed. The fill is redone, and
+   the stage writes the ECO database, netlist, parasitics, GDS and timing
+   views.
 
 Per partition and per ECO, at most 150 cells are added and 300 moved. Pins,
 memories, power grid and clock tree are frozen. The ECO netlist is proven

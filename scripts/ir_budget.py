@@ -12,7 +12,15 @@ parser.add_argument("--top", default="dcn_top")
 parser.add_argument("--partitions", nargs="+", default=["dcn_tile", "dcn_offset"])
 parser.add_argument("--reports", default="build/signoff", help="folder of each level's full sign-off run")
 parser.add_argument("--limits", default="signoff", help="folder of the levels' limits files")
+parser.add_argument("--run", nargs="*", default=[], metavar="LEVEL=RUN",
+                    help="the sign-off run folder of a level, where it is not the level's name (an ECO revision)")
 args = parser.parse_args()
+runs = {}
+for pair in args.run:
+    level, _, run = pair.partition("=")
+    if not run:
+        parser.error(f"--run takes LEVEL=RUN, not {pair}")
+    runs[level] = run
 
 failures = 0
 
@@ -45,7 +53,7 @@ else:
 # on every rail.
 drops = {}
 for level in [args.top] + args.partitions:
-    path = Path(args.reports) / level / "report.json"
+    path = Path(args.reports) / runs.get(level, level) / "report.json"
     if not path.is_file():
         item(f"IR drop figure of {level}", False, f"no full sign-off report {path}")
         continue

@@ -147,8 +147,14 @@ signoff: signoff-eco-layout
 	done; \
 	$(MAKE) --no-print-directory own-checks OWN_STAGE=final || { failed=$$((failed + 1)); echo "FAIL own checks"; }; \
 	$(MAKE) --no-print-directory own-ir-eco || { failed=$$((failed + 1)); echo "FAIL own-ir-eco"; }; \
+	$(MAKE) --no-print-directory signoff-tables || { failed=$$((failed + 1)); echo "FAIL signoff-tables"; }; \
 	echo "sign-off: $(words $(SIGNOFF_CONFIGS)) runs and the own checks, $$failed failed"; \
 	test $$failed -eq 0
+
+# Timing and IR of every level of both revisions, from the runs' reports
+.PHONY: signoff-tables
+signoff-tables:
+	python3 scripts/signoff_table.py --reports $(BUILD)/signoff --out $(BUILD)/signoff/tables.rst $(SIGNOFF_CONFIGS)
 
 # The drop sum of the ECO revision: the ECO top with the worst of its
 # partitions (the base tile, the ECO offset partition)

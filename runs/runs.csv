@@ -49,3 +49,6 @@ r16b,dcn_top,6770650,6_final,0.0,0.0,5.8,0,0,2536.2,hold repaired first on globa
 r16c,dcn_top,7e71b07,6_final,0.0,0.0,6.9,0,0,2428.3,port buffers kept through repair; full sign-off SIGNOFF PASS (28 passed) at a 20 um feed; IR 0.90% at 40 um; hold at the stream input flops +6.9 ps at FF
 r16d,dcn_top,ff4b204,6_final,0.0,0.0,4.9,0,0,2463.2,hold repair aimed at 15 ps; full sign-off SIGNOFF PASS (28 passed) at a 40 um feed; IR 0.90%; flops +68.2 ps setup at SS; hold +4.9 ps at the stream input flops and +15.6 ps at other registers at FF
 r16e,dcn_offset_eco,0f1f443,6_final,17.3,0.0,15.1,0,0,1391.2,ECO 1 in the small form and ECO 2 on the r16a base; 56 cells added and 0 moved; full sign-off SIGNOFF PASS (28 passed)
+r17,dcn_tile,c2c6fae,6_final,21.9,0.0,12.7,0,0,2630.4,rebuilt from an empty build folder after the build cache was lost; full sign-off SIGNOFF PASS (28 passed) with the lock compared; figures equal to r16a's
+r17,dcn_offset_eco,a4847c6,6_final,17.3,0.0,15.1,0,0,1391.2,ECO stage with repeaters (none needed at this level) on the rebuilt base; 56 cells added and 0 moved; full sign-off SIGNOFF PASS (29 passed)
+r17,dcn_top_eco,a4847c6,6_final,0.0,0.0,4.8,0,0,2466.4,ECO 2 at the top with 10 repeaters on the ECO's long nets and APB inputs taken from their port buffers; 31 cells added and 0 moved; full sign-off SIGNOFF PASS (30 passed); IR 0.89%; hold +4.8 ps at the stream input flops at FF

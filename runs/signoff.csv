@@ -24,11 +24,11 @@ dcn_offset_eco,excepted_endpoints,0
 dcn_offset_eco,exceptions,2
 dcn_offset_eco,hold_slack_ns,0.01512
 dcn_offset_eco,period_ns,0.909
-dcn_offset_eco,power_mw,19.6991
-dcn_offset_eco,setup_slack_ns,0.017342
+dcn_offset_eco,power_mw,19.699
+dcn_offset_eco,setup_slack_ns,0.017324
 dcn_offset_eco,synth_cells,7905
 dcn_offset_eco,timed_endpoints,8074
-dcn_offset_eco,wire_length_um,41594.2
+dcn_offset_eco,wire_length_um,41594.5
 dcn_tile,bench_lanes,4
 dcn_tile,bench_sample_latency,9
 dcn_tile,bench_tile_cycles,13288
@@ -61,3 +61,20 @@ dcn_top,synth_cells,5877
 dcn_top,tile_cycles_times_lanes,53152
 dcn_top,timed_endpoints,12140
 dcn_top,wire_length_um,247553
+dcn_top_eco,bench_lanes,4
+dcn_top_eco,bench_sample_latency,9
+dcn_top_eco,bench_tile_cycles,13288
+dcn_top_eco,cell_area_um2,2466.37
+dcn_top_eco,core_area_um2,78883.9
+dcn_top_eco,die_area_um2,80943
+dcn_top_eco,excepted_endpoints,518
+dcn_top_eco,exceptions,8
+dcn_top_eco,hold_slack_ns,0.004753
+dcn_top_eco,max_delays_ns,5.909
+dcn_top_eco,period_ns,0.909
+dcn_top_eco,power_mw,332.315
+dcn_top_eco,setup_slack_ns,0
+dcn_top_eco,synth_cells,5893
+dcn_top_eco,tile_cycles_times_lanes,53152
+dcn_top_eco,timed_endpoints,12150
+dcn_top_eco,wire_length_um,250191

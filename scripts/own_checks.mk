@@ -39,8 +39,11 @@ FAST_LIBS := $(foreach vt,LVT SLVT RVT,\
 own_libs_slow := $(SLOW_LIBS) $(MACRO_LIBS)
 own_libs_fast := $(FAST_LIBS) $(MACRO_LIBS)
 own_netlist_place = $(BUILD)/$(1)/3_place.v
-own_netlist_final = $(BUILD)/signoff/$(1)/layout/final.v
-own_spef_final = $(BUILD)/signoff/$(1)/parasitics/$(if $(filter slow,$(2)),SS,FF).spef
+# A level's sign-off run is the level's name, unless OWN_RUN_LEVEL names
+# another (the ECO revision's runs)
+own_run = $(or $(OWN_RUN_$(1)),$(1))
+own_netlist_final = $(BUILD)/signoff/$(call own_run,$(1))/layout/final.v
+own_spef_final = $(BUILD)/signoff/$(call own_run,$(1))/parasitics/$(if $(filter slow,$(2)),SS,FF).spef
 own_netlists = $(foreach level,$(OWN_PARTITIONS) dcn_top,$(call own_netlist_$(OWN_STAGE),$(level)))
 own_top_spef = $(if $(filter final,$(OWN_STAGE)),$(call own_spef_final,dcn_top,$(1)))
 own_partition_spef = $(if $(filter final,$(OWN_STAGE)),$(foreach level,$(OWN_PARTITIONS),$(level) $(call own_spef_final,$(level),$(1))))
@@ -64,6 +67,13 @@ own-timing-flat:
 	  done; \
 	done; \
 	exit $$status
+
+# The same on the ECO revision's routed levels: the base tile, the ECO offset
+# partition and the ECO top
+.PHONY: own-timing-flat-eco
+own-timing-flat-eco:
+	@$(MAKE) --no-print-directory own-timing-flat OWN_STAGE=final OWN_DIR=$(OWN_DIR)/eco \
+	  OWN_RUN_dcn_offset=dcn_offset_eco OWN_RUN_dcn_top=dcn_top_eco
 
 # CLOCK DISTRIBUTION
 # Insertion delay from the clk and pclk ports to every register and memory

@@ -11,9 +11,12 @@ the power feed and what is not yet signed off.
 Views
 =====
 
-``make signoff`` builds every view from a clean checkout and runs the sign-off
-command on each level. The build folder is ``build/``; nothing built is
-committed.
+``make signoff`` builds every view of both revisions from a clean checkout
+and runs the sign-off command on each level of each. The build folder is
+``build/``; nothing built is committed. The base revision's views are under
+``build/LEVEL/``, the ECO revision's under ``build/eco/LEVEL/`` with the same
+file names, for ``dcn_offset`` and ``dcn_top``; its ``dcn_tile`` is the
+base's.
 
 ==============================  =====================================================
 view                            file
@@ -28,7 +31,8 @@ timing views                    ``build/LEVEL/LEVEL_slow.lib``, ``_typical.lib``
 constraints                     ``sdc/LEVEL.sdc`` (both modes, chosen by ``SIGNOFF_MODE``)
 ==============================  =====================================================
 
-``make handoff-LEVEL`` builds the views of one level. Each timing view is
+``make handoff-LEVEL`` builds the views of one level of the base revision,
+``make eco-handoff-LEVEL`` those of the ECO revision. Each timing view is
 written in a session of its own, from the constraints without port drivers.
 The memories have typical views only, so every figure that passes through a
 memory is an estimate.
@@ -138,18 +142,48 @@ Revisions
 Two revisions are built. The base revision is the frozen design. The ECO
 revision carries both ECOs of the specification (section ECOs): ``make eco``
 applies ``eco/eco1.patch`` and ``eco/eco2.patch`` to a copy of the RTL,
-synthesizes it and lays the change onto the base databases, into
-``build/eco/``. Either ECO can be left out with ``ECO_PATCHES``.
+synthesizes it and lays the change onto the routed base databases, into
+``build/eco/``; ``make eco-handoff`` writes its views. Either ECO can be left
+out with ``ECO_PATCHES`` (the first still awaits approval); only the revision
+with both was signed off.
 
-* ``dcn_tile`` is the same in both revisions.
-* ``dcn_offset``: the corner weights of out-of-frame corners are zero (ECO 1),
-  and ``spare_out[0]`` carries the registered saturation pulse (ECO 2). Its
-  LEF is unchanged, and its timing views gain the clock-to-output arc of
-  ``spare_out[0]``. Run r16e: SIGNOFF PASS, 56 cells added, none moved.
-* ``dcn_top``: ``STATUS[4]`` reads the saturation flag and ``COMMAND[1]``
-  clears it (interface, section Saturation flag). The power feed is the base
-  revision's. The ECO top fails sign-off's slew limit on the flag's new
-  nets (11 pins, worst 0.579 ns at SS against 0.32 ns) and is not signed off.
+================  ==========================================  ==========================================
+level             base revision                               ECO revision
+================  ==========================================  ==========================================
+``dcn_tile``      ``build/dcn_tile/``                         the base's views
+``dcn_offset``    ``build/dcn_offset/``                       ``build/eco/dcn_offset/``: out-of-frame
+                                                              corners weigh zero (ECO 1); ``spare_out[0]``
+                                                              carries the registered saturation pulse
+                                                              (ECO 2). 56 cells added, none moved.
+``dcn_top``       ``build/dcn_top/``                          ``build/eco/dcn_top/``: ``STATUS[4]`` reads
+                                                              the saturation flag, ``COMMAND[1]`` clears
+                                                              it (interface, section Saturation flag).
+                                                              31 cells added (10 of them repeaters),
+                                                              none moved.
+================  ==========================================  ==========================================
+
+Ports and pins: none change. The offset partition's LEF is the base's; its
+timing views gain the clock-to-output arc of ``spare_out[0]``, which the
+base ties low. At the top, ``STATUS`` bit 4 and ``COMMAND`` bit 1 take their
+meaning; no other register or field changes. Two flops are added at the top
+(the flag and the clear bit of the command word) and two in the offset
+partition (the pulse and its port flop); each joins an existing clock leaf
+and an existing scan chain: the partition's chains 2 and 3 grow by one
+flop each, and the top's chain 1 (its two flops) and chain 4 (which holds
+the partition's chains 2 and 3) by two each (``scan_chains.txt`` of each ECO
+level).
+
+Power feed: the same in both revisions. The ECO adds no supply metal, and
+the ECO top draws 332.3 mW at sign-off's workload, as the base does
+(332.3 mW); its static drop is 0.89% with the M8 rows every 40 um (run
+r17).
 
 The ports, pins, outline, memories, power grid and clock tree are those of
-the base revision in both.
+the base revision in both; sign-off's ``frozen`` check compares each ECO
+level with its base DEF.
+
+What stays open is the same in both revisions: the clock balance between the
+levels (section Clocks and resets) and the hold at the top's stream input
+flops, +4.9 ps at FF in the base and +4.8 ps in the ECO revision against the
++10 ps that the closure aimed at (sign-off's bound is 0 ps after the 8 ps
+hold uncertainty).

@@ -2,7 +2,7 @@
 """Short excerpt of a sign-off run's output for runs/.
 
 Keeps the command line given, a line that says which layout and commit were
-run, each check's verdict line, the figures line and the verdict. A log
+run, each check's verdict line (with the fail and error lines of a failed one), the figures line and the verdict. A log
 without a verdict line stops it with an error.
 
     python3 scripts/signoff_excerpt.py LOG --command "signoff run ..." --about "..." --out runs/signoff_NAME.txt
@@ -20,7 +20,15 @@ parser.add_argument("--out", required=True)
 args = parser.parse_args()
 
 lines = Path(args.log).read_text().splitlines()
-checks = [line for line in lines if re.match(r"^(PASS|FAIL|N/A|OPEN)\s+\S+\s", line)]
+# Each check's verdict line, and under a failed one its fail and error lines
+checks = []
+failed = False
+for line in lines:
+    if re.match(r"^(PASS|FAIL|ERROR|N/A|OPEN)\s+\S+\s", line):
+        checks.append(line)
+        failed = line.startswith(("FAIL", "ERROR"))
+    elif failed and re.match(r"^\s+(fail|error) ", line):
+        checks.append(line)
 figures = [line for line in lines if line.startswith("figures: ")]
 verdicts = [line for line in lines if line.startswith("SIGNOFF ")]
 if not verdicts:

@@ -52,3 +52,8 @@ r16e,dcn_offset_eco,0f1f443,6_final,17.3,0.0,15.1,0,0,1391.2,ECO 1 in the small 
 r17,dcn_tile,c2c6fae,6_final,21.9,0.0,12.7,0,0,2630.4,rebuilt from an empty build folder after the build cache was lost; full sign-off SIGNOFF PASS (28 passed) with the lock compared; figures equal to r16a's
 r17,dcn_offset_eco,a4847c6,6_final,17.3,0.0,15.1,0,0,1391.2,ECO stage with repeaters (none needed at this level) on the rebuilt base; 56 cells added and 0 moved; full sign-off SIGNOFF PASS (29 passed)
 r17,dcn_top_eco,a4847c6,6_final,0.0,0.0,4.8,0,0,2466.4,ECO 2 at the top with 10 repeaters on the ECO's long nets and APB inputs taken from their port buffers; 31 cells added and 0 moved; full sign-off SIGNOFF PASS (30 passed); IR 0.89%; hold +4.8 ps at the stream input flops at FF
+r18,dcn_tile,5d87633,6_final,21.9,0.0,12.7,0,0,2630.4,release run: make signoff SIGNOFF_RELEASE=1 on a clean checkout; SIGNOFF PASS (29 passed) with the release bars
+r18,dcn_offset,5d87633,6_final,21.7,0.0,15.2,0,0,1386.2,release run; SIGNOFF PASS (29 passed) with the release bars
+r18,dcn_top,5d87633,6_final,0.0,0.0,4.9,0,0,2463.2,release run; SIGNOFF PASS (30 passed) with the release bars; flops +68.2 ps setup at SS; IR 0.90%
+r18,dcn_offset_eco,5d87633,6_final,17.3,0.0,15.1,0,0,1391.2,release run; SIGNOFF PASS (30 passed) with the release bars; 56 cells added and 0 moved
+r18,dcn_top_eco,5d87633,6_final,0.0,0.0,4.8,0,0,2466.4,release run; first pass failed record only (no committed row at 5d87633); repeated at 1724601 on the same build: SIGNOFF PASS (31 passed); 31 cells added and 0 moved; IR 0.89%

@@ -12,66 +12,70 @@ distribution. 35 SRAM macros in all.
 
 ![The routed strip: tiles 0 and 1, the offset partition, tiles 2 and 3 (mirrored)](runs/dcn_top_route.png)
 
-The picture is the routed top level of run r16d (861.5 x 94.0 um).
+The picture is the routed top level of the base revision, run r18
+(861.5 x 94.0 um); `runs/dcn_top_eco_route.png` is the ECO revision's.
 
-## Status
+## Status: release 1.0
 
-The base revision is **signed off**: every level ends SIGNOFF PASS on a full
-run of the sign-off command. `dcn_tile` and `dcn_offset` are layouts of run
-r16a (commit 444fd4a) and `dcn_top` of run r16d (commit ff4b204); the
-partitions' inputs did not change between those commits, and their databases
-rebuilt at ff4b204 are byte-identical. The excerpts are in
-`runs/signoff_dcn_*.txt` and the figures in `runs/signoff.csv`. The own
-checks pass but one, the clock balance between the levels, which stands in
-`signoff/pending`.
-
-The ECO revision (both ECOs) is built by `make eco` on the base databases.
-`dcn_offset` with both ECOs passes sign-off (run r16e, 56 cells added, none
-moved). The ECO top is **not signed off**: its sign-off run fails
-`electrical`, since 11 pins on the new status-bit nets exceed the 0.32 ns
-slew limit (worst 0.579 ns at SS), and the ECO stage repairs only setup and
-hold. A repair of slew in the stage was tried and broke the route
-(extraction found shorts), so it is not in the stage. `dcn_tile` is the same
-in both revisions.
+Both revisions are **signed off**: every level of each ends SIGNOFF PASS on a
+full run of the sign-off command with its release bars (`--release`), in run
+r18, which is `make signoff SIGNOFF_RELEASE=1` on a clean checkout of commit
+5d87633 with an empty build folder. Its ECO top failed only the `record`
+check there, since that commit's `runs/signoff.csv` had no row for it yet,
+and passed when run again on the same build at commit 1724601
+(`runs/r18_release.rst`). The base revision is the frozen design;
+the ECO revision carries both functional ECOs (out-of-frame corner weights,
+and the saturation flag at `STATUS[4]`, cleared by `COMMAND[1]`), laid onto
+the base databases by a scripted stage. The release note is
+`doc/release.rst`, the run record `runs/r18_release.rst`, the excerpts
+`runs/signoff_*.txt` and the timing and IR table of both revisions
+`runs/r18_tables.rst`.
 
 RTL freeze is declared at commit 53d5db6, with the outlines of the
 specification (section RTL freeze): `dcn_tile` 179.82 x 77.76 um,
 `dcn_offset` 77.976 x 77.76 um and `dcn_top` 861.462 x 93.96 um.
 
-| target | requirement | measured (base) | source |
-|---|---|---|---|
-| throughput | at most 28,000 x 2 / L cycles per output tile (14,000 at L = 4) | 13,288 cycles at L = 4 | sign-off bench figure `bench_tile_cycles`, every level, r16a, r16d, r16e |
-| offset read to sample | at most 9 cycles | 9 cycles on every sample in every tile (RTL assertions), also with ECO 1 | `bench_sample_latency`, r16a, r16d, r16e |
-| core clock at SS, hold at FF | 909 ps, 30 ps setup and 8 ps hold uncertainty, 5% OCV, 10% on memories | tile +21.9 ps setup, +12.7 ps hold; offset +21.7, +15.2 ps (ECO +17.3, +15.1); top: flops +68.2 ps setup, lockup latches 0.0 ps (they borrow), hold +15.6 ps at registers and +4.9 ps at the stream input flops | sign-off `slack`, r16a, r16d, r16e; `scripts/port_slack.py` |
-| flat timing | both modes at SS and FF | met; setup 0.0 ps at latch ends, hold +32.3 ps at SS and +12.6 ps at FF in func, +12.9 ps at FF in shift | `make own-timing-flat`, r16d |
-| utilization | tile 46%, offset partition 50% | outlines sized at 46% and 50% of the synthesized cell and memory area (13,983 and 6,063 um2, locked goals); placed with tree, repair and taps: 49.3% and 55.0% | sign-off `placement` and `goals`, r16a |
-| outline | strip about 1:10, channels at most 12 um | 861.5 x 94.0 um (1:9.2), channels 10.26 um | `flow/check_floorplan.py` |
-| SLVT share | at most 28% of cells per level | under 7% at every level after placement | `make own-vt-LEVEL`, r16 |
-| static IR drop | 3% per rail (1% per partition, 2% top) | tile 0.61%, offset 0.71%, top 0.90% (VDD) and 0.66% (VSS) with the chip's M8 rows every 40 um; own analysis of the top 1.27%; sum 1.60% | sign-off `ir`, r16a, r16d; `make own-ir-top`, `make own-ir` |
-| layers | partitions M1-M6, top M1-M7 | held by the flow and by sign-off's routing check | r16a, r16d |
-| cells | about 118,000 placed (estimate) | 4 x 17,689 + 9,299 in the partitions, 20,584 in the top (without taps), 100,639 in all | sign-off `placement`, r16a, r16d |
-| ECO limits | at most 150 cells added and 300 moved per partition and ECO | offset: ECO 1 45, ECO 2 11 added, 0 moved; top: ECO 2 21 added, 1 moved | `eco_cells.rpt` of each ECO stage, sign-off `goals`, r16e |
+Every figure below is from run r18 (commit 5d87633) unless the source names
+another run.
+
+| target | requirement | base revision | ECO revision | source |
+|---|---|---|---|---|
+| throughput | at most 28,000 x 2 / L cycles per output tile (14,000 at L = 4) | 13,288 cycles at L = 4 | 13,288 cycles | sign-off bench figure `bench_tile_cycles`, every level |
+| offset read to sample | at most 9 cycles | 9 cycles on every sample in every tile (RTL assertions) | 9 cycles, with ECO 1 | `bench_sample_latency`, every level |
+| core clock at SS, hold at FF | 909 ps, 30 ps setup and 8 ps hold uncertainty, 5% OCV, 10% on memories | tile +21.9 ps setup, +12.7 ps hold; offset +21.7, +15.2 ps; top: flops +68.2 ps setup, lockup latches 0.0 ps (they borrow), hold +15.6 ps at registers and +4.9 ps at the stream input flops | tile as base; offset +17.3, +15.1 ps; top: flops +63.9 ps, latches 0.0 ps, hold +15.6 ps at registers and +4.8 ps at the stream input flops | sign-off `slack`; `scripts/port_slack.py` |
+| both modes | func and shift at SS, TT and FF | met at every level (`runs/r18_tables.rst`) | met at every level | sign-off `slack` |
+| flat timing | both modes at SS and FF | met; hold +12.6 ps at FF in func, +12.9 ps in shift; setup 0.0 ps at latch ends | met; hold +11.2 ps at FF in func, +12.9 ps in shift | `make own-timing-flat`, `make own-timing-flat-eco` |
+| utilization | tile 46%, offset partition 50% | outlines sized at 46% and 50% of the synthesized cell and memory area (13,983 and 6,063 um2, locked goals); placed with tree, repair and taps: 49.3% and 55.0% | tile 49.3%, offset 55.1% | sign-off `placement` and `goals` |
+| outline | strip about 1:10, channels at most 12 um | 861.5 x 94.0 um (1:9.2), channels 10.26 um | unchanged (frozen) | `flow/check_floorplan.py`, sign-off `frozen` |
+| SLVT share | at most 28% of cells per level | routed: tile 6.3%, offset 6.4%, top 14.6% | routed: offset 6.4%, top 14.6% | `scripts/vt_share.py` on each `6_final.v` of r17 (the r18 layouts) |
+| static IR drop | 3% per rail (1% per partition, 2% top) | tile 0.61%, offset 0.71%, top 0.90% with the chip's M8 rows every 40 um; sum 1.61% | offset 0.71%, top 0.89%; sum 1.61% | sign-off `ir`; `make own-ir`, `make own-ir-eco` |
+| layers | partitions M1-M6, top M1-M7 | held by the flow and by sign-off's routing check | held | sign-off `routing` |
+| cells | about 118,000 placed (estimate) | 4 x 17,689 + 9,299 in the partitions, 20,584 in the top (without taps), 100,639 in all | 4 x 17,689 + 9,347 + 20,613, 100,716 in all | sign-off `placement` |
+| ECO limits | at most 150 cells added and 300 moved per partition and ECO | | offset: 56 added for both ECOs together, 0 moved; top: 31 added for ECO 2 (10 of them repeaters), 0 moved | sign-off `frozen` and `goals` |
 
 Closed: the specification, interface and review documents, the reference
 model, the RTL, the testbench, synthesis and equivalence of every level, the
-base layouts of every level with a passing sign-off run, the top's drop as
-sign-off measures it (3.96% in r15, 0.90% now), the partitions' port budgets,
-the census of the top's cells (`runs/top_cells.rst`), the flat clock check,
-both ECO patches, their bench and model, the ECO layout stage and the ECO
-offset partition's sign-off.
+layouts of every level of both revisions with passing sign-off runs (release
+bars included), the hand-off views of both revisions by make
+(`make handoff-LEVEL`, `make eco-handoff-LEVEL`), the top's drop as sign-off
+measures it, the partitions' port budgets, the census of the top's cells
+(`runs/top_cells.rst`), both ECO patches with their bench, model and layout
+stage.
 
-Open:
+Open, in both revisions (`signoff/pending`, `doc/release.rst`):
 
 - the levels' mean clock arrivals lie 24.4 ps apart at SS and 14.6 ps at FF
   against the specification's 10 ps (`make own-clock-flat`, in
   `signoff/pending`); flat timing passes;
-- hold at the top's stream input flops reads +4.9 ps at FF in sign-off, under
-  the +10 ps that the closure aimed at, while the flow reads +15.9 ps;
-- the ECO top's slew on the new status-bit nets and its sign-off, the ECO
-  revision's timing views, `make signoff` for both revisions from a clean
-  checkout, and release 1.0;
+- hold at the top's stream input flops reads +4.9 ps (ECO +4.8 ps) at FF in
+  sign-off, under the +10 ps that the closure aimed at, while the flow reads
+  +15.9 ps: the two analyses take different reference pins for the mean
+  arrival and extract the capture clock's nets differently (`doc/release.rst`);
 - half of the top's hold buffers and the design-repair repeaters over the
-  partitions that `runs/top_cells.rst` counts as removable.
+  partitions that `runs/top_cells.rst` counts as removable;
+- the ECO bench's forced-pulse case (a clear in the cycle of a saturation)
+  runs outside sign-off (`make own-eco-clear`), since sign-off's bench may
+  not reach inside the design.
 
 ## Layout of the repository
 
@@ -99,7 +103,8 @@ KLayout, Python 3 with NumPy, and the installed sign-off command `signoff`,
 whose verdict is the project's sign-off.
 
     make ci                      # the test command: what CI runs
-    make signoff                 # every level to GDS, the sign-off command on each, the own checks
+    make signoff                 # both revisions to GDS and views, the sign-off command on each level, the own checks
+    make eco                     # the ECO revision on the routed base databases
     make synth LEVEL=dcn_tile    # one stage of one level
 
 `build/` holds everything built; nothing in it is committed.

@@ -24,8 +24,9 @@ if {[llength $shared] > 0} {
 # The model is written without derates, whatever the session sets, and the
 # top's 5% applies to its arcs. A memory's own 10% would be missing from an
 # arc through a memory, which registered ports leave none of.
-# A routed database is extracted, and the constraints are read again, so
-# that the port budgets count from the mean arrival on the real wires.
+# A routed database takes the final stage's extraction, and the constraints
+# are read again, so that the port budgets count from the mean arrival on the
+# real wires.
 set routed 0
 foreach net [$block getNets] {
   if {[$net getWire] ne "NULL"} {
@@ -34,13 +35,9 @@ foreach net [$block getNets] {
   }
 }
 if {$routed} {
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-  write_spef $::env(BUILD)/abstract_$corner.spef
-  read_spef $::env(BUILD)/abstract_$corner.spef
+  read_spef $::env(BUILD)/6_final.spef
   if {[info exists ::clock_tree_built]} {
-    read_sdc $::env(SDC)
-    source $::env(FLOW_DIR)/derates.tcl
-    set_propagated_clock [all_clocks]
+    read_constraints $corner
   }
 } else {
   estimate_parasitics -placement

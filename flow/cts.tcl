@@ -97,9 +97,7 @@ foreach name $memory_insts {
 
 # CONSTRAINTS BEHIND THE TREE
 # Read again, so that the port budgets count from the tree's mean arrival.
-read_sdc $::env(SDC)
-source $::env(FLOW_DIR)/derates.tcl
-set_propagated_clock [all_clocks]
+read_constraints slow
 estimate_parasitics -placement
 report_clock_skew -digits 1
 report_clock_latency -clock clk
@@ -111,7 +109,9 @@ report_worst_slack -min -digits 1
 # timing, which reads hold inside a block a few ps worse than alone.
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+read_constraints fast
+repair_timing -hold -hold_margin $hold_margin {*}$layout_hold_options
+read_constraints slow
 detailed_placement
 check_placement
 

@@ -100,9 +100,9 @@ set clock_delay_spread 1.5
 set clock_tree_options {-clone_clock_gates}
 set spine_y 90.3
 set spine_step 90.0
-# With hold repaired on routes, the stream inputs' flops kept 6.9 ps of hold
-# at FF in sign-off (r16c) against the flow's 10 ps, so the top aims at 15.
-set hold_margin 15
+# The specification's 10 ps over the uncertainty. The flow reads hold as
+# sign-off does (reference register per corner, extraction in OpenROAD).
+set hold_margin 10
 set hold_repair_options {-max_buffer_percent 100}
 set hold_repair_modes {shift}
 # Repaired on the tree stage's wire estimate, about half of the top's hold

@@ -17,17 +17,16 @@ detailed_route -output_drc $::env(BUILD)/5_route_drc.rpt -droute_end_iter 64 -ve
 # Hold and setup are repaired once more on the extracted layout, and the
 # changed nets are routed again: in the tile the global routes' estimate had
 # put hold at FF 9 ps above what the extraction then showed.
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $::env(BUILD)/5_route.spef
-read_spef $::env(BUILD)/5_route.spef
-read_sdc $::env(SDC)
-source $::env(FLOW_DIR)/derates.tcl
-set_propagated_clock [all_clocks]
+write_def $::env(BUILD)/5_route_first.def
+extract_routes $::env(BUILD)/5_route_first.def $::env(BUILD)/5_route.spef
+read_constraints slow
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 global_route -start_incremental
+source $::env(FLOW_DIR)/recover_hold.tcl
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+read_constraints fast
+repair_timing -hold -hold_margin $hold_margin {*}$layout_hold_options
 if {[info exists hold_repair_modes]} {
   source $::env(FLOW_DIR)/hold_modes.tcl
 }

@@ -1070,14 +1070,12 @@ detailed_route -output_drc $::env(BUILD)/5_route_drc.rpt -droute_end_iter 64 -ve
 
 # TIMING ON EXTRACTED WIRES
 # Repair only where the ECO left a violation, and route what it changed.
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $::env(BUILD)/5_route.spef
-read_spef $::env(BUILD)/5_route.spef
-read_sdc $::env(SDC)
-source $::env(FLOW_DIR)/derates.tcl
-set_propagated_clock [all_clocks]
-set setup_slack [sta::worst_slack_cmd max]
+write_def $::env(BUILD)/5_route_first.def
+extract_routes $::env(BUILD)/5_route_first.def $::env(BUILD)/5_route.spef
+read_constraints fast
 set hold_slack [sta::worst_slack_cmd min]
+read_constraints slow
+set setup_slack [sta::worst_slack_cmd max]
 puts [format "after the ECO route: setup %.1f ps, hold %.1f ps" [expr {$setup_slack * 1e12}] [expr {$hold_slack * 1e12}]]
 
 # Setup and hold are each repaired only on a violation, so that repair
@@ -1091,9 +1089,11 @@ if {$setup_slack < 0 || $hold_slack < 0} {
   if {$setup_slack < 0} {
     repair_timing -setup -setup_margin $setup_margin
   }
+  read_constraints fast
   if {[sta::worst_slack_cmd min] < 0} {
-    repair_timing -hold -hold_margin $hold_margin
+    repair_timing -hold -hold_margin $hold_margin {*}$layout_hold_options
   }
+  read_constraints slow
   set locked {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -1111,14 +1111,12 @@ if {$setup_slack < 0 || $hold_slack < 0} {
   global_route -end_incremental
   set_thread_count $route_threads
   detailed_route -output_drc $::env(BUILD)/5_route_drc.rpt -droute_end_iter 64 -verbose 1
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-  write_spef $::env(BUILD)/5_route.spef
-  read_spef $::env(BUILD)/5_route.spef
-  read_sdc $::env(SDC)
-  source $::env(FLOW_DIR)/derates.tcl
-  set_propagated_clock [all_clocks]
-  set setup_slack [sta::worst_slack_cmd max]
+  write_def $::env(BUILD)/5_route_first.def
+  extract_routes $::env(BUILD)/5_route_first.def $::env(BUILD)/5_route.spef
+  read_constraints fast
   set hold_slack [sta::worst_slack_cmd min]
+  read_constraints slow
+  set setup_slack [sta::worst_slack_cmd max]
   puts [format "after repair: setup %.1f ps, hold %.1f ps" [expr {$setup_slack * 1e12}] [expr {$hold_slack * 1e12}]]
 }
 set_thread_count $::env(THREADS)

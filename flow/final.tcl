@@ -15,18 +15,14 @@ write_verilog -remove_cells $fill_cells $::env(BUILD)/6_final.v
 write_sdc $::env(BUILD)/6_final.sdc
 
 # EXTRACTED TIMING
-# One set of extraction rules serves both corners. The timer sees the
-# extraction only once its SPEF is read back.
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $::env(BUILD)/6_final.spef
-read_spef $::env(BUILD)/6_final.spef
-read_sdc $::env(SDC)
-source $::env(FLOW_DIR)/derates.tcl
-set_propagated_clock [all_clocks]
-
+# One set of extraction rules serves both corners. Setup is reported with
+# the slow corner's reference register, hold with the fast one's.
+extract_routes $::env(BUILD)/6_final.def $::env(BUILD)/6_final.spef
+read_constraints slow
 set report $::env(BUILD)/6_final_paths.rpt
 report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -fields {fanout cap slew} -digits 1 > $report
-report_checks -path_delay min -group_path_count 5 -digits 1 >> $report
+read_constraints fast
+report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 -digits 1 >> $report
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
 report_clock_skew -digits 1 >> $report
 

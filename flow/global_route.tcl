@@ -56,10 +56,12 @@ if {[info exists keep_port_buffers]} {
 }
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+read_constraints fast
+repair_timing -hold -hold_margin $hold_margin {*}$layout_hold_options
 if {[info exists hold_repair_modes]} {
   source $::env(FLOW_DIR)/hold_modes.tcl
 }
+read_constraints slow
 detailed_placement
 global_route -end_incremental
 check_placement

@@ -11,12 +11,8 @@ foreach mode $hold_repair_modes {
   set ::env(SIGNOFF_MODE) $mode
   unset_path_exceptions -from [all_clocks] -to [all_clocks]
   unset_path_exceptions -from [get_ports {scan_in* scan_en}] -to [get_clocks pclk]
-  read_sdc $::env(SDC)
-  source $::env(FLOW_DIR)/derates.tcl
-  set_propagated_clock [all_clocks]
-  repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options
+  read_constraints fast
+  repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options {*}$layout_hold_options
 }
 unset ::env(SIGNOFF_MODE)
-read_sdc $::env(SDC)
-source $::env(FLOW_DIR)/derates.tcl
-set_propagated_clock [all_clocks]
+read_constraints fast

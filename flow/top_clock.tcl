@@ -155,9 +155,7 @@ foreach entry $partition_pins {
 }
 
 # CONSTRAINTS BEHIND THE TREE
-read_sdc $::env(SDC)
-source $::env(FLOW_DIR)/derates.tcl
-set_propagated_clock [all_clocks]
+read_constraints slow
 estimate_parasitics -placement
 
 # BALANCE
@@ -330,7 +328,8 @@ report_worst_slack -min -digits 1
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 if {![info exists hold_from_routes]} {
-  repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options
+  read_constraints fast
+  repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options {*}$layout_hold_options
   source $::env(FLOW_DIR)/hold_modes.tcl
 }
 detailed_placement

@@ -50,7 +50,14 @@ set_load 6 [all_outputs]
 # mean clock arrival at the registers. rst_n comes already synchronized and
 # pipelined by the top, so it is timed as data.
 source /opt/signoff/sdc.tcl
-set sdc_outside [at_mean_arrival clk]
+# With the slow and fast corners loaded together, the flow names the corner
+# whose mean gives the reference register (flow/load.tcl), as sign-off has
+# one corner loaded a run.
+if {[info exists ::flow_reference_corner]} {
+  set sdc_outside [at_corner_mean_arrival clk $::flow_reference_corner]
+} else {
+  set sdc_outside [at_mean_arrival clk]
+}
 set sdc_budget [expr {round(0.75 * $sdc_period)}]
 
 # Every data port has a flop next to its pin on both sides, so a partition

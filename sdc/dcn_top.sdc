@@ -73,8 +73,16 @@ if {![info exists ::env(SDC_VIEW)]} {
 # PORT BUDGETS
 # Counted from the mean clock arrival at the registers.
 source /opt/signoff/sdc.tcl
-set sdc_core [at_mean_arrival clk]
-set sdc_apb [at_mean_arrival pclk]
+# With the slow and fast corners loaded together, the flow names the corner
+# whose mean gives the reference register (flow/load.tcl), as sign-off has
+# one corner loaded a run.
+if {[info exists ::flow_reference_corner]} {
+  set sdc_core [at_corner_mean_arrival clk $::flow_reference_corner]
+  set sdc_apb [at_corner_mean_arrival pclk $::flow_reference_corner]
+} else {
+  set sdc_core [at_mean_arrival clk]
+  set sdc_apb [at_mean_arrival pclk]
+}
 
 # Streams, from and to the neighbouring units
 set_input_delay {*}$sdc_core -max 360 $sdc_stream_in

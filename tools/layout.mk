@@ -24,7 +24,11 @@ LAYOUT_ROUTE_WNS_FLOOR_PS ?= -15
 # low, shift runs at 10 ns); it sets the top's slack at global route.
 LAYOUT_ROUTE_WNS_FLOOR_PS_dcn_top ?= -400
 
-layout_common := $(LAYOUT_FLOW)/platform.tcl $(LAYOUT_FLOW)/load.tcl $(LAYOUT_FLOW)/derates.tcl
+# Extraction runs in OpenROAD, whose result equals sign-off's (flow/load.tcl)
+LAYOUT_EXTRACT_TOOL ?= openroad
+LAYOUT_SETTINGS := $(CURDIR)/tools/layout_settings.tcl
+layout_common := $(LAYOUT_FLOW)/platform.tcl $(LAYOUT_FLOW)/load.tcl $(LAYOUT_FLOW)/derates.tcl \
+  $(LAYOUT_FLOW)/extract.tcl $(LAYOUT_SETTINGS)
 layout_views = $(foreach p,$(LAYOUT_PARTITIONS),$(CURDIR)/$(LAYOUT_BUILD)/$(p)/$(p))
 # The same files as make names them in the partitions' rules
 layout_view_files = $(foreach p,$(LAYOUT_PARTITIONS),$(LAYOUT_BUILD)/$(p)/$(p))
@@ -38,6 +42,7 @@ endef
 
 define layout_env
 FLOW_DIR=$(LAYOUT_FLOW) LEVEL=$(1) THREADS=$(LAYOUT_THREADS) \
+LAYOUT_SETTINGS=$(LAYOUT_SETTINGS) EXTRACT_TOOL=$(LAYOUT_EXTRACT_TOOL) \
 BUILD=$(CURDIR)/$(LAYOUT_BUILD)/$(1) \
 NETLIST=$(CURDIR)/$(LAYOUT_BUILD)/$(1)/1_synth.v \
 SDC=$(CURDIR)/$(LAYOUT_SDC_DIR)/$(1).sdc \
@@ -141,7 +146,7 @@ $(LAYOUT_BUILD)/$(1)/5_1_grt.odb: $(LAYOUT_BUILD)/$(1)/grt.stamp
 	cat $(LAYOUT_BUILD)/$(1)/5_1_grt_figures.txt
 
 $(LAYOUT_BUILD)/$(1)/route.stamp: $(LAYOUT_BUILD)/$(1)/5_1_grt.odb $(layout_common) $(LAYOUT_FLOW)/$(1).cfg.tcl \
-    $(LAYOUT_FLOW)/detail_route.tcl $(if $(filter dcn_top,$(1)),$(LAYOUT_FLOW)/hold_modes.tcl) FORCE
+    $(LAYOUT_FLOW)/detail_route.tcl $(LAYOUT_FLOW)/recover_hold.tcl $(if $(filter dcn_top,$(1)),$(LAYOUT_FLOW)/hold_modes.tcl) FORCE
 	$$(layout_stamp)
 
 $(LAYOUT_BUILD)/$(1)/5_route.odb: $(LAYOUT_BUILD)/$(1)/route.stamp

@@ -64,14 +64,18 @@ names = ["spare_in"]
 reason = "spare inputs kept from freeze for the functional ECOs, read by no logic until an ECO uses them"
 
 # FROZEN BASE
-# The base layout's ports, pin shapes and order, outline and clock tree.
-# The memories and the power grid are held by their own checks, since
-# placement and the wiring layers also count the ECO's cells and nets.
+# The base layout's ports, pin shapes and order, outline, clock tree and the
+# places of its cells and memories. The supply grid is held by the own check
+# own-grid-eco-dcn_offset (make signoff), since the ECO's signal wires
+# share M5 and M6 with the straps.
 [frozen]
 start = "build/dcn_offset/6_final.def"
-keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
-except = ["saturation_q$_SDFF_PP0_", "u_requant.saturation$_SDFF_PP0_"]
-reason = "the two flops of the saturation pulse are new sinks on existing leaf nets of the tree, which is otherwise unchanged"
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
+except = [
+  "saturation_q$_SDFF_PP0_", "u_requant.saturation$_SDFF_PP0_",
+  "_10125_", "_12998_", "_13047_", "_13088_", "_13782_", "_14100_", "_14101_", "_14301_",
+]
+reason = "the two flops of the saturation pulse are new sinks on existing leaf nets of the tree, which is otherwise unchanged, and the eight gates drove only the old D inputs of the corner weights' bits 17, 26 and 35 and of three sigmoid registers, so the ECO stage removed them as dead gates when it rewired those inputs"
 
 # ECO BOUNDS
 [[goal]]

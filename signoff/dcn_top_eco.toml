@@ -134,14 +134,18 @@ to = ["scan_lockup_*"]
 reason = "scan chain links into lockup latches, whose outputs reach only scan inputs that scan_en holds off in func"
 
 # FROZEN BASE
-# The base layout's ports, pin shapes and order, outline and clock tree.
-# The partitions' places and the power grid are held by their own checks,
-# since placement and the wiring layers also count the ECO's cells and nets.
+# The base layout's ports, pin shapes and order, outline, clock tree and the
+# places of its cells and partitions. The supply grid is held by the own
+# check own-grid-eco-dcn_top (make signoff), since the ECO's signal wires
+# share M5 to M7 with the straps.
 [frozen]
 start = "build/dcn_top/6_final.def"
-keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
-except = ["saturation_flag$_SDFFE_PP0P_", "u_apb_regs.command_bits[1]$_DFFE_PP_"]
-reason = "the saturation flag and the clear bit of the command word are new sinks on existing leaf nets of the two trees, which are otherwise unchanged"
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
+except = [
+  "saturation_flag$_SDFFE_PP0P_", "u_apb_regs.command_bits[1]$_DFFE_PP_",
+  "_09253_", "u_status_sync.snapshot[3]$_DFF_P__4866",
+]
+reason = "the saturation flag and the clear bit of the command word are new sinks on existing leaf nets of the two trees, which are otherwise unchanged, and the AO32 gate and the tie cell drove only the old D inputs of u_weight_ingress.section[0] and u_status_sync.snapshot[3], so the ECO stage removed them as dead gates when it rewired those inputs"
 
 # ECO BOUNDS
 [[goal]]

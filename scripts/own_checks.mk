@@ -2,7 +2,7 @@
 # What sign-off does not measure: scan shift through every chain, unknown
 # control outputs after reset, flat timing and the clock distribution across
 # the levels, the SLVT share of each level, the sum of the levels' IR drops,
-# and the floorplan targets.
+# the floorplan targets, and the supply grid of the ECO levels.
 # Each check reads what the build has left and builds nothing, so a missing
 # netlist, report or view fails it. The simulation rules are in
 # tools/own_checks.mk.
@@ -181,3 +181,49 @@ own-floorplan-%:
 	  test -f $$file || { echo "FAIL floorplan of $*: no $$file"; exit 1; }; \
 	done
 	@FLOW_HOME=$(FLOW_HOME) python3 flow/check_floorplan.py $* $(BUILD)/$*/3_place.def flow/$*.cfg.tcl $(call own_floorplan_lefs,$*)
+
+# SUPPLY GRID OF THE ECO LEVELS
+# The supply nets' special wires and vias, their via definitions and the
+# supply pins of each ECO level against its base DEF. Sign-off's frozen check
+# can't hold them, because every layer of the grid also carries the ECO's
+# signal wires.
+OWN_ECO_BUILD ?= $(BUILD)/eco
+OWN_ECO_LEVELS := dcn_offset dcn_top
+.PHONY: own-grid-eco own-grid-eco-fault
+
+own-grid-eco-%:
+	@python3 scripts/grid_frozen.py $(BUILD)/$*/6_final.def $(OWN_ECO_BUILD)/$*/6_final.def --name "ECO $*"
+
+own-grid-eco:
+	@status=0; \
+	for level in $(OWN_ECO_LEVELS); do \
+	  $(MAKE) --no-print-directory own-grid-eco-$$level || status=1; \
+	done; \
+	exit $$status
+
+# The same check on altered copies of the ECO offset partition's DEF: one
+# M5 strap moved by 54 nm, one V5 array dropped, no SPECIALNETS section and
+# a point that can't be read, and a DEF that is missing. Each must fail.
+OWN_GRID_FAULT_DIR := $(OWN_DIR)/grid_fault
+own_grid_fault_def := $(OWN_ECO_BUILD)/dcn_offset/6_final.def
+own_grid_special = /^SPECIALNETS/ { special = 1 } /^END SPECIALNETS/ { special = 0 }
+
+own-grid-eco-fault:
+	@mkdir -p $(OWN_GRID_FAULT_DIR)
+	@test -f $(own_grid_fault_def) || { echo "FAIL grid fault: no $(own_grid_fault_def)"; exit 1; }
+	@awk '$(own_grid_special) special && !done && $$1 == "NEW" && $$2 == "M5" && $$3 != "0" && $$6 == "STRIPE" { $$8 += 54; $$12 += 54; done = 1 } { print }' \
+	  $(own_grid_fault_def) > $(OWN_GRID_FAULT_DIR)/moved.def
+	@awk '$(own_grid_special) special && !done && $$1 == "NEW" && $$2 == "M5" && $$NF ~ /^via5_6/ { done = 1; next } { print }' \
+	  $(own_grid_fault_def) > $(OWN_GRID_FAULT_DIR)/dropped.def
+	@awk '$(own_grid_special) !special && !/^END SPECIALNETS/ { print }' $(own_grid_fault_def) > $(OWN_GRID_FAULT_DIR)/no_section.def
+	@awk '$(own_grid_special) special && !done && $$1 == "NEW" && $$2 == "M5" && $$3 != "0" { $$8 = $$8 ".5"; done = 1 } { print }' \
+	  $(own_grid_fault_def) > $(OWN_GRID_FAULT_DIR)/unread.def
+	@failed=0; \
+	for copy in moved dropped no_section unread missing; do \
+	  python3 scripts/grid_frozen.py $(BUILD)/dcn_offset/6_final.def $(OWN_GRID_FAULT_DIR)/$$copy.def --name "$$copy copy" \
+	    > $(OWN_GRID_FAULT_DIR)/$$copy.log; status=$$?; \
+	  grep '^FAIL' $(OWN_GRID_FAULT_DIR)/$$copy.log; \
+	  if [ $$status -ne 0 ] && grep -q '^FAIL' $(OWN_GRID_FAULT_DIR)/$$copy.log; then failed=$$((failed + 1)); fi; \
+	done; \
+	if [ $$failed -eq 5 ]; then echo "PASS grid fault: all 5 altered inputs failed"; \
+	else echo "FAIL grid fault: $$failed of 5 altered inputs failed"; exit 1; fi

@@ -179,8 +179,16 @@ the ECO top draws 332.3 mW at sign-off's workload, as the base does
 r17).
 
 The ports, pins, outline, memories, power grid and clock tree are those of
-the base revision in both; sign-off's ``frozen`` check compares each ECO
-level with its base DEF.
+the base revision in both. Sign-off's ``frozen`` check compares each ECO
+level with its base DEF for the ports, pin shapes and order, outline, clock
+tree and the place of every base cell, memory and partition. It allows the
+new flops on existing clock leaves and the base gates that the ECO stage
+removed as dead logic: eight in the offset partition and two at the top,
+each of which drove only an input that the ECO rewired. Every layer of the
+supply grid also carries signal wires, so the ``frozen`` check can't hold the
+grid. ``make own-grid-eco`` compares the VDD and VSS special wires and vias,
+their via definitions and the supply pins of each ECO level with its base
+DEF instead.
 
 What stays open is the same in both revisions: the clock balance between the
 levels (section Clocks and resets) and the hold at the top's stream input

@@ -27,7 +27,12 @@ delivered in two revisions, built by one command from the repository
     ``COMMAND[1]`` (interface, section Saturation flag).
 
 Both revisions have the same ports, pins, outline, memories, power grid and
-clock tree. ``dcn_tile`` is the same in both.
+clock tree. ``dcn_tile`` is the same in both. In the ECO levels, sign-off's
+``frozen`` check holds the ports, pins, outline and clock tree and the place
+of every base cell, memory and partition, and the own check ``make
+own-grid-eco`` holds the supply wires, vias and pins. Run r18 checked only
+the first four. The places and the grid were checked afterwards on the r18
+layouts, and both passed.
 
 Sign-off
 ========

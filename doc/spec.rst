@@ -615,6 +615,10 @@ Per partition and per ECO, at most 150 cells are added and 300 moved. Pins,
 memories, power grid and clock tree are frozen. The ECO netlist is proven
 equal to the patched RTL, and each ECO database has its own sign-off
 configuration with the same limits, a ``[frozen]`` table and its own targets.
+The table holds the ports, pins, outline, clock tree and the place of every
+base cell, memory and partition. The power grid shares its layers with
+signal wires, so an own check (``make own-grid-eco``) compares the supply
+nets' wires, vias and pins with the base DEF.
 
 Verification
 ============

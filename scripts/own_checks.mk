@@ -63,7 +63,7 @@ own-timing-flat:
 	      TOP_SPEF="$$top_spef" PARTITION_SPEF="$$partition_spef" SDC=sdc/dcn_top.sdc \
 	      sta -no_init -exit scripts/sta_flat.tcl > $$log 2>&1 || status=1; \
 	    grep -h '^PASS\|^FAIL\|^note' $$log; \
-	    grep -q '^PASS hold' $$log && grep -q '^PASS setup' $$log || status=1; \
+	    grep -q '^PASS hold' $$log && grep -q '^PASS setup' $$log && grep -q '^PASS clocks' $$log || status=1; \
 	  done; \
 	done; \
 	exit $$status

@@ -118,4 +118,25 @@ foreach {check direction} {setup max hold min} {
   }
   puts [format "%s %s %s: worst slack %.1f ps, total negative %.1f ps" $verdict $check $label $slack $tns]
 }
+
+# UNCLOCKED REGISTERS
+# A register without the rising edge of a clock has no setup or hold check,
+# and the worst slacks above would pass without it.
+set registers [all_registers -clock_pins]
+set unclocked {}
+foreach pin $registers {
+  with_output_to_variable text [list report_arrival $pin]
+  if {![regexp {\(\S+ \^\) r -?[0-9]} $text]} {
+    lappend unclocked [get_full_name $pin]
+  }
+}
+if {![llength $registers]} {
+  puts "FAIL clocks $label: no register found"
+  incr failures
+} elseif {[llength $unclocked]} {
+  puts "FAIL clocks $label: [llength $unclocked] of [llength $registers] register clock pins without a rising clock edge, such as [lrange $unclocked 0 2]"
+  incr failures
+} else {
+  puts "PASS clocks $label: all [llength $registers] register clock pins take a rising clock edge"
+}
 exit [expr {$failures ? 1 : 0}]

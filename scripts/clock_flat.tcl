@@ -92,6 +92,15 @@ foreach clock $env(CLOCKS) {
   }
 }
 
+# CLOCK GATES IN SHIFT
+# The test enables of the clock gates are set to don't care in shift. Held at
+# 1 by scan_en, they make OpenSTA drop the gate's unconditional CLK to GCLK arc
+# for a conditional arc that the kit's Liberty gives for the falling edge
+# alone, and the gated registers would see no rising edge.
+if {$mode eq "shift"} {
+  set_logic_dc [get_pins -of_objects [get_cells -hierarchical * -filter "ref_name =~ ICGx*"] -filter "lib_pin_name == SE"]
+}
+
 # SINKS
 # Every register clock pin, clock gates left out, and every clock pin of the
 # memories, which are no registers to OpenSTA.
@@ -135,9 +144,7 @@ proc group_of {name} {
 
 # INSERTION DELAYS
 # A sink that no rising clock edge reaches is counted, left out of the table
-# and fails the session. In shift OpenSTA passes only the falling edge
-# through the kit's clock gate, because scan_en makes the condition of its
-# fall-only arc true and that arc then replaces the unconditional one.
+# and fails the session.
 set unclocked {}
 set falling 0
 foreach pin $sinks {

@@ -96,6 +96,17 @@ if {![llength [all_clocks]] || [llength [get_clocks -quiet clk]] == 0} {
   fail "no clock clk after the constraints"
 }
 
+# CLOCK GATES IN SHIFT
+# scan_en holds the test enable of every clock gate at 1 in shift, and OpenSTA
+# then drops the gate's unconditional CLK to GCLK arc for a conditional arc that
+# the kit's Liberty gives for the falling edge alone, so no gated register would
+# see a rising edge. The enables are set to don't care, which keeps the
+# unconditional arc of an open gate. Their own checks against scan_en are left
+# untimed, as scan_en is static in shift.
+if {$mode eq "shift"} {
+  set_logic_dc [get_pins -of_objects [get_cells -hierarchical * -filter "ref_name =~ ICGx*"] -filter "lib_pin_name == SE"]
+}
+
 # REPORTS
 report_checks -path_delay max -group_path_count 5 -format end
 report_checks -path_delay max -digits 1

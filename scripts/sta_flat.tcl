@@ -96,6 +96,17 @@ if {![llength [all_clocks]] || [llength [get_clocks -quiet clk]] == 0} {
   fail "no clock clk after the constraints"
 }
 
+# CLOCK GATES IN SHIFT
+# scan_en holds the test enable of every clock gate at 1 in shift, and OpenSTA
+# then drops the gate's unconditional CLK to GCLK arc for a conditional arc that
+# the kit's Liberty gives for the falling edge alone, so no gated register would
+# see a rising edge. The enables are set to don't care, which keeps the
+# unconditional arc of an open gate. Their own checks against scan_en are left
+# untimed, as scan_en is static in shift.
+if {$mode eq "shift"} {
+  set_logic_dc [get_pins -of_objects [get_cells -hierarchical * -filter "ref_name =~ ICGx*"] -filter "lib_pin_name == SE"]
+}
+
 # REPORTS
 report_checks -path_delay max -group_path_count 5 -format end
 report_checks -path_delay max -digits 1
@@ -117,5 +128,26 @@ foreach {check direction} {setup max hold min} {
     incr failures
   }
   puts [format "%s %s %s: worst slack %.1f ps, total negative %.1f ps" $verdict $check $label $slack $tns]
+}
+
+# UNCLOCKED REGISTERS
+# A register without the rising edge of a clock has no setup or hold check,
+# and the worst slacks above would pass without it.
+set registers [all_registers -clock_pins]
+set unclocked {}
+foreach pin $registers {
+  with_output_to_variable text [list report_arrival $pin]
+  if {![regexp {\(\S+ \^\) r -?[0-9]} $text]} {
+    lappend unclocked [get_full_name $pin]
+  }
+}
+if {![llength $registers]} {
+  puts "FAIL clocks $label: no register found"
+  incr failures
+} elseif {[llength $unclocked]} {
+  puts "FAIL clocks $label: [llength $unclocked] of [llength $registers] register clock pins without a rising clock edge, such as [lrange $unclocked 0 2]"
+  incr failures
+} else {
+  puts "PASS clocks $label: all [llength $registers] register clock pins take a rising clock edge"
 }
 exit [expr {$failures ? 1 : 0}]

@@ -67,6 +67,8 @@ set clock_root_buffer BUFx12f_ASAP7_75t_L
 set memory_clock_buffer BUFx8_ASAP7_75t_L
 set clock_max_skew 25
 set clock_max_slew 50
+# The top's branch drives the clock port (flow/top_clock.tcl)
+set clock_port_driver BUFx12f_ASAP7_75t_L
 set hold_margin 15
 set port_buffer BUFx2_ASAP7_75t_R
 

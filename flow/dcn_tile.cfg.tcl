@@ -60,6 +60,8 @@ set clock_root_buffer BUFx12f_ASAP7_75t_L
 set memory_clock_buffer BUFx8_ASAP7_75t_L
 set clock_max_skew 25
 set clock_max_slew 50
+# The top's branch drives the clock port (flow/top_clock.tcl)
+set clock_port_driver BUFx12f_ASAP7_75t_L
 # The tile's input ports carry a zero minimum delay, so their hold buffers
 # cost setup at SS on the same paths: at 15 ps the worst input missed setup by
 # 0.3 ps at sign-off with 16.4 ps of hold left. 10 ps still covers the 4 to

@@ -98,6 +98,10 @@ set clock_max_slew 50
 set clock_balance_tolerance 6
 set clock_delay_spread 1.5
 set clock_tree_options {-clone_clock_gates}
+# Delay cells of the branches and the register tree are planned again on the
+# routed wires (flow/balance_routed.tcl), up to this many on one level.
+set balance_after_route 1
+set balance_most_cells 16
 set spine_y 90.3
 set spine_step 90.0
 # The specification's 10 ps over the uncertainty. The flow reads hold as

@@ -23,6 +23,10 @@ read_constraints slow
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 global_route -start_incremental
+if {[info exists balance_after_route]} {
+  set block [ord::get_db_block]
+  source $::env(FLOW_DIR)/balance_routed.tcl
+}
 source $::env(FLOW_DIR)/recover_hold.tcl
 repair_timing -setup -setup_margin $setup_margin
 read_constraints fast

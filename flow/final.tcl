@@ -19,6 +19,22 @@ write_sdc $::env(BUILD)/6_final.sdc
 # the slow corner's reference register, hold with the fast one's.
 extract_routes $::env(BUILD)/6_final.def $::env(BUILD)/6_final.spef
 read_constraints slow
+# Mean clock arrival of the registers at each corner, counted from the clock
+# port, which the top takes as this level's insertion delay. The port is
+# driven as the top's branch drives it: from the constraints' BUFx4 the
+# tiles read 14 ps later at SS than flat timing of the routed top.
+if {[info exists clock_port_driver]} {
+  set_driving_cell -lib_cell $clock_port_driver -pin Y [get_ports clk]
+}
+set insertion [open $::env(BUILD)/$::env(LEVEL)_insertion.txt w]
+foreach corner $corners {
+  with_output_to_variable text {report_arrival -scene $corner -digits 3 [get_ports clk]}
+  if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    error "no rising clock arrival at the clk port in $corner"
+  }
+  puts $insertion [format "%s %.3f" $corner [expr {[mean_clock_arrival clk $corner] - ($early + $late) / 2.0}]]
+}
+close $insertion
 set report $::env(BUILD)/6_final_paths.rpt
 report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -fields {fanout cap slew} -digits 1 > $report
 read_constraints fast

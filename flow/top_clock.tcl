@@ -7,36 +7,7 @@ proc um {value} {
   return [expr {$value / double($::dbu)}]
 }
 
-# Clock arrival at a pin in one corner, midway between early and late
-proc clock_arrival {pin scene} {
-  with_output_to_variable text {report_arrival -scene $scene -digits 3 [get_pins $pin]}
-  set head "(clk ^) r "
-  set at [string first $head $text]
-  if {$at < 0 || [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] != 2} {
-    error "no rising clock arrival at $pin in $scene"
-  }
-  return [expr {($early + $late) / 2.0}]
-}
-
-# Insertion delay of a partition's own tree, from its view: midway between
-# min_clock_tree_path and max_clock_tree_path at the second slew index
-proc view_insertion {view corner} {
-  if {[dict exists $::insertions $view $corner]} {
-    return [dict get $::insertions $view $corner]
-  }
-  set text [exec cat ${view}_$corner.lib]
-  set total 0.0
-  foreach type {min_clock_tree_path max_clock_tree_path} {
-    set pattern [string map [list TYPE $type] {timing_type : TYPE;\s*cell_rise\([^)]*\) \{\s*values\("([^"]*)"}]
-    if {![regexp $pattern $text -> values]} {
-      error "no $type in ${view}_$corner.lib"
-    }
-    set total [expr {$total + [lindex [split $values ,] 1]}]
-  }
-  dict set ::insertions $view $corner [expr {$total / 2.0}]
-  return [expr {$total / 2.0}]
-}
-set insertions {}
+source $::env(FLOW_DIR)/clock_latency.tcl
 
 # A hand-built cell's output is a clock net from the start, so that its wire
 # is estimated as the later steps will see it.
@@ -166,14 +137,6 @@ estimate_parasitics -placement
 # and fast corners. The cells go in a row from the driver toward the hub,
 # because gathered at the hub they were legalized into the mouth of the
 # channel west of the offset partition, beside the stream control region.
-set views {}
-foreach view $block_views {
-  dict set views [file tail $view] $view
-}
-proc partition_latency {name master scene} {
-  set view [dict get $::views $master]
-  return [expr {[clock_arrival $name/$::clock_port $scene] + [view_insertion $view $scene]}]
-}
 
 set registers [mean_clock_arrival clk slow]
 puts [format "before balance: hub %.1f, registers %.1f" [clock_arrival $hub_name/A slow] $registers]

@@ -125,7 +125,8 @@ LAYOUT_CTS_SCRIPT_dcn_top := top_clock.tcl
 define layout_route
 # $(1): level
 $(LAYOUT_BUILD)/$(1)/cts.stamp: $(LAYOUT_BUILD)/$(1)/3_place.odb $(layout_common) $(LAYOUT_FLOW)/$(1).cfg.tcl \
-    $(LAYOUT_FLOW)/$(or $(LAYOUT_CTS_SCRIPT_$(1)),cts.tcl) $(LAYOUT_SDC_DIR)/$(1).sdc FORCE
+    $(LAYOUT_FLOW)/$(or $(LAYOUT_CTS_SCRIPT_$(1)),cts.tcl) $(LAYOUT_FLOW)/clock_latency.tcl $(LAYOUT_SDC_DIR)/$(1).sdc \
+    $(if $(filter dcn_top,$(1)),$(addsuffix _insertion.txt,$(layout_view_files))) FORCE
 	$$(layout_stamp)
 
 $(LAYOUT_BUILD)/$(1)/4_cts.odb: $(LAYOUT_BUILD)/$(1)/cts.stamp
@@ -146,7 +147,9 @@ $(LAYOUT_BUILD)/$(1)/5_1_grt.odb: $(LAYOUT_BUILD)/$(1)/grt.stamp
 	cat $(LAYOUT_BUILD)/$(1)/5_1_grt_figures.txt
 
 $(LAYOUT_BUILD)/$(1)/route.stamp: $(LAYOUT_BUILD)/$(1)/5_1_grt.odb $(layout_common) $(LAYOUT_FLOW)/$(1).cfg.tcl \
-    $(LAYOUT_FLOW)/detail_route.tcl $(LAYOUT_FLOW)/recover_hold.tcl $(if $(filter dcn_top,$(1)),$(LAYOUT_FLOW)/hold_modes.tcl) FORCE
+    $(LAYOUT_FLOW)/detail_route.tcl $(LAYOUT_FLOW)/recover_hold.tcl \
+    $(if $(filter dcn_top,$(1)),$(LAYOUT_FLOW)/hold_modes.tcl $(LAYOUT_FLOW)/balance_routed.tcl $(LAYOUT_FLOW)/clock_latency.tcl \
+      $(addsuffix _insertion.txt,$(layout_view_files))) FORCE
 	$$(layout_stamp)
 
 $(LAYOUT_BUILD)/$(1)/5_route.odb: $(LAYOUT_BUILD)/$(1)/route.stamp
@@ -162,7 +165,7 @@ $(LAYOUT_BUILD)/$(1)/final.stamp: $(LAYOUT_BUILD)/$(1)/5_route.odb $(layout_comm
 	$$(layout_stamp)
 
 $(LAYOUT_BUILD)/$(1)/6_final.odb $(LAYOUT_BUILD)/$(1)/6_final.def $(LAYOUT_BUILD)/$(1)/6_final.v \
-    $(LAYOUT_BUILD)/$(1)/6_final.sdc $(LAYOUT_BUILD)/$(1)/6_final.spef &: $(LAYOUT_BUILD)/$(1)/final.stamp
+    $(LAYOUT_BUILD)/$(1)/6_final.sdc $(LAYOUT_BUILD)/$(1)/6_final.spef $(LAYOUT_BUILD)/$(1)/$(1)_insertion.txt &: $(LAYOUT_BUILD)/$(1)/final.stamp
 	$(call layout_env,$(1)) $(layout_after_tree) IN_DB=$(CURDIR)/$(LAYOUT_BUILD)/$(1)/5_route.odb \
 	  $(LAYOUT_TOOL) -exit $(LAYOUT_FLOW)/final.tcl > $(LAYOUT_BUILD)/$(1)/6_final.log 2>&1 \
 	  || (tail -5 $(LAYOUT_BUILD)/$(1)/6_final.log; exit 1)

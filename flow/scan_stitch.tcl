@@ -4,6 +4,10 @@
 # one stretch of it. The top also threads the partitions' own chains into its
 # eight, and starts and ends every chain on its own flops next to the west
 # edge, where the scan ports are. A chain's last QN drives its scan_out port.
+# Flops on a clock other than clock_port (the top's pclk registers) are taken
+# out of that order and lead the first chain as one run. Left among the core
+# flops, the APB registers made the chains cross between the two trees 64
+# times, each crossing with hold buffers of its own in shift.
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 set column [expr {int($scan_column_width * $dbu)}]
@@ -30,9 +34,36 @@ proc output_net {block iterm name} {
   return $net
 }
 
+# Clock port behind a clock pin, through clock gates and buffers
+proc clock_source {iterm} {
+  set net [$iterm getNet]
+  for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+    set bterms [$net getBTerms]
+    if {[llength $bterms] > 0} {
+      return [[lindex $bterms 0] getName]
+    }
+    set next "NULL"
+    foreach pin [$net getITerms] {
+      if {[$pin isOutputSignal]} {
+        foreach input {CLK A} {
+          set source [[$pin getInst] findITerm $input]
+          if {$source ne "NULL"} {
+            set next [$source getNet]
+            break
+          }
+        }
+      }
+    }
+    set net $next
+  }
+  error "no clock port behind [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
 # Chain elements: {x rank weight kind inst chain}. A flop weighs one, a
 # partition chain its length as the partition's own stitch recorded it.
 set flops {}
+set other_flops {}
+set flop_clocks [dict create]
 foreach inst [$block getInsts] {
   if {![regexp {^SDF[HL]x} [[$inst getMaster] getName]]} {
     continue
@@ -42,11 +73,24 @@ foreach inst [$block getInsts] {
   set y [expr {([$box yMin] + [$box yMax]) / 2}]
   set bin [expr {$x / $column}]
   set rank [expr {$bin % 2 ? -$y : $y}]
-  lappend flops [list $bin $rank 1 flop $inst 0]
+  # A level without clock_port has one clock
+  set clock ""
+  if {[info exists clock_port]} {
+    set clock [clock_source [$inst findITerm CLK]]
+  }
+  dict set flop_clocks [$inst getName] $clock
+  if {$clock eq "" || $clock eq $clock_port} {
+    lappend flops [list $bin $rank 1 flop $inst 0]
+  } else {
+    lappend other_flops [list $bin $rank 1 flop $inst 0]
+  }
 }
 # lsort is stable, so the column sort keeps the order within a column
 set flops [lsort -integer -index 1 $flops]
 set flops [lsort -integer -index 0 $flops]
+set other_flops [lsort -integer -index 1 $other_flops]
+set other_flops [lsort -integer -index 0 $other_flops]
+puts "scan flops: [llength $flops] on the main clock, [llength $other_flops] on others"
 
 set segments {}
 foreach view $block_views {
@@ -81,13 +125,14 @@ if {[llength $segments] > 0} {
   set tails {}
   set body $flops
 }
-set total 0
+# The other clocks' run counts into the first chain's share
+set total [llength $other_flops]
 foreach element $body {
   incr total [lindex $element 2]
 }
 set shares {}
 set share {}
-set weight 0
+set weight [llength $other_flops]
 foreach element $body {
   lappend share $element
   incr weight [lindex $element 2]
@@ -99,11 +144,11 @@ foreach element $body {
 lappend shares $share
 
 # A lockup latch, open while the clock is low, joins two clock trees: it
-# holds the launching side's bit through the capturing edge.
+# holds the launching side's bit through the capturing edge. It takes the
+# launching side's clock, clock_port after a partition.
 set lockups 0
-if {[llength $segments] > 0} {
+if {[llength $segments] > 0 || [llength $other_flops] > 0} {
   set lockup_master [[ord::get_db] findMaster $lockup_cell]
-  set clock_net [[$block findBTerm $clock_port] getNet]
 }
 proc lockup {block master clock_net net x y index} {
   set latch [odb::dbInst_create $block $master scan_lockup_$index]
@@ -118,27 +163,34 @@ proc lockup {block master clock_net net x y index} {
 
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
   set elements [concat [lrange $heads $chain $chain] [lindex $shares $chain] [lrange $tails $chain $chain]]
+  if {$chain == 0} {
+    set elements [concat $other_flops $elements]
+  }
   set previous [port_net $block "scan_in\[$chain\]"]
-  set tree top
+  set tree start
   set flop_count 0
   foreach element $elements {
     lassign $element x rank weight kind inst index
     if {$kind eq "flop"} {
       set input [$inst findITerm SI]
       set output [$inst findITerm QN]
-      set element_tree top
+      set element_clock [dict get $flop_clocks [$inst getName]]
+      set element_tree "top $element_clock"
     } else {
       set input [$inst findITerm "scan_in\[$index\]"]
       set output [$inst findITerm "scan_out\[$index\]"]
+      set element_clock $clock_port
       set element_tree [$inst getName]
     }
-    if {$element_tree ne $tree} {
+    if {$tree ne "start" && $element_tree ne $tree} {
       set pin [$input getBBox]
+      set clock_net [[$block findBTerm $tree_clock] getNet]
       set previous [lockup $block $lockup_master $clock_net $previous \
         [expr {([$pin xMin] + [$pin xMax]) / 2}] [expr {([$pin yMin] + [$pin yMax]) / 2}] $lockups]
       incr lockups
-      set tree $element_tree
     }
+    set tree $element_tree
+    set tree_clock $element_clock
     $input disconnect
     $input connect $previous
     set previous [output_net $block $output "[$inst getName]_scan_out_$index"]

@@ -119,16 +119,44 @@ def trace(levels, modules, module_name, chain, cache):
     return cache[key]
 
 
-def bench(module, lengths, inverted, seed):
-    """A shift bench: every chain loaded and unloaded together, from an unknown start."""
+def reference(path, name):
+    """A hierarchical reference; an escaped name ends at a space."""
+    prefix = f"{path}." if path else ""
+    return f"{prefix}{name} " if name.startswith("\\") else f"{prefix}{name}"
+
+
+def data_pins(levels, modules, module_name, path):
+    """The D pin of every scan flop below a module, and the count of those left
+    out because their net also carries a chain, where a force would reach it."""
+    level = levels.setdefault(module_name, Level(modules, modules[module_name]))
+    pins, shared = [], 0
+    for cell, name, pin_nets in modules[module_name].instances:
+        if cell in modules:
+            inner, inner_shared = data_pins(levels, modules, cell, reference(path, name))
+            pins += inner
+            shared += inner_shared
+        elif re.match(r"SDF[HL]x", cell):
+            if level.next_element(pin_nets["D"][0]):
+                shared += 1
+            else:
+                pins.append(reference(path, name) + ".D")
+    return pins, shared
+
+
+def bench(module, lengths, inverted, seed, noise_pins):
+    """A shift bench: every chain loaded and unloaded together, from an unknown
+    start, while the functional inputs and the scan flops' D pins take random
+    values every cycle."""
     chains = len(lengths)
     cycles = max(lengths) + EXTRA_BITS
     generator = random.Random(seed)
     patterns = [generator.getrandbits(cycles) for _ in range(chains)]
+    noise_bits = 32 * ((len(noise_pins) + 31) // 32) or 32
     lines = ["`timescale 1ns/1ps", "module scan_shift_tb;", f"  localparam int CHAINS = {chains};",
-             f"  localparam int CYCLES = {cycles};", ""]
+             f"  localparam int CYCLES = {cycles};", f"  localparam int NOISE_BITS = {noise_bits};", ""]
     lines.append("  // PORTS")
     connections = []
+    functional_inputs = []
     for port in module.ports:
         width = ""
         if port in module.ranges:
@@ -136,6 +164,8 @@ def bench(module, lengths, inverted, seed):
             width = f" [{msb}:{lsb}]"
         if module.direction[port] == "input":
             lines.append(f"  logic{width} {port} = '0;")
+            if port not in ("clk", "pclk", "scan_en", "scan_in"):
+                functional_inputs.append((port, len(module.bits(port))))
         else:
             lines.append(f"  wire{width} {port};")
         connections.append(f"    .{port}({port})")
@@ -154,6 +184,25 @@ def bench(module, lengths, inverted, seed):
         lines.append(f"    pattern[{chain}] = {cycles}'h{patterns[chain]:x};")
     lines.append("  end")
     lines += ["", f"  {module.name} dut (", ",\n".join(connections), "  );", ""]
+    lines += [
+        "  // NOISE",
+        "  // With scan_en high a scan flop takes SI and ignores D, so the chains",
+        "  // must shift the same whatever D carries. Each D pin is forced to a",
+        "  // bit that changes every cycle, as are the functional inputs.",
+        "  logic [NOISE_BITS-1:0] noise = '0;",
+        "  initial begin",
+    ]
+    lines += [f"    force dut.{pin} = noise[{index}];" for index, pin in enumerate(noise_pins)]
+    lines += [
+        "  end",
+        "",
+        "  task automatic scramble();",
+        "    for (int word = 0; word < NOISE_BITS / 32; word++) noise[word * 32 +: 32] = $urandom;",
+    ]
+    for port, width in functional_inputs:
+        words = ", ".join(["$urandom"] * ((width + 31) // 32))
+        lines.append(f"    {port} = {{{words}}};")
+    lines += ["  endtask", ""]
     clocks = [port for port in module.ports if port in ("clk", "pclk")]
     lines += [
         "  // SHIFT",
@@ -177,6 +226,7 @@ def bench(module, lengths, inverted, seed):
         "        end",
         "        if (edges < CYCLES) scan_in[chain] = pattern[chain][edges];",
         "      end",
+        "      scramble();",
         "      #3;",
     ]
     lines += [f"      {clock} = 1'b1;" for clock in clocks]
@@ -187,7 +237,7 @@ def bench(module, lengths, inverted, seed):
         "    end",
         "    for (int chain = 0; chain < CHAINS; chain++) begin",
         "      if (early[chain] == 0 && wrong[chain] == 0) begin",
-        "        $display(\"PASS scan chain %0d shift: unknown until exactly %0d edges, then %0d bits as loaded, inverted %0d\", chain, length[chain], CYCLES + 1 - length[chain], invert[chain]);",
+        "        $display(\"PASS scan chain %0d shift: unknown until exactly %0d edges, then %0d bits as loaded, inverted %0d, with random D pins and inputs\", chain, length[chain], CYCLES + 1 - length[chain], invert[chain]);",
         "      end else begin",
         "        $display(\"FAIL scan chain %0d shift: %0d known bits before edge %0d, %0d of %0d bits wrong\", chain, early[chain], length[chain], wrong[chain], CYCLES + 1 - length[chain]);",
         "        failures++;",
@@ -244,7 +294,11 @@ def main():
     if len(record) != chains:
         print(f"FAIL scan chain count: {chains} scan inputs, {len(record)} chains in the flow's record")
         failures += 1
-    Path(args.bench).write_text(bench(top, lengths, inverted, args.seed))
+    noise_pins, shared = data_pins(levels, modules, args.top, "")
+    print(f"{'PASS' if noise_pins else 'FAIL'} scan flop D pins: {len(noise_pins)} driven at random during the shift, "
+          f"{shared} left to their logic because their net also carries a chain")
+    failures += not noise_pins
+    Path(args.bench).write_text(bench(top, lengths, inverted, args.seed, noise_pins))
     sys.exit(1 if failures else 0)
 
 

@@ -16,6 +16,9 @@ foreach mode $hold_repair_modes {
   set_propagated_clock [all_clocks]
   repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options
 }
+# The shift constraints' hold false path to the scan flops' D pins would
+# stay behind too, and hide func hold there from every later repair.
+unset_path_exceptions -hold -to [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH*"] -filter "lib_pin_name == D"]
 unset ::env(SIGNOFF_MODE)
 read_sdc $::env(SDC)
 source $::env(FLOW_DIR)/derates.tcl

@@ -130,3 +130,12 @@ if {$sdc_mode ne "shift"} {
   set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
   set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
 }
+
+# SHIFT
+# With scan_en high every scan flop takes SI and ignores D, so hold to the D
+# pins is not timed in shift. The scan shift simulation forces random values
+# onto every D pin through the shift and checks each chain's output against
+# the pattern shifted in.
+if {$sdc_mode eq "shift"} {
+  set_false_path -hold -to [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH*"] -filter "lib_pin_name == D"]
+}

@@ -129,9 +129,3 @@ reason = "command word and configuration, held while the command request is up a
 scheme = "qualified"
 from = ["u_status_sync.snapshot", "u_cmd_sync.accepted"]
 reason = "status snapshot and command result, held until the acknowledge and read after it is synchronized"
-
-[[crossing]]
-scheme = "other"
-from = ["u_apb_regs.apb_prdata"]
-to = ["scan_lockup_*"]
-reason = "scan chain links into lockup latches, whose outputs reach only scan inputs that scan_en holds off in func"

@@ -7,11 +7,13 @@ OWN_MACRO_MODELS := $(wildcard sim/macros/*.sv)
 OWN_RTL ?= rtl
 
 # SCAN SHIFT
-# The chains are traced in the placed netlist and held to the flow's record of
-# their lengths, then every chain is shifted in poppy from an unknown start,
-# with the kit's cell models, no delays and no timing checks. The top is
-# simulated with its partitions' netlists.
-own_scan_netlists = $(BUILD)/$(1)/3_place.v $(if $(filter dcn_top,$(1)),$(foreach level,$(OWN_PARTITIONS),$(BUILD)/$(level)/3_place.v))
+# The chains are traced in the placed netlist (the routed one with
+# OWN_STAGE=final) and held to the flow's record of their lengths, then every
+# chain is shifted in poppy from an unknown start, with the kit's cell models,
+# no delays and no timing checks. The top is simulated with its partitions'
+# netlists.
+own_scan_stage = $(if $(filter final,$(OWN_STAGE)),6_final,3_place)
+own_scan_netlists = $(BUILD)/$(1)/$(own_scan_stage).v $(if $(filter dcn_top,$(1)),$(foreach level,$(OWN_PARTITIONS),$(BUILD)/$(level)/$(own_scan_stage).v))
 
 $(OWN_DIR)/cells/primitives.v: scripts/cell_models.py
 	@python3 scripts/cell_models.py $(OWN_CELL_MODELS) $(@D)

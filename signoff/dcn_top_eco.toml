@@ -127,12 +127,6 @@ scheme = "qualified"
 from = ["u_status_sync.snapshot", "u_cmd_sync.accepted"]
 reason = "status snapshot and command result, held until the acknowledge and read after it is synchronized"
 
-[[crossing]]
-scheme = "other"
-from = ["u_apb_regs.apb_prdata"]
-to = ["scan_lockup_*"]
-reason = "scan chain links into lockup latches, whose outputs reach only scan inputs that scan_en holds off in func"
-
 # FROZEN BASE
 # The base layout's ports, pin shapes and order, outline and clock tree.
 # The partitions' places and the power grid are held by their own checks,

@@ -1,0 +1,151 @@
+Top scan chains by clock, and no shift hold at scan D pins
+=========================================================
+
+The census of release 1.0 (``runs/top_cells.rst``) put about a fifth of the
+top's hold buffers on shift paths. Two causes were taken on here, on the top
+alone, with the partitions' release databases and views unchanged.
+
+* The stitch placed the 81 pclk scan flops (APB registers and the pclk side
+  of the synchronizers) in location order among the core flops, so chain 1
+  crossed between the clk and pclk trees 62 times and chains 0 and 3 once
+  each. Shift times the two clocks together, and every crossing needed hold
+  buffers on its scan input.
+* The shift hold pass also buffered D pins, which a scan flop ignores while
+  ``scan_en`` is high.
+
+Changes
+-------
+
+* ``flow/scan_stitch.tcl`` traces each scan flop's clock to its port. Flops
+  of a clock other than ``clock_port`` form one run in location order at the
+  head of chain 0, and the other shares are balanced around it. A lockup
+  latch takes the clock of the element that launches into it (``clk`` after
+  a partition, as before, and ``pclk`` after the run).
+* ``sdc/dcn_top.sdc`` sets, in shift only, a hold false path to the D pins of
+  the 2,282 SDFH flops. ``flow/hold_modes.tcl`` takes it back after the shift
+  pass, so that later func repairs and the stage figures still see those
+  pins.
+* The scan shift bench forces every scan flop's D pin (13,033 of 13,041 at
+  all levels, the 8 whose net also carries a chain are left to their logic)
+  and every functional input to random values each cycle, and checks each
+  chain's output against the pattern shifted in.
+* The crossing entry for APB read data into lockup latches matched nothing
+  any more and was removed from both top configurations.
+
+Both partitions' placed databases were stitched by the old and the new
+script in scratch runs: the scan inputs and the chain records came out
+identical.
+
+Chains
+------
+
+=======================  ==================================  ==================================
+                         release 1.0                         this run
+=======================  ==================================  ==================================
+changes of clock tree    84 (64 clk/pclk, 20 partition)      21 (1 pclk to clk, 20 partition)
+lockup latches           20, all on clk                      21, 20 on clk and 1 on pclk
+chain lengths            1,127 to 2,062                      1,127 to 1,985
+=======================  ==================================  ==================================
+
+Hold buffers
+------------
+
+Counts from the stage logs (``Inserted N hold buffers``) and from the
+instances named ``hold*`` in each database.
+
+===================================  ===========  ===========  ===================
+stage                                release 1.0  stitch only  stitch and false
+                                                               path
+===================================  ===========  ===========  ===================
+placement                            3            3            3
+clock tree                           3            2            2
+in the tree-stage database           3            not counted  5
+global route, func passes            18 + 3,621   18 + 3,586   18 + 3,586
+global route, shift pass             1,491        1,760        305
+in the global-route database         5,133        5,371        3,916
+detailed route, func + shift         1,021 + 121  not run      971 + 29
+final layout                         6,275        not run      4,916
+===================================  ===========  ===========  ===================
+
+The shift pass at global route by the pins that its buffers end on:
+
+=========================  ===========  ===========  ===================
+sinks                      release 1.0  stitch only  stitch and false
+                                                     path
+=========================  ===========  ===========  ===================
+SI of clk flops            323          259          240
+SI of pclk flops           266          9            8
+D of clk flops             758          1,315        1
+D of pclk flops            72           72           0
+D of flops off the chains  33           35           36
+lockup latches             4            21           20
+=========================  ===========  ===========  ===================
+
+The func pass at global route stops at its buffer limit (RSZ-0508), and the
+shift pass, which has none, finished the D pins that were left under the
+15 ps margin. That is why the stitch alone raised the shift pass. With the
+false path those pins stay where the func pass left them: the flow's hold at
+FF read 10.0 ps at global route (release 1.0: 15.0 ps) and 15.3 ps on the
+final layout (15.9 ps).
+
+Final layout of the top: 22,919 cells against 24,448, 2,381.0 um2 of cell
+area against 2,575.8, setup at SS met, DRC 0.
+
+Sign-off
+--------
+
+``signoff run signoff/dcn_top.toml --only slack,electrical,crossings,exceptions``
+passed all four. Hold slack is 14.6 ps at FF in func and shift
+(``u_weight_ingress.ww_macro[0]`` to ``u_feature_ingress.word[5]/SI``),
+against 4.9 ps in release 1.0. The exceptions check asks for the project's
+assertion on the new false path, which is the scan shift bench. The first
+run failed crossings on the stale entry (``other/u_apb_regs.apb_prdata:
+matches no crossing``), which was then removed.
+
+``make own-scan-dcn_top`` passes all eight chains on the placed netlists and,
+with ``OWN_STAGE=final``, on the routed ones.
+
+The bench seen failing
+----------------------
+
+A copy of the top's placed netlist with SE of
+``u_result_packer.g_entry[0].data[140]`` tied to ``1'b0``::
+
+  python3 scripts/scan_chains.py dcn_top --netlist bad/3_place.v \
+    --netlist build/dcn_tile/3_place.v --netlist build/dcn_offset/3_place.v \
+    --record build/dcn_top/scan_chains.txt --bench bad/scan_shift_tb.sv
+  poppy sim -nospecify --top scan_shift_tb bad/scan_shift_tb.sv bad/3_place.v \
+    build/dcn_tile/3_place.v build/dcn_offset/3_place.v \
+    build/own_checks/cells/{primitives,cells_R,cells_L,cells_SL}.v sim/macros/*.sv
+
+  FAIL scan chain 3 shift: 776 known bits before edge 1669, 191 of 381 bits wrong
+  ERROR: bad/scan_shift_tb.sv:13198: 1 scan chains failed
+
+The simulator exited with 1. The other seven chains passed.
+
+The ECO revision on this base
+-----------------------------
+
+``make eco-dcn_top`` was run on the new top (the ECO partition was
+unchanged), and ``signoff run signoff/dcn_top_eco.toml --only
+slack,electrical,crossings,exceptions,frozen``. frozen, crossings (without
+the stale entry), slack (hold 14.7 ps) and exceptions pass. electrical
+fails::
+
+  fail slew/func/SS: 4 pins over; worst eco_repeater_616630/A 0.3962 ns (at most 0.32), eco_12/A 0.3913 ns (at most 0.32)
+
+All four pins are on one net, ``eco_net_6``. The ECO's new register
+``u_apb_regs.command_bits[1]`` (SDFHx1, placed at x = 236.0 um) drives from
+QN an ECO inverter at x = 198.4 um, an ECO repeater at x = 336.9 um and, as
+its chain successor, the base's ``load_slew10464`` at x = 201.9 um. In
+release 1.0 the same register sat in chain 1 and its net stayed within the
+limit. The ECO script leaves that net unbuffered. It was not mended here.
+
+Not run
+-------
+
+The rest of sign-off, flat timing (``own-timing-flat``) and the equivalence
+check were not run on this layout. The partitions were not rebuilt:
+``flow/scan_stitch.tcl`` is an input of every level's placement, and make
+was held off them with ``-o build/dcn_tile/place.stamp -o
+build/dcn_offset/place.stamp`` after the comparison above.

@@ -81,8 +81,8 @@ D of flops off the chains  33           35           36
 lockup latches             4            21           20
 =========================  ===========  ===========  ===================
 
-The func pass at global route stops at its buffer limit (RSZ-0508), and the
-shift pass, which has none, finished the D pins that were left under the
+The func pass at global route stops at its buffer limit, and the shift
+pass, which has none, finished the D pins that were left under the
 15 ps margin. That is why the stitch alone raised the shift pass. With the
 false path those pins stay where the func pass left them: the flow's hold at
 FF read 10.0 ps at global route (release 1.0: 15.0 ps) and 15.3 ps on the
@@ -108,20 +108,16 @@ with ``OWN_STAGE=final``, on the routed ones.
 The bench seen failing
 ----------------------
 
-A copy of the top's placed netlist with SE of
-``u_result_packer.g_entry[0].data[140]`` tied to ``1'b0``::
+A scratch build folder held a copy of the top's placed netlist with SE of
+``u_result_packer.g_entry[0].data[140]`` tied to ``1'b0``, the partitions'
+placed netlists and the top's chain record::
 
-  python3 scripts/scan_chains.py dcn_top --netlist bad/3_place.v \
-    --netlist build/dcn_tile/3_place.v --netlist build/dcn_offset/3_place.v \
-    --record build/dcn_top/scan_chains.txt --bench bad/scan_shift_tb.sv
-  poppy sim -nospecify --top scan_shift_tb bad/scan_shift_tb.sv bad/3_place.v \
-    build/dcn_tile/3_place.v build/dcn_offset/3_place.v \
-    build/own_checks/cells/{primitives,cells_R,cells_L,cells_SL}.v sim/macros/*.sv
+  make own-scan-dcn_top BUILD=/tmp/scan_bad_input
 
   FAIL scan chain 3 shift: 776 known bits before edge 1669, 191 of 381 bits wrong
-  ERROR: bad/scan_shift_tb.sv:13198: 1 scan chains failed
+  FAIL scan shift of dcn_top: 7 of 8 chains passed, simulator exit 1, see /tmp/scan_bad_input/own_checks/dcn_top/scan_shift.log
 
-The simulator exited with 1. The other seven chains passed.
+The other seven chains passed, and make stopped with an error.
 
 The ECO revision on this base
 -----------------------------

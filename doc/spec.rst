@@ -474,9 +474,12 @@ Scan flops replace the plain flops after the floorplan, and chains are
 stitched by location after global placement: four chains in each partition,
 and eight at the top that join the partitions' chains and the top level's own
 flops on the west edge, with a lockup latch wherever a chain leaves one clock
-tree for another. Reset synchronizers and the first stages of synchronizers
-are not on chains. ``scan_en`` is held low in functional mode and opens every
-clock gate in shift.
+tree for another. The top's pclk flops form one run at the head of chain 0,
+so that the chains cross between the clk and pclk trees only once. Reset
+synchronizers and the first stages of synchronizers are not on chains.
+``scan_en`` is held low in functional mode and opens every clock gate in
+shift, where a scan flop ignores D, so shift mode has no hold check to the
+scan flops' D pins.
 
 ECOs
 ====

@@ -81,6 +81,13 @@ D of flops off the chains  33           35           36
 lockup latches             4            21           20
 =========================  ===========  ===========  ===================
 
+On the final layouts, ``scripts/cell_census.py dcn_top`` (without
+``--timing``) counts the hold buffers on pin pairs between a clk and a pclk
+register: 368 in shift and 3 in func on scan inputs in release 1.0, none
+now; 153 on D pins in release 1.0 and 24 now, all 24 into the first stages of
+the command and status synchronizers, which are not scan flops. A buffer
+that serves several pin pairs counts in each.
+
 The func pass at global route stops at its buffer limit, and the shift
 pass, which has none, finished the D pins that were left under the
 15 ps margin. That is why the stitch alone raised the shift pass. With the

@@ -18,7 +18,7 @@ foreach mode $hold_repair_modes {
 }
 # The shift constraints' hold false path to the scan flops' D pins would
 # stay behind too, and hide func hold there from every later repair.
-unset_path_exceptions -hold -to [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH*"] -filter "lib_pin_name == D"]
+unset_path_exceptions -hold -from [all_registers] -to [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH*"] -filter "lib_pin_name == D"]
 unset ::env(SIGNOFF_MODE)
 read_sdc $::env(SDC)
 source $::env(FLOW_DIR)/derates.tcl

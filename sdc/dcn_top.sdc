@@ -132,10 +132,11 @@ if {$sdc_mode ne "shift"} {
 }
 
 # SHIFT
-# With scan_en high every scan flop takes SI and ignores D, so hold to the D
-# pins is not timed in shift. The scan shift simulation forces random values
-# onto every D pin through the shift and checks each chain's output against
-# the pattern shifted in.
+# With scan_en high every scan flop takes SI and ignores D, so hold from the
+# registers and partitions to the D pins is not timed in shift. The scan
+# shift simulation forces random values onto every D pin through the shift
+# and checks each chain's output against the pattern shifted in. Paths from
+# the input ports keep their hold check.
 if {$sdc_mode eq "shift"} {
-  set_false_path -hold -to [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH*"] -filter "lib_pin_name == D"]
+  set_false_path -hold -from [all_registers] -to [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH*"] -filter "lib_pin_name == D"]
 }

@@ -57,4 +57,4 @@ r18,dcn_offset,5d87633,6_final,21.7,0.0,15.2,0,0,1386.2,release run; SIGNOFF PAS
 r18,dcn_top,5d87633,6_final,0.0,0.0,4.9,0,0,2463.2,release run; SIGNOFF PASS (30 passed) with the release bars; flops +68.2 ps setup at SS; IR 0.90%
 r18,dcn_offset_eco,5d87633,6_final,17.3,0.0,15.1,0,0,1391.2,release run; SIGNOFF PASS (30 passed) with the release bars; 56 cells added and 0 moved
 r18,dcn_top_eco,5d87633,6_final,0.0,0.0,4.8,0,0,2466.4,release run; first pass failed record only (no committed row at 5d87633); repeated at 1724601 on the same build: SIGNOFF PASS (31 passed); 31 cells added and 0 moved; IR 0.89%
-scan-clock,dcn_top,0d31c22,6_final,0.0,0.0,14.6,0,0,2381.0,top alone on the release partitions; pclk scan flops in one run and no shift hold to scan D pins; sign-off slack/electrical/crossings/exceptions only; hold from sign-off, area from the flow (release 1.0 flow: 2575.8); 4916 hold buffers (release 1.0: 6275)
+scan-clock,dcn_top,b5cf048,6_final,0.0,0.0,14.9,0,0,2437.8,top alone on the release partitions; pclk scan flops in one run and no shift hold from registers to scan D pins; sign-off slack/electrical/crossings/exceptions/constrained/sdc only; hold from sign-off, area from the flow (release 1.0 flow: 2575.8); 5533 hold buffers (release 1.0: 6275); ECO top on this base fails electrical (slew 0.425 ns on eco_net_6)

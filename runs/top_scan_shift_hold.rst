@@ -21,10 +21,11 @@ Changes
   head of chain 0, and the other shares are balanced around it. A lockup
   latch takes the clock of the element that launches into it (``clk`` after
   a partition, as before, and ``pclk`` after the run).
-* ``sdc/dcn_top.sdc`` sets, in shift only, a hold false path to the D pins of
-  the 2,282 SDFH flops. ``flow/hold_modes.tcl`` takes it back after the shift
-  pass, so that later func repairs and the stage figures still see those
-  pins.
+* ``sdc/dcn_top.sdc`` sets, in shift only, a hold false path from every
+  register and partition (``all_registers``) to the D pins of the 2,282 SDFH
+  flops. Paths from the input ports keep their hold check.
+  ``flow/hold_modes.tcl`` takes the exception back after the shift pass, so
+  that later func repairs and the stage figures still see those pins.
 * The scan shift bench forces every scan flop's D pin (13,033 of 13,041 at
   all levels, the 8 whose net also carries a chain are left to their logic)
   and every functional input to random values each cycle, and checks each
@@ -51,35 +52,44 @@ Hold buffers
 ------------
 
 Counts from the stage logs (``Inserted N hold buffers``) and from the
-instances named ``hold*`` in each database.
+instances named ``hold*`` in each database. The columns are release 1.0, the
+new stitch alone (a), the stitch with the false path to every D pin (b), and
+the stitch with the false path from the registers only (c), which is the one
+committed.
 
-===================================  ===========  ===========  ===================
-stage                                release 1.0  stitch only  stitch and false
-                                                               path
-===================================  ===========  ===========  ===================
-placement                            3            3            3
-clock tree                           3            2            2
-in the tree-stage database           3            not counted  5
-global route, func passes            18 + 3,621   18 + 3,586   18 + 3,586
-global route, shift pass             1,491        1,760        305
-in the global-route database         5,133        5,371        3,916
-detailed route, func + shift         1,021 + 121  not run      971 + 29
-final layout                         6,275        not run      4,916
-===================================  ===========  ===========  ===================
+=============================  ===========  ===========  ===========  ===========
+stage                          release 1.0  (a)          (b)          (c)
+=============================  ===========  ===========  ===========  ===========
+placement                      3            3            3            3
+clock tree                     3            2            2            2
+in the tree-stage database     3            not counted  5            5
+global route, func passes      18 + 3,621   18 + 3,586   18 + 3,586   18 + 3,586
+global route, shift pass       1,491        1,760        305          1,065
+in the global-route database   5,133        5,371        3,916        4,676
+detailed route, func + shift   1,021 + 121  not run      971 + 29     812 + 45
+final layout                   6,275        not run      4,916        5,533
+=============================  ===========  ===========  ===========  ===========
 
 The shift pass at global route by the pins that its buffers end on:
 
-=========================  ===========  ===========  ===================
-sinks                      release 1.0  stitch only  stitch and false
-                                                     path
-=========================  ===========  ===========  ===================
-SI of clk flops            323          259          240
-SI of pclk flops           266          9            8
-D of clk flops             758          1,315        1
-D of pclk flops            72           72           0
-D of flops off the chains  33           35           36
-lockup latches             4            21           20
-=========================  ===========  ===========  ===================
+=========================  ===========  ===========  ===========  ===========
+sinks                      release 1.0  (a)          (b)          (c)
+=========================  ===========  ===========  ===========  ===========
+SI of clk flops            323          259          240          249
+SI of pclk flops           266          9            8            8
+D of clk flops             758          1,315        1            748
+D of pclk flops            72           72           0            0
+D of flops off the chains  33           35           36           36
+lockup latches             4            21           20           20
+=========================  ===========  ===========  ===========  ===========
+
+Variant (b) failed sign-off's constrained check, since it also cut hold from
+the stream input ports::
+
+  fail port_hold: 514 ports are timed against a clock for setup, with hold cut (give an asynchronous one a set_max_delay): feat_data[0], feat_data[100], feat_data[101], feat_data[102], feat_data[103] and 509 more
+
+In (c) the 748 buffers on D pins are on the stream inputs (``feat_data`` 558
+and ``wgt_data`` 194 on the final layout, by the census script).
 
 On the final layouts, ``scripts/cell_census.py dcn_top`` (without
 ``--timing``) counts the hold buffers on pin pairs between a clk and a pclk
@@ -89,25 +99,27 @@ the command and status synchronizers, which are not scan flops. A buffer
 that serves several pin pairs counts in each.
 
 The func pass at global route stops at its buffer limit, and the shift
-pass, which has none, finished the D pins that were left under the
-15 ps margin. That is why the stitch alone raised the shift pass. With the
-false path those pins stay where the func pass left them: the flow's hold at
-FF read 10.0 ps at global route (release 1.0: 15.0 ps) and 15.3 ps on the
-final layout (15.9 ps).
+pass, which has none, finishes the D pins that were left under the 15 ps
+margin. That is why the stitch alone raised the shift pass, and why (c)
+still buffers the stream inputs in shift. In (b) the register-to-D pins
+stayed where the func pass left them, and the flow's hold at FF read
+10.0 ps at global route. In (c) it reads 15.0 ps, as in release 1.0.
 
-Final layout of the top: 22,919 cells against 24,448, 2,381.0 um2 of cell
-area against 2,575.8, setup at SS met, DRC 0.
+Final layout of the top in (c): 23,536 cells against 24,448, 2,437.8 um2
+of cell area against 2,575.8, setup at SS met, hold at FF 15.3 ps in the
+flow (15.9 ps), DRC 0.
 
 Sign-off
 --------
 
-``signoff run signoff/dcn_top.toml --only slack,electrical,crossings,exceptions``
-passed all four. Hold slack is 14.6 ps at FF in func and shift
-(``u_weight_ingress.ww_macro[0]`` to ``u_feature_ingress.word[5]/SI``),
-against 4.9 ps in release 1.0. The exceptions check asks for the project's
-assertion on the new false path, which is the scan shift bench. The first
-run failed crossings on the stale entry (``other/u_apb_regs.apb_prdata:
-matches no crossing``), which was then removed.
+``signoff run signoff/dcn_top.toml --only
+slack,electrical,crossings,exceptions,constrained,sdc`` passed all six on
+(c), with a hold slack of 14.9 ps against 4.9 ps in release 1.0. The
+exceptions check asks for the project's assertion on the new false path,
+which is the scan shift bench. On (b) the first run failed crossings on the
+stale entry (``other/u_apb_regs.apb_prdata: matches no crossing``), which
+was then removed, and constrained failed as above. clocks passed on (b) and
+was not repeated on (c).
 
 ``make own-scan-dcn_top`` passes all eight chains on the placed netlists and,
 with ``OWN_STAGE=final``, on the routed ones.
@@ -131,18 +143,19 @@ The ECO revision on this base
 
 ``make eco-dcn_top`` was run on the new top (the ECO partition was
 unchanged), and ``signoff run signoff/dcn_top_eco.toml --only
-slack,electrical,crossings,exceptions,frozen``. frozen, crossings (without
-the stale entry), slack (hold 14.7 ps) and exceptions pass. electrical
-fails::
+slack,electrical,crossings,exceptions,frozen,constrained`` on (c). frozen,
+crossings (without the stale entry), slack (hold 14.9 ps), exceptions and
+constrained pass. electrical fails::
 
-  fail slew/func/SS: 4 pins over; worst eco_repeater_616630/A 0.3962 ns (at most 0.32), eco_12/A 0.3913 ns (at most 0.32)
+  fail slew/func/SS: 4 pins over; worst eco_repeater_617288/A 0.4247 ns (at most 0.32), eco_12/A 0.418 ns (at most 0.32)
 
 All four pins are on one net, ``eco_net_6``. The ECO's new register
-``u_apb_regs.command_bits[1]`` (SDFHx1, placed at x = 236.0 um) drives from
-QN an ECO inverter at x = 198.4 um, an ECO repeater at x = 336.9 um and, as
-its chain successor, the base's ``load_slew10464`` at x = 201.9 um. In
-release 1.0 the same register sat in chain 1 and its net stayed within the
-limit. The ECO script leaves that net unbuffered. It was not mended here.
+``u_apb_regs.command_bits[1]`` (SDFHx1) drives from QN an ECO inverter at
+x = 198.4 um, an ECO repeater at x = 336.9 um and, as its chain successor,
+the base's ``load_slew10464`` at x = 201.9 um. In release 1.0 the same
+register sat in chain 1 and the ECO revision passed electrical. The ECO
+script leaves that net unbuffered. It was not mended here. On (b) the same
+net read 0.3962 ns.
 
 Not run
 -------

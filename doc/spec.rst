@@ -478,8 +478,8 @@ tree for another. The top's pclk flops form one run at the head of chain 0,
 so that the chains cross between the clk and pclk trees only once. Reset
 synchronizers and the first stages of synchronizers are not on chains.
 ``scan_en`` is held low in functional mode and opens every clock gate in
-shift, where a scan flop ignores D, so shift mode has no hold check to the
-scan flops' D pins.
+shift, where a scan flop ignores D, so shift mode has no hold check from
+registers to the scan flops' D pins. Paths from the input ports keep theirs.
 
 ECOs
 ====

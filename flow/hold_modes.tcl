@@ -14,5 +14,8 @@ foreach mode $hold_repair_modes {
   read_constraints fast
   repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options {*}$layout_hold_options
 }
+# The shift constraints' hold false path to the scan flops' D pins would
+# stay behind too, and hide func hold there from every later repair.
+unset_path_exceptions -hold -from [all_registers] -to [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH*"] -filter "lib_pin_name == D"]
 unset ::env(SIGNOFF_MODE)
 read_constraints fast

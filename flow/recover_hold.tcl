@@ -33,6 +33,7 @@ foreach mode [expr {[info exists hold_repair_modes] ? $hold_repair_modes : {}}] 
   }
   unset ::env(SIGNOFF_MODE)
   unset_path_exceptions -from [all_clocks] -to [all_clocks]
+  unset_path_exceptions -hold -from [all_registers] -to [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH*"] -filter "lib_pin_name == D"]
   read_constraints fast
 }
 

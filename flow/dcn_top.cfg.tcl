@@ -76,6 +76,8 @@ set clock_port clk
 # top's scan flops along the bands, its repeaters took 704 ps to u_tile3.
 set partition_masters {dcn_tile dcn_offset}
 set partition_branches {scan_en BUFx12f_ASAP7_75t_L}
+# Design repair sees the scan_en tree with the port free (flow/repair_design.tcl)
+set repair_free_ports {scan_en}
 set place_density 0.50
 # The stream inputs' hold buffers are sized at the fast corner, where the
 # routed top kept 95 ps of hold in hand while the slow corner held 9 ps of
@@ -104,9 +106,10 @@ set balance_after_route 1
 set balance_most_cells 16
 set spine_y 90.3
 set spine_step 90.0
-# The specification's 10 ps over the uncertainty. The flow reads hold as
-# sign-off does (reference register per corner, extraction in OpenROAD).
-set hold_margin 10
+# The specification's 10 ps over the uncertainty, and 1 ps more: with the
+# same extraction and reference register, sign-off's timer read the ends
+# that the flow left at 10.0 ps at 9.8 ps.
+set hold_margin 11
 set hold_repair_options {-max_buffer_percent 100}
 set hold_repair_modes {shift}
 # Repaired on the tree stage's wire estimate, about half of the top's hold

@@ -28,6 +28,7 @@ if {[info exists balance_after_route]} {
   source $::env(FLOW_DIR)/balance_routed.tcl
 }
 source $::env(FLOW_DIR)/recover_hold.tcl
+source $::env(FLOW_DIR)/repair_design.tcl
 repair_timing -setup -setup_margin $setup_margin
 read_constraints fast
 repair_timing -hold -hold_margin $hold_margin {*}$layout_hold_options

@@ -54,7 +54,7 @@ foreach bterm [$block getBTerms] {
 if {[info exists keep_port_buffers]} {
   set_opt_config -keep_port_buffers 1
 }
-repair_design
+source $::env(FLOW_DIR)/repair_design.tcl
 repair_timing -setup -setup_margin $setup_margin
 read_constraints fast
 repair_timing -hold -hold_margin $hold_margin {*}$layout_hold_options

@@ -710,6 +710,19 @@ if {[llength $unplaced] > 0} {
   error "cells with no placed neighbour: [llength $unplaced]"
 }
 
+# Placed one at a time against base pins alone, the cells of a loop among
+# new cells can stand far apart: on the 1.1 base the saturation flag's own
+# next-state loop spanned the strip and missed setup by 342 ps. Every new
+# cell then moves to the mean of all its pins, new cells' too, a few times.
+for {set round 0} {$round < 8} {incr round} {
+  foreach cell $added_cells {
+    lassign [placed_neighbours $cell] xs ys
+    if {[llength $xs] > 0} {
+      $cell setLocation [expr {int([tcl::mathop::+ {*}$xs] / [llength $xs])}] [expr {int([tcl::mathop::+ {*}$ys] / [llength $ys])}]
+    }
+  }
+}
+
 # Only the new cells move in legalization. A mean place can lie over a
 # partition, and legalization then moves the cell to the nearest free row.
 proc legalize_new_cells {} {
@@ -1069,7 +1082,8 @@ set_thread_count $route_threads
 detailed_route -output_drc $::env(BUILD)/5_route_drc.rpt -droute_end_iter 64 -verbose 1
 
 # TIMING ON EXTRACTED WIRES
-# Repair only where the ECO left a violation, and route what it changed.
+# Repair only where the ECO left a setup violation or hold under the margin,
+# and route what it changed.
 write_def $::env(BUILD)/5_route_first.def
 extract_routes $::env(BUILD)/5_route_first.def $::env(BUILD)/5_route.spef
 read_constraints fast
@@ -1081,7 +1095,7 @@ puts [format "after the ECO route: setup %.1f ps, hold %.1f ps" [expr {$setup_sl
 # Setup and hold are each repaired only on a violation, so that repair
 # works on the ECO's own paths. The base cells that it leaves as they were
 # stay where they are.
-if {$setup_slack < 0 || $hold_slack < 0} {
+if {$setup_slack < 0 || $hold_slack * 1e12 < $hold_margin} {
   foreach inst [$block getInsts] {
     set master_before([$inst getName]) [[$inst getMaster] getName]
   }
@@ -1090,7 +1104,7 @@ if {$setup_slack < 0 || $hold_slack < 0} {
     repair_timing -setup -setup_margin $setup_margin
   }
   read_constraints fast
-  if {[sta::worst_slack_cmd min] < 0} {
+  if {[sta::worst_slack_cmd min] * 1e12 < $hold_margin} {
     repair_timing -hold -hold_margin $hold_margin {*}$layout_hold_options
   }
   read_constraints slow

@@ -135,7 +135,7 @@ $(LAYOUT_BUILD)/$(1)/4_cts.odb: $(LAYOUT_BUILD)/$(1)/cts.stamp
 	  || (tail -5 $(LAYOUT_BUILD)/$(1)/4_cts.log; exit 1)
 
 $(LAYOUT_BUILD)/$(1)/grt.stamp: $(LAYOUT_BUILD)/$(1)/4_cts.odb $(layout_common) $(LAYOUT_FLOW)/$(1).cfg.tcl \
-    $(LAYOUT_FLOW)/global_route.tcl $(LAYOUT_FLOW)/figures.tcl $(LAYOUT_SDC_DIR)/$(1).sdc \
+    $(LAYOUT_FLOW)/global_route.tcl $(LAYOUT_FLOW)/repair_design.tcl $(LAYOUT_FLOW)/figures.tcl $(LAYOUT_SDC_DIR)/$(1).sdc \
     $(if $(filter dcn_top,$(1)),$(LAYOUT_FLOW)/hold_modes.tcl) FORCE
 	$$(layout_stamp)
 
@@ -147,7 +147,7 @@ $(LAYOUT_BUILD)/$(1)/5_1_grt.odb: $(LAYOUT_BUILD)/$(1)/grt.stamp
 	cat $(LAYOUT_BUILD)/$(1)/5_1_grt_figures.txt
 
 $(LAYOUT_BUILD)/$(1)/route.stamp: $(LAYOUT_BUILD)/$(1)/5_1_grt.odb $(layout_common) $(LAYOUT_FLOW)/$(1).cfg.tcl \
-    $(LAYOUT_FLOW)/detail_route.tcl $(LAYOUT_FLOW)/recover_hold.tcl \
+    $(LAYOUT_FLOW)/detail_route.tcl $(LAYOUT_FLOW)/recover_hold.tcl $(LAYOUT_FLOW)/repair_design.tcl \
     $(if $(filter dcn_top,$(1)),$(LAYOUT_FLOW)/hold_modes.tcl $(LAYOUT_FLOW)/balance_routed.tcl $(LAYOUT_FLOW)/clock_latency.tcl \
       $(addsuffix _insertion.txt,$(layout_view_files))) FORCE
 	$$(layout_stamp)

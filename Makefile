@@ -127,6 +127,8 @@ include scripts/own_checks.mk
 # its final DEF.
 SIGNOFF_JOBS ?= 8
 SIGNOFF_RELEASE ?=
+# SIGNOFF_RECORD=1 renews runs/signoff.csv from these runs, for a commit of its own
+SIGNOFF_RECORD ?=
 SIGNOFF_CONFIGS := dcn_tile dcn_offset dcn_top dcn_offset_eco dcn_top_eco
 # The chip's M8 supply straps, east-west, as the integration notes state
 M8_PITCH_UM := 40
@@ -143,7 +145,7 @@ signoff-eco-layout: signoff-layout
 signoff: signoff-eco-layout
 	@failed=0; \
 	for config in $(SIGNOFF_CONFIGS); do \
-	  signoff run signoff/$$config.toml -j $(SIGNOFF_JOBS) $(if $(SIGNOFF_RELEASE),--release) \
+	  signoff run signoff/$$config.toml -j $(SIGNOFF_JOBS) $(if $(SIGNOFF_RELEASE),--release) $(if $(SIGNOFF_RECORD),--record) \
 	    || { failed=$$((failed + 1)); echo "FAIL sign-off of $$config"; }; \
 	done; \
 	$(MAKE) --no-print-directory own-checks OWN_STAGE=final || { failed=$$((failed + 1)); echo "FAIL own checks"; }; \

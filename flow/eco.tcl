@@ -967,7 +967,7 @@ proc scan_successor {net} {
         return [list $hop $iterm]
       }
       set inst [$iterm getInst]
-      if {[is_buffer [cell_function [[$inst getMaster] getName]]] || [cell_function [[$inst getMaster] getName]] eq "INV"} {
+      if {[is_buffer [cell_function [[$inst getMaster] getName]]] || [cell_function [[$inst getMaster] getName]] in {INV CKINVDC}} {
         foreach output [$inst getITerms] {
           if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
             lappend queue [$output getNet] $hop

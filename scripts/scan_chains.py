@@ -75,7 +75,7 @@ class Level:
                     found.append((cell, name, pin, inverted))
                 elif re.match(r"(BUF|HB)", cell) and pin == "A":
                     pending.append((self.outputs[(name, "Y")], inverted))
-                elif re.match(r"INV", cell) and pin == "A":
+                elif re.match(r"(CK)?INV", cell) and pin == "A":
                     pending.append((self.outputs[(name, "Y")], inverted ^ 1))
         return found
 

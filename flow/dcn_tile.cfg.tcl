@@ -65,9 +65,9 @@ set clock_port_driver BUFx12f_ASAP7_75t_L
 # The tile's input ports carry a zero minimum delay, so their hold buffers
 # cost setup at SS on the same paths: at 15 ps the worst input missed setup by
 # 0.3 ps at sign-off with 16.4 ps of hold left. 10 ps still covers the 4 to
-# 6 ps that flat timing reads worse inside a block. 1 ps more covers sign-off's
-# timer, which read the ends that the flow left at 10.1 ps at 9.6 ps.
-set hold_margin 11
+# 6 ps that flat timing reads worse inside a block. At 11 ps the worst setup
+# in sign-off fell from +26.9 to +20.6 ps.
+set hold_margin 10
 set port_buffer BUFx2_ASAP7_75t_R
 
 # ROUTING

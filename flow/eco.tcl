@@ -805,6 +805,13 @@ foreach name [lsort [dict keys $eco_nets]] {
       break
     }
     set from [pin_centre $driver]
+    # The ECO's own gates and flops are weaker than the repeaters that the
+    # span was set for: on the 1.1 top two of their nets reached 0.38 ns of
+    # slew at SS. Behind anything but a repeater the reach is a third of it.
+    set reach $span
+    if {[[$driver_inst getMaster] getName] ne $repeater_cell} {
+      set reach [expr {$span / 3}]
+    }
     # The far loads on the side of the farthest one, which the repeater
     # takes over
     set candidates {}
@@ -818,7 +825,7 @@ foreach name [lsort [dict keys $eco_nets]] {
         continue
       }
       set to [pin_centre $load]
-      if {[distance $from $to] > $span} {
+      if {[distance $from $to] > $reach} {
         lappend candidates $load $to
         if {[distance $from $to] > $longest} {
           set longest [distance $from $to]
@@ -843,7 +850,7 @@ foreach name [lsort [dict keys $eco_nets]] {
       }
     }
     set target [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
-    set share [expr {min(1.0, double($span) / max(1, [distance $from $target]))}]
+    set share [expr {min(1.0, double($reach) / max(1, [distance $from $target]))}]
     set x [expr {([lindex $from 0] + $share * ([lindex $target 0] - [lindex $from 0])) / [$block getDbUnitsPerMicron]}]
     set y [expr {([lindex $from 1] + $share * ([lindex $target 1] - [lindex $from 1])) / [$block getDbUnitsPerMicron]}]
     set pins {}
@@ -1035,17 +1042,19 @@ foreach cell $new_flops {
   set previous [nearest $cell $same_leaf]
   set link [[$previous findITerm QN] getNet]
   set output [[$cell findITerm QN] getNet]
-  set hop [lindex [scan_successor $link] 0]
+  lassign [scan_successor $link] hop target
   if {$hop eq ""} {
     error "[$previous getName] has no scan successor"
   }
-  if {[$hop getTypeName] eq "dbBTerm"} {
-    $hop disconnect
-    $hop connect $output
-  } else {
-    $hop disconnect
-    $hop connect $output
+  # The link is cut at the next scan input itself, since a buffer or
+  # inverter on the way may also drive functional loads: cut ahead of one,
+  # the 1.1 top fed the tiles' ww_addr[7] from the new flag. A scan output
+  # port keeps the buffer in front of it.
+  if {[$target getTypeName] ne "dbBTerm"} {
+    set hop $target
   }
+  $hop disconnect
+  $hop connect $output
   [$cell findITerm SI] connect $link
   set enable [[$previous findITerm SE] getNet]
   [$cell findITerm SE] connect $enable

@@ -137,7 +137,7 @@ start = "build/dcn_top/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 except = [
   "saturation_flag$_SDFFE_PP0P_", "u_apb_regs.command_bits[1]$_DFFE_PP_",
-  "_09253_", "u_status_sync.snapshot[3]$_DFF_P__4866",
+  "_09253_", "u_status_sync.snapshot[3]$_DFF_P__*",
 ]
 reason = "the saturation flag and the clear bit of the command word are new sinks on existing leaf nets of the two trees, which are otherwise unchanged, and the AO32 gate and the tie cell drove only the old D inputs of u_weight_ingress.section[0] and u_status_sync.snapshot[3], so the ECO stage removed them as dead gates when it rewired those inputs"
 

@@ -65,31 +65,25 @@ Clocks and resets
   and only after a new start) and at a parameter-set boundary (parameters),
   and software loads a parameter set before the next start.
 
-The clock distribution was measured flat on the routed levels of run r15
-(``make own-clock-flat``, functional mode). The chip's ``clk`` tree sees
-about 610 ps of insertion delay behind the port at SS and 384 ps at FF, and
-``pclk`` about 674 ps and 389 ps.
+The clock distribution was measured flat on the routed levels of run r19
+(``make own-clock-flat``, both modes alike). The chip's ``clk`` tree sees
+about 662 ps of insertion delay behind the port at SS and 419 ps at FF.
 
 ============================  ===============  ===============
 clk, mean insertion delay     SS (ps)          FF (ps)
 ============================  ===============  ===============
-top level's registers         601.8            376.1
-``u_tile0``, ``u_tile3``      601.5, 600.1     387.7, 387.3
-``u_tile1``, ``u_tile2``      616.7, 617.1     384.8, 386.3
-``u_offset``                  620.7            381.3
-spread of the means           20.6             11.6
-skew over the strip           56.4             35.8
+top level's registers         665.7            420.9
+``u_tile0``, ``u_tile3``      659.5, 660.8     420.0, 421.2
+``u_tile1``, ``u_tile2``      662.0, 663.1     416.7, 416.8
+``u_offset``                  662.5            416.9
+spread of the means           6.3              4.4
+skew over the strip           54.9             29.6
 ============================  ===============  ===============
 
-The spread of the means misses the specification's 10 ps at both corners.
-The branches were balanced on the placement's wire estimates. The near tiles
-and the offset partition carry 9 and 13 delay cells on their branches, the
-far tiles 4 behind three repeaters, and cells and long wires scale apart
-between the corners and between estimated and routed wires. Flat timing
-of the same layout still meets hold in func, by +30.5 ps at SS and +11.4 ps
-at FF. In shift the timing analysis sees no rising edge behind the clock
-gates, so that mode was measured only at the 2,541 ungated sinks, whose
-means lie within 2 ps of those above (spread 22.6 ps at SS, 11.4 ps at FF).
+The spread of the means meets the specification's 10 ps at both corners in
+both modes. The branches' and the register tree's delay cells are planned
+again on the routed wires by count and threshold voltage (specification,
+section Clock tree).
 
 Power
 =====
@@ -154,12 +148,13 @@ level             base revision                               ECO revision
 ``dcn_offset``    ``build/dcn_offset/``                       ``build/eco/dcn_offset/``: out-of-frame
                                                               corners weigh zero (ECO 1); ``spare_out[0]``
                                                               carries the registered saturation pulse
-                                                              (ECO 2). 56 cells added, none moved.
+                                                              (ECO 2). 78 cells added (21 of them
+                                                              repeaters), none moved (run r19).
 ``dcn_top``       ``build/dcn_top/``                          ``build/eco/dcn_top/``: ``STATUS[4]`` reads
                                                               the saturation flag, ``COMMAND[1]`` clears
                                                               it (interface, section Saturation flag).
-                                                              31 cells added (10 of them repeaters),
-                                                              none moved.
+                                                              42 cells added (22 of them repeaters),
+                                                              none moved (run r19).
 ================  ==========================================  ==========================================
 
 Ports and pins: none change. The offset partition's LEF is the base's; its
@@ -168,15 +163,14 @@ base ties low. At the top, ``STATUS`` bit 4 and ``COMMAND`` bit 1 take their
 meaning; no other register or field changes. Two flops are added at the top
 (the flag and the clear bit of the command word) and two in the offset
 partition (the pulse and its port flop); each joins an existing clock leaf
-and an existing scan chain: the partition's chains 2 and 3 grow by one
-flop each, and the top's chain 1 (its two flops) and chain 4 (which holds
-the partition's chains 2 and 3) by two each (``scan_chains.txt`` of each ECO
-level).
+and an existing scan chain next to the nearest flop on the same leaf. In
+r19 the partition's chains 2 and 3 grow by one flop each, and the top's
+chains 0 and 3 by one each, besides the top chains that hold the partition's
+chains 2 and 3 (``scan_chains.txt`` of each ECO level gives the lengths).
 
 Power feed: the same in both revisions. The ECO adds no supply metal, and
-the ECO top draws 332.3 mW at sign-off's workload, as the base does
-(332.3 mW); its static drop is 0.89% with the M8 rows every 40 um (run
-r17).
+the ECO top draws 330.8 mW at sign-off's workload, the base 330.7 mW
+(run r19).
 
 The ports, pins, outline, memories, power grid and clock tree are those of
 the base revision in both. Sign-off's ``frozen`` check compares each ECO
@@ -190,8 +184,7 @@ grid. ``make own-grid-eco`` compares the VDD and VSS special wires and vias,
 their via definitions and the supply pins of each ECO level with its base
 DEF instead.
 
-What stays open is the same in both revisions: the clock balance between the
-levels (section Clocks and resets) and the hold at the top's stream input
-flops, +4.9 ps at FF in the base and +4.8 ps in the ECO revision against the
-+10 ps that the closure aimed at (sign-off's bound is 0 ps after the 8 ps
-hold uncertainty).
+What stays open is the same in both revisions (release note 1.1): the
+release run with the release bars, the thinner setup of the top's stream
+inputs (+12.8 ps at SS, +29.0 ps in 1.0), and six write-data inputs of the
+tile's weight memories at +9.6 to +9.9 ps of hold at FF.

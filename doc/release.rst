@@ -43,7 +43,17 @@ their views and their ECO stages, and ran the sign-off command with its
 release bars on the five configurations. The ECO top failed only the
 ``record`` check there, since that commit's ``runs/signoff.csv`` had no row
 for it yet; run again on the same build at commit 1724601, it passed. Every
-configuration has thus ended SIGNOFF PASS on the r18 layouts:
+configuration has thus ended SIGNOFF PASS on the r18 layouts.
+
+The requirements call the design signed off when one such run gives SIGNOFF
+PASS at every level and the project's own scripts pass. In 1.0 the own check
+of the clock balance between the levels (``own-clock-flat``) fails, so
+``make signoff SIGNOFF_RELEASE=1`` ends with a failure on the 1.0 layouts
+even once every configuration passes. Release 1.0 is therefore signed off by the
+sign-off command at every level of both revisions, with that own check
+failing; release 1.1 (``doc/release-1.1.rst``) closes it.
+
+The configurations:
 
 ======================  ===============  =========================================
 configuration           revision         layout

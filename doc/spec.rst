@@ -170,20 +170,21 @@ fill and decap cells out.
 ==============  =======  ===========  =======  ============  =========
 level           planned  synthesized  placed   without taps  instances
 ==============  =======  ===========  =======  ============  =========
-``dcn_tile``    22,000   15,239       19,624   17,700        4
-``dcn_offset``  19,000   7,797        10,611   9,362         1
-``dcn_top``     11,000   5,877        24,832   20,968        1
-engine          118,000  74,630       113,939  101,130
+``dcn_tile``    22,000   15,239       18,812   16,888        4
+``dcn_offset``  19,000   7,797        10,228   8,979         1
+``dcn_top``     11,000   5,877        16,267   12,403        1
+engine          118,000  74,630       101,743  88,934
 ==============  =======  ===========  =======  ============  =========
 
-The engine places about 114,000 cells, near the plan's 118,000, although
-it synthesizes to about 75,000. Layout adds hold buffers (15,070), tap and
-end-cap cells (12,809), repeaters (11,024) and clock cells (748). The
-partitions place within their planned counts. The top places more than
-twice its planned count, because the stream inputs take 4,188 hold buffers
-under their zero minimum input delay and the band wires take 7,855
-repeaters. The census of every level and the cells that could still go are
-in the run record "r15: what the top's 24,832 cells are". The sign-off limits
+The engine places about 102,000 cells in release 1.1, under the plan's
+118,000, from about 75,000 synthesized. Layout adds tap and end-cap cells
+(12,809), hold buffers (7,757), repeaters (6,150) and clock cells (799).
+The partitions place within their planned counts. The top places about
+one and a half times its planned count, mostly hold buffers on the stream
+inputs under their zero minimum input delay (3,293 in all) and repeaters on
+the band wires (2,905). Release 1.0 placed 113,448 cells (run r18); the run record
+"r19: repair cells recovered, hold read as sign-off reads it, clock
+balance" gives the census of both releases by kind. The sign-off limits
 hold each level's synthesized cells to at most 1.5 times its locked cell
 figure.
 
@@ -365,7 +366,11 @@ A path between partitions runs from a flop next to one partition's pin,
 through the top level's wires, to a flop next to the other partition's pin.
 Each partition keeps 25% of the period on its side, so every partition port
 sees 75% of the period outside (682 ps in func, 7,500 ps in shift). Budgets
-count from the mean clock arrival at the level's registers.
+count from the mean clock arrival at the level's registers. Sign-off takes
+the register nearest that mean with one corner loaded a run. The flow,
+which loads SS and FF together, takes it from the slow corner's mean for
+setup and from the fast corner's for hold, so that both read the same
+reference at each corner.
 
 The minimum delay follows from what the other side guarantees. In the fast
 timing views of run r15 the earliest output change of a tile comes 112.5 ps
@@ -443,8 +448,19 @@ because the port budgets count from that arrival. A neighbour whose
 registers are clocked earlier than that mean takes the difference from the
 hold slack of every crossing, and hold repair leaves at least 10 ps over the
 8 ps uncertainty (10 ps in the tiles and the top, 15 ps in the offset
-partition). The branches are balanced to 6 ps at SS when the
-tree is built, which leaves 4 ps for the fast corner and the routed wires.
+partition).
+
+Wire delay is the same at SS and FF, while a cell's delay is 1.6 to 2.0
+times larger at SS, so a branch that is mostly wire and one that is mostly
+delay cells cannot both match the register tree at both corners. We take
+each partition's insertion delay from its own routed layout, as the mean
+clock arrival of its registers at SS and at FF with its clock port driven as
+the top's branch drives it. The branches are balanced at both corners when
+the tree is built. On the extracted routes of the top, the delay cells of
+every branch and of the register tree are then planned again by count and
+threshold voltage (SLVT, LVT and RVT ``BUFx2``, SS over FF delay 1.74, 1.84
+and 1.98), until the level means lie within 6 ps at both corners, and the
+changed nets are routed again with the routed-stage repair.
 The skew inside a level is timed by that level's sign-off and has no bound
 here, and neither has ``pclk``, whose registers are all in the top level.
 

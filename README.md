@@ -12,70 +12,62 @@ distribution. 35 SRAM macros in all.
 
 ![The routed strip: tiles 0 and 1, the offset partition, tiles 2 and 3 (mirrored)](runs/dcn_top_route.png)
 
-The picture is the routed top level of the base revision, run r18
+The picture is the routed top level of the base revision, run r19
 (861.5 x 94.0 um); `runs/dcn_top_eco_route.png` is the ECO revision's.
 
-## Status: release 1.0
+## Status: release 1.1
 
-Both revisions are **signed off**: every level of each ends SIGNOFF PASS on a
-full run of the sign-off command with its release bars (`--release`), in run
-r18, which is `make signoff SIGNOFF_RELEASE=1` on a clean checkout of commit
-5d87633 with an empty build folder. Its ECO top failed only the `record`
-check there, since that commit's `runs/signoff.csv` had no row for it yet,
-and passed when run again on the same build at commit 1724601
-(`runs/r18_release.rst`). The base revision is the frozen design;
-the ECO revision carries both functional ECOs (out-of-frame corner weights,
-and the saturation flag at `STATUS[4]`, cleared by `COMMAND[1]`), laid onto
-the base databases by a scripted stage. The release note is
-`doc/release.rst`, the run record `runs/r18_release.rst`, the excerpts
-`runs/signoff_*.txt` and the timing and IR table of both revisions
-`runs/r18_tables.rst`.
+Release 1.1 rebuilds both revisions of release 1.0 (commit 3679cae, still
+buildable from that commit) from the same frozen RTL with a changed layout
+flow: the repair cells that the final timing does not need are recovered,
+the flow reads hold as sign-off reads it, and the clock is balanced between
+the levels at both corners (`doc/release-1.1.rst`, run record
+`runs/r19_repair_cells.rst`).
 
-RTL freeze is declared at commit 53d5db6, with the outlines of the
-specification (section RTL freeze): `dcn_tile` 179.82 x 77.76 um,
-`dcn_offset` 77.976 x 77.76 um and `dcn_top` 861.462 x 93.96 um.
+Run r19 built every level of both revisions from commit 87f6579 (partitions) and e603912 (the ECO stage; the base layouts are the same at both) in a clean
+clone with an empty build folder and ran the sign-off command on the five
+configurations with `--record`: `dcn_tile`, `dcn_offset`, `dcn_top` and `dcn_offset_eco` SIGNOFF PASS; `dcn_top_eco` passed 27 checks and failed `power`, `ir` and `levels`, which ran while the ECO offset partition's run was still going, and passed those three when run again alone. Its figures are in
+`runs/signoff.csv` and the excerpts in `runs/signoff_*.txt`. The own checks of r19: scan shift of every level, the four-state check, SLVT shares, floorplan, flat timing and the clock balance pass; the drop sums and the ECO revision's flat timing were not run.
 
-Every figure below is from run r18 (commit 5d87633) unless the source names
-another run.
+**Not yet done for 1.1:** the release run, `make signoff SIGNOFF_RELEASE=1`
+on a clean checkout with an empty build folder, with the release bars and
+against these recorded figures. The sign-off command refuses `--record`
+together with `--release`, so the release bars need a second run of its own
+on a commit that holds this record. Until it has passed, release 1.1 is
+recorded but not signed off; release 1.0 remains the signed-off release,
+with the qualification in `doc/release.rst` (its own clock-balance check
+fails).
+
+Every figure below is from run r19 unless the source names another run.
 
 | target | requirement | base revision | ECO revision | source |
 |---|---|---|---|---|
-| throughput | at most 28,000 x 2 / L cycles per output tile (14,000 at L = 4) | 13,288 cycles at L = 4 | 13,288 cycles | sign-off bench figure `bench_tile_cycles`, every level |
-| offset read to sample | at most 9 cycles | 9 cycles on every sample in every tile (RTL assertions) | 9 cycles, with ECO 1 | `bench_sample_latency`, every level |
-| core clock at SS, hold at FF | 909 ps, 30 ps setup and 8 ps hold uncertainty, 5% OCV, 10% on memories | tile +21.9 ps setup, +12.7 ps hold; offset +21.7, +15.2 ps; top: flops +68.2 ps setup, lockup latches 0.0 ps (they borrow), hold +15.6 ps at registers and +4.9 ps at the stream input flops | tile as base; offset +17.3, +15.1 ps; top: flops +63.9 ps, latches 0.0 ps, hold +15.6 ps at registers and +4.8 ps at the stream input flops | sign-off `slack`; `scripts/port_slack.py` |
-| both modes | func and shift at SS, TT and FF | met at every level (`runs/r18_tables.rst`) | met at every level | sign-off `slack` |
-| flat timing | both modes at SS and FF | met; hold +12.6 ps at FF in func, +12.9 ps in shift; setup 0.0 ps at latch ends | met; hold +11.2 ps at FF in func, +12.9 ps in shift | `make own-timing-flat`, `make own-timing-flat-eco` |
-| utilization | tile 46%, offset partition 50% | outlines sized at 46% and 50% of the synthesized cell and memory area (13,983 and 6,063 um2, locked goals); placed with tree, repair and taps: 49.3% and 55.0% | tile 49.3%, offset 55.1% | sign-off `placement` and `goals` |
-| outline | strip about 1:10, channels at most 12 um | 861.5 x 94.0 um (1:9.2), channels 10.26 um | unchanged (frozen) | `flow/check_floorplan.py`, sign-off `frozen` |
-| SLVT share | at most 28% of cells per level | routed: tile 6.3%, offset 6.4%, top 14.6% | routed: offset 6.4%, top 14.6% | `scripts/vt_share.py` on each `6_final.v` of r17 (the r18 layouts) |
-| static IR drop | 3% per rail (1% per partition, 2% top) | tile 0.61%, offset 0.71%, top 0.90% with the chip's M8 rows every 40 um; sum 1.61% | offset 0.71%, top 0.89%; sum 1.61% | sign-off `ir`; `make own-ir`, `make own-ir-eco` |
-| layers | partitions M1-M6, top M1-M7 | held by the flow and by sign-off's routing check | held | sign-off `routing` |
-| cells | about 118,000 placed (estimate) | 4 x 17,689 + 9,299 in the partitions, 20,584 in the top (without taps), 100,639 in all | 4 x 17,689 + 9,347 + 20,613, 100,716 in all | sign-off `placement` |
-| ECO limits | at most 150 cells added and 300 moved per partition and ECO | | offset: 56 added for both ECOs together, 0 moved; top: 31 added for ECO 2 (10 of them repeaters), 0 moved | sign-off `frozen` and `goals` |
+| throughput | at most 14,000 cycles per output tile at L = 4 | 13,288 cycles | 13,288 cycles | sign-off bench `bench_tile_cycles` |
+| offset read to sample | at most 9 cycles | 9 cycles | 9 cycles | `bench_sample_latency` |
+| setup at SS | 909 ps, 30 ps uncertainty, 5% OCV, 10% on memories | tile +26.9 ps, offset +23.9 ps, top flops +89.0 ps (1.0: +68.2), stream inputs +12.8 ps (1.0: +29.0), lockup latches 0.0 ps (they borrow) | tile as base, offset +20.8 ps, top flops +87.2 ps, stream inputs +13.2 ps | sign-off `slack`, `scripts/port_slack.py` |
+| hold at FF | 8 ps uncertainty; the flow aims at 10 ps more (15 ps in the offset partition) | tile registers +10.0 ps (memory inputs +9.6 ps), offset +15.0 ps, top +11.0 ps at registers, +11.4 ps at the stream inputs (1.0: +15.6 and +4.9) | offset +15.0 ps, top +11.0 ps at registers, +11.4 ps at the stream inputs | sign-off `slack` |
+| clock balance | level means within 10 ps at SS and FF | 6.3 ps at SS, 4.4 ps at FF, in func and shift (1.0: 24.4 and 14.6) | not measured; the ECO stage adds two sinks to existing leaves | `make own-clock-flat` |
+| static IR drop | 3% per rail (1% per partition, 2% top) | tile 0.61%, offset 0.71%, top 1.45% (1.0: 0.90%) | offset 0.71%, top 1.46% | sign-off `ir`, `make own-ir` |
+| power at the workload | no level above release 1.0 | tile 76.5 mW (1.0: 76.6), offset 19.6 mW (19.7), top 330.7 mW (332.3) | offset 19.7 mW, top 330.8 mW | sign-off `power` |
+| cells without taps | top at most 16,000, tile 17,000, offset 9,000 | tile 16,888, offset 8,979, top 12,403; 88,934 in all (1.0: 100,639) | offset 9,049, top 12,443 | sign-off `placement`, `scripts/cell_census.py` |
+| ECO limits | at most 150 cells added and 300 moved per partition | | offset 78 added, 0 moved; top 42 added, 0 moved | sign-off `frozen` and `goals` |
+| layers, SLVT, outline | as in release 1.0 | held | held | sign-off `routing`, `make own-vt-LEVEL`, `make own-floorplan-LEVEL` |
 
-Closed: the specification, interface and review documents, the reference
-model, the RTL, the testbench, synthesis and equivalence of every level, the
-layouts of every level of both revisions with passing sign-off runs (release
-bars included), the hand-off views of both revisions by make
-(`make handoff-LEVEL`, `make eco-handoff-LEVEL`), the top's drop as sign-off
-measures it, the partitions' port budgets, the census of the top's cells
-(`runs/top_cells.rst`), both ECO patches with their bench, model and layout
-stage.
+Closed in 1.1: the clock balance between the levels, hold that the flow and
+sign-off agree on, the census's spare hold buffers, the shift-mode hold on
+scan D pins, the chains across the two trees, the router's design repair
+over the partitions, own flat timing of the gated registers in shift, and
+the frozen tables of the ECO levels (placement held by sign-off, the supply
+grid by `make own-grid-eco`).
 
-Open, in both revisions (`signoff/pending`, `doc/release.rst`):
+Open:
 
-- the levels' mean clock arrivals lie 24.4 ps apart at SS and 14.6 ps at FF
-  against the specification's 10 ps (`make own-clock-flat`, in
-  `signoff/pending`); flat timing passes;
-- hold at the top's stream input flops reads +4.9 ps (ECO +4.8 ps) at FF in
-  sign-off, under the +10 ps that the closure aimed at, while the flow reads
-  +15.9 ps: the two analyses take different reference pins for the mean
-  arrival and extract the capture clock's nets differently (`doc/release.rst`);
-- half of the top's hold buffers and the design-repair repeaters over the
-  partitions that `runs/top_cells.rst` counts as removable;
-- the ECO bench's forced-pulse case (a clear in the cycle of a saturation)
-  runs outside sign-off (`make own-eco-clear`), since sign-off's bench may
-  not reach inside the design.
+- the release run, `make signoff SIGNOFF_RELEASE=1` on a clean checkout (above);
+- the top's static drop rose from 0.90% to 1.45% (within its 2% share), and the drop sums were not run for r19;
+- the top's stream input setup fell from +29.0 to +12.8 ps at SS;
+- six write-data inputs of the tile's weight memories hold +9.6 to +9.9 ps at FF (every register end +10.0 ps or more);
+- one of the flow's 20 worst top hold ends reads 7.5 ps below sign-off's (`scripts/hold_agreement.py`), cause not traced;
+- the ECO bench's forced-pulse case still runs outside sign-off (`make own-eco-clear`), and the requantization table read across the strip needs an RTL change.
 
 ## Layout of the repository
 

@@ -121,7 +121,7 @@ include scripts/own_checks.mk
 # the routed base levels, then the sign-off command on each level of each
 # revision into build/signoff/NAME (partitions first, since a top's levels
 # check reads their reports there), the own checks on the base, and the
-# drop sum, flat timing and supply grid of the ECO revision. Every run goes
+# drop sum, flat timing, clock balance and supply grid of the ECO revision. Every run goes
 # on after a failure, and the count of failures decides. SIGNOFF_RELEASE=1
 # runs each level with the release bars. The feed points of the top follow
 # its final DEF.
@@ -152,6 +152,7 @@ signoff: signoff-eco-layout
 	$(MAKE) --no-print-directory own-ir-eco || { failed=$$((failed + 1)); echo "FAIL own-ir-eco"; }; \
 	$(MAKE) --no-print-directory own-timing-flat-eco || { failed=$$((failed + 1)); echo "FAIL own-timing-flat-eco"; }; \
 	$(MAKE) --no-print-directory own-grid-eco || { failed=$$((failed + 1)); echo "FAIL own-grid-eco"; }; \
+	$(MAKE) --no-print-directory own-clock-flat-eco || { failed=$$((failed + 1)); echo "FAIL own-clock-flat-eco"; }; \
 	$(MAKE) --no-print-directory signoff-tables || { failed=$$((failed + 1)); echo "FAIL signoff-tables"; }; \
 	echo "sign-off: $(words $(SIGNOFF_CONFIGS)) runs and the own checks, $$failed failed"; \
 	test $$failed -eq 0

@@ -115,6 +115,13 @@ own-clock-flat:
 	cat $(OWN_CLOCK_DIR)/distribution.txt; \
 	exit $$status
 
+# The same on the ECO revision's routed levels: the base tile, the ECO offset
+# partition and the ECO top
+.PHONY: own-clock-flat-eco
+own-clock-flat-eco:
+	@$(MAKE) --no-print-directory own-clock-flat OWN_STAGE=final OWN_CLOCK_DIR=$(OWN_DIR)/eco/clock \
+	  OWN_RUN_dcn_offset=dcn_offset_eco OWN_RUN_dcn_top=dcn_top_eco
+
 # The same check on a copy of the top's netlist in which one partition's
 # branch drives its clock pin through extra delay buffers. It must fail with
 # that copy as the latest level in every mode and corner.

@@ -40,7 +40,7 @@ r12,dcn_offset,28c9e45,6_final,14.4,0.0,15.9,0,0,3133.3,reduction beat from all 
 r12,dcn_tile,26e94ec,6_final,-0.3,-0.6,16.4,0,0,6596.3,scan flops' supplies joined at the swap; sign-off FAIL on slack: bc_tap[2] to e4_tap[2] behind four hold buffers
 r13,dcn_tile,cd33c85,6_final,2.6,0.0,12.5,0,0,6596.3,hold margin 10 ps; sign-off SIGNOFF PASS
 r14a,dcn_top,74b9d33,6_final,-32.9,-2289.0,met,0,0,2631.9,shift hold pass takes back the flow's hold false paths first; full sign-off: setup func SS -32.9 ps on 155 stream input ends behind hold buffers; ir 16.6% on the M8 feed model
-r14b,dcn_top,c8c0f08,6_final,0.0,0.0,-100.1,0,0,2501.8,scan_en held low in the flow; full sign-off SIGNOFF OPEN (27 passed): setup met in every mode and corner; hold shift SS -100.1 ps on 6 scan_in ends; ir 16.8%; drc, lvs, levels pass
+r14b,dcn_top,c8c0f08,6_final,0.0,0.0,-100.1,0,0,2501.8,"scan_en held low in the flow; full sign-off SIGNOFF OPEN (27 passed): setup met in every mode and corner; hold shift SS -100.1 ps on 6 scan_in ends; ir 16.8%; drc, lvs, levels pass"
 r15,dcn_top,1fd1ed6,6_final,0.0,0.0,11.4,0,0,2466.1,shift pass takes back every flow exception; reset synchronizers off the chains; setup margin 25 ps; M8 rows every 20 um; full sign-off SIGNOFF OPEN (28 passed): only ir open as a tool row (3.96% on point loads; own-ir-top 0.43%); flat timing met
 r16a,dcn_tile,444fd4a,6_final,21.9,0.0,12.7,0,0,2630.4,15 ps minimum port delays; M6 supply pins in 5.4 um pieces; full sign-off SIGNOFF PASS; input ports +27.7 ps setup at SS; IR 0.61%
 r16a,dcn_offset,444fd4a,6_final,21.7,0.0,15.2,0,0,1386.2,15 ps minimum port delays; M6 supply pins in 5.4 um pieces; full sign-off SIGNOFF PASS; IR 0.71%
@@ -57,4 +57,14 @@ r18,dcn_offset,5d87633,6_final,21.7,0.0,15.2,0,0,1386.2,release run; SIGNOFF PAS
 r18,dcn_top,5d87633,6_final,0.0,0.0,4.9,0,0,2463.2,release run; SIGNOFF PASS (30 passed) with the release bars; flops +68.2 ps setup at SS; IR 0.90%
 r18,dcn_offset_eco,5d87633,6_final,17.3,0.0,15.1,0,0,1391.2,release run; SIGNOFF PASS (30 passed) with the release bars; 56 cells added and 0 moved
 r18,dcn_top_eco,5d87633,6_final,0.0,0.0,4.8,0,0,2466.4,release run; first pass failed record only (no committed row at 5d87633); repeated at 1724601 on the same build: SIGNOFF PASS (31 passed); 31 cells added and 0 moved; IR 0.89%
-scan-clock,dcn_top,b5cf048,6_final,0.0,0.0,14.9,0,0,2437.8,top alone on the release partitions; pclk scan flops in one run and no shift hold from registers to scan D pins; sign-off slack/electrical/crossings/exceptions/constrained/sdc only; hold from sign-off, area from the flow (release 1.0 flow: 2575.8); 5533 hold buffers (release 1.0: 6275); ECO top on this base fails electrical (slew 0.425 ns on eco_net_6)
+scan-clock,dcn_top,b5cf048,6_final,0.0,0.0,14.9,0,0,2437.8,"top alone on the release partitions; pclk scan flops in one run and no shift hold from registers to scan D pins; sign-off slack/electrical/crossings/exceptions/constrained/sdc only; hold from sign-off, area from the flow (release 1.0 flow: 2575.8); 5533 hold buffers (release 1.0: 6275); ECO top on this base fails electrical (slew 0.425 ns on eco_net_6)"
+r19,dcn_tile,e603912,6_final,26.9,0.0,9.6,0,0,2563.9,--record run; SIGNOFF PASS (28 passed)
+r19,dcn_offset,e603912,6_final,23.9,0.0,15.0,0,0,1361.3,--record run; SIGNOFF PASS (28 passed)
+r19,dcn_top,e603912,6_final,0.0,0.0,11.0,0,0,1729.9,--record run; SIGNOFF PASS (29 passed); flops +89.0 ps setup at SS; IR 1.45%
+r19,dcn_offset_eco,e603912,6_final,20.8,0.0,15.0,0,0,1368.6,--record run; SIGNOFF PASS (29 passed); 78 cells added and 0 moved
+r19,dcn_top_eco,e603912,6_final,0.0,0.0,11.0,0,0,1734.2,--record run; 27 passed; power/ir/levels errored (partition run still going) and passed with --only; 42 cells added and 0 moved; IR 1.46%
+r20,dcn_tile,73fc3c5,6_final,26.9,0.0,9.6,0,0,2563.9,release run 1.1; SIGNOFF PASS (29 passed) with the release bars
+r20,dcn_offset,73fc3c5,6_final,23.9,0.0,15.0,0,0,1361.3,release run 1.1; SIGNOFF PASS (29 passed) with the release bars
+r20,dcn_top,73fc3c5,6_final,0.0,0.0,11.0,0,0,1729.9,release run 1.1; SIGNOFF PASS (30 passed) with the release bars; flops +89.0 ps setup at SS; IR 1.45%
+r20,dcn_offset_eco,73fc3c5,6_final,20.8,0.0,15.0,0,0,1368.6,release run 1.1; SIGNOFF PASS (30 passed) with the release bars; 78 cells added and 0 moved
+r20,dcn_top_eco,73fc3c5,6_final,0.0,0.0,11.0,0,0,1734.2,release run 1.1; SIGNOFF PASS (31 passed) with the release bars; 42 cells added and 0 moved; IR 1.46%

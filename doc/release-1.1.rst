@@ -56,45 +56,76 @@ first top runs of r19 they had not, and these three checks ended in an
 error; the record says which run gave each figure.
 
 The release bars (``--release``) were not applied in r19: the sign-off
-command refuses ``--record`` and ``--release`` together, so the release run,
-``make signoff SIGNOFF_RELEASE=1`` on a clean checkout of a commit that holds
-this record, is still to be made. Release 1.1 is recorded, not yet signed
-off.
+command refuses ``--record`` and ``--release`` together. Run r20 applied
+them: ``make -j3 signoff LAYOUT_THREADS=4 SIGNOFF_RELEASE=1`` on a clean
+clone of commit 73fc3c5, which holds the r19 record, with an empty build
+folder (``runs/r20_release.rst``):
 
-Figures of both revisions (run r19; release 1.0 in brackets, run r18):
+======================  ========  ===================================================
+configuration           revision  result in r20, with the release bars
+======================  ========  ===================================================
+``dcn_tile``            both      SIGNOFF PASS, 29 checks
+``dcn_offset``          base      SIGNOFF PASS, 29 checks
+``dcn_top``             base      SIGNOFF PASS, 30 checks
+``dcn_offset_eco``      ECO       SIGNOFF PASS, 30 checks
+``dcn_top_eco``         ECO       SIGNOFF PASS, 31 checks
+own checks              both      14 of 14 targets of the base revision; the ECO
+                                  revision's drop sum, flat timing and supply grid
+======================  ========  ===================================================
 
-===================================  ===============================  ===============================
-figure                               base                             ECO
-===================================  ===============================  ===============================
-setup at SS, top registers           +89.0 ps (+68.2)                 +87.2 ps, stream inputs +13.2 ps
-setup at SS, top stream inputs       +12.8 ps (+29.0)                 +13.2 ps
-setup at SS, lockup latches          0.0 ps, they borrow (0.0)        0.0 ps
-setup at SS, tile / offset           +26.9 / +23.9 ps (+21.9 / +21.7) +26.9 / +20.8 ps (+17.3)
-hold at FF, top registers            +11.0 ps (+15.6)                 +11.0 ps at registers, +11.4 ps at the stream inputs
-hold at FF, top stream inputs        +11.4 ps (+4.9)                  +11.4 ps
-hold at FF, tile / offset            +10.0 / +15.0 ps (+12.7 / +15.2)  +10.0 / +15.0 ps
-                                     at registers; tile memory
-                                     inputs +9.6 ps
-clock balance, level means apart     6.3 ps at SS, 4.4 ps at FF, in func and shift (1.0: 24.4 and 14.6) (24.4 / 14.6)           not measured
-static drop, top / worst partition   1.45% (1.0: 0.90%) / 0.71% (0.90% / 0.71%)  1.46% / 0.71%
-power at the workload, tile /        76.5 / 19.6 / 330.7 mW mW     offset 19.7 mW, top 330.8 mW
-offset / top                         (76.6 / 19.7 / 332.3)
-cells without taps, tile / offset /  16,888 / 8,979 / 12,403          offset 9,049, top 12,443
-top                                  (17,689 / 9,299 / 20,584)
-cells added / moved by the ECOs      none                             offset 78 / 0, top 42 / 0
-throughput                           13,288 cycles per tile at L = 4  13,288 cycles
-offset read to sample                9 cycles                         9 cycles
-===================================  ===============================  ===============================
+The run ended with exit 0. Every sign-off figure of r20 equals r19's, so
+the figures below are the release's. The ECO revision's clock balance,
+a check added after 73fc3c5 (``make own-clock-flat-eco``), was run on the
+r20 build: pass, level means 7.4 ps apart at SS and 5.0 ps at FF, in func and shift, against 10 ps (u_tile0 to the top at SS, u_tile1 to the top at FF).
+
+Release 1.1 is signed off: one run of ``make signoff SIGNOFF_RELEASE=1``
+gave SIGNOFF PASS at every level of both revisions, and the project's own
+checks passed.
+
+Figures of both revisions (runs r19 and r20, equal; release 1.0 in brackets,
+run r18):
+
+===================================  ==================================  ===============================
+figure                               base                                ECO
+===================================  ==================================  ===============================
+setup at SS, top registers           +89.0 ps (+68.2)                    +87.2 ps
+setup at SS, top stream inputs       +12.8 ps (+29.0)                    +13.2 ps
+setup at SS, lockup latches          0.0 ps, they borrow (0.0)           0.0 ps
+setup at SS, tile / offset           +26.9 / +23.9 ps (+21.9 / +21.7)    +26.9 / +20.8 ps (offset +17.3)
+hold at FF, top registers            +11.0 ps (+15.6)                    +11.0 ps
+hold at FF, top stream inputs        +11.4 ps (+4.9)                     +11.4 ps
+hold at FF, tile / offset registers  +10.0 / +15.0 ps (+12.7 / +15.2)    +10.0 / +15.0 ps
+hold at FF, tile memory inputs       +9.6 ps                             +9.6 ps
+clock balance, level means apart     6.3 ps SS, 4.4 ps FF (24.4 / 14.6)  7.4 ps SS, 5.0 ps FF
+static drop, top / worst partition   1.45% / 0.71% (0.90% / 0.71%)       1.46% / 0.71%
+power at the workload, tile          76.5 mW (76.6)                      76.5 mW
+power at the workload, offset        19.6 mW (19.7)                      19.7 mW
+power at the workload, top           330.7 mW (332.3)                    330.8 mW
+cells without taps, tile             16,888 (17,689)                     16,888
+cells without taps, offset           8,979 (9,299)                       9,049
+cells without taps, top              12,403 (20,584)                     12,443
+cells added / moved by the ECOs      none                                offset 78 / 0, top 42 / 0
+throughput                           13,288 cycles per tile at L = 4     13,288 cycles
+offset read to sample                9 cycles                            9 cycles
+===================================  ==================================  ===============================
 
 The flow's hold at FF on the top's 20 worst hold ends agrees with sign-off's
 within 0.1 ps on 19 of them (``scripts/hold_agreement.py``). On the
 twentieth, ``u_feature_ingress.windows_left[1]``, the flow reads +11.8 ps and
-sign-off +19.3 ps; the cause was not traced.
+sign-off +19.3 ps. The cause is traced in ``runs/r19_hold_trace.rst``: on
+the path's last gate, whose inputs A2 and A3 share one net, the
+place-and-route tool's timer times the two inputs as switching together
+(7.6 ps faster), and sign-off's timer times them one by one. The flow keeps
+the more pessimistic reading.
 
 Open items
 ==========
 
-* The release run with the release bars (section Sign-off).
+* The one traced difference between the flow's hold and sign-off's (above).
+* The top's static drop rose from 0.90% to 1.45% (within the top's 2%
+  share; 2.16% with the offset partition's, against 3%). The rise lies over
+  the offset partition's north and south edges, where the top's own cells
+  draw no more than in 1.0; its cause was not traced further.
 * The top's stream input setup at SS fell from +29.0 to +12.8 ps, on the
   path from ``feat_valid`` to ``u_feature_ingress.feat_ready``; the
   specification's target holds, but the margin is thinner than in 1.0.
@@ -105,8 +136,9 @@ Open items
   first predictions miss (r19: 28.3 ps apart at SS before, 3.7 ps after the
   fourth plan by the flow's model). A layout whose fourth plan still missed
   would keep that spread; ``make own-clock-flat`` judges it.
-* Power was measured for the whole release only, not for each class of
-  change.
+* Power was measured per level and for each kind of cell in both releases
+  (``runs/r20_release.rst``: at the top, hold buffers 1.64 to 1.09 mW,
+  design-repair repeaters 0.98 to 0.10 mW), not for each change alone.
 * The requantization table read across the strip (``pw_data`` from
   ``ww_data``) keeps its repeaters; moving it needs an RTL change.
 * As in 1.0: the ECO bench's forced-pulse case runs outside sign-off

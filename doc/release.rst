@@ -72,20 +72,20 @@ level of each revision in ``runs/r18_tables.rst`` and the run record in
 
 Figures of both revisions (run r18):
 
-===================================  ==============================  ==============================
-figure                               base                            ECO
-===================================  ==============================  ==============================
-setup at SS, top flops               +68.2 ps                        +63.9 ps
-setup at SS, lockup latches          0.0 ps (they borrow)            0.0 ps
-setup at SS, tile / offset           +21.9 / +21.7 ps                +21.9 / +17.3 ps
-hold at FF, top registers            +15.6 ps                        +15.6 ps
-hold at FF, top stream inputs        +4.9 ps                         +4.8 ps
-hold at FF, tile / offset            +12.7 / +15.2 ps                +12.7 / +15.1 ps
-static drop, top / worst partition   0.90% / 0.71%                   0.89% / 0.71%
-cells added / moved by the ECOs      none                            offset 56 / 0, top 31 / 0
+===================================  ===============================  ==============================
+figure                               base                             ECO
+===================================  ===============================  ==============================
+setup at SS, top flops               +68.2 ps                         +63.9 ps
+setup at SS, lockup latches          0.0 ps (they borrow)             0.0 ps
+setup at SS, tile / offset           +21.9 / +21.7 ps                 +21.9 / +17.3 ps
+hold at FF, top registers            +15.6 ps                         +15.6 ps
+hold at FF, top stream inputs        +4.9 ps                          +4.8 ps
+hold at FF, tile / offset            +12.7 / +15.2 ps                 +12.7 / +15.1 ps
+static drop, top / worst partition   0.90% / 0.71%                    0.89% / 0.71%
+cells added / moved by the ECOs      none                             offset 56 / 0, top 31 / 0
 throughput                           13,288 cycles per tile at L = 4  13,288 cycles
-offset read to sample                9 cycles                        9 cycles
-===================================  ==============================  ==============================
+offset read to sample                9 cycles                         9 cycles
+===================================  ===============================  ==============================
 
 Open items
 ==========

@@ -1,5 +1,5 @@
 r15: the top's scan_in hold, its stream inputs and its supply feed
-=================================================================
+==================================================================
 
 Shift hold
 ----------

@@ -1,5 +1,5 @@
 r18: release 1.0, both revisions from a clean checkout
-=====================================================
+======================================================
 
 Run r18 is ``make -j3 signoff LAYOUT_THREADS=4 SIGNOFF_RELEASE=1`` in a clean
 clone of commit 5d87633, with ``build/`` a link to an empty folder and the

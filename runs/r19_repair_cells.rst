@@ -1,5 +1,5 @@
 r19: repair cells recovered, hold read as sign-off reads it, clock balance
-=========================================================================
+==========================================================================
 
 Run r19 rebuilt every level of both revisions from the committed files at
 commit 87f6579, in a clean clone with an empty build folder (``make -j3

@@ -1,5 +1,5 @@
 Top scan chains by clock, and no shift hold at scan D pins
-=========================================================
+==========================================================
 
 The census of release 1.0 (``runs/top_cells.rst``) put about a fifth of the
 top's hold buffers on shift paths. Two causes were taken on here, on the top

@@ -24,21 +24,20 @@ the flow reads hold as sign-off reads it, and the clock is balanced between
 the levels at both corners (`doc/release-1.1.rst`, run record
 `runs/r19_repair_cells.rst`).
 
-Run r19 built every level of both revisions from commit 87f6579 (partitions) and e603912 (the ECO stage; the base layouts are the same at both) in a clean
-clone with an empty build folder and ran the sign-off command on the five
-configurations with `--record`: `dcn_tile`, `dcn_offset`, `dcn_top` and `dcn_offset_eco` SIGNOFF PASS; `dcn_top_eco` passed 27 checks and failed `power`, `ir` and `levels`, which ran while the ECO offset partition's run was still going, and passed those three when run again alone. Its figures are in
-`runs/signoff.csv` and the excerpts in `runs/signoff_*.txt`. The own checks of r19: scan shift of every level, the four-state check, SLVT shares, floorplan, flat timing and the clock balance pass; the drop sums and the ECO revision's flat timing were not run.
+Release 1.1 is signed off. Run r20 is `make -j3 signoff LAYOUT_THREADS=4
+SIGNOFF_RELEASE=1` on a clean clone of commit 73fc3c5 with an empty build folder: SIGNOFF PASS with
+the release bars on all five configurations (`dcn_tile`, `dcn_offset`,
+`dcn_top`, `dcn_offset_eco`, `dcn_top_eco`), the own checks 14 of 14, the
+ECO revision's drop sum, flat timing and supply grid, and exit 0
+(`runs/r20_release.rst`, excerpts in `runs/signoff_*.txt`, tables in
+`runs/r20_tables.rst`). Every sign-off figure of r20 equals the one that run
+r19 recorded in `runs/signoff.csv` (r19: the same layouts, run with
+`--record`, which the sign-off command refuses together with `--release`).
+The commits after 73fc3c5 change documents, checks, CI and one explicit
+setting of a tool default; the layouts built from 8ede588 are line for line
+those of r20.
 
-**Not yet done for 1.1:** the release run, `make signoff SIGNOFF_RELEASE=1`
-on a clean checkout with an empty build folder, with the release bars and
-against these recorded figures. The sign-off command refuses `--record`
-together with `--release`, so the release bars need a second run of its own
-on a commit that holds this record. Until it has passed, release 1.1 is
-recorded but not signed off; release 1.0 remains the signed-off release,
-with the qualification in `doc/release.rst` (its own clock-balance check
-fails).
-
-Every figure below is from run r19 unless the source names another run.
+Every figure below is from runs r19 and r20 (equal), unless the source names another run.
 
 | target | requirement | base revision | ECO revision | source |
 |---|---|---|---|---|
@@ -46,28 +45,41 @@ Every figure below is from run r19 unless the source names another run.
 | offset read to sample | at most 9 cycles | 9 cycles | 9 cycles | `bench_sample_latency` |
 | setup at SS | 909 ps, 30 ps uncertainty, 5% OCV, 10% on memories | tile +26.9 ps, offset +23.9 ps, top flops +89.0 ps (1.0: +68.2), stream inputs +12.8 ps (1.0: +29.0), lockup latches 0.0 ps (they borrow) | tile as base, offset +20.8 ps, top flops +87.2 ps, stream inputs +13.2 ps | sign-off `slack`, `scripts/port_slack.py` |
 | hold at FF | 8 ps uncertainty; the flow aims at 10 ps more (15 ps in the offset partition) | tile registers +10.0 ps (memory inputs +9.6 ps), offset +15.0 ps, top +11.0 ps at registers, +11.4 ps at the stream inputs (1.0: +15.6 and +4.9) | offset +15.0 ps, top +11.0 ps at registers, +11.4 ps at the stream inputs | sign-off `slack` |
-| clock balance | level means within 10 ps at SS and FF | 6.3 ps at SS, 4.4 ps at FF, in func and shift (1.0: 24.4 and 14.6) | not measured; the ECO stage adds two sinks to existing leaves | `make own-clock-flat` |
-| static IR drop | 3% per rail (1% per partition, 2% top) | tile 0.61%, offset 0.71%, top 1.45% (1.0: 0.90%) | offset 0.71%, top 1.46% | sign-off `ir`, `make own-ir` |
+| clock balance | level means within 10 ps at SS and FF | 6.3 ps at SS, 4.4 ps at FF, in func and shift (1.0: 24.4 and 14.6) | 7.4 ps at SS, 5.0 ps at FF (r20 build) | `make own-clock-flat`, `make own-clock-flat-eco` |
+| static IR drop | 3% per rail (1% per partition, 2% top) | tile 0.61%, offset 0.71%, top 1.45% (1.0: 0.90%); sum 2.16% | offset 0.71%, top 1.46%; sum 2.17% | sign-off `ir`, `make own-ir`, `make own-ir-eco` |
 | power at the workload | no level above release 1.0 | tile 76.5 mW (1.0: 76.6), offset 19.6 mW (19.7), top 330.7 mW (332.3) | offset 19.7 mW, top 330.8 mW | sign-off `power` |
 | cells without taps | top at most 16,000, tile 17,000, offset 9,000 | tile 16,888, offset 8,979, top 12,403; 88,934 in all (1.0: 100,639) | offset 9,049, top 12,443 | sign-off `placement`, `scripts/cell_census.py` |
 | ECO limits | at most 150 cells added and 300 moved per partition | | offset 78 added, 0 moved; top 42 added, 0 moved | sign-off `frozen` and `goals` |
 | layers, SLVT, outline | as in release 1.0 | held | held | sign-off `routing`, `make own-vt-LEVEL`, `make own-floorplan-LEVEL` |
 
-Closed in 1.1: the clock balance between the levels, hold that the flow and
-sign-off agree on, the census's spare hold buffers, the shift-mode hold on
-scan D pins, the chains across the two trees, the router's design repair
-over the partitions, own flat timing of the gated registers in shift, and
-the frozen tables of the ECO levels (placement held by sign-off, the supply
-grid by `make own-grid-eco`).
+Closed in 1.1: the release run with the release bars (r20), the clock
+balance between the levels in both revisions, the census's spare hold
+buffers, the shift-mode hold on scan D pins, the chains across the two
+trees, the router's design repair over the partitions, own flat timing of
+the gated registers in shift, the frozen tables of the ECO levels
+(placement held by sign-off, the supply grid by `make own-grid-eco`), and
+hold that the flow and sign-off agree on, with one traced difference (below).
 
-Open:
+Open, each with its figure and what is known of its cause:
 
-- the release run, `make signoff SIGNOFF_RELEASE=1` on a clean checkout (above);
-- the top's static drop rose from 0.90% to 1.45% (within its 2% share), and the drop sums were not run for r19;
+- one of the flow's 20 worst top hold ends reads 7.5 ps below sign-off's
+  (`scripts/hold_agreement.py`: +11.8 against +19.3 ps at
+  `u_feature_ingress.windows_left[1]`). Traced in `runs/r19_hold_trace.rst`:
+  the place-and-route tool times a gate's inputs that share one net as
+  switching together, and sign-off's timer times them one by one. The flow
+  keeps its own, more pessimistic reading;
+- the top's static drop rose from 0.90% to 1.45% (within its 2% share; sum
+  with the offset partition 2.16% of 3%). The rise lies over the offset
+  partition's north and south edges, where the top's own cells draw no
+  more than in 1.0; its cause was not traced further;
 - the top's stream input setup fell from +29.0 to +12.8 ps at SS;
-- six write-data inputs of the tile's weight memories hold +9.6 to +9.9 ps at FF (every register end +10.0 ps or more);
-- one of the flow's 20 worst top hold ends reads 7.5 ps below sign-off's (`scripts/hold_agreement.py`), cause not traced;
-- the ECO bench's forced-pulse case still runs outside sign-off (`make own-eco-clear`), and the requantization table read across the strip needs an RTL change.
+- six write-data inputs of the tile's weight memories hold +9.6 to +9.9 ps
+  at FF (every register end +10.0 ps or more);
+- power was measured for each kind of cell in both releases
+  (`runs/r20_release.rst`), not for each change alone;
+- the ECO bench's forced-pulse case still runs outside sign-off
+  (`make own-eco-clear`), and the requantization table read across the
+  strip needs an RTL change.
 
 ## Layout of the repository
 
@@ -96,6 +108,7 @@ whose verdict is the project's sign-off.
 
     make ci                      # the test command: what CI runs
     make signoff                 # both revisions to GDS and views, the sign-off command on each level, the own checks
+    make signoff SIGNOFF_RELEASE=1   # the same with the release bars, as run r20
     make eco                     # the ECO revision on the routed base databases
     make synth LEVEL=dcn_tile    # one stage of one level
 

@@ -37,16 +37,15 @@ and its buffer that cancels. The last gate is ``_09273_``
 (``AO32x1_ASAP7_75t_R``), whose inputs A2 and A3 are tied to one net
 (``_05708_``):
 
-========================  ===================  ===================
-arc A2 fall to Y fall     flow's timer         OpenSTA 3.1.0
-========================  ===================  ===================
-table delay, worst when   17.9 ps              17.0 ps (min over
-                                               the arcs)
-inputs switching together -7.6 ps              not modelled
-delay on the path         9.8 ps               17.0 ps
-output slew               7.0 ps               8.6 ps
-library hold time at D    1.4 ps               1.1 ps
-========================  ===================  ===================
+===============================  =============  =============
+arc A2 fall to Y fall            flow's timer   OpenSTA 3.1.0
+===============================  =============  =============
+table delay of the arc           17.9 ps        17.0 ps
+joint inputs switching together  about -7.6 ps  not modelled
+delay on the path                9.8 ps         17.0 ps
+output slew                      7.0 ps         8.6 ps
+library hold time at D           1.4 ps         1.1 ps
+===============================  =============  =============
 
 The place-and-route tool times a gate's inputs that carry one signal as
 switching together, which speeds the gate's early edge; OpenSTA times each

@@ -1,5 +1,6 @@
 source $::env(FLOW_DIR)/load.tcl
 source $::env(FLOW_DIR)/figures.tcl
+source $::env(FLOW_DIR)/eco_common.tcl
 set block [ord::get_db_block]
 set db [ord::get_db]
 
@@ -12,33 +13,12 @@ foreach inst [$block getInsts] {
   }
 }
 
-# CELL CLASSES
-# Registers, latches and clock gates end a cone.
-proc cell_function {master} {
-  if {[regexp {^(.*?)x[0-9p]+f?_ASAP7_75t_(R|L|SL)$} $master -> function]} {
-    return $function
-  }
-  return $master
-}
-proc is_sequential {master} {
-  return [regexp {^(DFF|SDF|ASYNC|DHL|DLL|ICG)} $master]
-}
-proc is_buffer {function} {
-  return [regexp {^(BUF|HB[1-4])$} $function]
-}
-proc is_physical {master} {
-  return [regexp {^(TAPCELL|FILLER|DECAP)} $master]
-}
-
 # DESIGN GRAPHS
 # Two graphs of one form: the routed database (base) and the new synthesized
 # netlist (new). For a design D, D_driver(net) is {inst pin}, {port name} or
 # {const value}; D_master(inst) the cell; D_inputs(inst) its input pins and
 # nets; D_outputs(inst) its output pins and nets; D_registers the sequential
 # instances.
-proc unescape {name} {
-  return [string map {\\ ""} $name]
-}
 
 proc load_database_graph {block} {
   global base_driver base_master base_inputs base_outputs base_registers base_net
@@ -54,7 +34,7 @@ proc load_database_graph {block} {
   }
   foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
-    if {[is_physical $master]} {
+    if {[is_physical $master] || [is_spare $inst]} {
       continue
     }
     set name [unescape [$inst getName]]
@@ -622,7 +602,7 @@ while {[llength $pending] > 0} {
   }
   foreach driver $drivers {
     set master [[$driver getMaster] getName]
-    if {[is_sequential $master] || [[$driver getMaster] isBlock]} {
+    if {[is_sequential $master] || [[$driver getMaster] isBlock] || [is_spare $driver]} {
       continue
     }
     set busy 0
@@ -658,10 +638,6 @@ puts "added cells: [llength $added_cells], removed cells: [llength $removed_cell
 # PLACEMENT
 # Each new cell goes to the mean of the placed pins that it connects, the
 # cells that reach none of them in a later round.
-proc pin_centre {term} {
-  set box [$term getBBox]
-  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
 proc placed_neighbours {cell} {
   set xs {}
   set ys {}
@@ -723,26 +699,6 @@ for {set round 0} {$round < 8} {incr round} {
   }
 }
 
-# Only the new cells move in legalization. A mean place can lie over a
-# partition, and legalization then moves the cell to the nearest free row.
-proc legalize_new_cells {} {
-  global block added_cells
-  set new [dict create]
-  foreach cell $added_cells {
-    dict set new [$cell getName] 1
-  }
-  set locked {}
-  foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $new [$inst getName]]} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
-  detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-}
 legalize_new_cells
 
 # REPEATERS
@@ -880,27 +836,9 @@ check_placement
 # CLOCK
 # A new register takes the clock net of the nearest base register on the
 # same clock, so it joins that leaf buffer.
-proc centre {inst} {
-  set box [$inst getBBox]
-  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
-proc nearest {cell candidates} {
-  lassign [centre $cell] x y
-  set best ""
-  set best_distance inf
-  foreach other $candidates {
-    lassign [centre $other] ox oy
-    set distance [expr {abs($ox - $x) + abs($oy - $y)}]
-    if {$distance < $best_distance} {
-      set best $other
-      set best_distance $distance
-    }
-  }
-  return $best
-}
 set scan_flops {}
 foreach inst [$block getInsts] {
-  if {[regexp {^SDF[HL]x} [[$inst getMaster] getName]] && $inst ni $added_cells} {
+  if {[regexp {^SDF[HL]x} [[$inst getMaster] getName]] && $inst ni $added_cells && ![is_spare $inst]} {
     lappend scan_flops $inst
   }
 }
@@ -927,102 +865,8 @@ foreach register $added_registers {
 }
 
 # SCAN
-# The chains are traced from their scan inputs; a partition's chain counts
-# with the length in that partition's record. Each new flop follows the
-# nearest flop on its own clock net in that flop's chain.
-proc segment_lengths {master_name stage} {
-  set folder [file dirname $::env(BASE)]/$master_name
-  if {$stage eq "eco"} {
-    foreach view $::block_views {
-      if {[file tail $view] eq $master_name} {
-        set folder [file dirname $view]
-      }
-    }
-  }
-  set lengths [dict create]
-  set record [open $folder/scan_chains.txt r]
-  while {[gets $record line] >= 0} {
-    dict set lengths [lindex $line 0] [lindex $line 1]
-  }
-  close $record
-  return $lengths
-}
-# The next element of a chain after a net, past hold buffers and the
-# inverter pairs of repair: the load on the net itself that leads there, and
-# the element's pin or port.
-proc is_scan_input {iterm} {
-  set master [[$iterm getInst] getMaster]
-  set pin [[$iterm getMTerm] getName]
-  return [expr {($pin eq "SI" && [regexp {^SDF} [$master getName]]) || ($pin eq "D" && [regexp {^DLL} [$master getName]])
-    || ([$master isBlock] && [regexp {^scan_in\[\d+\]$} $pin])}]
-}
-proc scan_successor {net} {
-  set queue [list $net ""]
-  while {[llength $queue] > 0} {
-    set queue [lassign $queue current first]
-    foreach bterm [$current getBTerms] {
-      if {[string match scan_out* [$bterm getName]]} {
-        return [list [expr {$first eq "" ? $bterm : $first}] $bterm]
-      }
-    }
-    foreach iterm [$current getITerms] {
-      if {[$iterm isOutputSignal]} {
-        continue
-      }
-      set hop [expr {$first eq "" ? $iterm : $first}]
-      if {[is_scan_input $iterm]} {
-        return [list $hop $iterm]
-      }
-      set inst [$iterm getInst]
-      if {[is_buffer [cell_function [[$inst getMaster] getName]]] || [cell_function [[$inst getMaster] getName]] in {INV CKINVDC}} {
-        foreach output [$inst getITerms] {
-          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-            lappend queue [$output getNet] $hop
-          }
-        }
-      }
-    }
-  }
-  return {}
-}
-
-proc trace_chains {stage} {
-  global block scan_chains chain_of
-  array unset chain_of
-  set lengths {}
-  for {set chain 0} {$chain < $scan_chains} {incr chain} {
-    set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
-    set length 0
-    while {1} {
-      set next [lindex [scan_successor $net] 1]
-      if {$next eq ""} {
-        error "chain $chain ends after [$net getName] on no scan output"
-      }
-      if {[$next getTypeName] eq "dbBTerm"} {
-        if {[$next getName] ne "scan_out\[$chain\]"} {
-          error "chain $chain ends on [$next getName]"
-        }
-        break
-      }
-      set inst [$next getInst]
-      set pin [[$next getMTerm] getName]
-      if {[[$inst getMaster] isBlock]} {
-        regexp {^scan_in\[(\d+)\]$} $pin -> index
-        incr length [dict get [segment_lengths [[$inst getMaster] getName] $stage] $index]
-        set net [[$inst findITerm "scan_out\[$index\]"] getNet]
-      } elseif {$pin eq "SI"} {
-        incr length
-        set chain_of([$inst getName]) $chain
-        set net [[$inst findITerm QN] getNet]
-      } else {
-        set net [[$inst findITerm Q] getNet]
-      }
-    }
-    lappend lengths [list $chain $length]
-  }
-  return $lengths
-}
-
+# Each new flop follows the nearest flop on its own clock net in that
+# flop's chain.
 set base_lengths [trace_chains base]
 set record [open $::env(BASE)/scan_chains.txt r]
 set recorded [string trim [read $record]]
@@ -1035,7 +879,7 @@ foreach cell $new_flops {
   set same_leaf {}
   foreach iterm [$leaf getITerms] {
     set inst [$iterm getInst]
-    if {[info exists chain_of([$inst getName])]} {
+    if {[info exists chain_of([$inst getName])] && ![is_spare $inst]} {
       lappend same_leaf $inst
     }
   }
@@ -1043,6 +887,11 @@ foreach cell $new_flops {
   set link [[$previous findITerm QN] getNet]
   set output [[$cell findITerm QN] getNet]
   lassign [scan_successor $link] hop target
+  # Spare flops keep their scan links, so the new flop follows them
+  while {$hop ne "" && [$target getTypeName] ne "dbBTerm" && [is_spare [$target getInst]]} {
+    set link [[[$target getInst] findITerm QN] getNet]
+    lassign [scan_successor $link] hop target
+  }
   if {$hop eq ""} {
     error "[$previous getName] has no scan successor"
   }
@@ -1073,75 +922,7 @@ puts "scan chains: $lengths"
 global_connect
 
 # ROUTING
-# Every net whose pins changed loses its wires and is routed again.
-set rerouted 0
-foreach name [dict keys $touched_nets] {
-  set net [$block findNet $name]
-  if {$net eq "NULL"} {
-    continue
-  }
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-  incr rerouted
-}
-puts "nets to route: $rerouted"
-global_route -end_incremental
-set_thread_count $route_threads
-detailed_route -output_drc $::env(BUILD)/5_route_drc.rpt -droute_end_iter 64 -verbose 1
-
-# TIMING ON EXTRACTED WIRES
-# Repair only where the ECO left a setup violation or hold under the margin,
-# and route what it changed.
-write_def $::env(BUILD)/5_route_first.def
-extract_routes $::env(BUILD)/5_route_first.def $::env(BUILD)/5_route.spef
-read_constraints fast
-set hold_slack [sta::worst_slack_cmd min]
-read_constraints slow
-set setup_slack [sta::worst_slack_cmd max]
-puts [format "after the ECO route: setup %.1f ps, hold %.1f ps" [expr {$setup_slack * 1e12}] [expr {$hold_slack * 1e12}]]
-
-# Setup and hold are each repaired only on a violation, so that repair
-# works on the ECO's own paths. The base cells that it leaves as they were
-# stay where they are.
-if {$setup_slack < 0 || $hold_slack * 1e12 < $hold_margin} {
-  foreach inst [$block getInsts] {
-    set master_before([$inst getName]) [[$inst getMaster] getName]
-  }
-  global_route -start_incremental
-  if {$setup_slack < 0} {
-    repair_timing -setup -setup_margin $setup_margin
-  }
-  read_constraints fast
-  if {[sta::worst_slack_cmd min] * 1e12 < $hold_margin} {
-    repair_timing -hold -hold_margin $hold_margin {*}$layout_hold_options
-  }
-  read_constraints slow
-  set locked {}
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[$inst getPlacementStatus] eq "PLACED" && [info exists base_location($name)]
-        && [info exists master_before($name)] && $master_before($name) eq [[$inst getMaster] getName]} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
-  detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-  check_placement
-  global_route -end_incremental
-  set_thread_count $route_threads
-  detailed_route -output_drc $::env(BUILD)/5_route_drc.rpt -droute_end_iter 64 -verbose 1
-  write_def $::env(BUILD)/5_route_first.def
-  extract_routes $::env(BUILD)/5_route_first.def $::env(BUILD)/5_route.spef
-  read_constraints fast
-  set hold_slack [sta::worst_slack_cmd min]
-  read_constraints slow
-  set setup_slack [sta::worst_slack_cmd max]
-  puts [format "after repair: setup %.1f ps, hold %.1f ps" [expr {$setup_slack * 1e12}] [expr {$hold_slack * 1e12}]]
-}
+route_touched_and_repair
 set_thread_count $::env(THREADS)
 global_connect
 write_db $::env(BUILD)/5_route.odb

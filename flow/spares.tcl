@@ -1,0 +1,336 @@
+source $::env(FLOW_DIR)/load.tcl
+source $::env(FLOW_DIR)/figures.tcl
+source $::env(FLOW_DIR)/eco_common.tcl
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDefUnits]
+
+# BASE PLACEMENT
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ni $fill_cells} {
+    set base_location([$inst getName]) [$inst getLocation]
+    set base_master_name([$inst getName]) [[$inst getMaster] getName]
+  }
+}
+
+# FILL OUT, INCREMENTAL ROUTE ON
+foreach {layer share} $route_adjustments {
+  set_global_routing_layer_adjustment $layer $share
+}
+set fill_removed 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] in $fill_cells} {
+    odb::dbInst_destroy $inst
+    incr fill_removed
+  }
+}
+puts "fill removed: $fill_removed"
+global_route -start_incremental
+
+set added_cells {}
+set touched_nets [dict create]
+proc touch {net} {
+  dict set ::touched_nets [$net getName] 1
+}
+
+# GROUP CONTENTS
+# The logic group holds one of each gate that small functional changes are
+# made of, and a tie cell whose net holds every input of the group low.
+set spare_vt R
+set logic_group {INVx2 BUFx2 NAND2x1 NOR2x1 AOI22x1 OAI21x1 XOR2x1}
+set repeater_group {BUFx4}
+set spare_flop SDFHx1
+set spare_tie TIELOx1
+
+# PLACES
+proc um {value} {
+  return [expr {int(round($value * $::dbu))}]
+}
+
+# Standard cells of the base, to snap a planned place to the placement area
+set standard_places {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock] && ![is_physical [$master getName]] && [$master getType] eq "CORE"} {
+    lappend standard_places [centre $inst]
+  }
+}
+proc snap {x y} {
+  set best {}
+  set best_distance inf
+  foreach place $::standard_places {
+    lassign $place px py
+    set distance [expr {abs($px - $x) + abs($py - $y)}]
+    if {$distance < $best_distance} {
+      set best $place
+      set best_distance $distance
+    }
+  }
+  return $best
+}
+
+proc centroid {patterns} {
+  set xs 0
+  set ys 0
+  set count 0
+  foreach inst [$::block getInsts] {
+    set name [unescape [$inst getName]]
+    foreach pattern $patterns {
+      if {[string match $pattern $name]} {
+        lassign [centre $inst] x y
+        set xs [expr {$xs + $x}]
+        set ys [expr {$ys + $y}]
+        incr count
+        break
+      }
+    }
+  }
+  if {$count == 0} {
+    error "no cell matches $patterns"
+  }
+  return [list [expr {$xs / $count}] [expr {$ys / $count}]]
+}
+
+# Groups around a centre, one on each spoke of a ring, snapped to standard cells
+proc ring {centre count radius_um} {
+  lassign $centre cx cy
+  set places {}
+  for {set index 0} {$index < $count} {incr index} {
+    set angle [expr {2 * 3.14159265 * ($index + 0.5) / $count}]
+    lappend places [snap [expr {$cx + [um $radius_um] * cos($angle)}] [expr {$cy + [um $radius_um] * sin($angle)}]]
+  }
+  return $places
+}
+
+# Groups on a grid over the standard-cell area
+proc grid {columns rows} {
+  set xs [lmap place $::standard_places {lindex $place 0}]
+  set ys [lmap place $::standard_places {lindex $place 1}]
+  set x0 [tcl::mathfunc::min {*}$xs]
+  set x1 [tcl::mathfunc::max {*}$xs]
+  set y0 [tcl::mathfunc::min {*}$ys]
+  set y1 [tcl::mathfunc::max {*}$ys]
+  set places {}
+  for {set row 0} {$row < $rows} {incr row} {
+    for {set column 0} {$column < $columns} {incr column} {
+      lappend places [snap [expr {$x0 + ($x1 - $x0) * ($column + 0.5) / $columns}] [expr {$y0 + ($y1 - $y0) * ($row + 0.5) / $rows}]]
+    }
+  }
+  return $places
+}
+
+# Beside a spare port pin, inside the core: the pin of the level itself, or
+# at the top the partition's pin, outside the partition
+proc beside_pin {term inside_um} {
+  lassign [pin_centre $term] x y
+  set die [$::block getDieArea]
+  if {[$term getTypeName] eq "dbITerm"} {
+    set box [[$term getInst] getBBox]
+    set step [expr {$y > ([$box yMin] + [$box yMax]) / 2 ? [um $inside_um] : -[um $inside_um]}]
+    return [list $x [expr {$y + $step}]]
+  }
+  set step [expr {$y > ([$die yMin] + [$die yMax]) / 2 ? -[um $inside_um] : [um $inside_um]}]
+  return [snap $x [expr {$y + $step}]]
+}
+
+# PLAN
+# Each entry: group name, place, contents (logic or repeater) and its flops
+# by clock, from the level's own plan. The counts and places are derived in
+# the specification (ECOs, spare cells).
+set plan {}
+source $::env(FLOW_DIR)/spares_$::env(LEVEL).tcl
+
+# FREE-RUNNING LEAVES
+# A spare flop on a gated leaf would load only while that gate opens, and a
+# metal change cannot move a clock pin, so each flop takes a leaf whose
+# buffers lead back to the clock port with no clock gate on the way.
+proc clock_source {net} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [$bterm getName]
+      }
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set inst [$driver getInst]
+    set function [cell_function [[$inst getMaster] getName]]
+    if {![is_buffer $function] && $function ni {INV CKINVDC}} {
+      return ""
+    }
+    set next ""
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        set next [$iterm getNet]
+      }
+    }
+    if {$next eq ""} {
+      return ""
+    }
+    set net $next
+  }
+  return ""
+}
+
+set scan_lengths_base [trace_chains base]
+set record [open $::env(BASE)/scan_chains.txt r]
+set recorded [string trim [read $record]]
+close $record
+if {[join $scan_lengths_base \n] ne $recorded} {
+  error "traced chains $scan_lengths_base differ from the base record"
+}
+
+set free_flops [dict create]
+foreach inst [$block getInsts] {
+  if {![regexp {^SDF[HL]x} [[$inst getMaster] getName]] || ![info exists chain_of([$inst getName])]} {
+    continue
+  }
+  set leaf [[$inst findITerm CLK] getNet]
+  if {$leaf eq "NULL"} {
+    continue
+  }
+  if {![info exists source_of([$leaf getName])]} {
+    set source_of([$leaf getName]) [clock_source $leaf]
+  }
+  set source $source_of([$leaf getName])
+  if {$source ne ""} {
+    dict lappend free_flops $source $inst
+  }
+}
+foreach clock [dict keys $free_flops] {
+  puts "free-running scan flops on $clock: [llength [dict get $free_flops $clock]]"
+}
+
+# CELLS
+proc spare_cell {name function} {
+  global block db spare_vt added_cells
+  set master [$db findMaster ${function}_ASAP7_75t_$spare_vt]
+  if {$master eq "NULL"} {
+    error "no cell ${function}_ASAP7_75t_$spare_vt"
+  }
+  set cell [odb::dbInst_create $block $master $name]
+  lappend added_cells $cell
+  return $cell
+}
+
+set spare_flops {}
+foreach entry $plan {
+  lassign $entry group place contents clocks
+  lassign $place x y
+  set tie [spare_cell spare_${group}_tie $spare_tie]
+  set tie_net [odb::dbNet_create $block spare_${group}_low]
+  [$tie findITerm L] connect $tie_net
+  set cells [list $tie]
+  set functions [expr {$contents eq "repeater" ? $repeater_group : $logic_group}]
+  foreach function $functions {
+    set cell [spare_cell spare_${group}_[string tolower $function] $function]
+    foreach iterm [$cell getITerms] {
+      if {[$iterm isInputSignal]} {
+        $iterm connect $tie_net
+      }
+    }
+    lappend cells $cell
+  }
+  set flop_index 0
+  foreach clock $clocks {
+    set cell [spare_cell spare_${group}_flop$flop_index $spare_flop]
+    [$cell findITerm D] connect $tie_net
+    lappend spare_flops [list $cell $clock]
+    lappend cells $cell
+    incr flop_index
+  }
+  foreach cell $cells {
+    $cell setLocation $x $y
+    $cell setPlacementStatus PLACED
+  }
+  touch $tie_net
+}
+legalize_new_cells
+check_placement
+
+# CLOCK AND SCAN
+# Each spare flop takes the leaf of the nearest free-running scan flop of
+# its clock and follows that flop in its chain. The link is cut at the next
+# scan input, as in the functional ECOs.
+foreach pair $spare_flops {
+  lassign $pair cell clock
+  if {![dict exists $free_flops $clock]} {
+    error "no free-running scan flop on $clock"
+  }
+  set previous [nearest $cell [dict get $free_flops $clock]]
+  set leaf [[$previous findITerm CLK] getNet]
+  [$cell findITerm CLK] connect $leaf
+  set link [[$previous findITerm QN] getNet]
+  set output [odb::dbNet_create $block [$cell getName]_scan]
+  [$cell findITerm QN] connect $output
+  lassign [scan_successor $link] hop target
+  if {$hop eq ""} {
+    error "[$previous getName] has no scan successor"
+  }
+  if {[$target getTypeName] ne "dbBTerm"} {
+    set hop $target
+  }
+  $hop disconnect
+  $hop connect $output
+  [$cell findITerm SI] connect $link
+  set enable [[$previous findITerm SE] getNet]
+  [$cell findITerm SE] connect $enable
+  foreach net [list $leaf $link $output $enable] {
+    touch $net
+  }
+  set chain_of([$cell getName]) $chain_of([$previous getName])
+  puts "[$cell getName]: $clock leaf [$leaf getName], chain $chain_of([$previous getName]) after [$previous getName]"
+}
+set scan_lengths [trace_chains eco]
+set record [open $::env(BUILD)/scan_chains.txt w]
+puts $record [join $scan_lengths \n]
+close $record
+puts "scan chains: $scan_lengths"
+
+# Repair leaves the spares as they are
+foreach cell $added_cells {
+  $cell setDoNotTouch 1
+}
+global_connect
+
+# ROUTING
+route_touched_and_repair
+set_thread_count $::env(THREADS)
+global_connect
+write_db $::env(BUILD)/5_route.odb
+
+# CELLS ADDED AND MOVED
+set moved 0
+set added 0
+set resized 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[info exists base_location($name)]} {
+    if {[$inst getLocation] ne $base_location($name)} {
+      incr moved
+    }
+    if {[[$inst getMaster] getName] ne $base_master_name($name)} {
+      incr resized
+    }
+  } elseif {[[$inst getMaster] getName] ni $fill_cells} {
+    incr added
+  }
+}
+set report [open $::env(BUILD)/eco_cells.rpt w]
+puts $report "cells_added $added"
+puts $report "spare_cells [llength $added_cells]"
+puts $report "spare_flops [llength $spare_flops]"
+puts $report "cells_moved $moved"
+puts $report "cells_resized $resized"
+puts $report "nets_rerouted $rerouted"
+puts $report [format "setup_ps %.1f" [expr {$setup_slack * 1e12}]]
+puts $report [format "hold_ps %.1f" [expr {$hold_slack * 1e12}]]
+close $report
+puts [exec cat $::env(BUILD)/eco_cells.rpt]

@@ -1,9 +1,9 @@
-# Functional ECOs on the frozen layouts (make eco). Included by the root
-# Makefile after tools/synth.mk and tools/layout.mk. The patches in eco/ are
+# Functional ECOs on the spared layouts (make eco). Included by the root
+# Makefile after tools/synth.mk, tools/layout.mk and tools/spare.mk. The patches in eco/ are
 # applied to a copy of the RTL and bench, the copy is synthesized with the
 # base recipe, and flow/eco.tcl patches each touched level's routed database
 # in the layout tool (laypnr), the first ECO's corner weights by the scripted
-# edit of flow/eco_weights.tcl. The base build is read, never written.
+# edit of flow/eco_weights.tcl. The spared build is read, never written.
 
 ECO_PATCHES ?= eco1 eco2
 ECO_BUILD ?= $(BUILD)/eco
@@ -50,11 +50,11 @@ endef
 $(foreach level,$(ECO_LEVELS),$(eval $(call eco_synth,$(level))))
 
 # ECO LAYOUT
-# Each level starts from its routed base database. The top reads the ECO
-# views of the offset partition and the base views of the tile.
-eco_views = $(CURDIR)/$(LAYOUT_BUILD)/dcn_tile/dcn_tile $(CURDIR)/$(ECO_BUILD)/$(ECO_PARTITION)/$(ECO_PARTITION)
+# Each level starts from its routed and spared database. The top reads the
+# ECO views of the offset partition and the spared views of the tile.
+eco_views = $(CURDIR)/$(SPARE_BUILD)/dcn_tile/dcn_tile $(CURDIR)/$(ECO_BUILD)/$(ECO_PARTITION)/$(ECO_PARTITION)
 eco_gds_cells = $(foreach vt,R L SL,$(LAYOUT_PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) \
-  $(if $(filter dcn_top,$(1)),$(CURDIR)/$(LAYOUT_BUILD)/dcn_tile/6_final.gds $(CURDIR)/$(ECO_BUILD)/$(ECO_PARTITION)/6_final.gds)
+  $(if $(filter dcn_top,$(1)),$(CURDIR)/$(SPARE_BUILD)/dcn_tile/6_final.gds $(CURDIR)/$(ECO_BUILD)/$(ECO_PARTITION)/6_final.gds)
 eco_gds_lefs = $(LAYOUT_LEF_DIR)/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(LAYOUT_LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
   $(patsubst %,$(LAYOUT_LEF_DIR)/%.lef,fakeregfile_128x64 fakeram_256x64 fakeram7_64x256 fakeram7_64x28) \
   $(if $(filter dcn_top,$(1)),$(addsuffix .lef,$(eco_views)))
@@ -62,7 +62,7 @@ eco_gds_lefs = $(LAYOUT_LEF_DIR)/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(
 define eco_env
 FLOW_DIR=$(LAYOUT_FLOW) LEVEL=$(1) THREADS=$(LAYOUT_THREADS) $(layout_after_tree) ECO_PATCHES="$(ECO_PATCHES)" \
 LAYOUT_SETTINGS=$(LAYOUT_SETTINGS) EXTRACT_TOOL=$(LAYOUT_EXTRACT_TOOL) \
-BUILD=$(CURDIR)/$(ECO_BUILD)/$(1) BASE=$(CURDIR)/$(LAYOUT_BUILD)/$(1) \
+BUILD=$(CURDIR)/$(ECO_BUILD)/$(1) BASE=$(CURDIR)/$(SPARE_BUILD)/$(1) \
 NETLIST=$(CURDIR)/$(ECO_BUILD)/$(1)/1_synth.v \
 SDC=$(CURDIR)/$(LAYOUT_SDC_DIR)/$(1).sdc \
 $(if $(filter dcn_top,$(1)),BLOCK_VIEWS="$(eco_views)")
@@ -70,24 +70,24 @@ endef
 
 # The base files are hashed into the stamp but are no prerequisites, so that
 # the ECO never rebuilds the base: a missing one stops the stage.
-eco_base_files = $(LAYOUT_BUILD)/$(1)/6_final.odb $(LAYOUT_BUILD)/$(1)/scan_chains.txt \
-  $(if $(filter dcn_top,$(1)),$(foreach p,$(LAYOUT_PARTITIONS),$(LAYOUT_BUILD)/$(p)/scan_chains.txt) \
-    $(LAYOUT_BUILD)/dcn_tile/dcn_tile.lef $(foreach c,slow fast,$(LAYOUT_BUILD)/dcn_tile/dcn_tile_$(c).lib))
+eco_base_files = $(SPARE_BUILD)/$(1)/6_final.odb $(SPARE_BUILD)/$(1)/scan_chains.txt \
+  $(if $(filter dcn_top,$(1)),$(foreach p,$(SPARE_PARTITIONS),$(SPARE_BUILD)/$(p)/scan_chains.txt) \
+    $(SPARE_BUILD)/dcn_tile/dcn_tile.lef $(foreach c,slow fast,$(SPARE_BUILD)/dcn_tile/dcn_tile_$(c).lib))
 
 define eco_layout
 $(ECO_BUILD)/$(1)/eco.stamp: $(ECO_BUILD)/$(1)/1_synth.v \
-    $(layout_common) $(LAYOUT_FLOW)/$(1).cfg.tcl $(LAYOUT_FLOW)/eco.tcl $(LAYOUT_FLOW)/eco_weights.tcl $(LAYOUT_FLOW)/figures.tcl $(LAYOUT_SDC_DIR)/$(1).sdc \
+    $(layout_common) $(LAYOUT_FLOW)/$(1).cfg.tcl $(LAYOUT_FLOW)/eco.tcl $(LAYOUT_FLOW)/eco_common.tcl $(LAYOUT_FLOW)/eco_weights.tcl $(LAYOUT_FLOW)/figures.tcl $(LAYOUT_SDC_DIR)/$(1).sdc \
     $(if $(filter dcn_top,$(1)),$(ECO_BUILD)/$(ECO_PARTITION)/$(ECO_PARTITION).lef $(foreach c,slow fast,$(ECO_BUILD)/$(ECO_PARTITION)/$(ECO_PARTITION)_$(c).lib) \
       $(ECO_BUILD)/$(ECO_PARTITION)/scan_chains.txt) FORCE
 	@for file in $(call eco_base_files,$(1)); do \
-	  test -f $$$$file || { echo "$$$$file: the base layout is not built (make handoff-LEVEL final-LEVEL)" >&2; exit 1; }; \
+	  test -f $$$$file || { echo "$$$$file: the spared layout is not built (make spare-all)" >&2; exit 1; }; \
 	done
 	@mkdir -p $$(@D)
 	@sha256sum $$(filter-out FORCE,$$^) $(call eco_base_files,$(1)) | sed 's| .*/| |' > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 
 $(ECO_BUILD)/$(1)/5_route.odb $(ECO_BUILD)/$(1)/scan_chains.txt $(ECO_BUILD)/$(1)/eco_cells.rpt &: $(ECO_BUILD)/$(1)/eco.stamp
-	$(call eco_env,$(1)) IN_DB=$(CURDIR)/$(LAYOUT_BUILD)/$(1)/6_final.odb \
+	$(call eco_env,$(1)) IN_DB=$(CURDIR)/$(SPARE_BUILD)/$(1)/6_final.odb \
 	  $(LAYOUT_TOOL) -exit $(LAYOUT_FLOW)/eco.tcl > $(ECO_BUILD)/$(1)/5_route.log 2>&1 \
 	  || (tail -5 $(ECO_BUILD)/$(1)/5_route.log; exit 1)
 	cat $(ECO_BUILD)/$(1)/eco_cells.rpt

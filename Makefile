@@ -95,11 +95,13 @@ $(BUILD)/%/2_floorplan.odb $(BUILD)/%/3_place.odb:
 	@echo "$@: the layout rules (tools/layout.mk) are not in place" >&2; exit 1
 endif
 
-# FUNCTIONAL ECOS
-# The patches in eco/ on a copy of the RTL, synthesized and laid onto the
-# routed base databases (rules in tools/eco.mk).
+# SPARE CELLS AND FUNCTIONAL ECOS
+# Spare groups are added to the routed base databases (tools/spare.mk); the
+# patches in eco/ go on a copy of the RTL, synthesized and laid onto the
+# spared databases (tools/eco.mk).
 .PHONY: eco
 eco: eco-all
+-include tools/spare.mk
 -include tools/eco.mk
 
 # CONTINUOUS INTEGRATION
@@ -129,17 +131,18 @@ SIGNOFF_JOBS ?= 8
 SIGNOFF_RELEASE ?=
 # SIGNOFF_RECORD=1 renews runs/signoff.csv from these runs, for a commit of its own
 SIGNOFF_RECORD ?=
-SIGNOFF_CONFIGS := dcn_tile dcn_offset dcn_top dcn_offset_eco dcn_top_eco
+SIGNOFF_CONFIGS := dcn_tile dcn_offset dcn_top dcn_tile_spare dcn_offset_spare dcn_top_spare dcn_offset_eco dcn_top_eco
 # The chip's M8 supply straps, east-west, as the integration notes state
 M8_PITCH_UM := 40
-.PHONY: signoff signoff-layout signoff-eco-layout own-ir-eco
+.PHONY: signoff signoff-layout signoff-eco-layout own-ir-spare own-ir-eco
 signoff-layout: handoff-dcn_tile handoff-dcn_offset handoff-dcn_top final-dcn_tile final-dcn_offset final-dcn_top
 	python3 scripts/power_feed.py $(BUILD)/dcn_top/6_final.def $(BUILD)/dcn_top/feed.toml --pitch $(M8_PITCH_UM)
 	cmp $(BUILD)/dcn_top/feed.toml signoff/dcn_top.feed.toml
 
-# The ECO revision's layouts and views; its grid is the base's, so the base
-# feed points serve it.
+# The spared levels and the ECO revision's layouts and views; their grid is
+# the base's, so the base feed points serve them.
 signoff-eco-layout: signoff-layout
+	$(MAKE) spare-all spare-handoff
 	$(MAKE) eco-all eco-handoff
 
 signoff: signoff-eco-layout
@@ -149,6 +152,9 @@ signoff: signoff-eco-layout
 	    || { failed=$$((failed + 1)); echo "FAIL sign-off of $$config"; }; \
 	done; \
 	$(MAKE) --no-print-directory own-checks OWN_STAGE=final || { failed=$$((failed + 1)); echo "FAIL own checks"; }; \
+	for check in own-spare-census own-grid-spare own-ir-spare own-timing-flat-spare own-clock-flat-spare; do \
+	  $(MAKE) --no-print-directory $$check || { failed=$$((failed + 1)); echo "FAIL $$check"; }; \
+	done; \
 	$(MAKE) --no-print-directory own-ir-eco || { failed=$$((failed + 1)); echo "FAIL own-ir-eco"; }; \
 	$(MAKE) --no-print-directory own-timing-flat-eco || { failed=$$((failed + 1)); echo "FAIL own-timing-flat-eco"; }; \
 	$(MAKE) --no-print-directory own-grid-eco || { failed=$$((failed + 1)); echo "FAIL own-grid-eco"; }; \
@@ -162,8 +168,12 @@ signoff: signoff-eco-layout
 signoff-tables:
 	python3 scripts/signoff_table.py --reports $(BUILD)/signoff --out $(BUILD)/signoff/tables.rst $(SIGNOFF_CONFIGS)
 
-# The drop sum of the ECO revision: the ECO top with the worst of its
-# partitions (the base tile, the ECO offset partition)
+# The drop sums of the spared levels and of the ECO revision (the spared
+# tile, the ECO offset partition and the ECO top)
+own-ir-spare:
+	@python3 scripts/ir_budget.py --top dcn_top --partitions $(OWN_PARTITIONS) --reports $(BUILD)/signoff --limits signoff \
+	  --run dcn_top=dcn_top_spare dcn_offset=dcn_offset_spare dcn_tile=dcn_tile_spare
+
 own-ir-eco:
 	@python3 scripts/ir_budget.py --top dcn_top --partitions $(OWN_PARTITIONS) --reports $(BUILD)/signoff --limits signoff \
-	  --run dcn_top=dcn_top_eco dcn_offset=dcn_offset_eco
+	  --run dcn_top=dcn_top_eco dcn_offset=dcn_offset_eco dcn_tile=dcn_tile_spare

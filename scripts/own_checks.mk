@@ -68,12 +68,16 @@ own-timing-flat:
 	done; \
 	exit $$status
 
-# The same on the ECO revision's routed levels: the base tile, the ECO offset
-# partition and the ECO top
-.PHONY: own-timing-flat-eco
+# The same on the spared levels, and on the ECO revision's: the spared tile,
+# the ECO offset partition and the ECO top
+.PHONY: own-timing-flat-spare own-timing-flat-eco
+own-timing-flat-spare:
+	@$(MAKE) --no-print-directory own-timing-flat OWN_STAGE=final OWN_DIR=$(OWN_DIR)/spare \
+	  OWN_RUN_dcn_tile=dcn_tile_spare OWN_RUN_dcn_offset=dcn_offset_spare OWN_RUN_dcn_top=dcn_top_spare
+
 own-timing-flat-eco:
 	@$(MAKE) --no-print-directory own-timing-flat OWN_STAGE=final OWN_DIR=$(OWN_DIR)/eco \
-	  OWN_RUN_dcn_offset=dcn_offset_eco OWN_RUN_dcn_top=dcn_top_eco
+	  OWN_RUN_dcn_tile=dcn_tile_spare OWN_RUN_dcn_offset=dcn_offset_eco OWN_RUN_dcn_top=dcn_top_eco
 
 # CLOCK DISTRIBUTION
 # Insertion delay from the clk and pclk ports to every register and memory
@@ -115,12 +119,15 @@ own-clock-flat:
 	cat $(OWN_CLOCK_DIR)/distribution.txt; \
 	exit $$status
 
-# The same on the ECO revision's routed levels: the base tile, the ECO offset
-# partition and the ECO top
-.PHONY: own-clock-flat-eco
+# The same on the spared levels and on the ECO revision's
+.PHONY: own-clock-flat-spare own-clock-flat-eco
+own-clock-flat-spare:
+	@$(MAKE) --no-print-directory own-clock-flat OWN_STAGE=final OWN_CLOCK_DIR=$(OWN_DIR)/spare/clock \
+	  OWN_RUN_dcn_tile=dcn_tile_spare OWN_RUN_dcn_offset=dcn_offset_spare OWN_RUN_dcn_top=dcn_top_spare
+
 own-clock-flat-eco:
 	@$(MAKE) --no-print-directory own-clock-flat OWN_STAGE=final OWN_CLOCK_DIR=$(OWN_DIR)/eco/clock \
-	  OWN_RUN_dcn_offset=dcn_offset_eco OWN_RUN_dcn_top=dcn_top_eco
+	  OWN_RUN_dcn_tile=dcn_tile_spare OWN_RUN_dcn_offset=dcn_offset_eco OWN_RUN_dcn_top=dcn_top_eco
 
 # The same check on a copy of the top's netlist in which one partition's
 # branch drives its clock pin through extra delay buffers. It must fail with
@@ -189,17 +196,28 @@ own-floorplan-%:
 	done
 	@FLOW_HOME=$(FLOW_HOME) python3 flow/check_floorplan.py $* $(BUILD)/$*/3_place.def flow/$*.cfg.tcl $(call own_floorplan_lefs,$*)
 
-# SUPPLY GRID OF THE ECO LEVELS
+# SUPPLY GRID OF THE SPARED AND ECO LEVELS
 # The supply nets' special wires and vias, their via definitions and the
-# supply pins of each ECO level against its base DEF. Sign-off's frozen check
-# can't hold them, because every layer of the grid also carries the ECO's
-# signal wires.
+# supply pins of each spared level against its base DEF, and of each ECO
+# level against its spared DEF. Sign-off's frozen check can't hold them,
+# because every layer of the grid also carries the stages' signal wires.
+OWN_SPARE_BUILD ?= $(BUILD)/spare
 OWN_ECO_BUILD ?= $(BUILD)/eco
 OWN_ECO_LEVELS := dcn_offset dcn_top
-.PHONY: own-grid-eco own-grid-eco-fault
+.PHONY: own-grid-spare own-grid-eco own-grid-eco-fault
+
+own-grid-spare-%:
+	@python3 scripts/grid_frozen.py $(BUILD)/$*/6_final.def $(OWN_SPARE_BUILD)/$*/6_final.def --name "spared $*"
+
+own-grid-spare:
+	@status=0; \
+	for level in $(OWN_LEVELS); do \
+	  $(MAKE) --no-print-directory own-grid-spare-$$level || status=1; \
+	done; \
+	exit $$status
 
 own-grid-eco-%:
-	@python3 scripts/grid_frozen.py $(BUILD)/$*/6_final.def $(OWN_ECO_BUILD)/$*/6_final.def --name "ECO $*"
+	@python3 scripts/grid_frozen.py $(OWN_SPARE_BUILD)/$*/6_final.def $(OWN_ECO_BUILD)/$*/6_final.def --name "ECO $*"
 
 own-grid-eco:
 	@status=0; \
@@ -227,10 +245,35 @@ own-grid-eco-fault:
 	  $(own_grid_fault_def) > $(OWN_GRID_FAULT_DIR)/unread.def
 	@failed=0; \
 	for copy in moved dropped no_section unread missing; do \
-	  python3 scripts/grid_frozen.py $(BUILD)/dcn_offset/6_final.def $(OWN_GRID_FAULT_DIR)/$$copy.def --name "$$copy copy" \
+	  python3 scripts/grid_frozen.py $(OWN_SPARE_BUILD)/dcn_offset/6_final.def $(OWN_GRID_FAULT_DIR)/$$copy.def --name "$$copy copy" \
 	    > $(OWN_GRID_FAULT_DIR)/$$copy.log; status=$$?; \
 	  grep '^FAIL' $(OWN_GRID_FAULT_DIR)/$$copy.log; \
 	  if [ $$status -ne 0 ] && grep -q '^FAIL' $(OWN_GRID_FAULT_DIR)/$$copy.log; then failed=$$((failed + 1)); fi; \
 	done; \
 	if [ $$failed -eq 5 ]; then echo "PASS grid fault: all 5 altered inputs failed"; \
 	else echo "FAIL grid fault: $$failed of 5 altered inputs failed"; exit 1; fi
+
+# SPARE CELLS
+# The spares of each spared level by kind, their ties and free-running
+# clocks, the largest distance from a standard cell to the nearest spare
+# gate and flop, and at the top the repeaters' pitch along both bands. The
+# counts and the pitch are the specification's (ECOs, spare cells).
+OWN_CELL_LEFS := $(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+own_spare_options_dcn_tile := --min-gates 80 --min-flops 8
+own_spare_options_dcn_offset := --min-gates 100 --min-flops 8
+own_spare_options_dcn_top := --min-gates 100 --min-flops 8 --clocks clk pclk --band-pitch-um 100 \
+  --lef $(foreach level,$(OWN_PARTITIONS),$(OWN_SPARE_BUILD)/$(level)/$(level).lef)
+.PHONY: own-spare-census
+
+own-spare-census-%:
+	@mkdir -p $(OWN_DIR)/spare
+	@python3 scripts/spare_census.py $(OWN_SPARE_BUILD)/$*/6_final.def --lef $(OWN_CELL_LEFS) $(own_spare_options_$*) \
+	  --out $(OWN_DIR)/spare/census_$*.txt
+
+own-spare-census:
+	@status=0; \
+	for level in $(OWN_LEVELS); do \
+	  echo "$$level:"; \
+	  $(MAKE) --no-print-directory own-spare-census-$$level || status=1; \
+	done; \
+	exit $$status

@@ -104,6 +104,11 @@ eco: eco-all
 -include tools/spare.mk
 -include tools/eco.mk
 
+# METAL REVISION
+# The third ECO's patch on a copy of the RTL with the first two, and its
+# synthesis (rules in tools/metal.mk).
+-include tools/metal.mk
+
 # CONTINUOUS INTEGRATION
 # The checks of every landing, from a clean checkout (.ci/run); the steps are in scripts/ci.mk.
 .PHONY: ci

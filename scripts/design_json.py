@@ -100,6 +100,19 @@ def eco_design(level):
     return doc
 
 
+# The metal revision reads the copy with the third ECO's patch as well
+# (make metal-src), with the ECO revision's runs.
+METAL_SOURCE = "build/metal/src/"
+METAL_LEVELS = {"dcn_offset_metal": "dcn_offset", "dcn_top_metal": "dcn_top"}
+
+
+def metal_design(level):
+    doc = eco_design(level)
+    doc["files"] = [name.replace(ECO_SOURCE, METAL_SOURCE, 1) for name in doc["files"]]
+    doc["bench"]["files"] = [name.replace(ECO_SOURCE, METAL_SOURCE, 1) for name in doc["bench"]["files"]]
+    return doc
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--check", action="store_true", help="fail if a committed file differs")
@@ -107,6 +120,7 @@ def main():
     stale = []
     docs = {level: design(level) for level in LEVELS}
     docs.update({name: eco_design(level) for name, level in ECO_LEVELS.items()})
+    docs.update({name: metal_design(level) for name, level in METAL_LEVELS.items()})
     for level, doc in docs.items():
         path = ROOT / "designs" / f"{level}.json"
         text = json.dumps(doc, indent=2) + "\n"

@@ -19,7 +19,8 @@ RSUM_BITS = 24
 
 # REVISIONS
 # The first ECO zeroes the weights of out-of-frame corners. The second adds
-# the saturation flag on top of the first.
+# the saturation flag on top of the first. The third lets each job choose
+# between the base samples and the first ECO's (replicate_edge below).
 REVISIONS = {
     "base": {"zero_out_of_frame": False, "saturation_flag": False},
     "eco1": {"zero_out_of_frame": True, "saturation_flag": False},
@@ -93,22 +94,30 @@ def axis_limits(first, last):
     return (4 if first else 0), (11 if last else 15)
 
 
-def axis_corners(pos, lo, hi, zero_out_of_frame=False):
-    """Clamped corner rows, axis weights and out-of-frame flags along one axis."""
+def axis_corners(pos, lo, hi, zero_out_of_frame=False, replicate_edge=None):
+    """Clamped corner rows, axis weights and out-of-frame flags along one axis.
+
+    replicate_edge gives the third ECO's weights and overrides zero_out_of_frame:
+    with 1 an out-of-frame corner keeps its ordinary weight, which gives the base
+    samples because both corners are then clamped to one row; with 0 it weighs zero.
+    """
     i0 = pos >> 4
     frac = pos & 15
     rows = [i0, i0 + 1]
     outside = [r < lo or r > hi for r in rows]
     clamped = [min(max(r, lo), hi) for r in rows]
     weights = [16 - frac, frac]
-    if zero_out_of_frame:
+    if replicate_edge is not None:
+        if not replicate_edge:
+            weights = [0 if out else w for w, out in zip(weights, outside)]
+    elif zero_out_of_frame:
         weights = [0 if out else w for w, out in zip(weights, outside)]
     elif clamped[0] == clamped[1]:
         weights = [0, 16] if i0 < lo else [16, 0]
     return clamped, weights, outside
 
 
-def sample_corners(py, px, ky, kx, dy, dx, edges, zero_out_of_frame=False):
+def sample_corners(py, px, ky, kx, dy, dx, edges, zero_out_of_frame=False, replicate_edge=None):
     """Four corners (row, column, weight) of one sample, corner c = 2 i + j."""
     first_row, last_row, first_col, last_col = edges
     lo_r, hi_r = axis_limits(first_row, last_row)
@@ -116,8 +125,8 @@ def sample_corners(py, px, ky, kx, dy, dx, edges, zero_out_of_frame=False):
     pos_r = 16 * (4 + py + ky) + dy
     pos_c = 16 * (4 + px + kx) + dx
     assert 0 <= pos_r <= 240 and 0 <= pos_c <= 240
-    rows, wr, _ = axis_corners(pos_r, lo_r, hi_r, zero_out_of_frame)
-    cols, wc, _ = axis_corners(pos_c, lo_c, hi_c, zero_out_of_frame)
+    rows, wr, _ = axis_corners(pos_r, lo_r, hi_r, zero_out_of_frame, replicate_edge)
+    cols, wc, _ = axis_corners(pos_c, lo_c, hi_c, zero_out_of_frame, replicate_edge)
     return [(rows[i], cols[j], wr[i] * wc[j]) for i in range(2) for j in range(2)]
 
 
@@ -135,7 +144,7 @@ def mask_sample(sample, mask):
 
 # PASSES
 
-def gather(window, edges, offsets=None, masks=None, zero_out_of_frame=False):
+def gather(window, edges, offsets=None, masks=None, zero_out_of_frame=False, replicate_edge=None):
     """Masked samples [pixel, tap, channel] of one pass; pass 1 when offsets is None."""
     samples = np.zeros((PIXELS, TAPS, window.shape[2]), dtype=np.int64)
     for p in range(PIXELS):
@@ -146,7 +155,7 @@ def gather(window, edges, offsets=None, masks=None, zero_out_of_frame=False):
             else:
                 dy = int(offsets[p, 2 * k])
                 dx = int(offsets[p, 2 * k + 1])
-            corners = sample_corners(py, px, ky, kx, dy, dx, edges, zero_out_of_frame)
+            corners = sample_corners(py, px, ky, kx, dy, dx, edges, zero_out_of_frame, replicate_edge)
             sample = interpolate(window, corners)
             if masks is not None:
                 sample = mask_sample(sample, int(masks[p, k]))
@@ -172,9 +181,9 @@ def requantize_all(reduced, table):
                      for p in range(reduced.shape[0])], dtype=np.int64)
 
 
-def pass1(window, edges, weights1, table1, zero_out_of_frame=False):
+def pass1(window, edges, weights1, table1, zero_out_of_frame=False, replicate_edge=None):
     """Offsets [p, 18] (clamped) and masks [p, 9] of one tile."""
-    samples = gather(window, edges, zero_out_of_frame=zero_out_of_frame)
+    samples = gather(window, edges, zero_out_of_frame=zero_out_of_frame, replicate_edge=replicate_edge)
     values = requantize_all(convolve(samples, weights1), table1)
     offsets = np.clip(values[:, :OFFSET_CHANNELS], -OFFSET_LIMIT, OFFSET_LIMIT)
     logits = values[:, OFFSET_CHANNELS:PASS1_CHANNELS]
@@ -182,15 +191,16 @@ def pass1(window, edges, weights1, table1, zero_out_of_frame=False):
     return offsets, masks, values
 
 
-def pass2(window, edges, offsets, masks, weights2, table2, zero_out_of_frame=False):
+def pass2(window, edges, offsets, masks, weights2, table2, zero_out_of_frame=False, replicate_edge=None):
     """Output [p, 64] INT8 of one tile."""
-    samples = gather(window, edges, offsets, masks, zero_out_of_frame)
+    samples = gather(window, edges, offsets, masks, zero_out_of_frame, replicate_edge)
     return requantize_all(convolve(samples, weights2), table2)
 
 
-def run_tile(window, edges, params, zero_out_of_frame=False):
-    offsets, masks, values = pass1(window, edges, params.weights1, params.table1, zero_out_of_frame)
-    out = pass2(window, edges, offsets, masks, params.weights2, params.table2, zero_out_of_frame)
+def run_tile(window, edges, params, zero_out_of_frame=False, replicate_edge=None):
+    """replicate_edge is the job's COMMAND[2] in the third ECO's revision (None before it)."""
+    offsets, masks, values = pass1(window, edges, params.weights1, params.table1, zero_out_of_frame, replicate_edge)
+    out = pass2(window, edges, offsets, masks, params.weights2, params.table2, zero_out_of_frame, replicate_edge)
     return out, offsets, masks
 
 

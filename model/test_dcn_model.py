@@ -1,4 +1,5 @@
 import unittest
+from pathlib import Path
 
 import numpy as np
 
@@ -25,6 +26,26 @@ def random_frame(rng, height, width, channels=m.CHANNELS_IN):
 def random_window(rng, frame, ty, tx):
     filler = rng.integers(-128, 128, size=(16, 16, frame.shape[2]), dtype=np.int64)
     return m.window_of(frame, ty, tx, filler)
+
+
+CASES = Path(__file__).resolve().parent.parent / "tests" / "cases"
+
+
+def read_words(path):
+    return [int(line, 16) for line in path.read_text().splitlines() if line and not line.startswith("//")]
+
+
+def read_case(name):
+    """Geometry, parameters and windows of one generated case."""
+    width, height, tiles = read_words(CASES / f"{name}_meta.hex")
+    words = read_words(CASES / f"{name}_param.hex")
+    weights = np.array([s.unpack_bytes(word) for word in words[:819]]).reshape(-1, m.TAPS, m.CHANNELS_IN)
+    entries = [(words[819 + e // 8] >> (32 * (e % 8))) & ((1 << 28) - 1) for e in range(128)]
+    params = m.Params(weights[:m.PASS1_CHANNELS], weights[m.PASS1_CHANNELS:], entries[:64], entries[64:])
+    features = read_words(CASES / f"{name}_feat.hex")
+    windows = [np.array([s.unpack_bytes(word) for word in features[256 * t:256 * (t + 1)]]).reshape(16, 16, -1)
+               for t in range(tiles)]
+    return width, height, tiles, params, windows
 
 
 def direct_sample(frame, y16, x16, pixel):
@@ -68,6 +89,22 @@ class ClampTest(unittest.TestCase):
         self.assertEqual(m.axis_corners(16 * 11 + 5, 0, 11), ([11, 11], [16, 0], [False, True]))
         self.assertEqual(m.axis_corners(16 * 15, 0, 15), ([15, 15], [16, 0], [False, True]))
         self.assertEqual(m.axis_corners(16 * 11 + 5, 0, 11, True), ([11, 11], [11, 0], [False, True]))
+
+    def test_replicate_edge_weights(self):
+        line = np.random.default_rng(2).integers(-128, 128, size=16)
+        for first in (False, True):
+            for last in (False, True):
+                lo, hi = m.axis_limits(first, last)
+                for pos in range(241):
+                    samples = {}
+                    for name, options in (("base", {}), ("eco1", {"zero_out_of_frame": True}),
+                                          ("1", {"replicate_edge": 1}), ("0", {"replicate_edge": 0})):
+                        rows, weights, _ = m.axis_corners(pos, lo, hi, **options)
+                        samples[name] = sum(w * line[r] for r, w in zip(rows, weights))
+                        if "replicate_edge" in options:
+                            self.assertLessEqual(weights[1], 15)
+                    self.assertEqual(samples["1"], samples["base"])
+                    self.assertEqual(samples["0"], samples["eco1"])
 
     def test_corner_weights_sum(self):
         edges = (True, False, False, True)
@@ -133,6 +170,23 @@ class PassTest(unittest.TestCase):
         masks = self.rng.integers(0, 256, size=(64, 9))
         results = [m.gather(random_window(self.rng, frame, 0, 0), edges, offsets, masks) for _ in range(2)]
         np.testing.assert_array_equal(results[0], results[1])
+
+
+class EdgeConventionTest(unittest.TestCase):
+
+    def test_replicate_edge_gives_both_result_sets(self):
+        names = sorted(path.name[:-len("_res_eco1.hex")] for path in CASES.glob("*_res_eco1.hex"))
+        self.assertEqual(len(names), 7)
+        for name in names:
+            width, height, tiles, params, windows = read_case(name)
+            edges = [m.tile_edges(ty, tx, width, height) for ty, tx in m.tile_order(width, height, tiles)]
+            for replicate_edge, suffix in ((1, "res"), (0, "res_eco1")):
+                words = []
+                for window, edge in zip(windows, edges):
+                    out, _, _ = m.run_tile(window, edge, params, replicate_edge=replicate_edge)
+                    words += s.result_words(out)
+                with self.subTest(case=name, replicate_edge=replicate_edge):
+                    self.assertEqual(words, read_words(CASES / f"{name}_{suffix}.hex"))
 
 
 class NumberTest(unittest.TestCase):

@@ -213,3 +213,85 @@ through it. Cases that held are not listed.
      - low
      - The specification's frame clamp states it for both revisions.
      - ``+test=edges`` against the ``*_res_eco1.hex`` results.
+
+Review of the release 1.2 plan
+==============================
+
+The plan of release 1.2 (spare cells added by an ECO at every level, and the
+third ECO made in metal alone) was reviewed against the requirements, the
+specification and interface as built and the first ECO's patch, by working
+its cases through it. Cases that held are not listed. The third ECO's
+testbench, the spare census and the sign-off runs named below belong to
+release 1.2, and each row stays open until its run is recorded under
+``runs/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - M1
+     - ``replicate_edge`` = 1 written as the base's corner weights needs the
+       weight 256 on corners 1 to 3 (bits 17, 26 and 35), which the first ECO
+       ties low and whose drivers it removed. Samples at the top and left
+       frame edges would come out zero.
+     - high
+     - An out-of-frame corner keeps its ordinary axis weight. Both corners of
+       that axis then read the same clamped pixel, so the sample is the
+       base's, and corners 1 to 3 weigh at most 240. The RTL patch is written
+       in this form, which the metal change builds.
+     - The third ECO's testbench (``tb/dcn_eco3_tb.sv``) with
+       ``replicate_edge`` = 1 on the existing cases against ``*_res.hex``;
+       equivalence in the sign-off of ``dcn_offset_metal`` and
+       ``dcn_top_metal``; the model's
+       ``test_replicate_edge_gives_both_result_sets``.
+   * - M2
+     - A spare flop on a gated leaf (APB geometry registers, status snapshot,
+       requantizer) loads only while its gate is open, so a ``COMMAND[2]``
+       write is lost or the first pass-1 samples use the last job's setting.
+       A metal change cannot move a clock pin.
+     - high
+     - Spare flops sit on free-running leaves of ``clk`` or ``pclk`` only, the
+       ``pclk`` spares in the west region, and a group (buffer, flop, gates)
+       beside every partition's spare pins. The status bit is a plain flop
+       with a load mux, not a snapshot flop.
+     - The spare census (``scripts/spare_census.py``, distance to the nearest
+       free-running spare flop); the change of setting between two jobs in
+       ``tb/dcn_eco3_tb.sv``.
+   * - M3
+     - With the top's spares only at the west end and in the channels, about
+       190 um apart or twice the flow's repeater span at SS, the new nets of
+       about 400 um fail slew.
+     - high
+     - Spare ``BUFx4`` along the north and the south band at no more than
+       100 um pitch.
+     - The electrical and timing checks in the sign-off of
+       ``dcn_top_metal``.
+   * - M4
+     - Rerouting the touched nets lets the router move neighbours and clock
+       trunks. Held layers then fail ``frozen.layers``, and a moved clock
+       spine passes ``clock_tree``, which compares cells, places and sinks
+       only, while the branch balance and thin hold margins move.
+     - high
+     - The changed nets are routed with every other net held. An own check
+       compares the wiring of every unchanged net, clock nets included,
+       between the start and final DEF, and is seen failing once on an
+       altered net.
+     - ``own-wiring-metal`` in ``make signoff``; ``own-clock-flat`` on the
+       metal revision.
+   * - M5
+     - Rebuilding the base with a changed flow for the spares contradicts the
+       freeze, under which a change is a scripted ECO on the frozen database
+       with the clock tree and grid held. The offset partition's planned 150
+       gates and 8 flops were also over the limit of 150 cells.
+     - high
+     - The spares are an ECO stage on the routed release 1.1 databases,
+       within 150 cells added and 300 moved per level, and new flops join
+       existing leaves and chains. The offset partition gets at least 100 gates and 8
+       flops, each tile 80 and 8, and the top 100 and 8.
+     - Each level's ``[frozen]`` table and ECO goals (``cells_added``,
+       ``cells_moved``) in the sign-off of the spare stage.

@@ -71,7 +71,9 @@ A window is 256 words in raster order: word ``16 wy + wx`` is window pixel
 tile (``ty``, ``tx``) starts at frame pixel (``8 ty - 4``, ``8 tx - 4``).
 Pixels that lie outside the frame are don't-care. The base revision
 replicates the frame's edge instead, and with the first ECO an out-of-frame
-corner has weight zero (specification, sections Frame clamp and ECOs).
+corner has weight zero (specification, sections Frame clamp and ECOs). With
+the third ECO each job chooses one of the two (section Frame-edge
+convention).
 
 Windows are sent in the order of the job's tiles. A job of ``N`` tiles takes
 exactly ``N`` windows. Tiles run in raster order (``tx`` inner) from tile (0, 0)
@@ -133,7 +135,9 @@ offset    register        access  reset        fields
                                                (``L``, MAC lanes a tile)
 0x004     ``COMMAND``     WO      (reads 0)    ``[0]`` start, ``[1]`` saturation-flag clear
                                                (second ECO; no effect in the base revision),
-                                               ``[31:2]`` kept for later commands
+                                               ``[2]`` ``replicate_edge`` of the job that the
+                                               start begins (third ECO), ``[31:3]`` kept for
+                                               later commands
 0x008     ``WIDTH``       RW      8            ``[12:0]`` frame width ``W``: 8 to 4096, a
                                                multiple of 8
 0x00C     ``HEIGHT``      RW      8            ``[12:0]`` frame height ``H``: 8 to 4096, a
@@ -157,7 +161,10 @@ bits     field                   meaning
 4        ``saturation``          second ECO: a requantized value of a real channel has saturated
                                  since the last clear or core reset (section Saturation flag).
                                  Base revision: reserved, reads 0
-7:5      reserved                reads 0
+5        ``replicate_edge``      third ECO: the setting of the running or last job; 0 after a core
+                                 reset until the next accepted start (section Frame-edge
+                                 convention). Earlier revisions: reserved, reads 0
+7:6      reserved                reads 0
 26:8     ``tiles_done``          tiles of the current or last job whose last result word has been
                                  taken; cleared by an accepted start
 31:27    reserved                reads 0
@@ -222,6 +229,27 @@ The flag exists in the revision with the second ECO. In the base revision
   whether the start is accepted or refused.
 * Reset: a core reset clears the flag. An APB reset alone leaves it as it is.
 
+Frame-edge convention
+---------------------
+
+The setting exists in the revision with the third ECO. In earlier revisions
+``COMMAND[2]`` has no effect and ``STATUS[5]`` reads 0.
+
+* A start that the core accepts copies ``COMMAND[2]`` together with
+  ``WIDTH``, ``HEIGHT`` and ``TILES``, and the job runs with it to its end.
+  With 1 every sample replicates the frame's edge, and the results are the
+  base revision's. With 0 an out-of-frame corner has weight zero, and the
+  results are the first ECO's. A start written as ``0x1`` therefore runs as
+  in the revision with the first two ECOs.
+* ``STATUS[5]`` shows the setting of the running job, or of the last one when
+  none runs. A ``STATUS`` read that begins after the start's write has
+  completed shows the new setting.
+* A refused start, and a command with the start bit clear, leave the setting
+  as it is, whatever their bit 2.
+* Reset: a core reset stops the job and clears the setting, so ``STATUS[5]``
+  reads 0 until the next accepted start. An APB reset alone leaves it as it
+  is.
+
 When requests meet
 ==================
 
@@ -279,6 +307,10 @@ clear cut short by an APB reset                     taken or not, as any command
                                                     began (second ECO)
 saturation during an APB reset                      the flag is set; the first ``STATUS`` read
                                                     after the reset shows it (second ECO)
+start while ``busy`` with the other ``COMMAND[2]``  PSLVERR, no effect; the running job and
+                                                    ``STATUS[5]`` keep their setting (third ECO)
+start with ``COMMAND[2]`` different from the last   the new job takes the new setting from its
+job's                                               first sample on (third ECO)
 ==================================================  ===============================================
 
 After a framing error the producer and the engine disagree on word
@@ -300,12 +332,12 @@ Core reset alone
 A core reset stops the running job and empties the engine: windows,
 results in flight, the result FIFO, ``busy``, ``tiles_done``,
 ``framing_error``, ``params_complete`` and, with the second ECO, the
-saturation flag are cleared. ``feat_ready``, ``wgt_ready`` and ``res_valid``
-go low and stay low until the reset sequence ends. The APB registers keep
-their values, and ``STATUS`` shows ``core_in_reset``. The producers restart at
-a window boundary (features, and only after a new start) and at a
-parameter-set boundary (parameters), and a new parameter set must be loaded
-before the next start.
+saturation flag are cleared. With the third ECO the frame-edge setting is
+cleared too. ``feat_ready``, ``wgt_ready`` and ``res_valid`` go low and stay
+low until the reset sequence ends. The APB registers keep their values, and
+``STATUS`` shows ``core_in_reset``. The producers restart at a window boundary
+(features, and only after a new start) and at a parameter-set boundary
+(parameters), and a new parameter set must be loaded before the next start.
 
 In ``clk`` cycles, counted from the first ``clk`` edge after ``rst_n`` falls
 (edge 1), with one cycle of uncertainty from the synchronizer:
@@ -337,11 +369,12 @@ APB reset alone
 
 An APB reset returns ``WIDTH``, ``HEIGHT`` and ``TILES`` to their reset values
 and ends any transfer in progress. A running job completes with the
-configuration it copied, and the streams and the saturation flag are not
-affected. A command whose write is cut short by the reset may or may not have
-been taken by the core; ``STATUS`` shows which. No command is ever created or
-repeated by a reset of either domain alone, because the core acts only on a
-rising request, and a falling request is never a command.
+configuration it copied, and the streams, the saturation flag and the
+frame-edge setting are not affected. A command whose write is cut short by
+the reset may or may not have been taken by the core; ``STATUS`` shows which.
+No command is ever created or repeated by a reset of either domain alone,
+because the core acts only on a rising request, and a falling request is
+never a command.
 
 In ``pclk`` cycles from the first ``pclk`` edge after ``presetn`` falls (edge
 1): the synchronized reset is low at edge 2, no new transfer is started from

@@ -67,7 +67,8 @@ the frame (``i0 < lo``), and to corner 0 otherwise; the other corner's weight is
 zero. A corner at row 16 only occurs with ``f = 0`` and is clamped to 15.
 Both passes use the clamp, so in the base revision pass 1 also replicates the
 edge. With the first ECO an out-of-frame corner weighs zero in both passes,
-so pass 1 at a frame edge is a zero-padded convolution.
+so pass 1 at a frame edge is a zero-padded convolution. With the third ECO
+software chooses one of the two for each job (section ECOs).
 
 The corner weight of corner (``i``, ``j``) is the product of the row and column
 axis weights, 9 bits unsigned from 0 to 256; the four sum to 256 in the base
@@ -507,6 +508,11 @@ with ``patch -p1`` to a copy of the RTL, the first before the second. They
 change different files, so each also applies alone to the base RTL. The frozen
 RTL and scripts stay as they are, and make still rebuilds the base revision.
 
+The third ECO is made in metal alone on the routed ECO revision, which gives
+the metal revision. Its patch changes lines of both earlier patches, so it
+applies only after them (``make metal-src`` writes that copy to
+``build/metal/src``).
+
 Each partition keeps ``spare_in[1:0]`` and ``spare_out[1:0]`` from freeze,
 tied off with a keep attribute. The base layout places no spare cells, so
 every cell that an ECO adds is a new instance.
@@ -551,6 +557,96 @@ Saturation flag).
   ``spare_in`` stay spare. The offset partition's timing views are written
   again, because ``spare_out[0]`` gains a clock-to-output arc, and its LEF is
   unchanged.
+
+Third ECO: frame-edge convention
+--------------------------------
+
+The first ECO's convention still awaits the customer's approval, so the third
+ECO lets software choose the convention for each job. An accepted start
+copies ``COMMAND[2]`` (``replicate_edge``) together with the geometry. With 1
+the job gives the base revision's samples, and with 0 the first ECO's. A
+start written as ``0x1``, as every existing driver writes it, keeps the ECO
+revision's behaviour. ``STATUS[5]`` shows the setting of the running or last
+job and reads 0 after a core reset. Bank addresses, corner selects, the nine
+cycles from E0 to E9 and the throughput are those of the ECO revision. The
+interface document gives the register behaviour (section Frame-edge
+convention).
+
+The RTL is written in the form that the metal change builds, since
+equivalence compares registers. With ``replicate_edge`` set, the first ECO's
+zeroing is switched off at E3, so an out-of-frame corner keeps its ordinary
+axis weight, ``16 - f`` or ``f``. This gives the base revision's sample
+although the base moves the whole weight to one corner. When corner row 0
+lies above the frame, corner row 1 is at most ``lo``, so both are clamped to
+``lo``. When corner row 1 lies below the frame, both are clamped to ``hi`` in
+the same way. Both corners of that axis therefore read the same pixel, and
+their weights add up to 16 as in the base. The base's own form would need the weight 256 on corners 1 to 3,
+whose bits 17, 26 and 35 the first ECO tied low. In this form those corners
+weigh at most 16 x 15 = 240. The reference model's ``replicate_edge`` option
+computes the same weights.
+
+==================================  ==========  =====  ==================================================
+register                            level       clock  next value
+==================================  ==========  =====  ==================================================
+``u_apb_regs.command_replicate``    top         pclk   ``PWDATA[2]`` when a command write is taken (the
+                                                       load of ``command_bits``), else held
+``replicate_edge``                  top         clk    0 in core reset, ``command_replicate`` at
+                                                       ``job_start``, else held
+``status_replicate_edge``           top         clk    ``replicate_edge`` when the status snapshot loads
+                                                       (``u_status_sync.load``), else held
+``offset_replicate_edge``           top         clk    ``replicate_edge``, beside the offset partition's
+                                                       spare pins, driving ``spare_in[0]``
+``replicate_edge``                  dcn_offset  clk    ``spare_in[0]``, beside the pin
+==================================  ==========  =====  ==================================================
+
+Every one is a plain flop with no reset pin and no clock gate. A load enable
+or a reset is a gate in front of D, so that spare flops on free-running
+leaves can take their place. The status bit is not one of the snapshot
+flops, because those sit behind a clock gate. The command bit crosses to
+``clk`` inside the command crossing (held while the request is up and read
+only at ``job_start``), and the status bit inside the status crossing (loaded
+in the snapshot's cycle and held while the acknowledge is up), so the ECO
+adds no synchronizer. The metal revision's crossing table lists them with
+``command_bits`` and the snapshot.
+
+* Levels and units: the top (``u_apb_regs``, the flops above, read data bit
+  5) and the offset partition (the port flop and ``u_address`` at E3).
+* Ports: ``spare_in[0]`` of ``u_offset``. ``spare_in[1]`` and
+  ``spare_out[1]`` stay spare. The offset partition's LEF is unchanged, and
+  its timing views gain the setup and hold arcs of ``spare_in[0]``.
+
+Latency of the setting
+~~~~~~~~~~~~~~~~~~~~~~
+
+The setting must be in place at the offset partition before the job's first
+weight is computed from the E2 flops. Counting ``clk`` edges from the
+sequencer's decision (``job_start`` high in the cycle before edge 1):
+
+====  ===================================  ==================================================
+edge  setting                              first command of the job
+====  ===================================  ==================================================
+1     ``replicate_edge`` loads             the sequencer enters pass 1, the feature ingress
+                                           takes the tile count
+2     ``offset_replicate_edge``            ``feat_ready`` rises
+3     the offset partition's port flop     first word of the first window taken
+258                                        word 255 taken, window slot 0 loaded
+259                                        ``cmd_valid``
+260                                        the offset partition's command port flops
+261                                        E0
+262                                        E1
+263                                        E2: the first weight is computed
+264                                        E3: the first weight is registered
+====  ===================================  ==================================================
+
+The setting is in place 260 cycles before it is first used. The sequencer
+alone would allow less: with a window slot loaded at the start it issues in
+the cycle after the decision, and the first weight would be computed after
+edge 6, three cycles after the setting. No slot is loaded at an accepted
+start, because a window is released when its tile's last result beat reaches
+the packer, before the tile's last word leaves, and ``busy`` falls only with
+the job's last word. The previous job's commands have left E3 by then too.
+An assertion in ``u_address`` checks that the setting never changes while a
+command is in E0 to E2.
 
 Sizes and timing
 ----------------
@@ -639,12 +735,58 @@ base cell, memory and partition. The power grid shares its layers with
 signal wires, so an own check (``make own-grid-eco``) compares the supply
 nets' wires, vias and pins with the base DEF.
 
+Metal-only change of the third ECO
+----------------------------------
+
+The third ECO adds no cell. It reconnects spare cells and existing cells on
+the routed ECO revision of the offset partition and the top, cuts the spares'
+ties and routes only the changed nets, with every other net's wiring held.
+The tiles are unchanged. The plan, level by level:
+
+* Offset partition. A spare flop of the group beside the spare pins becomes
+  the port flop, with ``spare_in[0]`` on D. At E3 the first ECO's form gates
+  each corner's weight bits with that corner's enable (the AND of its
+  row's and its column's in-frame flags, ``eco_weights_enable0`` to ``3``),
+  while the cone behind them computes the unclamped products. Each enable is
+  forced high while the setting is 1, with an inverter and a NAND2 taking
+  the flop's inverted output: eight gates from the groups around E2 and E3.
+  The E2 to E3 path gains those two gates, and the port flop's net stays
+  inside the partition's 78 um.
+* Top, west region. Three spare flops take the registers, each with its
+  gates in front of D:
+
+  * ``command_replicate`` on ``pclk``, an AO21 and a NOR2 on the load of
+    ``command_bits``.
+  * ``replicate_edge`` on ``clk``, a 2:1 mux on ``job_start`` (the enable of
+    the sequencer's configuration clock gate) and a NOR2 with the core reset
+    stage.
+  * ``status_replicate_edge`` on ``clk``, a 2:1 mux on the snapshot clock
+    gate's enable.
+
+  A mux is an AOI22 with inverters. The D input of ``apb_prdata[5]`` gains
+  the term of a status read answered with a snapshot and
+  ``status_replicate_edge`` (an AO21, or two NAND2 and an inverter).
+* Top, beside the offset partition. A spare ``clk`` flop of the group beside
+  the spare pins becomes ``offset_replicate_edge``, and its output replaces
+  the tie on ``spare_in[0]``. Its D net runs from the west region to
+  mid-strip, about 400 um, through spare ``BUFx4`` of the north or south band
+  at no more than 100 um.
+
+We estimate 4 flops, 12 gates and 4 repeaters at the top, and 1 flop and 8
+gates in the offset partition, plus an inverter wherever a spare flop offers
+only its inverted output where the true one is needed.
+
+The metal netlist must be proven equal to the patched RTL, and the
+re-synthesized patched RTL (``make metal-synth``) is the synthesized netlist
+of the metal revision's sign-off. Each level's sign-off records the layers
+changed, the nets rerouted and the spares used and left.
+
 Verification
 ============
 
 The reference model (``model/dcn_model.py``) is bit-exact with this
-specification for both passes, the frame clamp of both revisions and the
-sigmoid. The test cases in ``tests/cases`` are generated from it. The
+specification for both passes, the frame clamp of the base and the first
+ECO with the third ECO's choice between them, and the sigmoid. The test cases in ``tests/cases`` are generated from it. The
 self-checking top-level testbench (``tb/dcn_tb.sv``) drives only the top
 level's ports and compares every result word with the model. Its runs are:
 
@@ -674,6 +816,15 @@ The ECOs add runs of their own when they are built. The second ECO's runs
 set the saturation flag, clear it, set and clear it in the same cycle and
 reset the core, and one run starts from random memory contents with a job
 whose padding channels would saturate, which must leave the flag clear.
+
+The third ECO has a testbench of its own (``tb/dcn_eco3_tb.sv``), beside the
+ECO revision's, which runs unchanged on the metal revision. It must run
+every case with ``replicate_edge`` 1 against ``*_res.hex`` and 0 against
+``*_res_eco1.hex``, change the setting between two jobs, refuse a start
+with the other setting while busy (the running job and ``STATUS[5]`` keep
+theirs), and read ``STATUS[5]`` after a start, a refused start and each reset
+alone. The model's test ``test_replicate_edge_gives_both_result_sets``
+compares both settings with every case's two result files.
 
 Assertions in the RTL check that every sample reaches its tile's masked
 sample exactly nine cycles after its offset-buffer read, in every tile, and

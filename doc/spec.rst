@@ -514,8 +514,10 @@ applies only after them (``make metal-src`` writes that copy to
 ``build/metal/src``).
 
 Each partition keeps ``spare_in[1:0]`` and ``spare_out[1:0]`` from freeze,
-tied off with a keep attribute. The base layout places no spare cells, so
-every cell that an ECO adds is a new instance.
+tied off with a keep attribute. The base layout places no spare cells. The
+spare-cell stage adds them to the routed base of every level (see Spare
+cells), and both functional ECOs are laid onto that spared base, leaving the
+spares unused, so that a later change can be made in metal alone.
 
 First ECO: out-of-frame corners
 -------------------------------
@@ -734,6 +736,93 @@ The table holds the ports, pins, outline, clock tree and the place of every
 base cell, memory and partition. The power grid shares its layers with
 signal wires, so an own check (``make own-grid-eco``) compares the supply
 nets' wires, vias and pins with the base DEF.
+
+Spare cells
+-----------
+
+A scripted stage (``flow/spares.tcl``, one plan per level in
+``flow/spares_LEVEL.tcl``) adds spare groups to the routed 1.1 database of
+every level. The cells go into free sites, legalized with every other cell
+locked, and only the nets that they touch are routed again. Where that
+reroute leaves hold under the flow's margin, the stage repairs it as the ECO
+stage does.
+
+A logic group holds one each of ``INVx2``, ``BUFx2``, ``NAND2x1``,
+``NOR2x1``, ``AOI22x1``, ``OAI21x1`` and ``XOR2x1`` (RVT) and a ``TIELOx1``
+whose net holds every input of the group low. These make the small
+functions that a late change needs: a 2:1 mux is an AOI22 with one inverter,
+a synchronous clear a NOR2 or a NAND2, an OR of a new term an OAI21, and a
+NAND2 or NOR2 with both inputs on one net is a second inverter. A change
+cuts a spare's input from the tie net and joins it to its new net, in metal
+alone. Spare outputs are left open.
+
+A spare flop is a ``SDFHx1`` with D tied. It joins the leaf net of the
+nearest free-running scan flop of its clock, so that no clock gate lies
+between it and the clock port, and it follows that flop in its chain. A flop
+on a gated leaf would load only while that gate opens, and a metal change
+cannot move a clock pin. The tree's cells and places stay as they are.
+
+==============  ======  =====  ====  ==========  ===========================================
+level           groups  gates  ties  flops       places
+==============  ======  =====  ====  ==========  ===========================================
+``dcn_tile``    13      91     13    8 (clk)     beside the spare pins (1 group, 1 flop);
+                                                 a 4 x 3 grid over the placement area
+                                                 (a flop in every other group, 7)
+``dcn_offset``  15      105    15    8 (clk)     beside the spare pins (1 and 1); around
+                                                 the corner-weight generator, E2 and E3
+                                                 (5 and 3); around the requantizer (4 and
+                                                 2); across the rest of the area (5 and 2)
+``dcn_top``     30      102    30    10 (2 pclk  west region (1 group, 1 pclk flop); beside
+                                     8 clk)      the APB and status registers (3 groups,
+                                                 1 pclk and 2 clk flops); beside the
+                                                 sequencer, the packer and the stream
+                                                 control (3); beside each partition's
+                                                 spare pins (5, 1 clk flop each, 2 at the
+                                                 offset partition); 9 ``BUFx4`` along
+                                                 each band
+==============  ======  =====  ====  ==========  ===========================================
+
+The counts follow from the changes that this block is likely to need and
+from the requirements' bound of 150 added cells per level and ECO.
+
+* A frame-edge or weight change lands in the offset partition's corner-weight
+  generator or requantizer, and a change that crosses a partition needs a
+  port flop beside the partition's spare pins on both sides. The offset
+  partition therefore has 105 gates, 35 of them within about 12 um of E2 and
+  E3, and 128 cells in all.
+* In a tile a change can land anywhere, so 91 gates stand on a grid. No
+  standard cell of the tile is then further than about 32 um from a spare
+  gate (the census).
+* A software-visible change lands in the APB and status registers, which
+  sit in the south band and the channel east of tile 0, not in the west
+  region. The west region holds ``pclk`` leaves only, so the top's ``clk``
+  spares stand beside the APB and status registers and the partitions' spare
+  pins, where free-running ``clk`` leaves are.
+* A new net across half the strip (about 400 um) needs repeaters at the
+  flow's span of 100 um at SS. Nine spare ``BUFx4`` along each band stand
+  96 um apart. Both bands are full of stream control and packer registers
+  over the offset partition, so the repeater there stands in the channel west
+  of it. Each repeater needs its own tie cell, which is why the top holds 30
+  ties for 102 gates. The top adds 142 spare cells, and the stage's hold
+  repair two buffers.
+
+The tile's stage also puts a ``BUFx2`` in front of each memory data pin
+whose hold at FF the flow reads under 11 ps. Sign-off read the six worst of
+them 0.6 to 0.7 ps below the flow in release 1.1 (+9.6 to +9.9 ps against
+the flow's aim of 10 ps), because it sees a higher effective load on two
+memory clock buffers. On the 1.1 database that is 14 pins, so the tile adds
+126 spares and buffers and the stage's own hold repair 12 more.
+
+A census (``scripts/spare_census.py``, ``make own-spare-census``) reports the
+spares of each level by kind, checks that every spare input is tied, every
+spare output open and every spare flop on a free-running leaf, and gives the
+largest distance from any standard cell to the nearest spare gate and to the
+nearest free-running spare flop. At the top it checks the repeaters' pitch
+along each band. Each spared level has its own sign-off configuration
+(``dcn_tile_spare``, ``dcn_offset_spare``, ``dcn_top_spare``) with a
+``[frozen]`` table against the 1.1 DEF (ports, pins, pin order, outline and
+the clock tree, the spares excepted) and the goals of at most 150 cells
+added and 300 moved.
 
 Metal-only change of the third ECO
 ----------------------------------

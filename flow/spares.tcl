@@ -252,6 +252,51 @@ foreach entry $plan {
   }
   touch $tie_net
 }
+# HOLD AT MEMORY INPUTS
+# Sign-off reads hold at the tile's memory data pins up to 0.7 ps below the
+# flow, from a higher effective load on two memory clock buffers (run r20).
+# A pin under the level's aim in the flow gets a buffer in front of it.
+set memory_buffers {}
+if {[info exists memory_hold_aim_ps]} {
+  read_spef $::env(BASE)/6_final.spef
+  read_constraints fast
+  set low {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL" || ![regexp {^w(d|data)_in\[} [[$iterm getMTerm] getName]]} {
+        continue
+      }
+      set slack [get_property [get_pins [$inst getName]/[[$iterm getMTerm] getName]] slack_min]
+      if {$slack ne "" && $slack < $memory_hold_aim_ps} {
+        lappend low $iterm
+        puts [format "memory hold %s/%s %.1f ps" [$inst getName] [[$iterm getMTerm] getName] $slack]
+      }
+    }
+  }
+  read_constraints slow
+  set master [$db findMaster $memory_hold_buffer]
+  foreach iterm $low {
+    set index [llength $memory_buffers]
+    set buffer [odb::dbInst_create $block $master memory_hold$index]
+    set net [odb::dbNet_create $block memory_hold_net$index]
+    set old [$iterm getNet]
+    $iterm disconnect
+    $iterm connect $net
+    [$buffer findITerm A] connect $old
+    [$buffer findITerm Y] connect $net
+    lassign [pin_centre $iterm] x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    lappend memory_buffers $buffer
+    lappend added_cells $buffer
+    touch $old
+    touch $net
+  }
+  puts "memory hold buffers: [llength $memory_buffers]"
+}
 legalize_new_cells
 check_placement
 
@@ -296,7 +341,9 @@ puts "scan chains: $scan_lengths"
 
 # Repair leaves the spares as they are
 foreach cell $added_cells {
-  $cell setDoNotTouch 1
+  if {[is_spare $cell]} {
+    $cell setDoNotTouch 1
+  }
 }
 global_connect
 
@@ -325,8 +372,9 @@ foreach inst [$block getInsts] {
 }
 set report [open $::env(BUILD)/eco_cells.rpt w]
 puts $report "cells_added $added"
-puts $report "spare_cells [llength $added_cells]"
+puts $report "spare_cells [expr {[llength $added_cells] - [llength $memory_buffers]}]"
 puts $report "spare_flops [llength $spare_flops]"
+puts $report "memory_hold_buffers [llength $memory_buffers]"
 puts $report "cells_moved $moved"
 puts $report "cells_resized $resized"
 puts $report "nets_rerouted $rerouted"

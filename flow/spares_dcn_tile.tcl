@@ -7,3 +7,7 @@ foreach place [grid 4 3] {
   lappend plan [list area$index $place logic [expr {$index % 2 == 0 || $index == 11 ? {clk} : {}}]]
   incr index
 }
+
+# Memory data pins held under this aim in the flow get a buffer
+set memory_hold_aim_ps 11.0
+set memory_hold_buffer BUFx2_ASAP7_75t_R

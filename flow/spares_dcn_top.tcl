@@ -7,15 +7,18 @@ set west [expr {[$die xMin] + [um 10.0]}]
 set middle [expr {([$die yMin] + [$die yMax]) / 2}]
 lappend plan [list west [snap $west $middle] logic {pclk}]
 lappend plan [list apb [snap {*}[centroid {u_apb_regs.* u_status_sync.*}]] logic {pclk clk clk}]
+# A software-visible change lands in the APB and status registers, so two
+# more groups stand around them.
+set index 0
+foreach place [ring [centroid {u_apb_regs.* u_status_sync.*}] 2 10.0] {
+  lappend plan [list apb$index $place logic {}]
+  incr index
+}
 
 # Beside the sequencer, the packer and the stream control
 lappend plan [list sequencer [snap {*}[centroid {u_sequencer.* u_cmd_sync.*}]] logic {}]
 lappend plan [list packer [snap {*}[centroid {u_result_packer.*}]] logic {}]
 lappend plan [list ingress [snap {*}[centroid {u_feature_ingress.* u_weight_ingress.*}]] logic {}]
-
-# South band at both ends of the strip
-lappend plan [list west_south [snap $west [expr {[$die yMin] + [um 4.0]}]] logic {}]
-lappend plan [list east_south [snap [expr {[$die xMin] + 3 * [$die dx] / 4}] [expr {[$die yMin] + [um 4.0]}]] logic {}]
 
 # Partitions' spare pins, in the band outside each
 foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [$block getInsts]] {

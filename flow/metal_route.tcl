@@ -1,0 +1,277 @@
+source $::env(FLOW_DIR)/platform.tcl
+set threads [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]
+set_thread_count $threads
+set build $::env(BUILD)
+file mkdir $build
+
+read_lef $tech_lef
+foreach lef [concat $cell_lefs $macro_lefs] {
+  read_lef $lef
+}
+foreach view [expr {[info exists ::env(BLOCK_VIEWS)] ? $::env(BLOCK_VIEWS) : ""}] {
+  read_lef $view.lef
+}
+
+# CHANGED NETS
+set changed [dict create]
+set channel [open $::env(CHANGED_NETS) r]
+foreach line [split [read $channel] \n] {
+  set name [string trim $line]
+  if {$name ne "" && ![string match #* $name]} {
+    dict set changed [string map {\\ ""} $name] 1
+  }
+}
+close $channel
+if {[dict size $changed] == 0} {
+  error "no changed nets in $::env(CHANGED_NETS)"
+}
+
+# DEF statements of a section, by name: the lines from "- NAME" to the
+# closing semicolon
+proc section_statements {lines section} {
+  set statements [dict create]
+  set inside 0
+  set name ""
+  set index 0
+  foreach line $lines {
+    if {!$inside} {
+      if {[regexp "^$section \\d+ ;" $line]} {
+        set inside 1
+      }
+    } elseif {[string match "END $section" $line]} {
+      break
+    } elseif {$name eq "" && [regexp {^\s*- (\S+)} $line -> name]} {
+      set name [string map {\\ ""} $name]
+      set start $index
+    }
+    if {$inside && $name ne "" && [regexp {;\s*$} $line]} {
+      dict set statements $name [list $start $index]
+      set name ""
+    }
+    incr index
+  }
+  if {!$inside} {
+    error "no $section section"
+  }
+  return $statements
+}
+
+proc read_lines {file} {
+  set channel [open $file r]
+  set lines [split [read -nonewline $channel] \n]
+  close $channel
+  return $lines
+}
+
+# DEF wiring of a regular net, as its router writes it, encoded into the
+# net's wire in the database
+proc encode_wiring {block net statement} {
+  if {![regexp {\+ ROUTED (.*);\s*$} $statement -> routing]} {
+    error "no routed wiring for [$net getName]"
+  }
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  set tech [ord::get_db_tech]
+  set encoder [odb::dbWireEncoder]
+  $encoder begin [odb::dbWire_create $net]
+  set tokens [regexp -all -inline {\S+} $routing]
+  set count [llength $tokens]
+  set index 0
+  set new_path 1
+  while {$index < $count} {
+    set token [lindex $tokens $index]
+    if {$token eq "NEW"} {
+      set new_path 1
+      incr index
+    } elseif {$new_path} {
+      set layer [$tech findLayer $token]
+      if {$layer eq "NULL"} {
+        error "unknown layer $token in the wiring of [$net getName]"
+      }
+      $encoder newPath $layer ROUTED
+      set new_path 0
+      incr index
+    } elseif {$token eq "("} {
+      set end [lsearch -start $index $tokens ")"]
+      set values [lrange $tokens [expr {$index + 1}] [expr {$end - 1}]]
+      lassign $values x y extension
+      if {$x ne "*"} { set last_x $x }
+      if {$y ne "*"} { set last_y $y }
+      if {$extension eq ""} {
+        $encoder addPoint $last_x $last_y
+      } else {
+        $encoder addPoint $last_x $last_y $extension
+      }
+      set index [expr {$end + 1}]
+    } elseif {$token eq "RECT"} {
+      lassign [lrange $tokens [expr {$index + 2}] [expr {$index + 5}]] x1 y1 x2 y2
+      $encoder addRect $x1 $y1 $x2 $y2
+      incr index 7
+    } else {
+      set via [$tech findVia $token]
+      if {$via ne "NULL"} {
+        $encoder addTechVia $via
+      } else {
+        set via [$block findVia $token]
+        if {$via eq "NULL"} {
+          error "unknown word $token in the wiring of [$net getName]"
+        }
+        $encoder addVia $via
+      }
+      incr index
+    }
+  }
+  $encoder end
+}
+
+# PATCHED LAYOUT
+# The scratch session reads the patched layout as DEF: a database read from
+# the .odb crashed the router there. A database given as IN_DB is written
+# out and routed in a session of its own, and takes the changed nets' new
+# wiring back from the spliced DEF.
+if {![info exists ::env(IN_DEF)]} {
+  read_db $::env(IN_DB)
+  set block [ord::get_db_block]
+  set start_def $build/metal_route_start.def
+  write_def $start_def
+  set ::env(IN_DEF) $start_def
+  unset ::env(IN_DB)
+  exec [info nameofexecutable] -exit [info script] >@ stdout 2>@ stderr
+
+  set lines [read_lines $build/metal_route.def]
+  set statements [section_statements $lines NETS]
+  foreach net [$block getNets] {
+    set name [string map {\\ ""} [$net getName]]
+    if {[dict exists $changed $name]} {
+      lassign [dict get $statements $name] first last
+      encode_wiring $block $net [join [lrange $lines $first $last] " "]
+    }
+  }
+
+  # The database must write back exactly the spliced DEF
+  write_def $build/metal_route_check.def
+  if {[read_lines $build/metal_route_check.def] ne [read_lines $build/metal_route.def]} {
+    error "the database with the new wiring differs from $build/metal_route.def (see metal_route_check.def)"
+  }
+  file delete $build/metal_route_check.def
+  write_db $build/metal_route.odb
+  puts "wrote $build/metal_route.odb"
+  exit
+}
+
+read_def $::env(IN_DEF)
+set block [ord::get_db_block]
+foreach net [$block getNets] {
+  set net_of([string map {\\ ""} [$net getName]]) $net
+}
+foreach name [dict keys $changed] {
+  if {![info exists net_of($name)]} {
+    error "changed net $name is not in $::env(IN_DEF)"
+  }
+}
+set cells_before [llength [$block getInsts]]
+
+# HELD NETS
+# Every other net becomes special, its wiring turned into special wires of
+# the same shapes. The router then takes them as fixed and never moves
+# them, as it would move regular wires in its way, clock trunks included.
+set held 0
+set shapes [odb::dbWireShapeItr]
+set shape [odb::dbShape]
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [dict exists $changed [string map {\\ ""} [$net getName]]]} {
+    continue
+  }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    set special [odb::dbSWire_create $net ROUTED]
+    $shapes begin $wire
+    while {[$shapes next $shape]} {
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          set via [$shape getVia]
+        }
+        lassign [$shape getViaXY] x y
+        odb::dbSBox_create $special $via $x $y NONE
+      } else {
+        set box [$shape getBox]
+        odb::dbSBox_create $special [$shape getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] NONE
+      }
+    }
+    odb::dbWire_destroy $wire
+  }
+  $net setSpecial
+  incr held
+}
+puts "held nets: $held, changed nets: [dict size $changed]"
+
+# ROUTING OF THE CHANGED NETS
+foreach name [dict keys $changed] {
+  set net $net_of($name)
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+set_routing_layers -signal $::env(ROUTE_LAYERS)
+lassign [split $::env(ROUTE_LAYERS) -] bottom_layer top_layer
+global_route -guide_file $build/metal_route.guide
+set drc_report $build/metal_route_drc.rpt
+file delete $drc_report
+# Antennas are cured with metal alone, since a metal-only change adds no
+# cell.
+detailed_route -output_drc $drc_report -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
+  -droute_end_iter 64 -no_timing -bridge_antennas -verbose 1
+write_def $build/metal_route_scratch.def
+
+if {![file exists $drc_report]} {
+  error "the router wrote no $drc_report"
+}
+set violations [regexp -all {violation type} [join [read_lines $drc_report] \n]]
+puts "router violations: $violations"
+if {$violations > 0} {
+  error "$violations violations left by the router (see $drc_report)"
+}
+if {[check_wiring] > 0} {
+  error "the changed nets are open or have dead ends after routing"
+}
+if {[llength [$block getInsts]] != $cells_before} {
+  error "the router changed the cell count from $cells_before to [llength [$block getInsts]]"
+}
+
+# SPLICE
+# The changed nets' statements of the scratch DEF replace theirs in the
+# patched DEF, and every other line is kept as it was.
+set routed [read_lines $build/metal_route_scratch.def]
+set routed_nets [section_statements $routed NETS]
+set patched [read_lines $::env(IN_DEF)]
+set patched_nets [section_statements $patched NETS]
+set replacement [dict create]
+foreach name [dict keys $changed] {
+  if {![dict exists $routed_nets $name] || ![dict exists $patched_nets $name]} {
+    error "no statement of $name in the scratch or the patched DEF"
+  }
+  lassign [dict get $routed_nets $name] first last
+  set text [lrange $routed $first $last]
+  if {![regexp {\+ ROUTED } [join $text]]} {
+    error "changed net $name has no wiring after routing"
+  }
+  lassign [dict get $patched_nets $name] start end
+  dict set replacement $start [list $end $text]
+}
+set channel [open $build/metal_route.def w]
+set index 0
+set count [llength $patched]
+while {$index < $count} {
+  if {[dict exists $replacement $index]} {
+    lassign [dict get $replacement $index] end text
+    puts $channel [join $text \n]
+    set index [expr {$end + 1}]
+  } else {
+    puts $channel [lindex $patched $index]
+    incr index
+  }
+}
+close $channel
+puts "wrote $build/metal_route.def"

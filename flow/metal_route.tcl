@@ -1,4 +1,5 @@
 source $::env(FLOW_DIR)/platform.tcl
+source $::env(FLOW_DIR)/$::env(LEVEL).cfg.tcl
 set threads [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]
 set_thread_count $threads
 set build $::env(BUILD)
@@ -208,20 +209,52 @@ foreach net [$block getNets] {
 puts "held nets: $held, changed nets: [dict size $changed]"
 
 # ROUTING OF THE CHANGED NETS
-foreach name [dict keys $changed] {
-  set net $net_of($name)
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
-set_routing_layers -signal $::env(ROUTE_LAYERS)
+# The changed nets keep their old wiring as the router's start, and new
+# wire keeps to ROUTE_LAYERS. With their wires removed, the old trunk of a
+# rerouted net on a held layer was lost and changed that layer. The router
+# trims what no longer leads to a pin. The design keeps its own layer range,
+# since the router reroutes a net that has wire above the top layer.
 lassign [split $::env(ROUTE_LAYERS) -] bottom_layer top_layer
+set tech [ord::get_db_tech]
+set route_top [[$tech findLayer $top_layer] getRoutingLevel]
+proc held_shapes {net route_top} {
+  set found {}
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return $found
+  }
+  set shapes [odb::dbWireShapeItr]
+  set shape [odb::dbShape]
+  $shapes begin $wire
+  while {[$shapes next $shape]} {
+    if {[$shape isVia]} {
+      set via [$shape getTechVia]
+      if {$via eq "NULL"} {
+        set via [$shape getVia]
+      }
+      set level [[$via getTopLayer] getRoutingLevel]
+      if {$level > $route_top} {
+        lappend found "[$via getName] [$shape getViaXY]"
+      }
+    } elseif {[[$shape getTechLayer] getRoutingLevel] > $route_top} {
+      set box [$shape getBox]
+      lappend found "[[$shape getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
+    }
+  }
+  return [lsort $found]
+}
+foreach name [dict keys $changed] {
+  set held_before($name) [held_shapes $net_of($name) $route_top]
+  set_net_routing -layers $::env(ROUTE_LAYERS) [get_nets $name]
+}
+set_routing_layers -signal $routing_layers
+lassign [split $routing_layers -] design_bottom design_top
 global_route -guide_file $build/metal_route.guide
 set drc_report $build/metal_route_drc.rpt
 file delete $drc_report
 # Antennas are cured with metal alone, since a metal-only change adds no
 # cell.
-detailed_route -output_drc $drc_report -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
+detailed_route -output_drc $drc_report -bottom_routing_layer $design_bottom -top_routing_layer $design_top \
   -droute_end_iter 64 -no_timing -bridge_antennas -verbose 1
 write_def $build/metal_route_scratch.def
 
@@ -235,6 +268,11 @@ if {$violations > 0} {
 }
 if {[check_wiring] > 0} {
   error "the changed nets are open or have dead ends after routing"
+}
+foreach name [dict keys $changed] {
+  if {[held_shapes $net_of($name) $route_top] ne $held_before($name)} {
+    error "the router changed the wiring of $name above $top_layer"
+  }
 }
 if {[llength [$block getInsts]] != $cells_before} {
   error "the router changed the cell count from $cells_before to [llength [$block getInsts]]"

@@ -214,7 +214,7 @@ puts "held nets: $held, changed nets: [dict size $changed]"
 # rerouted net on a held layer was lost and changed that layer. The router
 # trims what no longer leads to a pin. The design keeps its own layer range,
 # since the router reroutes a net that has wire above the top layer.
-lassign [split $::env(ROUTE_LAYERS) -] bottom_layer top_layer
+set top_layer [lindex [split $::env(ROUTE_LAYERS) -] 1]
 set tech [ord::get_db_tech]
 set route_top [[$tech findLayer $top_layer] getRoutingLevel]
 proc held_shapes {net route_top} {

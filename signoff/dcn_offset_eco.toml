@@ -64,12 +64,12 @@ names = ["spare_in"]
 reason = "spare inputs kept from freeze for the functional ECOs, read by no logic until an ECO uses them"
 
 # FROZEN BASE
-# The base layout's ports, pin shapes and order, outline, clock tree and the
+# The spared base layout's ports, pin shapes and order, outline, clock tree and the
 # places of its cells and memories. The supply grid is held by the own check
 # own-grid-eco-dcn_offset (make signoff), since the ECO's signal wires
 # share M5 and M6 with the straps.
 [frozen]
-start = "build/dcn_offset/6_final.def"
+start = "build/spare/dcn_offset/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 except = [
   "saturation_q$_SDFF_PP0_", "u_requant.saturation$_SDFF_PP0_",

@@ -19,10 +19,10 @@ sdc = ["sdc/dcn_top.sdc"]
 # PARTITIONS
 [[macro]]
 name = "dcn_tile"
-lef = "build/dcn_tile/dcn_tile.lef"
-gds = "build/dcn_tile/6_final.gds"
-report = "build/signoff/dcn_tile/report.json"
-lib = { slow = "build/dcn_tile/dcn_tile_slow.lib", typical = "build/dcn_tile/dcn_tile_typical.lib", fast = "build/dcn_tile/dcn_tile_fast.lib" }
+lef = "build/spare/dcn_tile/dcn_tile.lef"
+gds = "build/spare/dcn_tile/6_final.gds"
+report = "build/signoff/dcn_tile_spare/report.json"
+lib = { slow = "build/spare/dcn_tile/dcn_tile_slow.lib", typical = "build/spare/dcn_tile/dcn_tile_typical.lib", fast = "build/spare/dcn_tile/dcn_tile_fast.lib" }
 
 # The offset partition of the ECO revision
 [[macro]]
@@ -128,12 +128,12 @@ from = ["u_status_sync.snapshot", "u_cmd_sync.accepted"]
 reason = "status snapshot and command result, held until the acknowledge and read after it is synchronized"
 
 # FROZEN BASE
-# The base layout's ports, pin shapes and order, outline, clock tree and the
+# The spared base layout's ports, pin shapes and order, outline, clock tree and the
 # places of its cells and partitions. The supply grid is held by the own
 # check own-grid-eco-dcn_top (make signoff), since the ECO's signal wires
 # share M5 to M7 with the straps.
 [frozen]
-start = "build/dcn_top/6_final.def"
+start = "build/spare/dcn_top/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 except = [
   "saturation_flag$_SDFFE_PP0P_", "u_apb_regs.command_bits[1]$_DFFE_PP_",

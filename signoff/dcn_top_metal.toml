@@ -1,0 +1,147 @@
+include = ["signoff/dcn_top.limits.toml", "signoff/dcn_top.feed.toml"]
+design = "designs/dcn_top_metal.json"
+patience = 2
+
+[files]
+synth = "build/metal/dcn_top/1_synth.v"
+def = "build/metal/dcn_top/6_final.def"
+gds = "build/metal/dcn_top/6_final.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["sdc/dcn_top.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["sdc/dcn_top.sdc"]
+
+# PARTITIONS
+[[macro]]
+name = "dcn_tile"
+lef = "build/spare/dcn_tile/dcn_tile.lef"
+gds = "build/spare/dcn_tile/6_final.gds"
+report = "build/signoff/dcn_tile_spare/report.json"
+lib = { slow = "build/spare/dcn_tile/dcn_tile_slow.lib", typical = "build/spare/dcn_tile/dcn_tile_typical.lib", fast = "build/spare/dcn_tile/dcn_tile_fast.lib" }
+
+# The offset partition of the metal revision
+[[macro]]
+name = "dcn_offset"
+lef = "build/metal/dcn_offset/dcn_offset.lef"
+gds = "build/metal/dcn_offset/6_final.gds"
+report = "build/signoff/dcn_offset_metal/report.json"
+lib = { slow = "build/metal/dcn_offset/dcn_offset_slow.lib", typical = "build/metal/dcn_offset/dcn_offset_typical.lib", fast = "build/metal/dcn_offset/dcn_offset_fast.lib" }
+
+# CLOCK AND RESET PINS
+# The chip's clock and reset buffers drive these pins.
+[[timing.port]]
+name = "clk"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "pclk"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "rst_n"
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "presetn"
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+# SCAN PORTS IN FUNC
+# The chains carry no data in func, and the constraints hold their ports to
+# the stream budget, as the limits do in shift with 5 ns.
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.36]
+output_ns = [0.0, 0.36]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+# MEMORIES
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["sim/macros/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["sim/macros/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["sim/macros/fakeram7_64x256.sv"]
+
+[[macro]]
+name = "fakeram7_64x28"
+model = ["sim/macros/fakeram7_64x28.sv"]
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0, "u_tile*/scan_in*" = 0, "u_offset/scan_in*" = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched after the floorplan, and the top's chains feed the partitions' scan inputs, which the RTL ties low"
+
+# POWER FEED
+# The feed points are in signoff/dcn_top.feed.toml, written from the final
+# DEF by scripts/power_feed.py.
+
+# STRUCTURE
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches (DLLx1, open while the clock is low) where a scan chain leaves one clock tree for another"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "the APB write data is 32 bits wide and no register of the map is wider than the 19-bit tile count"
+
+# CROSSINGS
+# The plan's crossings between clk and pclk, and the two resets.
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_regs.command_request", "u_apb_regs.status_request", "u_cmd_sync.core_acknowledge", "u_status_sync.core_acknowledge", "core_in_reset"]
+reason = "command and status requests and acknowledges, and core-in-reset, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "presetn"]
+to = ["u_core_reset.u_sync.meta", "u_apb_reset.u_sync.meta"]
+reason = "asynchronous resets, released through a synchronizer in their own domain"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_regs.command_bits", "u_apb_regs.tile_count", "u_apb_regs.tiles_x", "u_apb_regs.tiles_y", "spare_apb_flop0"]
+reason = "command word and configuration, held while the command request is up and taken on its synchronized rising edge; spare_apb_flop0 holds the third ECO's command bit"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_status_sync.snapshot", "u_cmd_sync.accepted", "spare_apb_flop2"]
+reason = "status snapshot and command result, held until the acknowledge and read after it is synchronized; spare_apb_flop2 holds the third ECO's status bit, loaded with the snapshot"
+
+# FROZEN ECO REVISION
+# A metal-only change on the routed ECO revision: the same cells in the same
+# places, fill included, the clock tree, ports, pins and outline, and every
+# metal and via layer that the rerouted nets do not use. The supply grid is
+# held by the own check own-grid-metal-dcn_top (make signoff).
+[frozen]
+start = "build/eco/dcn_top/6_final.def"
+keep = ["base_layers", "placement", "clock_tree", "ports", "pins", "pin_order", "outline"]
+layers = ["M5", "V5", "M6", "V6", "M7", "V7"]
+
+# METAL-ONLY BOUNDS
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0

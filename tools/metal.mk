@@ -54,3 +54,98 @@ $(foreach level,$(METAL_LEVELS),$(eval $(call metal_synth,$(level))))
 
 metal-synth: $(addprefix metal-synth-,$(METAL_LEVELS))
 .PHONY: metal-synth
+
+# METAL-ONLY LAYOUT
+# On the routed ECO revision of each level: flow/metal_eco.tcl reconnects
+# spares and existing cells in the layout tool (laypnr) and lists the nets
+# whose pins changed; flow/metal_route.tcl routes those alone, on the layers
+# of METAL_ROUTE_LAYERS_LEVEL, with every other net held. The top reads the metal
+# revision's offset partition and the spared tile.
+# The offset partition's flag nets lose branches on M5 and M6 to the moved
+# enables, and the offset partition's spare pins are on M5.
+METAL_ROUTE_LAYERS_dcn_offset ?= M2-M6
+METAL_ROUTE_LAYERS_dcn_top ?= M2-M5
+metal_views = $(CURDIR)/$(SPARE_BUILD)/dcn_tile/dcn_tile $(CURDIR)/$(METAL_BUILD)/dcn_offset/dcn_offset
+metal_gds_cells = $(foreach vt,R L SL,$(LAYOUT_PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) \
+  $(if $(filter dcn_top,$(1)),$(CURDIR)/$(SPARE_BUILD)/dcn_tile/6_final.gds $(CURDIR)/$(METAL_BUILD)/dcn_offset/6_final.gds)
+metal_gds_lefs = $(LAYOUT_LEF_DIR)/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(LAYOUT_LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(patsubst %,$(LAYOUT_LEF_DIR)/%.lef,fakeregfile_128x64 fakeram_256x64 fakeram7_64x256 fakeram7_64x28) \
+  $(if $(filter dcn_top,$(1)),$(addsuffix .lef,$(metal_views)))
+
+define metal_env
+FLOW_DIR=$(LAYOUT_FLOW) LEVEL=$(1) THREADS=$(LAYOUT_THREADS) $(layout_after_tree) \
+LAYOUT_SETTINGS=$(LAYOUT_SETTINGS) EXTRACT_TOOL=$(LAYOUT_EXTRACT_TOOL) \
+BUILD=$(CURDIR)/$(METAL_BUILD)/$(1) BASE=$(CURDIR)/$(ECO_BUILD)/$(1) \
+SDC=$(CURDIR)/$(LAYOUT_SDC_DIR)/$(1).sdc \
+$(if $(filter dcn_top,$(1)),BLOCK_VIEWS="$(metal_views)")
+endef
+
+# The ECO revision's files are hashed into the stamp but are no
+# prerequisites, so that this stage never rebuilds them.
+metal_start_files = $(ECO_BUILD)/$(1)/6_final.odb $(ECO_BUILD)/$(1)/6_final.def
+
+define metal_layout
+$(METAL_BUILD)/$(1)/metal.stamp: $(layout_common) $(LAYOUT_FLOW)/$(1).cfg.tcl $(LAYOUT_FLOW)/metal_eco.tcl $(LAYOUT_FLOW)/metal_route.tcl \
+    $(LAYOUT_FLOW)/eco_common.tcl $(LAYOUT_SDC_DIR)/$(1).sdc \
+    $(if $(filter dcn_top,$(1)),$(METAL_BUILD)/dcn_offset/dcn_offset.lef $(foreach c,slow fast,$(METAL_BUILD)/dcn_offset/dcn_offset_$(c).lib)) FORCE
+	@for file in $(call metal_start_files,$(1)); do \
+	  test -f $$$$file || { echo "$$$$file: the ECO revision is not built (make eco-all)" >&2; exit 1; }; \
+	done
+	@mkdir -p $$(@D)
+	@sha256sum $$(filter-out FORCE,$$^) $(call metal_start_files,$(1)) | sed 's| .*/| |' > $$@.new
+	@echo "route layers $(METAL_ROUTE_LAYERS_$(1))" >> $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+
+$(METAL_BUILD)/$(1)/metal_edit.odb $(METAL_BUILD)/$(1)/metal_edit.def $(METAL_BUILD)/$(1)/changed_nets.txt $(METAL_BUILD)/$(1)/spares_used.txt &: $(METAL_BUILD)/$(1)/metal.stamp
+	$(call metal_env,$(1)) IN_DB=$(CURDIR)/$(ECO_BUILD)/$(1)/6_final.odb \
+	  $(LAYOUT_TOOL) -exit $(LAYOUT_FLOW)/metal_eco.tcl > $(METAL_BUILD)/$(1)/metal_edit.log 2>&1 \
+	  || (tail -5 $(METAL_BUILD)/$(1)/metal_edit.log; exit 1)
+
+$(METAL_BUILD)/$(1)/5_route.odb: $(METAL_BUILD)/$(1)/metal_edit.odb
+	$(call metal_env,$(1)) IN_DB=$(CURDIR)/$(METAL_BUILD)/$(1)/metal_edit.odb \
+	  CHANGED_NETS=$(CURDIR)/$(METAL_BUILD)/$(1)/changed_nets.txt ROUTE_LAYERS=$(METAL_ROUTE_LAYERS_$(1)) \
+	  $(LAYOUT_TOOL) -exit $(LAYOUT_FLOW)/metal_route.tcl > $(METAL_BUILD)/$(1)/metal_route.log 2>&1 \
+	  || (tail -5 $(METAL_BUILD)/$(1)/metal_route.log; exit 1)
+	cp $(METAL_BUILD)/$(1)/metal_route.odb $$@
+
+# The fill stands as in the ECO revision, so the final stage adds none
+$(METAL_BUILD)/$(1)/6_final.odb $(METAL_BUILD)/$(1)/6_final.def $(METAL_BUILD)/$(1)/6_final.v \
+    $(METAL_BUILD)/$(1)/6_final.sdc $(METAL_BUILD)/$(1)/6_final.spef &: $(METAL_BUILD)/$(1)/5_route.odb $(LAYOUT_FLOW)/final.tcl
+	$(call metal_env,$(1)) IN_DB=$(CURDIR)/$(METAL_BUILD)/$(1)/5_route.odb \
+	  $(LAYOUT_TOOL) -exit $(LAYOUT_FLOW)/final.tcl > $(METAL_BUILD)/$(1)/6_final.log 2>&1 \
+	  || (tail -5 $(METAL_BUILD)/$(1)/6_final.log; exit 1)
+
+$(METAL_BUILD)/$(1)/6_final.gds: $(METAL_BUILD)/$(1)/6_final.def $(LAYOUT_FLOW)/merge_gds.py
+	$(LAYOUT_PYTHON) $(LAYOUT_FLOW)/merge_gds.py --tech $(LAYOUT_PLATFORM)/KLayout/asap7.lyt \
+	  --lef $(call metal_gds_lefs,$(1)) --gds $(call metal_gds_cells,$(1)) --allow-empty 'fake.*' \
+	  --top $(1) $$< $$@ > $(METAL_BUILD)/$(1)/6_final_gds.log 2>&1 \
+	  || (tail -5 $(METAL_BUILD)/$(1)/6_final_gds.log; exit 1)
+
+$(METAL_BUILD)/$(1)/$(1).lef $(METAL_BUILD)/$(1)/$(1)_slow.lib &: \
+    $(METAL_BUILD)/$(1)/6_final.odb $(layout_common) $(LAYOUT_FLOW)/abstract.tcl $(LAYOUT_SDC_DIR)/$(1).sdc
+	$(call metal_env,$(1)) SDC_VIEW=1 IN_DB=$(CURDIR)/$(METAL_BUILD)/$(1)/6_final.odb CORNERS=slow CORNER=slow \
+	  $(LAYOUT_TOOL) -exit $(LAYOUT_FLOW)/abstract.tcl > $(METAL_BUILD)/$(1)/abstract_slow.log 2>&1 \
+	  || (tail -5 $(METAL_BUILD)/$(1)/abstract_slow.log; exit 1)
+
+$(METAL_BUILD)/$(1)/$(1)_%.lib: $(METAL_BUILD)/$(1)/6_final.odb $(layout_common) \
+    $(LAYOUT_FLOW)/abstract.tcl $(LAYOUT_SDC_DIR)/$(1).sdc
+	$(call metal_env,$(1)) SDC_VIEW=1 IN_DB=$(CURDIR)/$(METAL_BUILD)/$(1)/6_final.odb CORNERS=$$* CORNER=$$* \
+	  $(LAYOUT_TOOL) -exit $(LAYOUT_FLOW)/abstract.tcl > $(METAL_BUILD)/$(1)/abstract_$$*.log 2>&1 \
+	  || (tail -5 $(METAL_BUILD)/$(1)/abstract_$$*.log; exit 1)
+
+$(METAL_BUILD)/$(1)/6_final.png: $(METAL_BUILD)/$(1)/6_final.def $(LAYOUT_FLOW)/picture.tcl
+	QT_QPA_PLATFORM=offscreen FLOW_DIR=$(LAYOUT_FLOW) DEF=$$< IMAGE=$$@ \
+	  RESOLUTION=$(LAYOUT_RESOLUTION_$(1)) $(if $(filter dcn_top,$(1)),BLOCK_VIEWS="$(metal_views)") \
+	  $(LAYOUT_PICTURE_TOOL) -no_init -exit $(LAYOUT_FLOW)/picture.tcl > $(METAL_BUILD)/$(1)/6_final_picture.log 2>&1
+
+metal-$(1): $(METAL_BUILD)/$(1)/6_final.gds
+metal-views-$(1): $(METAL_BUILD)/$(1)/$(1).lef $(foreach c,slow fast typical,$(METAL_BUILD)/$(1)/$(1)_$(c).lib)
+metal-handoff-$(1): metal-views-$(1) $(foreach f,v sdc spef gds png,$(METAL_BUILD)/$(1)/6_final.$(f)) $(METAL_BUILD)/$(1)/changed_nets.txt
+.PHONY: metal-$(1) metal-views-$(1) metal-handoff-$(1)
+endef
+$(foreach level,$(METAL_LEVELS),$(eval $(call metal_layout,$(level))))
+
+# The partition and its views first, then the top
+metal-all: metal-synth metal-dcn_offset metal-views-dcn_offset metal-dcn_top
+metal-handoff: $(addprefix metal-handoff-,$(METAL_LEVELS))
+.PHONY: metal-all metal-handoff

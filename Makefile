@@ -124,11 +124,13 @@ include scripts/own_checks.mk
 -include tools/own_checks.mk
 
 # SIGN-OFF
-# Both revisions: every level from its RTL to GDS and views, the ECO stage on
-# the routed base levels, then the sign-off command on each level of each
-# revision into build/signoff/NAME (partitions first, since a top's levels
-# check reads their reports there), the own checks on the base, and the
-# drop sum, flat timing, clock balance and supply grid of the ECO revision. Every run goes
+# Every level from its RTL to GDS and views; the spare stage on the routed
+# base levels, the ECO stage on the spared ones and the metal-only change on
+# the ECO revision; then the sign-off command on each level of each revision
+# into build/signoff/NAME (partitions first, since a top's levels check reads
+# their reports there), the own checks on the base, and the spare census,
+# supply grid, drop sum, flat timing and clock balance of the later
+# revisions, with the unchanged wiring of the metal revision. Every run goes
 # on after a failure, and the count of failures decides. SIGNOFF_RELEASE=1
 # runs each level with the release bars. The feed points of the top follow
 # its final DEF.
@@ -136,19 +138,21 @@ SIGNOFF_JOBS ?= 8
 SIGNOFF_RELEASE ?=
 # SIGNOFF_RECORD=1 renews runs/signoff.csv from these runs, for a commit of its own
 SIGNOFF_RECORD ?=
-SIGNOFF_CONFIGS := dcn_tile dcn_offset dcn_top dcn_tile_spare dcn_offset_spare dcn_top_spare dcn_offset_eco dcn_top_eco
+SIGNOFF_CONFIGS := dcn_tile dcn_offset dcn_top dcn_tile_spare dcn_offset_spare dcn_top_spare dcn_offset_eco dcn_top_eco \
+  dcn_offset_metal dcn_top_metal
 # The chip's M8 supply straps, east-west, as the integration notes state
 M8_PITCH_UM := 40
-.PHONY: signoff signoff-layout signoff-eco-layout own-ir-spare own-ir-eco
+.PHONY: signoff signoff-layout signoff-eco-layout own-ir-spare own-ir-eco own-ir-metal
 signoff-layout: handoff-dcn_tile handoff-dcn_offset handoff-dcn_top final-dcn_tile final-dcn_offset final-dcn_top
 	python3 scripts/power_feed.py $(BUILD)/dcn_top/6_final.def $(BUILD)/dcn_top/feed.toml --pitch $(M8_PITCH_UM)
 	cmp $(BUILD)/dcn_top/feed.toml signoff/dcn_top.feed.toml
 
-# The spared levels and the ECO revision's layouts and views; their grid is
+# The spared levels, the ECO and the metal revisions with their views; their grid is
 # the base's, so the base feed points serve them.
 signoff-eco-layout: signoff-layout
 	$(MAKE) spare-all spare-handoff
 	$(MAKE) eco-all eco-handoff
+	$(MAKE) metal-all metal-handoff
 
 signoff: signoff-eco-layout
 	@failed=0; \
@@ -164,6 +168,9 @@ signoff: signoff-eco-layout
 	$(MAKE) --no-print-directory own-timing-flat-eco || { failed=$$((failed + 1)); echo "FAIL own-timing-flat-eco"; }; \
 	$(MAKE) --no-print-directory own-grid-eco || { failed=$$((failed + 1)); echo "FAIL own-grid-eco"; }; \
 	$(MAKE) --no-print-directory own-clock-flat-eco || { failed=$$((failed + 1)); echo "FAIL own-clock-flat-eco"; }; \
+	for check in own-wiring-metal own-grid-metal own-ir-metal own-timing-flat-metal own-clock-flat-metal; do \
+	  $(MAKE) --no-print-directory $$check || { failed=$$((failed + 1)); echo "FAIL $$check"; }; \
+	done; \
 	$(MAKE) --no-print-directory signoff-tables || { failed=$$((failed + 1)); echo "FAIL signoff-tables"; }; \
 	echo "sign-off: $(words $(SIGNOFF_CONFIGS)) runs and the own checks, $$failed failed"; \
 	test $$failed -eq 0
@@ -182,3 +189,7 @@ own-ir-spare:
 own-ir-eco:
 	@python3 scripts/ir_budget.py --top dcn_top --partitions $(OWN_PARTITIONS) --reports $(BUILD)/signoff --limits signoff \
 	  --run dcn_top=dcn_top_eco dcn_offset=dcn_offset_eco dcn_tile=dcn_tile_spare
+
+own-ir-metal:
+	@python3 scripts/ir_budget.py --top dcn_top --partitions $(OWN_PARTITIONS) --reports $(BUILD)/signoff --limits signoff \
+	  --run dcn_top=dcn_top_metal dcn_offset=dcn_offset_metal dcn_tile=dcn_tile_spare

@@ -79,6 +79,11 @@ own-timing-flat-eco:
 	@$(MAKE) --no-print-directory own-timing-flat OWN_STAGE=final OWN_DIR=$(OWN_DIR)/eco \
 	  OWN_RUN_dcn_tile=dcn_tile_spare OWN_RUN_dcn_offset=dcn_offset_eco OWN_RUN_dcn_top=dcn_top_eco
 
+.PHONY: own-timing-flat-metal
+own-timing-flat-metal:
+	@$(MAKE) --no-print-directory own-timing-flat OWN_STAGE=final OWN_DIR=$(OWN_DIR)/metal \
+	  OWN_RUN_dcn_tile=dcn_tile_spare OWN_RUN_dcn_offset=dcn_offset_metal OWN_RUN_dcn_top=dcn_top_metal
+
 # CLOCK DISTRIBUTION
 # Insertion delay from the clk and pclk ports to every register and memory
 # clock pin of the strip, read as in the flat timing check from the levels'
@@ -128,6 +133,11 @@ own-clock-flat-spare:
 own-clock-flat-eco:
 	@$(MAKE) --no-print-directory own-clock-flat OWN_STAGE=final OWN_CLOCK_DIR=$(OWN_DIR)/eco/clock \
 	  OWN_RUN_dcn_tile=dcn_tile_spare OWN_RUN_dcn_offset=dcn_offset_eco OWN_RUN_dcn_top=dcn_top_eco
+
+.PHONY: own-clock-flat-metal
+own-clock-flat-metal:
+	@$(MAKE) --no-print-directory own-clock-flat OWN_STAGE=final OWN_CLOCK_DIR=$(OWN_DIR)/metal/clock \
+	  OWN_RUN_dcn_tile=dcn_tile_spare OWN_RUN_dcn_offset=dcn_offset_metal OWN_RUN_dcn_top=dcn_top_metal
 
 # The same check on a copy of the top's netlist in which one partition's
 # branch drives its clock pin through extra delay buffers. It must fail with
@@ -219,6 +229,18 @@ own-grid-spare:
 own-grid-eco-%:
 	@python3 scripts/grid_frozen.py $(OWN_SPARE_BUILD)/$*/6_final.def $(OWN_ECO_BUILD)/$*/6_final.def --name "ECO $*"
 
+OWN_METAL_BUILD ?= $(BUILD)/metal
+.PHONY: own-grid-metal
+own-grid-metal-%:
+	@python3 scripts/grid_frozen.py $(OWN_ECO_BUILD)/$*/6_final.def $(OWN_METAL_BUILD)/$*/6_final.def --name "metal $*"
+
+own-grid-metal:
+	@status=0; \
+	for level in $(OWN_ECO_LEVELS); do \
+	  $(MAKE) --no-print-directory own-grid-metal-$$level || status=1; \
+	done; \
+	exit $$status
+
 own-grid-eco:
 	@status=0; \
 	for level in $(OWN_ECO_LEVELS); do \
@@ -277,3 +299,48 @@ own-spare-census:
 	  $(MAKE) --no-print-directory own-spare-census-$$level || status=1; \
 	done; \
 	exit $$status
+
+# UNCHANGED WIRING OF THE METAL REVISION
+# Every net that the metal-only change does not list keeps its pins and its
+# wiring, clock nets included, against the ECO revision's DEF, and the
+# changed nets use only the layers of each level's route, with M1 for the
+# via pads on cell pins.
+OWN_METAL_LAYERS_dcn_offset ?= M1 V1 M2 V2 M3 V3 M4 V4 M5 V5 M6
+OWN_METAL_LAYERS_dcn_top ?= M1 V1 M2 V2 M3 V3 M4 V4 M5
+OWN_TECH_LEF := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
+.PHONY: own-wiring-metal own-wiring-metal-fault
+
+own-wiring-metal-%:
+	@python3 scripts/wiring_compare.py $(OWN_ECO_BUILD)/$*/6_final.def $(OWN_METAL_BUILD)/$*/6_final.def \
+	  $(OWN_METAL_BUILD)/$*/changed_nets.txt --lef $(OWN_TECH_LEF) --layers $(OWN_METAL_LAYERS_$*) --name "metal $*"
+
+own-wiring-metal:
+	@status=0; \
+	for level in $(OWN_ECO_LEVELS); do \
+	  $(MAKE) --no-print-directory own-wiring-metal-$$level || status=1; \
+	done; \
+	exit $$status
+
+# The same check on altered copies of the metal offset partition's DEF: one
+# clock net's wire moved by 54 nm, and one unchanged net left out. Each must
+# fail.
+OWN_WIRING_FAULT_DIR := $(OWN_DIR)/wiring_fault
+own_wiring_fault_def := $(OWN_METAL_BUILD)/dcn_offset/6_final.def
+
+own-wiring-metal-fault:
+	@mkdir -p $(OWN_WIRING_FAULT_DIR)
+	@test -f $(own_wiring_fault_def) || { echo "FAIL wiring fault: no $(own_wiring_fault_def)"; exit 1; }
+	@awk '/^NETS/ { nets = 1 } nets && !net && /^    - clknet_/ { net = 1 } \
+	  net && !done && match($$0, /\( [0-9]+ [0-9]+ \)/) { split(substr($$0, RSTART + 2), point, " "); \
+	  sub(/\( [0-9]+ /, "( " point[1] + 54 " "); done = 1 } { print }' $(own_wiring_fault_def) > $(OWN_WIRING_FAULT_DIR)/moved.def
+	@awk '/^NETS/ { nets = 1; sub(/[0-9]+/, $$2 - 1) } nets && !gone && /^    - _[0-9]+_ / { skip = 1; gone = 1 } \
+	  !skip { print } skip && /;[ ]*$$/ { skip = 0 }' $(own_wiring_fault_def) > $(OWN_WIRING_FAULT_DIR)/missing.def
+	@failed=0; \
+	for copy in moved missing; do \
+	  python3 scripts/wiring_compare.py $(OWN_ECO_BUILD)/dcn_offset/6_final.def $(OWN_WIRING_FAULT_DIR)/$$copy.def \
+	    $(OWN_METAL_BUILD)/dcn_offset/changed_nets.txt --name "$$copy copy" > $(OWN_WIRING_FAULT_DIR)/$$copy.log; status=$$?; \
+	  grep '^FAIL' $(OWN_WIRING_FAULT_DIR)/$$copy.log; \
+	  if [ $$status -ne 0 ] && grep -q '^FAIL' $(OWN_WIRING_FAULT_DIR)/$$copy.log; then failed=$$((failed + 1)); fi; \
+	done; \
+	if [ $$failed -eq 2 ]; then echo "PASS wiring fault: both altered inputs failed"; \
+	else echo "FAIL wiring fault: $$failed of 2 altered inputs failed"; exit 1; fi

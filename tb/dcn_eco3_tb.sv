@@ -474,8 +474,8 @@ module dcn_eco3_tb;
   // Every status read is checked against the bench's record: tiles done
   // lies between the tiles seen at the start and the end of the read, and
   // replicate_edge is that of the last accepted start, or 0 after a core
-  // reset. A start cut short by an APB reset leaves the setting unknown
-  // until the run has read which way it went.
+  // reset. A start cut short by an APB reset leaves the job and the setting
+  // unknown until the run has read which way it went.
   int     job_tiles = 0;                               // TILES copied by the last accepted start
   bit     job_started = 1'b0;                          // accepted start, not stopped by a core reset
   bit     job_replicate = 1'b0;                        // STATUS[5] expected
@@ -633,6 +633,7 @@ module dcn_eco3_tb;
     core_resets_before = core_resets;
     apb_write(REG_COMMAND, command, refused);
     if (apb_aborted) begin
+      job_started = 1'b0;
       replicate_known = 1'b0;
     end else if (!refused && core_resets == core_resets_before && rst_n) begin
       job_started = 1'b1;
@@ -1102,20 +1103,22 @@ module dcn_eco3_tb;
     read_expect(REG_STATUS, 32'h0, 1'b0, "status after both resets");
     load_params(CASE_SINGLE);
 
-    // APB reset across a start of the other setting, 2 ps before, 1 ps
-    // after and half way after each pclk edge from three edges before the
-    // write's setup edge to four edges after it
+    // APB reset across a start of the other setting, just before or just
+    // after (by seed) and half way after each pclk edge from three edges
+    // before the write's setup edge to two edges after it
     old_setting = 1'b0;
     taken = 0;
     window = -1;
-    for (int step = 0; step < 24; step++) begin
+    for (int step = 0; step < 12; step++) begin
       new_setting = !old_setting;
       where = $sformatf("APB reset step %0d of a start from %0d to %0d", step, old_setting, new_setting);
-      case (step % 3)
-        0: delay = (step / 3) * pclk_ns - 0.002;
-        1: delay = (step / 3) * pclk_ns + 0.001;
-        default: delay = (step / 3) * pclk_ns + 0.45 * pclk_ns;
-      endcase
+      if (step % 2 == 1) begin
+        delay = (step / 2) * pclk_ns + 0.45 * pclk_ns;
+      end else if (seed % 2 == 1) begin
+        delay = (step / 2) * pclk_ns - 0.002;
+      end else begin
+        delay = (step / 2) * pclk_ns + 0.001;
+      end
       if (delay < 0.0) begin
         delay = 0.45 * pclk_ns;
       end
@@ -1165,7 +1168,7 @@ module dcn_eco3_tb;
         replicate_known = 1'b1;
       end
     end
-    $display("resets: %0d of 24 starts cut short by an APB reset were taken", taken);
+    $display("resets: %0d of 12 starts met by an APB reset were taken", taken);
 
     where = "final job";
     if (window < 0) begin

@@ -369,6 +369,7 @@ module dcn_eco3_tb;
 
   always @(posedge clk) begin
     expected_t expected;
+    string likeness;
     if (monitor_on && held_valid && core_quiet > 8 && rst_n) begin
       if (!res_valid || {res_last, res_data} != held_word) begin
         fail("res_valid or the result word changed before it was taken");
@@ -383,10 +384,10 @@ module dcn_eco3_tb;
       end else begin
         expected = expect_queue.pop_front();
         if (res_data !== expected.beat.data || res_last !== expected.beat.last) begin
+          likeness = res_data === res_word(expected.which, expected.index, !expected.replicate) ?
+                     "equal to the other setting's word" : "equal to neither setting's word";
           fail($sformatf("%s word %0d with replicate_edge %0d (%s): got %h last %b, expected %h last %b",
-                         case_name(expected.which), expected.index, expected.replicate,
-                         res_data === res_word(expected.which, expected.index, !expected.replicate) ?
-                         "equal to the other setting's word" : "equal to neither setting's word",
+                         case_name(expected.which), expected.index, expected.replicate, likeness,
                          res_data, res_last, expected.beat.data, expected.beat.last));
         end
       end
@@ -493,6 +494,7 @@ module dcn_eco3_tb;
     bit  started_before;
     bit  known_before;
     bit  error;
+    string source;
     seen_before = tiles_seen;
     core_resets_before = core_resets;
     started_before = job_started;
@@ -519,8 +521,9 @@ module dcn_eco3_tb;
     if (known_before && replicate_known) begin
       setting_reads++;
       if (status[REPLICATE] !== job_replicate) begin
+        source = started_before ? "the last accepted start's" : "0 after a core reset";
         fail($sformatf("status %h shows replicate_edge %0d, expected %0d (%s)", status, status[REPLICATE],
-                       job_replicate, started_before ? "the last accepted start's" : "0 after a core reset"));
+                       job_replicate, source));
       end
     end
     if (!started_before || !job_started) begin
@@ -1029,6 +1032,7 @@ module dcn_eco3_tb;
     end else begin
       power_on_alone(min_reset_ns);
     end
+    where = "power-on";
     check_identity();
     @(posedge pclk);
     read_expect(REG_STATUS, 32'h0, 1'b0, "status after the power-on resets");
@@ -1181,6 +1185,66 @@ module dcn_eco3_tb;
     wait_job(tile_limit() + 20000, where);
   endtask
 
+  // RUN: SNAPSHOT
+  // A core reset in each clk cycle of a status read taken during a job, from
+  // the read's access edge on. The read returns only core_in_reset, a
+  // snapshot of the running job (busy, params_complete and its setting) or
+  // one of the reset core (all three clear), never a mix: STATUS[5] belongs
+  // to the same snapshot as the other bits. The settings alternate by step.
+  localparam int SNAPSHOT_STEPS = 40;
+
+  task automatic run_snapshot();
+    logic [31:0] status;
+    bit error;
+    bit setting;
+    int running;
+    int in_reset;
+    int cleared;
+    power_on(60.0);
+    check_identity();
+    running = 0;
+    in_reset = 0;
+    cleared = 0;
+    for (int step = 0; step < SNAPSHOT_STEPS; step++) begin
+      where = $sformatf("core reset %0d clk cycles after a status read's access edge", step);
+      setting = step % 2 == 0;
+      load_params(CASE_SINGLE);
+      configure(8, 8, 1);
+      queue_windows(CASE_SINGLE, step % 2, 1);
+      @(posedge pclk);
+      start_expect(1, {29'd0, setting, 2'b01}, 1'b0, where);
+      wait_clk(pick(20, 400));
+      @(posedge pclk);
+      fork
+        apb_read(REG_STATUS, status, error);
+        begin
+          #((pclk_ns + step * period_ns + 0.05) * 1ns);
+          core_reset(min_reset_ns);
+        end
+      join
+      if (apb_aborted || error) begin
+        fail("status read cut short or refused");
+      end else if (status == 32'h2) begin
+        in_reset++;
+      end else if ((status & 32'hFFFF_FFEF) == {5'd0, 19'd0, 2'd0, setting, 5'b01001}) begin
+        running++;
+      end else if ((status & 32'hFFFF_FFEF) == 32'h0) begin
+        cleared++;
+      end else begin
+        fail($sformatf("status %h mixes the running job's snapshot (replicate_edge %0d) with the reset core's",
+                       status, setting));
+      end
+      wait_core_ready();
+    end
+    $display("snapshot: %0d reads showed the running job, %0d the reset core and %0d core_in_reset", running,
+             cleared, in_reset);
+    if (running == 0 || in_reset == 0) begin
+      fail("the sweep never met both outcomes of a status read against a core reset");
+    end
+    load_params(CASE_SINGLE);
+    run_job(CASE_SINGLE, 0, 1, START_REPLICATE, "job after the sweep");
+  endtask
+
   // MAIN
   initial begin
     int watchdog_us;
@@ -1202,6 +1266,7 @@ module dcn_eco3_tb;
       "switch": watchdog_us = 500;
       "refused": watchdog_us = 700;
       "resets": watchdog_us = 900;
+      "snapshot": watchdog_us = 400;
       default: watchdog_us = 100;
     endcase
     fork
@@ -1222,6 +1287,7 @@ module dcn_eco3_tb;
       "switch": fork run_switch(); join
       "refused": fork run_refused(); join
       "resets": fork run_resets(); join
+      "snapshot": fork run_snapshot(); join
       default: fail($sformatf("unknown test %s", test));
     endcase
     wait_clk(20);

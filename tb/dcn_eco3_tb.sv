@@ -705,6 +705,7 @@ module dcn_eco3_tb;
   endtask
 
   task automatic run_job(int which, int first, int tiles, logic [31:0] command, string what);
+    where = what;
     configure(case_width(which), case_height(which), tiles);
     arm_job(which, first, tiles, command[2]);
     @(posedge pclk);
@@ -761,6 +762,7 @@ module dcn_eco3_tb;
 
   // RTL assertions are held off until the power-on reset is released.
   task automatic power_on(real length_ns);
+    where = "power-on";
     rst_n = 1'b0;
     presetn = 1'b0;
     #(length_ns * 1ns);
@@ -833,9 +835,9 @@ module dcn_eco3_tb;
   // RUN: SWITCH
   // Jobs back to back with the setting changed at each start. The next
   // job's windows and results are queued, and its start is written again
-  // and again from the running job's last tile on: every try before the
-  // job ends is refused, the first one after it is taken, and the new job
-  // takes its window at once.
+  // and again from the first result word of the running job's last tile
+  // on. Every try is refused until that job ends, and the first one taken
+  // starts the next job with its own setting.
   int switch_refusals = 0;
 
   task automatic start_when_idle(int tiles, logic [31:0] command, longint mark, string what);
@@ -930,7 +932,6 @@ module dcn_eco3_tb;
   endtask
 
   task automatic run_refused();
-    bit error;
     longint params_before;
     power_on(60.0);
     check_identity();

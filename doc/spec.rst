@@ -772,14 +772,14 @@ level           groups  gates  ties  flops       places
                                                  the corner-weight generator, E2 and E3
                                                  (5 and 3); around the requantizer (4 and
                                                  2); across the rest of the area (5 and 2)
-``dcn_top``     30      102    30    10 (2 pclk  west region (1 group, 1 pclk flop); beside
-                                     8 clk)      the APB and status registers (3 groups,
+``dcn_top``     30      102    30    9 (2 pclk,  west region (1 group, 1 pclk flop); beside
+                                     7 clk)      the APB and status registers (3 groups,
                                                  1 pclk and 2 clk flops); beside the
                                                  sequencer, the packer and the stream
                                                  control (3); beside each partition's
-                                                 spare pins (5, 1 clk flop each, 2 at the
-                                                 offset partition); 9 ``BUFx4`` along
-                                                 each band
+                                                 spare pins (5, with 1 clk flop at each
+                                                 tile but tile 0 and 2 at the offset
+                                                 partition); 9 ``BUFx4`` along each band
 ==============  ======  =====  ====  ==========  ===========================================
 
 The counts follow from the changes that this block is likely to need and
@@ -797,13 +797,17 @@ from the requirements' bound of 150 added cells per level and ECO.
   sit in the south band and the channel east of tile 0, not in the west
   region. The west region holds ``pclk`` leaves only, so the top's ``clk``
   spares stand beside the APB and status registers and the partitions' spare
-  pins, where free-running ``clk`` leaves are.
+  pins, where free-running ``clk`` leaves are. A flop whose nearest
+  free-running leaf lies beyond the repeater span of 100 um is left out,
+  since its clock stub would break the clock slew limit (77 ps against 60 ps
+  at TT in a first run): beside tile 0's spare pins that leaf is 147 um
+  away, above a north band of gated stream registers.
 * A new net across half the strip (about 400 um) needs repeaters at the
   flow's span of 100 um at SS. Nine spare ``BUFx4`` along each band stand
   96 um apart. Both bands are full of stream control and packer registers
   over the offset partition, so the repeater there stands in the channel west
   of it. Each repeater needs its own tie cell, which is why the top holds 30
-  ties for 102 gates. The top adds 142 spare cells, and the stage's hold
+  ties for 102 gates. The top adds 141 spare cells, and the stage's hold
   repair two buffers.
 
 The tile's stage also puts a ``BUFx2`` in front of each memory data pin
@@ -827,48 +831,57 @@ added and 300 moved.
 Metal-only change of the third ECO
 ----------------------------------
 
-The third ECO adds no cell. It reconnects spare cells and existing cells on
-the routed ECO revision of the offset partition and the top, cuts the spares'
-ties and routes only the changed nets, with every other net's wiring held.
-The tiles are unchanged. The plan, level by level:
+The third ECO adds no cell. A scripted stage (``flow/metal_eco.tcl``)
+reconnects spare cells and existing cells on the routed ECO revision of the
+offset partition and the top, cuts the spares' ties and lists every net
+whose pins change. ``flow/metal_route.tcl`` then routes those nets alone:
+in a scratch session from the DEF every other net is held as special wiring,
+the changed nets start from their old wiring (so that a net keeps its upper
+layers where it can), and their new wiring is spliced into the patched DEF.
+A tie net, and a net left without loads, is routed from scratch. The tiles
+are unchanged. Every spare flop keeps the polarity of the register it
+stands for, since a spare flop's only output is QN.
 
-* Offset partition. A spare flop of the group beside the spare pins becomes
-  the port flop, with ``spare_in[0]`` on D. At E3 the first ECO's form gates
-  each corner's weight bits with that corner's enable (the AND of its
-  row's and its column's in-frame flags, ``eco_weights_enable0`` to ``3``),
-  while the cone behind them computes the unclamped products. Each enable is
-  forced high while the setting is 1, with an inverter and a NAND2 taking
-  the flop's inverted output: eight gates from the groups around E2 and E3.
-  The E2 to E3 path gains those two gates, and the port flop's net stays
-  inside the partition's 78 um.
-* Top, west region. Three spare flops take the registers, each with its
-  gates in front of D:
+* Offset partition. The flop of the group beside the spare pins takes
+  ``spare_in[0]`` on D, so its QN is the setting's complement. The first
+  ECO's corner enables (``eco_weights_enable0`` to ``3``, the AND of a
+  corner's row and column in-frame flags) now read each flag ORed with the
+  setting, as NAND2(INV(QN of the flag), QN of the port flop): an inverter
+  and a NAND2 from four of the groups around E2 and E3.
+* Top, ``command_replicate`` (``pclk``). D is AOI22(``command_start``, NOT
+  PWDATA[2], NOT ``command_start``, QN), with ``command_start`` the load of
+  ``command_bits`` (input A2 of the AO21 before ``command_bits[0]``) and
+  NOT PWDATA[2] the port's inverter.
+* Top, ``replicate_edge`` (``clk``). D is the running core reset ANDed with
+  AOI22(``job_start``, QN of ``command_replicate``, NOT ``job_start``, QN),
+  as a NAND2 and a NOR2 with both inputs on one net. ``job_start`` is the
+  enable of the sequencer's configuration clock gate, and the running reset
+  is the net that clears the saturation flag.
+* Top, ``status_replicate_edge`` (``clk``). D is AOI22(load, QN of
+  ``replicate_edge``, NOT load, QN), with the load the enable of the
+  snapshot clock gate.
+* Top, ``apb_prdata[5]``. Its D becomes OAI21(NAND2(select), QN of the
+  status flop, NOT old D), which ORs the status bit under the select of bit
+  4's term with the saturation snapshot into the old function.
+* Top, partition crossing. The clk flop of the group beside the offset
+  partition's spare pins takes QN of ``replicate_edge`` on D through three
+  spare ``BUFx4`` of the south band and the channel west of the partition,
+  and its QN replaces the tie cell's net on ``spare_in[0]``.
 
-  * ``command_replicate`` on ``pclk``, an AO21 and a NOR2 on the load of
-    ``command_bits``.
-  * ``replicate_edge`` on ``clk``, a 2:1 mux on ``job_start`` (the enable of
-    the sequencer's configuration clock gate) and a NOR2 with the core reset
-    stage.
-  * ``status_replicate_edge`` on ``clk``, a 2:1 mux on the snapshot clock
-    gate's enable.
-
-  A mux is an AOI22 with inverters. The D input of ``apb_prdata[5]`` gains
-  the term of a status read answered with a snapshot and
-  ``status_replicate_edge`` (an AO21, or two NAND2 and an inverter).
-* Top, beside the offset partition. A spare ``clk`` flop of the group beside
-  the spare pins becomes ``offset_replicate_edge``, and its output replaces
-  the tie on ``spare_in[0]``. Its D net runs from the west region to
-  mid-strip, about 400 um, through spare ``BUFx4`` of the north or south band
-  at no more than 100 um.
-
-We estimate 4 flops, 12 gates and 4 repeaters at the top, and 1 flop and 8
-gates in the offset partition, plus an inverter wherever a spare flop offers
-only its inverted output where the true one is needed.
+The top uses 18 spares (4 flops, 11 gates, 3 repeaters) and the offset
+partition 9 (1 flop, 8 gates). Layers and nets are in the metal revision's
+change list (``make metal-handoff``, ``build/metal/LEVEL/change_list.txt``).
+The offset partition's flag nets lose branches on M5 and M6 that led to the
+moved enables, so its change reaches M6. At the top the new net reaches the
+partition's spare pin on M5. ``make own-wiring-metal`` holds every other
+net's pins and wiring, clock nets included, against the ECO revision's DEF,
+and each metal configuration (``dcn_offset_metal``, ``dcn_top_metal``) keeps
+the base layers, placement, clock tree, ports, pins, pin order and outline,
+the layers above the change, and goals of no cell added or moved.
 
 The metal netlist must be proven equal to the patched RTL, and the
 re-synthesized patched RTL (``make metal-synth``) is the synthesized netlist
-of the metal revision's sign-off. Each level's sign-off records the layers
-changed, the nets rerouted and the spares used and left.
+of the metal revision's sign-off.
 
 Verification
 ============

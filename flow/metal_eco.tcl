@@ -267,10 +267,13 @@ switch $::env(LEVEL) {
     set replicate_n [net_of $job_flop QN]
 
     # STATUS BIT (clk)
+    # The gates of the status and read-data bits come from the sequencer's
+    # group: the router found no access to the output pins of the APB
+    # group's AOI22 and NAND2 among the held wires there.
     # Loaded with the snapshot: D = AOI22(load, NOT replicate_edge, NOT load, QN)
     set status_flop [take_spare spare_apb_flop2]
-    set inverter [take_spare spare_apb_invx2]
-    set mux [take_spare spare_apb_aoi22x1]
+    set inverter [take_spare spare_sequencer_invx2]
+    set mux [take_spare spare_sequencer_aoi22x1]
     rewire $inverter A $snapshot_load
     rewire $mux A1 $snapshot_load
     rewire $mux A2 $replicate_n
@@ -304,10 +307,15 @@ switch $::env(LEVEL) {
     if {[llength $select] != 2} {
       error "no status select beside the saturation snapshot at [$read_bit4 getName]"
     }
-    set old_bit [net_of $read_flop D]
-    set gate [take_spare spare_apb1_nand2x1]
-    set inverter [take_spare spare_apb1_nor2x1]
-    set combine [take_spare spare_apb1_oai21x1]
+    # The D net keeps its wiring to the flop, which runs on M6: the old
+    # function's gate moves to a new net, and the OAI21 drives the D net.
+    set read_net [net_of $read_flop D]
+    set old_function [driver_of $read_net]
+    set old_bit [new_net read_bit5_old]
+    rewire $old_function Y $old_bit
+    set gate [take_spare spare_sequencer_nand2x1]
+    set inverter [take_spare spare_sequencer_nor2x1]
+    set combine [take_spare spare_sequencer_oai21x1]
     rewire $gate A [lindex $select 0]
     rewire $gate B [lindex $select 1]
     rewire $inverter A $old_bit
@@ -315,7 +323,7 @@ switch $::env(LEVEL) {
     rewire $combine A1 [output_net $gate status_select_n]
     rewire $combine A2 $status_n
     rewire $combine B [output_net $inverter read_bit5_n]
-    rewire $read_flop D [output_net $combine read_bit5_next]
+    rewire $combine Y $read_net
 
     # PARTITION CROSSING
     # The top's port flop beside the offset partition's spare pins holds the

@@ -254,14 +254,21 @@ set drc_report $build/metal_route_drc.rpt
 file delete $drc_report
 # Antennas are cured with metal alone, since a metal-only change adds no
 # cell.
-detailed_route -output_drc $drc_report -bottom_routing_layer $design_bottom -top_routing_layer $design_top \
-  -droute_end_iter 64 -no_timing -bridge_antennas -verbose 1
-write_def $build/metal_route_scratch.def
-
-if {![file exists $drc_report]} {
-  error "the router wrote no $drc_report"
+# A call that leaves violations stops after its rounds, and a further call
+# goes on from its wires.
+for {set call 0} {$call < 5} {incr call} {
+  detailed_route -output_drc $drc_report -bottom_routing_layer $design_bottom -top_routing_layer $design_top \
+    -droute_end_iter 64 -no_timing -bridge_antennas -verbose 1
+  if {![file exists $drc_report]} {
+    error "the router wrote no $drc_report"
+  }
+  set violations [regexp -all {violation type} [join [read_lines $drc_report] \n]]
+  puts "router violations after call [expr {$call + 1}]: $violations"
+  if {$violations == 0} {
+    break
+  }
 }
-set violations [regexp -all {violation type} [join [read_lines $drc_report] \n]]
+write_def $build/metal_route_scratch.def
 puts "router violations: $violations"
 if {$violations > 0} {
   error "$violations violations left by the router (see $drc_report)"

@@ -41,6 +41,7 @@ set logic_group {INVx2 BUFx2 NAND2x1 NOR2x1 AOI22x1 OAI21x1 XOR2x1}
 set repeater_group {BUFx4}
 set spare_flop SDFHx1
 set spare_tie TIELOx1
+set spare_leaf_reach_um 100.0
 
 # PLACES
 proc um {value} {
@@ -240,6 +241,17 @@ foreach entry $plan {
   }
   set flop_index 0
   foreach clock $clocks {
+    # A flop whose nearest free-running leaf lies beyond the repeater span
+    # would load that leaf with a long stub, over the clock slew limit
+    set reach inf
+    foreach flop [expr {[dict exists $free_flops $clock] ? [dict get $free_flops $clock] : {}}] {
+      lassign [centre $flop] fx fy
+      set reach [expr {min($reach, abs($fx - $x) + abs($fy - $y))}]
+    }
+    if {$reach > [um $spare_leaf_reach_um]} {
+      puts [format "no spare flop in %s: the nearest free-running %s leaf is %.0f um away" $group $clock [expr {$reach / $dbu}]]
+      continue
+    }
     set cell [spare_cell spare_${group}_flop$flop_index $spare_flop]
     [$cell findITerm D] connect $tie_net
     lappend spare_flops [list $cell $clock]
@@ -301,6 +313,40 @@ legalize_new_cells
 check_placement
 
 # CLOCK AND SCAN
+proc scan_repeaters {hop target} {
+  set term $hop
+  for {set depth 0} {$depth < 32} {incr depth} {
+    if {$term eq $target} {
+      return 1
+    }
+    set inst [$term getInst]
+    set function [cell_function [[$inst getMaster] getName]]
+    if {![is_buffer $function] && $function ni {INV CKINVDC}} {
+      return 0
+    }
+    set output ""
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set output [$iterm getNet]
+      }
+    }
+    if {$output eq "" || [llength [$output getBTerms]] > 0} {
+      return 0
+    }
+    set loads {}
+    foreach iterm [$output getITerms] {
+      if {![$iterm isOutputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    if {[llength $loads] != 1} {
+      return 0
+    }
+    set term [lindex $loads 0]
+  }
+  return 0
+}
+
 # Each spare flop takes the leaf of the nearest free-running scan flop of
 # its clock and follows that flop in its chain. The link is cut at the next
 # scan input, as in the functional ECOs.
@@ -319,8 +365,17 @@ foreach pair $spare_flops {
   if {$hop eq ""} {
     error "[$previous getName] has no scan successor"
   }
+  # The link is cut at the next scan input itself. Where that input lies
+  # beyond the repeater span and the link has repeaters that serve the scan
+  # path alone, the cut goes ahead of them, so that the spare flop drives
+  # them: on the top the west region's pclk flop drove 200 um of bare wire
+  # at 0.49 ns of slew.
   if {[$target getTypeName] ne "dbBTerm"} {
-    set hop $target
+    lassign [centre $cell] cx cy
+    lassign [centre [$target getInst]] tx ty
+    if {abs($tx - $cx) + abs($ty - $cy) <= [um $spare_leaf_reach_um] || ![scan_repeaters $hop $target]} {
+      set hop $target
+    }
   }
   $hop disconnect
   $hop connect $output

@@ -28,11 +28,12 @@ foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getN
   }
 }
 
-# Repeaters along both bands at the flow's repeater span or closer. Both
-# bands are full of stream control and packer registers over the offset
-# partition, so the repeater there stands in the channel beside it.
+# Repeaters along both bands at the flow's repeater span or closer, with
+# 8 um for legalization. Both bands are full of stream control and packer
+# registers over the offset partition, so the repeater there stands in the
+# channel beside it.
 set offset [[$block findInst u_offset] getBBox]
-set span [um [expr {$repeater_span_um - 4.0}]]
+set span [um [expr {$repeater_span_um - 8.0}]]
 set xs {}
 set x [expr {[$die xMin] + $span / 2}]
 while {[$die xMax] - $x > [um $repeater_span_um]} {

@@ -65,6 +65,19 @@ output_ns = [0.0, 0.36]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10
 
+# THIRD ECO BENCH
+# The frame-edge setting in both conventions, changes between jobs, refused
+# starts and each reset alone. It fails on the ECO revision, so it runs here
+# alone.
+[[extra_bench]]
+top = "dcn_eco3_tb"
+files = ["tb/dcn_eco3_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=replicate +seed=1", "+test=zero +seed=2", "+test=switch +seed=3",
+            "+test=refused +seed=4", "+test=resets +seed=5",
+            "+test=resets +seed=6 +verilator+rand+reset+2 +verilator+seed+6",
+            "+test=snapshot +seed=7"]
+
 # MEMORIES
 [[macro]]
 name = "fakeregfile_128x64"

@@ -140,7 +140,13 @@ $(METAL_BUILD)/$(1)/6_final.png: $(METAL_BUILD)/$(1)/6_final.def $(LAYOUT_FLOW)/
 
 metal-$(1): $(METAL_BUILD)/$(1)/6_final.gds
 metal-views-$(1): $(METAL_BUILD)/$(1)/$(1).lef $(foreach c,slow fast typical,$(METAL_BUILD)/$(1)/$(1)_$(c).lib)
-metal-handoff-$(1): metal-views-$(1) $(foreach f,v sdc spef gds png,$(METAL_BUILD)/$(1)/6_final.$(f)) $(METAL_BUILD)/$(1)/changed_nets.txt
+# Change list of the hand-off: layers changed, nets rerouted, spares used
+$(METAL_BUILD)/$(1)/change_list.txt: $(METAL_BUILD)/$(1)/6_final.def $(METAL_BUILD)/$(1)/changed_nets.txt $(METAL_BUILD)/$(1)/spares_used.txt
+	{ python3 scripts/wiring_compare.py $(ECO_BUILD)/$(1)/6_final.def $$< $(METAL_BUILD)/$(1)/changed_nets.txt \
+	    --lef $(LAYOUT_LEF_DIR)/asap7_tech_1x_201209.lef --name "metal $(1)" | grep 'changed net\|layers' \
+	  && echo "spares used: $$$$(wc -l < $(METAL_BUILD)/$(1)/spares_used.txt)" && sed 's/^/  /' $(METAL_BUILD)/$(1)/spares_used.txt; } > $$@
+
+metal-handoff-$(1): metal-views-$(1) $(foreach f,v sdc spef gds png,$(METAL_BUILD)/$(1)/6_final.$(f)) $(METAL_BUILD)/$(1)/change_list.txt
 .PHONY: metal-$(1) metal-views-$(1) metal-handoff-$(1)
 endef
 $(foreach level,$(METAL_LEVELS),$(eval $(call metal_layout,$(level))))

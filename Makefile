@@ -168,7 +168,7 @@ signoff: signoff-eco-layout
 	$(MAKE) --no-print-directory own-timing-flat-eco || { failed=$$((failed + 1)); echo "FAIL own-timing-flat-eco"; }; \
 	$(MAKE) --no-print-directory own-grid-eco || { failed=$$((failed + 1)); echo "FAIL own-grid-eco"; }; \
 	$(MAKE) --no-print-directory own-clock-flat-eco || { failed=$$((failed + 1)); echo "FAIL own-clock-flat-eco"; }; \
-	for check in own-wiring-metal own-grid-metal own-ir-metal own-timing-flat-metal own-clock-flat-metal; do \
+	for check in own-eco3-bench own-eco3-bench-fault own-wiring-metal own-wiring-metal-fault own-grid-metal own-ir-metal own-timing-flat-metal own-clock-flat-metal; do \
 	  $(MAKE) --no-print-directory $$check || { failed=$$((failed + 1)); echo "FAIL $$check"; }; \
 	done; \
 	$(MAKE) --no-print-directory signoff-tables || { failed=$$((failed + 1)); echo "FAIL signoff-tables"; }; \

@@ -166,34 +166,44 @@ proc repeat_toward {net target_inst name} {
 switch $::env(LEVEL) {
   dcn_offset {
     # PORT FLOP
-    # The setting arrives on spare_in[0] and is taken beside the pin; its
-    # inverted output is the setting's complement for the weight gates.
+    # The setting arrives on spare_in[0] through the group's buffer, as every
+    # port reaches its logic, and its XOR2 with one input tied low, which
+    # adds the delay that the port's 15 ps minimum input delay needs for
+    # hold (the bare path read -32 ps at SS). The flop's QN is the setting's
+    # complement, and the group's INVx2 drives the setting to the flag gates,
+    # since the flop alone left 0.34 ns of slew at them.
     set port_flop [take_spare spare_pins_flop0]
-    rewire $port_flop D [$block findNet "spare_in\[0\]"]
-    set replicate_n [net_of $port_flop QN]
+    set port_buffer [take_spare spare_pins_bufx2]
+    set delay [take_spare spare_pins_xor2x1]
+    set driver [take_spare spare_pins_invx2]
+    rewire $port_buffer A [$block findNet "spare_in\[0\]"]
+    rewire $delay A [output_net $port_buffer replicate_edge_port]
+    rewire $port_flop D [output_net $delay replicate_edge_delayed]
+    rewire $driver A [net_of $port_flop QN]
+    set replicate [output_net $driver replicate_edge]
 
     # OUT-OF-FRAME FLAGS
     # The first ECO's weight enables read each flag's complement (the corner
     # lies in the frame). With the setting at 1 an out-of-frame corner keeps
-    # its weight: in_frame OR replicate_edge = NAND2(out, NOT replicate_edge).
+    # its weight: in_frame OR replicate_edge = INV(NOR2(in_frame, replicate_edge)).
     set groups {weights0 weights1 weights2 weights3 weights4}
     foreach flag {e2_row_out[0] e2_row_out[1] e2_col_out[0] e2_col_out[1]} {
       set flop [cell "u_address.$flag\$_DFF_P_"]
       set in_frame [net_of $flop QN]
       set group [lindex [lsort -command [list apply {{flop a b} {
         lassign [centre $flop] x y
-        lassign [centre [cell spare_${a}_nand2x1]] ax ay
-        lassign [centre [cell spare_${b}_nand2x1]] bx by
+        lassign [centre [cell spare_${a}_nor2x1]] ax ay
+        lassign [centre [cell spare_${b}_nor2x1]] bx by
         expr {abs($ax - $x) + abs($ay - $y) < abs($bx - $x) + abs($by - $y) ? -1 : 1}
       }} $flop] $groups] 0]
       set groups [lsearch -all -inline -not -exact $groups $group]
       set name [string map {[ _ ] ""} $flag]
+      set gate [take_spare spare_${group}_nor2x1]
       set inverter [take_spare spare_${group}_invx2]
-      set gate [take_spare spare_${group}_nand2x1]
-      rewire $inverter A $in_frame
-      rewire $gate A [output_net $inverter ${name}_out]
-      rewire $gate B $replicate_n
-      set effective [output_net $gate ${name}_in_frame]
+      rewire $gate A $in_frame
+      rewire $gate B $replicate
+      rewire $inverter A [output_net $gate ${name}_zeroed]
+      set effective [output_net $inverter ${name}_in_frame]
       set loads {}
       foreach iterm [$in_frame getITerms] {
         if {[string match eco_weights_enable* [[$iterm getInst] getName]]} {
@@ -338,7 +348,10 @@ switch $::env(LEVEL) {
 # OLD WIRING
 # The routing stage starts from the changed nets' old wiring, so that a net
 # keeps its upper layers. A tie net keeps no wiring, since its old wires run
-# over the pins that left it, nor does a net left without loads.
+# over the pins that left it, nor does a net left without loads. At the top
+# every changed net is routed anew: from their old wiring the router found
+# no access to two neighbouring inputs of the APB group's AOI22 (3
+# violations after five calls).
 foreach name [dict keys $changed_nets] {
   set net [$block findNet $name]
   set loads [llength [$net getBTerms]]
@@ -347,7 +360,7 @@ foreach name [dict keys $changed_nets] {
       incr loads
     }
   }
-  if {([string match spare_*_low $name] || $loads == 0) && [$net getWire] ne "NULL"} {
+  if {([string match spare_*_low $name] || $loads == 0 || $::env(LEVEL) eq "dcn_top") && [$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
     puts "old wiring removed: $name"
   }

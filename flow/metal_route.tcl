@@ -299,7 +299,9 @@ foreach name [dict keys $changed] {
   }
   lassign [dict get $routed_nets $name] first last
   set text [lrange $routed $first $last]
-  if {![regexp {\+ ROUTED } [join $text]]} {
+  # A net left with its driver alone, such as a tie cell's, has no wiring
+  set pins [regexp -all {\(\s*\S+\s+\S+\s*\)} [lindex [split [join $text] +] 0]]
+  if {$pins > 1 && ![regexp {\+ ROUTED } [join $text]]} {
     error "changed net $name has no wiring after routing"
   }
   lassign [dict get $patched_nets $name] start end

@@ -350,6 +350,12 @@ proc scan_repeaters {hop target} {
 # Each spare flop takes the leaf of the nearest free-running scan flop of
 # its clock and follows that flop in its chain. The link is cut at the next
 # scan input, as in the functional ECOs.
+set scan_flops {}
+foreach inst [$block getInsts] {
+  if {[regexp {^SDF[HL]x} [[$inst getMaster] getName]] && ![is_spare $inst]} {
+    lappend scan_flops $inst
+  }
+}
 foreach pair $spare_flops {
   lassign $pair cell clock
   if {![dict exists $free_flops $clock]} {
@@ -381,6 +387,21 @@ foreach pair $spare_flops {
   $hop connect $output
   [$cell findITerm SI] connect $link
   set enable [[$previous findITerm SE] getNet]
+  if {[info exists spare_scan_enable_nearby]} {
+    # The scan enable net of the nearby scan flops with the fewest loads
+    set fewest inf
+    foreach flop [lrange [lsort -real -index 0 [lmap flop $scan_flops {
+        lassign [centre $flop] fx fy
+        lassign [centre $cell] cx cy
+        list [expr {abs($fx - $cx) + abs($fy - $cy)}] $flop
+      }]] 0 [expr {$spare_scan_enable_nearby - 1}]] {
+      set net [[[lindex $flop 1] findITerm SE] getNet]
+      if {$net ne "NULL" && [llength [$net getITerms]] < $fewest} {
+        set enable $net
+        set fewest [llength [$net getITerms]]
+      }
+    }
+  }
   [$cell findITerm SE] connect $enable
   foreach net [list $leaf $link $output $enable] {
     touch $net

@@ -51,3 +51,8 @@ foreach y [list [expr {[$die yMax] - [um 3.0]}] [expr {[$die yMin] + [um 4.0]}]]
     incr index
   }
 }
+
+# The top's scan enable nets run along the bands near their slew limit: a
+# spare flop takes the one with the fewest loads among its 20 nearest scan
+# flops, since two more loads on its neighbour's net left 16 pins at 0.34 ns.
+set spare_scan_enable_nearby 20

@@ -306,7 +306,7 @@ own-spare-census:
 # changed nets use only the layers of each level's route, with M1 for the
 # via pads on cell pins.
 OWN_METAL_LAYERS_dcn_offset ?= M1 V1 M2 V2 M3 V3 M4 V4 M5 V5 M6
-OWN_METAL_LAYERS_dcn_top ?= M1 V1 M2 V2 M3 V3 M4 V4 M5
+OWN_METAL_LAYERS_dcn_top ?= M1 V1 M2 V2 M3 V3 M4 V4 M5 V5 M6 V6 M7
 OWN_TECH_LEF := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
 .PHONY: own-wiring-metal own-wiring-metal-fault
 

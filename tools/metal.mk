@@ -61,10 +61,12 @@ metal-synth: $(addprefix metal-synth-,$(METAL_LEVELS))
 # whose pins changed; flow/metal_route.tcl routes those alone, on the layers
 # of METAL_ROUTE_LAYERS_LEVEL, with every other net held. The top reads the metal
 # revision's offset partition and the spared tile.
-# The offset partition's flag nets lose branches on M5 and M6 to the moved
-# enables, and the offset partition's spare pins are on M5.
+# Every signal layer: a changed net's old wiring above the route's layers
+# was ripped up by the router (the top's PWDATA[2] inverter net on M6 and
+# M7, the offset partition's flag nets on M5 and M6). The own wiring check
+# and the frozen layers hold every other net and the layers left alone.
 METAL_ROUTE_LAYERS_dcn_offset ?= M2-M6
-METAL_ROUTE_LAYERS_dcn_top ?= M2-M5
+METAL_ROUTE_LAYERS_dcn_top ?= M2-M7
 metal_views = $(CURDIR)/$(SPARE_BUILD)/dcn_tile/dcn_tile $(CURDIR)/$(METAL_BUILD)/dcn_offset/dcn_offset
 metal_gds_cells = $(foreach vt,R L SL,$(LAYOUT_PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) \
   $(if $(filter dcn_top,$(1)),$(CURDIR)/$(SPARE_BUILD)/dcn_tile/6_final.gds $(CURDIR)/$(METAL_BUILD)/dcn_offset/6_final.gds)
@@ -155,3 +157,32 @@ $(foreach level,$(METAL_LEVELS),$(eval $(call metal_layout,$(level))))
 metal-all: metal-synth metal-dcn_offset metal-views-dcn_offset metal-dcn_top
 metal-handoff: $(addprefix metal-handoff-,$(METAL_LEVELS))
 .PHONY: metal-all metal-handoff
+
+# THIRD ECO BENCH
+# tb/dcn_eco3_tb.sv on the metal revision's RTL, every run of the metal top's
+# [[extra_bench]] (which the sign-off command runs for coverage and mutants
+# alone), built in Verilator as sign-off builds a bench. On the ECO
+# revision's RTL the same bench must fail (own-eco3-bench-fault).
+METAL_SIM_FILES = $(shell python3 -c "import json; d = json.load(open('designs/dcn_top_metal.json')); print(' '.join(d['files']))")
+ECO3_RUNS := $(shell python3 -c "import tomllib; print(' '.join(p.replace(' ', ',') for p in tomllib.load(open('signoff/dcn_top_metal.toml', 'rb'))['extra_bench'][0]['plusargs']))")
+eco3_bench = \
+	rm -rf $(2) && mkdir -p $(2); \
+	verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --top-module dcn_eco3_tb -Mdir $(2)/obj \
+	  $(wildcard sim/macros/*.sv) sim/cells/ICGx1_ASAP7_75t_R.sv $(1) tb/dcn_eco3_tb.sv > $(2)/build.log 2>&1 \
+	  || { tail -20 $(2)/build.log; exit 1; }; \
+	failed=0; \
+	for run in $(ECO3_RUNS); do \
+	  $(2)/obj/Vdcn_eco3_tb $$(echo $$run | tr , ' ') +period_ns=0.909 > $(2)/$$run.log 2>&1; status=$$?; \
+	  if [ $$status -eq 0 ] && [ "$$(grep '^BENCH' $(2)/$$run.log | tail -n 1)" = "BENCH PASS" ]; then echo "pass $$run"; \
+	  else echo "fail $$run: $$(grep -m1 -i 'error\|fail' $(2)/$$run.log)"; failed=$$((failed + 1)); fi; \
+	done
+.PHONY: own-eco3-bench own-eco3-bench-fault
+own-eco3-bench: $(METAL_SRC)/.patched
+	@$(call eco3_bench,$(METAL_SIM_FILES),$(METAL_BUILD)/eco3_bench); \
+	if [ $$failed -eq 0 ]; then echo "PASS third ECO bench: $(words $(ECO3_RUNS)) runs"; \
+	else echo "FAIL third ECO bench: $$failed of $(words $(ECO3_RUNS)) runs"; exit 1; fi
+
+own-eco3-bench-fault: $(ECO_SRC)/.patched
+	@$(call eco3_bench,$(subst $(METAL_SRC),$(ECO_SRC),$(METAL_SIM_FILES)),$(METAL_BUILD)/eco3_bench_fault); \
+	if [ $$failed -gt 0 ]; then echo "PASS third ECO bench fault: $$failed of $(words $(ECO3_RUNS)) runs fail on the ECO revision"; \
+	else echo "FAIL third ECO bench fault: every run passes on the ECO revision"; exit 1; fi

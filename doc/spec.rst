@@ -843,11 +843,16 @@ are unchanged. Every spare flop keeps the polarity of the register it
 stands for, since a spare flop's only output is QN.
 
 * Offset partition. The flop of the group beside the spare pins takes
-  ``spare_in[0]`` on D, so its QN is the setting's complement. The first
-  ECO's corner enables (``eco_weights_enable0`` to ``3``, the AND of a
-  corner's row and column in-frame flags) now read each flag ORed with the
-  setting, as NAND2(INV(QN of the flag), QN of the port flop): an inverter
-  and a NAND2 from four of the groups around E2 and E3.
+  ``spare_in[0]`` through the group's ``BUFx2``, as every port reaches its
+  logic through a buffer, and its ``XOR2`` with one input tied low, which
+  adds the delay that hold needs under the port's 15 ps minimum input delay
+  (the bare path read -32 ps at SS). The group's ``INVx2`` drives the
+  setting from the flop's QN to the flag gates, since the flop alone left
+  0.34 ns of slew there. The first ECO's corner enables
+  (``eco_weights_enable0`` to ``3``, the AND of a corner's row and column
+  in-frame flags) now read each flag ORed with the setting, as
+  INV(NOR2(flag, setting)): a NOR2 and an inverter from four of the groups
+  around E2 and E3.
 * Top, ``command_replicate`` (``pclk``). D is AOI22(``command_start``, NOT
   PWDATA[2], NOT ``command_start``, QN), with ``command_start`` the load of
   ``command_bits`` (input A2 of the AO21 before ``command_bits[0]``) and
@@ -869,11 +874,15 @@ stands for, since a spare flop's only output is QN.
   and its QN replaces the tie cell's net on ``spare_in[0]``.
 
 The top uses 18 spares (4 flops, 11 gates, 3 repeaters) and the offset
-partition 9 (1 flop, 8 gates). Layers and nets are in the metal revision's
+partition 12 (1 flop, 11 gates). Layers and nets are in the metal revision's
 change list (``make metal-handoff``, ``build/metal/LEVEL/change_list.txt``).
-The offset partition's flag nets lose branches on M5 and M6 that led to the
-moved enables, so its change reaches M6. At the top the new net reaches the
-partition's spare pin on M5. ``make own-wiring-metal`` holds every other
+The router rips up a changed net's old wiring on layers that the route may
+not use, so the route may use every signal layer, and the change list
+records the layers that the change does reach. The offset partition's flag
+nets lose branches on M5 and M6 that led to the moved enables, so its change
+reaches M6. At the top every changed net is routed anew, since from their
+old wiring the router found no access to two neighbouring inputs of an
+AOI22. ``make own-wiring-metal`` holds every other
 net's pins and wiring, clock nets included, against the ECO revision's DEF,
 and each metal configuration (``dcn_offset_metal``, ``dcn_top_metal``) keeps
 the base layers, placement, clock tree, ports, pins, pin order and outline,

@@ -239,19 +239,25 @@ switch $::env(LEVEL) {
     set core_running [source_net [net_of $flag_logic A1]]
 
     # COMMAND BIT (pclk)
-    # command_replicate = command_start ? PWDATA[2] : itself, from the bit's
-    # complement on QN: D = AOI22(start, NOT PWDATA[2], NOT start, QN)
+    # command_replicate = command_start ? PWDATA[2] : itself
+    #   = OAI21(command_start, QN, NAND2(command_start, PWDATA[2]))
+    # with PWDATA[2] the inverse of the port's inverter, and the NAND2 an
+    # OAI21 with A1 left on the tie net. Among the held wires the router
+    # reached neither two neighbouring inputs of the APB groups' AOI22 nor
+    # the pins of either NAND2 (3 violations each time).
     set command_flop [take_spare spare_apb_flop0]
     if {![string match *pclk* [[net_of $command_flop CLK] getName]]} {
       error "spare_apb_flop0 is not on a pclk leaf"
     }
-    set inverter [take_spare spare_apb1_invx2]
-    set mux [take_spare spare_apb1_aoi22x1]
-    rewire $inverter A $command_start
-    rewire $mux A1 $command_start
-    rewire $mux A2 $write_bit_n
-    rewire $mux B1 [output_net $inverter command_start_n]
-    rewire $mux B2 [net_of $command_flop QN]
+    set inverter [take_spare spare_apb_invx2]
+    set gate [take_spare spare_apb1_oai21x1]
+    set mux [take_spare spare_apb_oai21x1]
+    rewire $inverter A $write_bit_n
+    rewire $gate A2 $command_start
+    rewire $gate B [output_net $inverter write_bit]
+    rewire $mux A1 [net_of $command_flop QN]
+    rewire $mux A2 $command_start
+    rewire $mux B [output_net $gate command_write_n]
     rewire $command_flop D [output_net $mux command_replicate_next]
     set command_n [net_of $command_flop QN]
 

@@ -67,11 +67,15 @@ proc read_lines {file} {
 # DEF wiring of a regular net, as its router writes it, encoded into the
 # net's wire in the database
 proc encode_wiring {block net statement} {
-  if {![regexp {\+ ROUTED (.*);\s*$} $statement -> routing]} {
-    error "no routed wiring for [$net getName]"
-  }
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
+  }
+  # A net with its driver alone keeps no wiring
+  if {![regexp {\+ ROUTED (.*);\s*$} $statement -> routing]} {
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      error "no routed wiring for [$net getName]"
+    }
+    return
   }
   set tech [ord::get_db_tech]
   set encoder [odb::dbWireEncoder]

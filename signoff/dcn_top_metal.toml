@@ -143,12 +143,13 @@ reason = "status snapshot and command result, held until the acknowledge and rea
 # FROZEN ECO REVISION
 # A metal-only change on the routed ECO revision: the same cells in the same
 # places, fill included, the clock tree, ports, pins and outline, and every
-# metal and via layer that the rerouted nets do not use. The supply grid is
+# layer above the rerouted nets. They are routed anew and reach V1 to M7,
+# since the router rips up old wiring on layers that a route may not use. The supply grid is
 # held by the own check own-grid-metal-dcn_top (make signoff).
 [frozen]
 start = "build/eco/dcn_top/6_final.def"
 keep = ["base_layers", "placement", "clock_tree", "ports", "pins", "pin_order", "outline"]
-layers = ["M5", "V5", "M6", "V6", "M7", "V7"]
+layers = ["V7", "M8", "V8", "M9"]
 
 # METAL-ONLY BOUNDS
 [[goal]]

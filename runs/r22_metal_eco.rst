@@ -1,0 +1,65 @@
+r22: the third ECO in metal alone
+=================================
+
+The third ECO (``eco/eco3.patch``: ``COMMAND[2]`` chooses the frame-edge
+convention, ``STATUS[5]`` shows it) was made on the routed ECO revision of
+the offset partition and the top by ``flow/metal_eco.tcl`` and
+``flow/metal_route.tcl`` (``make metal-all``), from spares that the spare
+stage had placed (run r21). The figures are from the main build and its
+sign-off runs with ``--record``; the release bars were not applied.
+
+Function
+--------
+
+* The patched RTL passes the ECO revision's own bench unchanged (12 runs),
+  and the third-ECO bench (``tb/dcn_eco3_tb.sv``, 7 runs) passes on it
+  (``make own-eco3-bench``) and fails 6 of 7 runs on the ECO revision
+  (``make own-eco3-bench-fault``). Of 23 hand-made mutants of the new logic
+  it kills 21. The two survivors cannot be seen at the ports: a load enable
+  of ``command_replicate`` stuck at 1 (PWDATA is steady through the whole
+  APB transfer, and the core decides the start before it ends), and the
+  setting arriving one cycle late (the first window of 256 words must load
+  before the first E2 weight); the RTL assertion on the setting across E0
+  to E2 covers the latter and was seen failing on a mutant.
+* The model's ``replicate_edge`` option gives every case's ``*_res.hex``
+  with 1 and ``*_res_eco1.hex`` with 0.
+
+Layout
+------
+
+The route holds every other net as special wiring, starts the changed nets
+from their old wiring (the top's anew), and splices the new wiring into the
+patched DEF. What it took to close:
+
+* With the route held to M2-M4, the offset partition's flag nets lost their
+  M5 and M6 branches to the moved enables, and the router ripped up the
+  top's PWDATA[2] inverter net on M6 and M7 because the net's own layers
+  were restricted. The route now may use every signal layer; the change
+  list records the layers reached.
+* The first offset sign-off failed ``electrical`` (0.34 ns of slew at the
+  flag gates from the port flop alone; ``spare_in[0]`` reaching the flop
+  without a buffer) and ``slack`` (hold -32 ps at SS from ``spare_in[0]``,
+  under the port's 15 ps minimum input delay). The port now passes the
+  group's ``BUFx2`` and its ``XOR2`` tied as a delay, and the group's
+  ``INVx2`` drives the setting to the gates.
+* At the top the router left 3 to 11 violations at the APB groups' AOI22
+  and NAND2 pins, also after five calls: it reached neither two neighbouring
+  inputs nor a NAND2's pins among the held wires. The status and read-data
+  gates moved to the sequencer's group, and the command bit's NAND2 became
+  an OAI21 with A1 on the tie net.
+
+=========================  ===============  ===============
+figure                     dcn_offset       dcn_top
+=========================  ===============  ===============
+spares used                12 (1 flop)      18 (4 flops)
+nets rerouted (changed)    22               see below
+layers changed             V1 to M6         see below
+cells added / moved        0 / 0            0 / 0
+setup at SS                +20.9 ps         see below
+hold at FF                 +11.5 ps         see below
+power at the workload      19.68 mW         see below
+=========================  ===============  ===============
+
+``dcn_offset_metal``: SIGNOFF PASS, 29 checks (``frozen`` with base
+layers, placement and clock tree, and V6 to M9 held; ``equiv`` against the
+re-synthesized patched RTL).

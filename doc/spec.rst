@@ -853,10 +853,13 @@ stands for, since a spare flop's only output is QN.
   in-frame flags) now read each flag ORed with the setting, as
   INV(NOR2(flag, setting)): a NOR2 and an inverter from four of the groups
   around E2 and E3.
-* Top, ``command_replicate`` (``pclk``). D is AOI22(``command_start``, NOT
-  PWDATA[2], NOT ``command_start``, QN), with ``command_start`` the load of
-  ``command_bits`` (input A2 of the AO21 before ``command_bits[0]``) and
-  NOT PWDATA[2] the port's inverter.
+* Top, ``command_replicate`` (``pclk``). D is OAI21(QN, ``command_start``,
+  NAND2(``command_start``, PWDATA[2])), with ``command_start`` the load of
+  ``command_bits`` (input A2 of the AO21 before ``command_bits[0]``),
+  PWDATA[2] an inverter on the port's inverter, and the NAND2 an OAI21 with
+  A1 left on the tie net. Among the held wires the router reached neither
+  two neighbouring inputs of the APB groups' AOI22 nor the pins of their
+  NAND2 cells.
 * Top, ``replicate_edge`` (``clk``). D is the running core reset ANDed with
   AOI22(``job_start``, QN of ``command_replicate``, NOT ``job_start``, QN),
   as a NAND2 and a NOR2 with both inputs on one net. ``job_start`` is the
@@ -873,7 +876,7 @@ stands for, since a spare flop's only output is QN.
   spare ``BUFx4`` of the south band and the channel west of the partition,
   and its QN replaces the tie cell's net on ``spare_in[0]``.
 
-The top uses 18 spares (4 flops, 11 gates, 3 repeaters) and the offset
+The top uses 19 spares (4 flops, 12 gates, 3 repeaters) and the offset
 partition 12 (1 flop, 11 gates). Layers and nets are in the metal revision's
 change list (``make metal-handoff``, ``build/metal/LEVEL/change_list.txt``).
 The router rips up a changed net's old wiring on layers that the route may

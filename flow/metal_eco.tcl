@@ -83,6 +83,62 @@ proc source_net {net} {
   }
   return $net
 }
+# The copy of a net's signal, through the buffers and inverters of its
+# distribution, whose driver lies nearest a cell: a long wire from a far
+# copy left 0.99 ns of slew and 124 ps of setup at the top.
+proc nearest_copy {net target} {
+  set parity 0
+  set root $net
+  for {set depth 0} {$depth < 16} {incr depth} {
+    set driver ""
+    foreach iterm [$root getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    set function [expr {$driver eq "" ? "" : [cell_function [[[$driver getInst] getMaster] getName]]}]
+    if {![is_buffer $function] && $function ni {INV CKINVDC}} {
+      break
+    }
+    if {$function in {INV CKINVDC}} {
+      set parity [expr {1 - $parity}]
+    }
+    set root [[[$driver getInst] findITerm A] getNet]
+  }
+  lassign [centre $target] tx ty
+  set best $net
+  set best_distance inf
+  set queue [list $root $parity]
+  while {[llength $queue] > 0} {
+    set queue [lassign $queue current inverted]
+    if {!$inverted} {
+      foreach iterm [$current getITerms] {
+        if {[$iterm isOutputSignal]} {
+          lassign [centre [$iterm getInst]] x y
+          set distance [expr {abs($x - $tx) + abs($y - $ty)}]
+          if {$distance < $best_distance} {
+            set best $current
+            set best_distance $distance
+          }
+        }
+      }
+    }
+    foreach iterm [$current getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set function [cell_function [[$inst getMaster] getName]]
+      if {[is_buffer $function] || $function in {INV CKINVDC}} {
+        set output [[$inst findITerm Y] getNet]
+        if {$output ne "NULL"} {
+          lappend queue $output [expr {$function eq "BUF" || [string match HB* $function] ? $inverted : 1 - $inverted}]
+        }
+      }
+    }
+  }
+  return $best
+}
 proc driver_of {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -274,7 +330,7 @@ switch $::env(LEVEL) {
     rewire $mux A2 $command_n
     rewire $mux B1 [output_net $inverter job_start_n]
     rewire $mux B2 [net_of $job_flop QN]
-    rewire $gate A $core_running
+    rewire $gate A [nearest_copy $core_running $gate]
     rewire $gate B [output_net $mux replicate_edge_held]
     set cleared_n [output_net $gate replicate_edge_next_n]
     rewire $output A $cleared_n

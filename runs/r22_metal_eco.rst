@@ -51,7 +51,7 @@ patched DEF. What it took to close:
 =========================  ===============  ===============
 figure                     dcn_offset       dcn_top
 =========================  ===============  ===============
-spares used                12 (1 flop)      18 (4 flops)
+spares used                12 (1 flop)      19 (4 flops)
 nets rerouted (changed)    22               see below
 layers changed             V1 to M6         see below
 cells added / moved        0 / 0            0 / 0

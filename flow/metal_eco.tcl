@@ -321,10 +321,10 @@ switch $::env(LEVEL) {
     # replicate_edge = running AND (job_start ? command_replicate : itself),
     # the last inverter a NOR2 with both inputs on one net
     set job_flop [take_spare spare_apb_flop1]
-    set inverter [take_spare spare_apb0_invx2]
-    set mux [take_spare spare_apb0_aoi22x1]
-    set gate [take_spare spare_apb0_nand2x1]
-    set output [take_spare spare_apb0_nor2x1]
+    set inverter [take_spare spare_sequencer_invx2]
+    set mux [take_spare spare_sequencer_aoi22x1]
+    set gate [take_spare spare_sequencer_nand2x1]
+    set output [take_spare spare_sequencer_nor2x1]
     rewire $inverter A $job_start
     rewire $mux A1 $job_start
     rewire $mux A2 $command_n
@@ -338,17 +338,28 @@ switch $::env(LEVEL) {
     rewire $job_flop D [output_net $output replicate_edge_next]
     set replicate_n [net_of $job_flop QN]
 
+    # The flop's QN feeds its own mux beside the sequencer, the status mux
+    # and the partition crossing through the buffer of the group above the
+    # APB registers (the APB group's own buffer had no pin access): from the
+    # flop alone the far loads saw 0.45 ns of slew.
+    set buffer [take_spare spare_apb0_bufx2]
+    rewire $buffer A $replicate_n
+    set replicate_n_far [output_net $buffer replicate_edge_n_buffered]
+    rewire $mux B2 $replicate_n_far
+
     # STATUS BIT (clk)
-    # The gates of the status and read-data bits come from the sequencer's
-    # group: the router found no access to the output pins of the APB
-    # group's AOI22 and NAND2 among the held wires there.
+    # The gates of the status and read-data bits come from the group above
+    # the APB registers (apb0), beside the snapshot's load, since the
+    # sequencer's group left the status flop 7 ps short of setup; the router
+    # found no access to the APB group's own AOI22 output among the held
+    # wires.
     # Loaded with the snapshot: D = AOI22(load, NOT replicate_edge, NOT load, QN)
     set status_flop [take_spare spare_apb_flop2]
-    set inverter [take_spare spare_sequencer_invx2]
-    set mux [take_spare spare_sequencer_aoi22x1]
+    set inverter [take_spare spare_apb0_invx2]
+    set mux [take_spare spare_apb0_aoi22x1]
     rewire $inverter A $snapshot_load
     rewire $mux A1 $snapshot_load
-    rewire $mux A2 $replicate_n
+    rewire $mux A2 $replicate_n_far
     rewire $mux B1 [output_net $inverter snapshot_load_n]
     rewire $mux B2 [net_of $status_flop QN]
     rewire $status_flop D [output_net $mux status_replicate_next]
@@ -385,9 +396,9 @@ switch $::env(LEVEL) {
     set old_function [driver_of $read_net]
     set old_bit [new_net read_bit5_old]
     rewire $old_function Y $old_bit
-    set gate [take_spare spare_sequencer_nand2x1]
-    set inverter [take_spare spare_sequencer_nor2x1]
-    set combine [take_spare spare_sequencer_oai21x1]
+    set gate [take_spare spare_apb0_nand2x1]
+    set inverter [take_spare spare_apb0_nor2x1]
+    set combine [take_spare spare_apb0_oai21x1]
     rewire $gate A [lindex $select 0]
     rewire $gate B [lindex $select 1]
     rewire $inverter A $old_bit
@@ -402,7 +413,7 @@ switch $::env(LEVEL) {
     # setting's complement, so its QN drives spare_in[0] with the setting.
     set offset [cell u_offset]
     set port_flop [take_spare spare_u_offset_flop0]
-    rewire $port_flop D [repeat_toward $replicate_n $port_flop replicate_edge_n]
+    rewire $port_flop D [repeat_toward $replicate_n_far $port_flop replicate_edge_n]
     rewire $offset "spare_in\[0\]" [net_of $port_flop QN]
   }
 }

@@ -95,3 +95,22 @@ Not run
 The release bars were not applied: the sign-off command refuses
 ``--record`` together with ``--release``, and a release run of every
 configuration from a clean checkout takes longer than was left.
+
+The top
+-------
+
+``dcn_top_spare`` passed 29 checks and failed ``levels`` alone: the
+partitions' GDS files had been written again by a later make run (same DEF,
+new header time), so no partition run had judged them. ``dcn_tile_spare``
+run again on the new GDS passed 30 checks; the top's ``levels`` was not run
+again. Without the partitions' power the top's figure is its own cells'
+5.10 mW (1.1: 5.07 mW by the same subtraction). Register setup at SS is
++88.6 ps (+89.0), stream inputs +12.0 ps (+12.8), hold at FF +11.1 ps
+(+11.0), static drop 1.44% (1.45%). The ECO top on the spared base
+(``dcn_top_eco``, 42 cells added, 0 moved) also passed 29 and failed
+``levels`` for the tile; its register setup is +80.4 ps against 1.1's
++87.2 ps, 1.8 ps more than the 5 ps allowed (not traced).
+
+Own checks on these runs: flat timing at SS and FF in both modes passes on
+the spared and the ECO revisions (hold +9.7 ps at FF), and the clock
+balance is 6.2 ps at SS and 4.6 ps at FF (spared) and 7.4 and 5.0 ps (ECO).

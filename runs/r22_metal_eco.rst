@@ -63,3 +63,17 @@ power at the workload      19.68 mW         see below
 ``dcn_offset_metal``: SIGNOFF PASS, 29 checks (``frozen`` with base
 layers, placement and clock tree, and V6 to M9 held; ``equiv`` against the
 re-synthesized patched RTL).
+
+The top
+-------
+
+The first sign-off of ``dcn_top_metal`` that got past ``frozen`` failed
+``electrical`` (slew up to 0.99 ns, then 0.45 ns, on the new nets from the
+flops' QN) and ``slack`` (-124 ps, then -6.7 ps of setup at the job and
+status flops). The job flop's reset now comes from the nearest copy of the
+core reset, its QN reaches the far loads through a spare ``BUFx2``, and the
+status and read-data gates moved beside the snapshot's load. That last
+layout routed with no violation, and ``make own-wiring-metal`` passes on it
+(13,395 other nets identical, 360 clock nets among them; 36 nets changed,
+V1 to M7), but its sign-off was not run again. The column "see below" of the
+table above stays open.

@@ -17,18 +17,48 @@ dcn_offset,wire_length_um,40173.9
 dcn_offset_eco,bench_lanes,4
 dcn_offset_eco,bench_sample_latency,9
 dcn_offset_eco,bench_tile_cycles,13288
-dcn_offset_eco,cell_area_um2,1368.61
+dcn_offset_eco,cell_area_um2,1383.61
 dcn_offset_eco,core_area_um2,5731.69
 dcn_offset_eco,die_area_um2,6063.41
 dcn_offset_eco,excepted_endpoints,0
 dcn_offset_eco,exceptions,2
-dcn_offset_eco,hold_slack_ns,0.014999
+dcn_offset_eco,hold_slack_ns,0.014944
 dcn_offset_eco,period_ns,0.909
-dcn_offset_eco,power_mw,19.6649
-dcn_offset_eco,setup_slack_ns,0.020771
+dcn_offset_eco,power_mw,19.6823
+dcn_offset_eco,setup_slack_ns,0.020862
 dcn_offset_eco,synth_cells,7905
-dcn_offset_eco,timed_endpoints,8074
-dcn_offset_eco,wire_length_um,40931.1
+dcn_offset_eco,timed_endpoints,8090
+dcn_offset_eco,wire_length_um,41276.9
+dcn_offset_metal,bench_lanes,4
+dcn_offset_metal,bench_sample_latency,9
+dcn_offset_metal,bench_tile_cycles,13288
+dcn_offset_metal,cell_area_um2,1383.61
+dcn_offset_metal,core_area_um2,5731.69
+dcn_offset_metal,die_area_um2,6063.41
+dcn_offset_metal,excepted_endpoints,0
+dcn_offset_metal,exceptions,2
+dcn_offset_metal,hold_slack_ns,0.01148
+dcn_offset_metal,period_ns,0.909
+dcn_offset_metal,power_mw,19.684
+dcn_offset_metal,setup_slack_ns,0.020862
+dcn_offset_metal,synth_cells,7745
+dcn_offset_metal,timed_endpoints,8092
+dcn_offset_metal,wire_length_um,41461.1
+dcn_offset_spare,bench_lanes,4
+dcn_offset_spare,bench_sample_latency,9
+dcn_offset_spare,bench_tile_cycles,13288
+dcn_offset_spare,cell_area_um2,1376.28
+dcn_offset_spare,core_area_um2,5731.69
+dcn_offset_spare,die_area_um2,6063.41
+dcn_offset_spare,excepted_endpoints,0
+dcn_offset_spare,exceptions,2
+dcn_offset_spare,hold_slack_ns,0.014945
+dcn_offset_spare,period_ns,0.909
+dcn_offset_spare,power_mw,19.6573
+dcn_offset_spare,setup_slack_ns,0.023928
+dcn_offset_spare,synth_cells,7797
+dcn_offset_spare,timed_endpoints,8092
+dcn_offset_spare,wire_length_um,40548.1
 dcn_tile,bench_lanes,4
 dcn_tile,bench_sample_latency,9
 dcn_tile,bench_tile_cycles,13288
@@ -44,6 +74,21 @@ dcn_tile,setup_slack_ns,0.026901
 dcn_tile,synth_cells,15239
 dcn_tile,timed_endpoints,10304
 dcn_tile,wire_length_um,129905
+dcn_tile_spare,bench_lanes,4
+dcn_tile_spare,bench_sample_latency,9
+dcn_tile_spare,bench_tile_cycles,13288
+dcn_tile_spare,cell_area_um2,2579.1
+dcn_tile_spare,core_area_um2,13431.1
+dcn_tile_spare,die_area_um2,13982.8
+dcn_tile_spare,excepted_endpoints,0
+dcn_tile_spare,exceptions,2
+dcn_tile_spare,hold_slack_ns,0.009679
+dcn_tile_spare,period_ns,0.909
+dcn_tile_spare,power_mw,76.5334
+dcn_tile_spare,setup_slack_ns,0.027061
+dcn_tile_spare,synth_cells,15239
+dcn_tile_spare,timed_endpoints,10320
+dcn_tile_spare,wire_length_um,130473
 dcn_top,bench_lanes,4
 dcn_top,bench_sample_latency,9
 dcn_top,bench_tile_cycles,13288
@@ -64,17 +109,34 @@ dcn_top,wire_length_um,240769
 dcn_top_eco,bench_lanes,4
 dcn_top_eco,bench_sample_latency,9
 dcn_top_eco,bench_tile_cycles,13288
-dcn_top_eco,cell_area_um2,1734.19
+dcn_top_eco,cell_area_um2,1749.69
 dcn_top_eco,core_area_um2,78883.9
 dcn_top_eco,die_area_um2,80943
 dcn_top_eco,excepted_endpoints,2143
 dcn_top_eco,exceptions,9
-dcn_top_eco,hold_slack_ns,0.011023
+dcn_top_eco,hold_slack_ns,0.011065
 dcn_top_eco,max_delays_ns,5.909
 dcn_top_eco,period_ns,0.909
-dcn_top_eco,power_mw,330.763
+dcn_top_eco,power_mw,24.7807
 dcn_top_eco,setup_slack_ns,0
 dcn_top_eco,synth_cells,5893
 dcn_top_eco,tile_cycles_times_lanes,53152
-dcn_top_eco,timed_endpoints,12150
-dcn_top_eco,wire_length_um,242714
+dcn_top_eco,timed_endpoints,12168
+dcn_top_eco,wire_length_um,243433
+dcn_top_spare,bench_lanes,4
+dcn_top_spare,bench_sample_latency,9
+dcn_top_spare,bench_tile_cycles,13288
+dcn_top_spare,cell_area_um2,1745.36
+dcn_top_spare,core_area_um2,78883.9
+dcn_top_spare,die_area_um2,80943
+dcn_top_spare,excepted_endpoints,2138
+dcn_top_spare,exceptions,9
+dcn_top_spare,hold_slack_ns,0.011098
+dcn_top_spare,max_delays_ns,5.909
+dcn_top_spare,period_ns,0.909
+dcn_top_spare,power_mw,5.10379
+dcn_top_spare,setup_slack_ns,0
+dcn_top_spare,synth_cells,5877
+dcn_top_spare,tile_cycles_times_lanes,53152
+dcn_top_spare,timed_endpoints,12158
+dcn_top_spare,wire_length_um,241459

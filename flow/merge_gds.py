@@ -59,7 +59,13 @@ def main():
             errors += 1
     if errors:
         sys.exit(f"{errors} errors, no GDS written")
-    result.write(args.out)
+    # The GDS header carries no time, so that the same DEF always gives the
+    # same bytes: a top's sign-off matches its partitions' GDS to the runs
+    # that judged them, and a rebuild must not make them differ.
+    save = kdb.SaveLayoutOptions()
+    save.format = "GDS2"
+    save.gds2_write_timestamps = False
+    result.write(args.out, save)
     print(f"wrote {args.out}: {sum(1 for _ in result.each_cell())} cells")
 
 

@@ -317,6 +317,13 @@ switch $::env(LEVEL) {
     rewire $command_flop D [output_net $mux command_replicate_next]
     set command_n [net_of $command_flop QN]
 
+    # The command bit reaches the sequencer's group, 82 um east, through
+    # the buffer of the group beside the flop: from the flop alone its
+    # scan and mux loads saw 0.36 ns of slew.
+    set buffer [take_spare spare_apb1_bufx2]
+    rewire $buffer A $command_n
+    set command_n_far [output_net $buffer command_replicate_n_buffered]
+
     # JOB SETTING (clk)
     # replicate_edge = running AND (job_start ? command_replicate : itself),
     # the last inverter a NOR2 with both inputs on one net
@@ -327,7 +334,7 @@ switch $::env(LEVEL) {
     set output [take_spare spare_sequencer_nor2x1]
     rewire $inverter A $job_start
     rewire $mux A1 $job_start
-    rewire $mux A2 $command_n
+    rewire $mux A2 $command_n_far
     rewire $mux B1 [output_net $inverter job_start_n]
     rewire $mux B2 [net_of $job_flop QN]
     rewire $gate A [nearest_copy $core_running $gate]

@@ -165,10 +165,11 @@ metal-handoff: $(addprefix metal-handoff-,$(METAL_LEVELS))
 # revision's RTL the same bench must fail (own-eco3-bench-fault).
 METAL_SIM_FILES = $(shell python3 -c "import json; d = json.load(open('designs/dcn_top_metal.json')); print(' '.join(d['files']))")
 ECO3_RUNS := $(shell python3 -c "import tomllib; print(' '.join(p.replace(' ', ',') for p in tomllib.load(open('signoff/dcn_top_metal.toml', 'rb'))['extra_bench'][0]['plusargs']))")
+ECO3_RTL_CELLS := sim/cells/ICGx1_ASAP7_75t_R.sv
 eco3_bench = \
 	rm -rf $(2) && mkdir -p $(2); \
 	verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --top-module dcn_eco3_tb -Mdir $(2)/obj \
-	  $(wildcard sim/macros/*.sv) sim/cells/ICGx1_ASAP7_75t_R.sv $(1) tb/dcn_eco3_tb.sv > $(2)/build.log 2>&1 \
+	  $(wildcard sim/macros/*.sv) $(1) tb/dcn_eco3_tb.sv > $(2)/build.log 2>&1 \
 	  || { tail -20 $(2)/build.log; exit 1; }; \
 	failed=0; \
 	for run in $(ECO3_RUNS); do \
@@ -176,13 +177,41 @@ eco3_bench = \
 	  if [ $$status -eq 0 ] && [ "$$(grep '^BENCH' $(2)/$$run.log | tail -n 1)" = "BENCH PASS" ]; then echo "pass $$run"; \
 	  else echo "fail $$run: $$(grep -m1 -i 'error\|fail' $(2)/$$run.log)"; failed=$$((failed + 1)); fi; \
 	done
-.PHONY: own-eco3-bench own-eco3-bench-fault
+.PHONY: own-eco3-bench own-eco3-bench-fault own-eco3-bench-gate own-eco3-bench-gate-fault
 own-eco3-bench: $(METAL_SRC)/.patched
-	@$(call eco3_bench,$(METAL_SIM_FILES),$(METAL_BUILD)/eco3_bench); \
+	@$(call eco3_bench,$(ECO3_RTL_CELLS) $(METAL_SIM_FILES),$(METAL_BUILD)/eco3_bench); \
 	if [ $$failed -eq 0 ]; then echo "PASS third ECO bench: $(words $(ECO3_RUNS)) runs"; \
 	else echo "FAIL third ECO bench: $$failed of $(words $(ECO3_RUNS)) runs"; exit 1; fi
 
 own-eco3-bench-fault: $(ECO_SRC)/.patched
-	@$(call eco3_bench,$(subst $(METAL_SRC),$(ECO_SRC),$(METAL_SIM_FILES)),$(METAL_BUILD)/eco3_bench_fault); \
+	@$(call eco3_bench,$(ECO3_RTL_CELLS) $(subst $(METAL_SRC),$(ECO_SRC),$(METAL_SIM_FILES)),$(METAL_BUILD)/eco3_bench_fault); \
 	if [ $$failed -gt 0 ]; then echo "PASS third ECO bench fault: $$failed of $(words $(ECO3_RUNS)) runs fail on the ECO revision"; \
 	else echo "FAIL third ECO bench fault: every run passes on the ECO revision"; exit 1; fi
+
+# THIRD ECO BENCH ON THE ROUTED NETLISTS
+# The same runs on the routed netlists of the metal revision (its top and
+# offset partition with the spared tile), with the kit's cell models and no
+# delays; on the ECO revision's netlists at least one run must fail. The
+# netlists are no prerequisites, so that a check never rebuilds a layout.
+ECO3_GATE_CELLS := $(METAL_BUILD)/eco3_gate_cells
+eco3_gate_models = $(foreach vt,R L SL,$(ECO3_GATE_CELLS)/cells_$(vt).v)
+eco3_gate_netlists = $(1)/dcn_top/6_final.v $(SPARE_BUILD)/dcn_tile/6_final.v $(1)/dcn_offset/6_final.v
+eco3_gate_present = \
+	for file in $(1); do \
+	  test -f $$file || { echo "FAIL $(2): $$file is not built"; exit 1; }; \
+	done
+
+$(eco3_gate_models) &: scripts/cell_models.py
+	@python3 scripts/cell_models.py --no-udp $(FLOW_HOME)/platforms/asap7/verilog/stdcell $(ECO3_GATE_CELLS)
+
+own-eco3-bench-gate: $(eco3_gate_models)
+	@$(call eco3_gate_present,$(call eco3_gate_netlists,$(METAL_BUILD)),third ECO bench on the metal netlists); \
+	$(call eco3_bench,$(eco3_gate_models) $(call eco3_gate_netlists,$(METAL_BUILD)),$(METAL_BUILD)/eco3_bench_gate); \
+	if [ $$failed -eq 0 ]; then echo "PASS third ECO bench on the metal netlists: $(words $(ECO3_RUNS)) runs"; \
+	else echo "FAIL third ECO bench on the metal netlists: $$failed of $(words $(ECO3_RUNS)) runs"; exit 1; fi
+
+own-eco3-bench-gate-fault: $(eco3_gate_models)
+	@$(call eco3_gate_present,$(call eco3_gate_netlists,$(ECO_BUILD)),third ECO bench fault on the ECO netlists); \
+	$(call eco3_bench,$(eco3_gate_models) $(call eco3_gate_netlists,$(ECO_BUILD)),$(METAL_BUILD)/eco3_bench_gate_fault); \
+	if [ $$failed -gt 0 ]; then echo "PASS third ECO bench fault: $$failed of $(words $(ECO3_RUNS)) runs fail on the ECO netlists"; \
+	else echo "FAIL third ECO bench fault: every run passes on the ECO netlists"; exit 1; fi

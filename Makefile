@@ -130,7 +130,8 @@ include scripts/own_checks.mk
 # into build/signoff/NAME (partitions first, since a top's levels check reads
 # their reports there), the own checks on the base, and the spare census,
 # supply grid, drop sum, flat timing and clock balance of the later
-# revisions, with the unchanged wiring of the metal revision. Every run goes
+# revisions, with the unchanged wiring of the metal revision and the third
+# ECO's bench on its RTL and routed netlists. Every run goes
 # on after a failure, and the count of failures decides. SIGNOFF_RELEASE=1
 # runs each level with the release bars. The feed points of the top follow
 # its final DEF.
@@ -168,7 +169,7 @@ signoff: signoff-eco-layout
 	$(MAKE) --no-print-directory own-timing-flat-eco || { failed=$$((failed + 1)); echo "FAIL own-timing-flat-eco"; }; \
 	$(MAKE) --no-print-directory own-grid-eco || { failed=$$((failed + 1)); echo "FAIL own-grid-eco"; }; \
 	$(MAKE) --no-print-directory own-clock-flat-eco || { failed=$$((failed + 1)); echo "FAIL own-clock-flat-eco"; }; \
-	for check in own-eco3-bench own-eco3-bench-fault own-wiring-metal own-wiring-metal-fault own-grid-metal own-ir-metal own-timing-flat-metal own-clock-flat-metal; do \
+	for check in own-eco3-bench own-eco3-bench-fault own-eco3-bench-gate own-eco3-bench-gate-fault own-wiring-metal own-wiring-metal-fault own-grid-metal own-ir-metal own-timing-flat-metal own-clock-flat-metal; do \
 	  $(MAKE) --no-print-directory $$check || { failed=$$((failed + 1)); echo "FAIL $$check"; }; \
 	done; \
 	$(MAKE) --no-print-directory signoff-tables || { failed=$$((failed + 1)); echo "FAIL signoff-tables"; }; \

@@ -24,6 +24,18 @@ Function
 * The model's ``replicate_edge`` option gives every case's ``*_res.hex``
   with 1 and ``*_res_eco1.hex`` with 0.
 
+The same bench ran on the routed netlists of the metal revision (``make
+own-eco3-bench-gate``, commit bcdf25f): the metal top and offset partition
+with the spared tile, in Verilator without delays, with the kit's
+combinational models and the flops, latches and clock gates written as
+behavioural models by ``scripts/cell_models.py --no-udp``, because the
+kit's UDP flops moved a two-flop shift register in one edge there. All 7
+runs pass. On the ECO revision's netlists (``make
+own-eco3-bench-gate-fault``) the same 6 of 7 runs fail as on its RTL, each
+with the same error count (130 to 2,289), and the ``zero`` run passes. Each
+target took 12 to 13 minutes on the shared machine, about 6.5 of them in
+the build, and the longest run (277 us simulated) took 75 to 93 s.
+
 Layout
 ------
 

@@ -117,12 +117,29 @@ dcn_top_eco,exceptions,9
 dcn_top_eco,hold_slack_ns,0.011065
 dcn_top_eco,max_delays_ns,5.909
 dcn_top_eco,period_ns,0.909
-dcn_top_eco,power_mw,24.7807
+dcn_top_eco,power_mw,330.914
 dcn_top_eco,setup_slack_ns,0
 dcn_top_eco,synth_cells,5893
 dcn_top_eco,tile_cycles_times_lanes,53152
 dcn_top_eco,timed_endpoints,12168
 dcn_top_eco,wire_length_um,243433
+dcn_top_metal,bench_lanes,4
+dcn_top_metal,bench_sample_latency,9
+dcn_top_metal,bench_tile_cycles,13288
+dcn_top_metal,cell_area_um2,1749.69
+dcn_top_metal,core_area_um2,78883.9
+dcn_top_metal,die_area_um2,80943
+dcn_top_metal,excepted_endpoints,2151
+dcn_top_metal,exceptions,9
+dcn_top_metal,hold_slack_ns,0.011062
+dcn_top_metal,max_delays_ns,5.909
+dcn_top_metal,period_ns,0.909
+dcn_top_metal,power_mw,330.919
+dcn_top_metal,setup_slack_ns,0
+dcn_top_metal,synth_cells,5898
+dcn_top_metal,tile_cycles_times_lanes,53152
+dcn_top_metal,timed_endpoints,12178
+dcn_top_metal,wire_length_um,244356
 dcn_top_spare,bench_lanes,4
 dcn_top_spare,bench_sample_latency,9
 dcn_top_spare,bench_tile_cycles,13288
@@ -134,7 +151,7 @@ dcn_top_spare,exceptions,9
 dcn_top_spare,hold_slack_ns,0.011098
 dcn_top_spare,max_delays_ns,5.909
 dcn_top_spare,period_ns,0.909
-dcn_top_spare,power_mw,5.10379
+dcn_top_spare,power_mw,330.895
 dcn_top_spare,setup_slack_ns,0
 dcn_top_spare,synth_cells,5877
 dcn_top_spare,tile_cycles_times_lanes,53152

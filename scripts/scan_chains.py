@@ -73,9 +73,9 @@ class Level:
                     found.append((cell, name, pin, inverted))
                 elif cell in self.modules and re.match(r"scan_in\[\d+\]$", pin):
                     found.append((cell, name, pin, inverted))
-                elif re.match(r"(BUF|HB)", cell) and pin == "A":
+                elif re.match(r"(BUF|HB)", cell) and pin == "A" and (name, "Y") in self.outputs:
                     pending.append((self.outputs[(name, "Y")], inverted))
-                elif re.match(r"(CK)?INV", cell) and pin == "A":
+                elif re.match(r"(CK)?INV", cell) and pin == "A" and (name, "Y") in self.outputs:
                     pending.append((self.outputs[(name, "Y")], inverted ^ 1))
         return found
 

@@ -129,8 +129,8 @@ include scripts/own_checks.mk
 # the ECO revision; then the sign-off command on each level of each revision
 # into build/signoff/NAME (partitions first, since a top's levels check reads
 # their reports there), the own checks on the base, and the spare census,
-# supply grid, drop sum, flat timing and clock balance of the later
-# revisions, with the unchanged wiring of the metal revision and the third
+# supply grid, drop sum, flat timing, clock balance and scan shift of the
+# later revisions, with the unchanged wiring of the metal revision and the third
 # ECO's bench on its RTL and routed netlists. Every run goes
 # on after a failure, and the count of failures decides. SIGNOFF_RELEASE=1
 # runs each level with the release bars. The feed points of the top follow
@@ -162,14 +162,15 @@ signoff: signoff-eco-layout
 	    || { failed=$$((failed + 1)); echo "FAIL sign-off of $$config"; }; \
 	done; \
 	$(MAKE) --no-print-directory own-checks OWN_STAGE=final || { failed=$$((failed + 1)); echo "FAIL own checks"; }; \
-	for check in own-spare-census own-grid-spare own-ir-spare own-timing-flat-spare own-clock-flat-spare; do \
+	for check in own-spare-census own-grid-spare own-ir-spare own-timing-flat-spare own-clock-flat-spare own-scan-spare \
+	  own-scan-spare-fault; do \
 	  $(MAKE) --no-print-directory $$check || { failed=$$((failed + 1)); echo "FAIL $$check"; }; \
 	done; \
-	$(MAKE) --no-print-directory own-ir-eco || { failed=$$((failed + 1)); echo "FAIL own-ir-eco"; }; \
-	$(MAKE) --no-print-directory own-timing-flat-eco || { failed=$$((failed + 1)); echo "FAIL own-timing-flat-eco"; }; \
-	$(MAKE) --no-print-directory own-grid-eco || { failed=$$((failed + 1)); echo "FAIL own-grid-eco"; }; \
-	$(MAKE) --no-print-directory own-clock-flat-eco || { failed=$$((failed + 1)); echo "FAIL own-clock-flat-eco"; }; \
-	for check in own-eco3-bench own-eco3-bench-fault own-eco3-bench-gate own-eco3-bench-gate-fault own-wiring-metal own-wiring-metal-fault own-grid-metal own-ir-metal own-timing-flat-metal own-clock-flat-metal; do \
+	for check in own-ir-eco own-timing-flat-eco own-grid-eco own-clock-flat-eco own-scan-eco own-scan-eco-fault; do \
+	  $(MAKE) --no-print-directory $$check || { failed=$$((failed + 1)); echo "FAIL $$check"; }; \
+	done; \
+	for check in own-eco3-bench own-eco3-bench-fault own-eco3-bench-gate own-eco3-bench-gate-fault own-wiring-metal own-wiring-metal-fault own-grid-metal own-ir-metal own-timing-flat-metal own-clock-flat-metal \
+	  own-scan-metal own-scan-metal-fault; do \
 	  $(MAKE) --no-print-directory $$check || { failed=$$((failed + 1)); echo "FAIL $$check"; }; \
 	done; \
 	$(MAKE) --no-print-directory signoff-tables || { failed=$$((failed + 1)); echo "FAIL signoff-tables"; }; \

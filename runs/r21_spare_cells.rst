@@ -139,3 +139,17 @@ revision built on it, it is left for the next base.
 Own checks on these runs: flat timing at SS and FF in both modes passes on
 the spared and the ECO revisions (hold +9.7 ps at FF), and the clock
 balance is 6.2 ps at SS and 4.6 ps at FF (spared) and 7.4 and 5.0 ps (ECO).
+
+Scan shift of both revisions (``make own-scan-spare`` and ``make
+own-scan-eco`` at commit c4ea877, on the routed netlists of these runs):
+every chain traced to the length in its level's record and then shifted from
+an unknown start with random D pins. The spared tile has 4 chains of 563 to
+567 flops, the spared offset partition 4 of 440 to 442, and the spared top 8
+of 1132 to 1986 flops through its partitions. The ECO offset partition holds
+the two new flag flops on chains of 440 to 442 flops, and the ECO top has 8
+chains of 1132 to 1986. Each revision took about 1.5 minutes, most of it in
+the top's simulation. The trace first stopped at the spares' open buffer
+outputs and now passes over them. With the scan enable of
+``spare_requant0_flop0`` or of the new saturation flop tied low in a copy of
+the offset partition, every chain still traced and one failed its shift
+(``make own-scan-spare-fault``, ``make own-scan-eco-fault``).

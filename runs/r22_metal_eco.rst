@@ -89,3 +89,15 @@ layout routed with no violation, and ``make own-wiring-metal`` passes on it
 (13,395 other nets identical, 360 clock nets among them; 36 nets changed,
 V1 to M7), but its sign-off was not run again. The column "see below" of the
 table above stays open.
+
+Scan shift
+----------
+
+``make own-scan-metal`` (commit c4ea877) traced and shifted the metal offset
+partition's 4 chains of 440 to 442 flops and the metal top's 8 chains of 1132
+to 1986 flops, exactly as in the ECO revision, so the five spare flops that
+the change took stay on their chains. The metal stage writes no chain record,
+so these levels are held to the ECO revision's records. The run took 89 s.
+With the scan enable of ``spare_pins_flop0`` tied low in a copy of the
+offset partition, every chain still traced and one failed its shift (``make
+own-scan-metal-fault``).

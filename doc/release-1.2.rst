@@ -34,7 +34,8 @@ Build
 
 ``make signoff`` builds every level of 1.1, then ``make spare-all``,
 ``make eco-all`` and ``make metal-all``, and runs the sign-off command on
-the eleven configurations and the own checks. The hand-off of each revision
+the ten configurations (1.1's base and ECO revision, and the seven of 1.2)
+and the own checks. The hand-off of each revision
 is ``make spare-handoff``, ``make eco-handoff`` and ``make metal-handoff``;
 the metal revision's adds ``build/metal/LEVEL/change_list.txt`` with the
 layers changed, the nets rerouted and the spares used.
@@ -42,13 +43,19 @@ layers changed, the nets rerouted and the spares used.
 Sign-off
 ========
 
-Release 1.2 is not signed off. The status of each configuration, its
-figures and the open items are kept in the README, from runs r21 and r22
-(``runs/r21_spare_cells.rst``, ``runs/r22_metal_eco.rst``).
+Release 1.2 is signed off at commit eaad6d0 (run r23,
+``runs/r23_release.rst``): the seven configurations of its three revisions
+passed the sign-off command with ``--release`` in a clean clone with an
+empty build folder, and the own checks of the three revisions pass. The
+figures are in the README and ``runs/r23_tables.rst``; the excerpts are
+``runs/signoff_*.txt``. The five configurations of 1.1 were not run again
+(their release run is r20).
 
 Open items
 ==========
 
-The open items are listed in the README. The largest are the release run
-with the release bars, the tops' ``levels`` check after the partitions' GDS
-files were written again, and the sign-off of the metal top's last layout.
+The open items are listed in the README. The largest are the top's
+register setup in the ECO and metal revisions, 6.8 and 11.2 ps under
+1.1's against the 5 ps allowed, each traced to wiring that a route moved
+beside the binding scan path, and the top's static drop (1.1 finding 1),
+which needs the next base.

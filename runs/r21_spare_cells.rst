@@ -141,7 +141,7 @@ the spared and the ECO revisions (hold +9.7 ps at FF), and the clock
 balance is 6.2 ps at SS and 4.6 ps at FF (spared) and 7.4 and 5.0 ps (ECO).
 
 Scan shift of both revisions (``make own-scan-spare`` and ``make
-own-scan-eco`` at commit c4ea877, on the routed netlists of these runs):
+own-scan-eco`` at commit 09fbfa0, on the routed netlists of these runs):
 every chain traced to the length in its level's record and then shifted from
 an unknown start with random D pins. The spared tile has 4 chains of 563 to
 567 flops, the spared offset partition 4 of 440 to 442, and the spared top 8

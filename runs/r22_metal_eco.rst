@@ -6,7 +6,8 @@ convention, ``STATUS[5]`` shows it) was made on the routed ECO revision of
 the offset partition and the top by ``flow/metal_eco.tcl`` and
 ``flow/metal_route.tcl`` (``make metal-all``), from spares that the spare
 stage had placed (run r21). The figures are from the main build and its
-sign-off runs with ``--record``; the release bars were not applied.
+sign-off runs with ``--record`` at commit 2e95d9a; the release run of these
+layouts is r23 (``runs/r23_release.rst``).
 
 Function
 --------
@@ -25,7 +26,7 @@ Function
   with 1 and ``*_res_eco1.hex`` with 0.
 
 The same bench ran on the routed netlists of the metal revision (``make
-own-eco3-bench-gate``, commit bcdf25f): the metal top and offset partition
+own-eco3-bench-gate``, on the layout before commit 2e95d9a): the metal top and offset partition
 with the spared tile, in Verilator without delays, with the kit's
 combinational models and the flops, latches and clock gates written as
 behavioural models by ``scripts/cell_models.py --no-udp``, because the
@@ -63,18 +64,20 @@ patched DEF. What it took to close:
 =========================  ===============  ===============
 figure                     dcn_offset       dcn_top
 =========================  ===============  ===============
-spares used                12 (1 flop)      19 (4 flops)
-nets rerouted (changed)    22               see below
-layers changed             V1 to M6         see below
+spares used                12 (1 flop)      21 (4 flops)
+nets rerouted (changed)    22               38
+layers changed             V1 to M6         V1 to M7
 cells added / moved        0 / 0            0 / 0
-setup at SS                +20.9 ps         see below
-hold at FF                 +11.5 ps         see below
-power at the workload      19.68 mW         see below
+setup at SS, registers     +20.9 ps         +76.0 ps
+hold at FF, registers      +14.9 ps         +11.1 ps
+hold at FF, input ports    +11.5 ps         +14.6 ps
+static drop                0.71%            1.47%
+power at the workload      19.68 mW         330.9 mW
 =========================  ===============  ===============
 
-``dcn_offset_metal``: SIGNOFF PASS, 29 checks (``frozen`` with base
-layers, placement and clock tree, and V6 to M9 held; ``equiv`` against the
-re-synthesized patched RTL).
+``dcn_offset_metal`` and ``dcn_top_metal``: SIGNOFF PASS, 29 and 30 checks
+(``frozen`` with base layers, placement and clock tree, and the unused
+upper layers held; ``equiv`` against the re-synthesized patched RTL).
 
 The top
 -------
@@ -84,16 +87,31 @@ The first sign-off of ``dcn_top_metal`` that got past ``frozen`` failed
 flops' QN) and ``slack`` (-124 ps, then -6.7 ps of setup at the job and
 status flops). The job flop's reset now comes from the nearest copy of the
 core reset, its QN reaches the far loads through a spare ``BUFx2``, and the
-status and read-data gates moved beside the snapshot's load. That last
-layout routed with no violation, and ``make own-wiring-metal`` passes on it
-(13,395 other nets identical, 360 clock nets among them; 36 nets changed,
-V1 to M7), but its sign-off was not run again. The column "see below" of the
-table above stays open.
+status and read-data gates moved beside the snapshot's load. That layout
+passed ``slack`` and failed ``electrical`` on one net: the command flop's
+QN drove its own mux, the next scan input and the sequencer group's AOI22
+82 um east, with 0.36 ns of slew against 0.32 ns. The far load now hangs on
+the spare ``BUFx2`` of the group beside the flop (commit 2e95d9a), the
+route is clean, and sign-off passes 30 checks.
+
+The register setup at SS is +76.0 ps, 4.4 ps under the ECO revision's
+(+80.4 ps) and 11.2 ps under 1.1's ECO top (+87.2 ps), at the same end as
+in the ECO revision (``u_offset/scan_in[2]`` from the lockup latch
+``scan_lockup_11``). Traced with ``scripts/end_path.tcl``: the clock and
+the top's wiring of that net are unchanged, but the metal offset
+partition's view gives ``scan_in[2]`` 4.62 fF of pin capacitance against
+3.41 fF, because two of the partition's rerouted nets, ``replicate_edge``
+and ``spare_in[0]``, run on the same layer 48 and 96 nm from the wiring of
+its ``scan_in[2]`` net. The latch then drives 17.2 fF instead of 16.0 fF,
+which costs 1.5 ps of latch delay, 1.1 ps of wire and 1.9 ps of setup time
+at the slower slew. A metal-only change can move that wiring only by
+rerouting the partition's changed nets away from the scan input, which was
+not tried. It is a listed miss against the 5 ps allowed.
 
 Scan shift
 ----------
 
-``make own-scan-metal`` (commit c4ea877) traced and shifted the metal offset
+``make own-scan-metal`` (commit 09fbfa0) traced and shifted the metal offset
 partition's 4 chains of 440 to 442 flops and the metal top's 8 chains of 1132
 to 1986 flops, exactly as in the ECO revision, so the five spare flops that
 the change took stay on their chains. The metal stage writes no chain record,

@@ -13,9 +13,11 @@ distribution. 35 SRAM macros in all.
 ![The routed strip: tiles 0 and 1, the offset partition, tiles 2 and 3 (mirrored)](runs/dcn_top_route.png)
 
 The picture is the routed top level of the base revision, run r19
-(861.5 x 94.0 um); `runs/dcn_top_eco_route.png` is the ECO revision's.
+(861.5 x 94.0 um); `runs/dcn_top_spare_route.png`, `runs/dcn_top_eco_route.png`
+and `runs/dcn_top_metal_route.png` are the routed tops of release 1.2's
+three revisions, as signed off in run r23.
 
-## Status: release 1.2 (not signed off)
+## Status: release 1.2
 
 Release 1.2 adds spare cells to the routed 1.1 database of every level as a
 scripted ECO stage (the spared base), replays both functional ECOs on it
@@ -26,48 +28,54 @@ base; 0: out-of-frame corners weigh zero, as in the first ECO), and
 `STATUS[5]` shows it. The frozen RTL and flow scripts are unchanged, so make
 still builds the 1.1 databases, and release 1.1 stays buildable from commit
 a6adadf. Release notes: `doc/release-1.2.rst`; run records
-`runs/r21_spare_cells.rst` and `runs/r22_metal_eco.rst`.
+`runs/r21_spare_cells.rst`, `runs/r22_metal_eco.rst` and
+`runs/r23_release.rst`.
 
-Every figure below is from the runs of r21 and r22 on the main build with
-`--record` (`runs/signoff.csv`, excerpts `runs/signoff_*.txt`), made
-configuration by configuration while the stages were closed; the layouts of
-each configuration are those of the commit that recorded it. 1.1's figures
-(runs r19 and r20) are in brackets.
+Release 1.2 is signed off: in run r23, a clean clone of commit eaad6d0
+with an empty build folder, every configuration of the three revisions
+(`dcn_tile_spare`, `dcn_offset_spare`, `dcn_top_spare`, `dcn_offset_eco`,
+`dcn_top_eco`, `dcn_offset_metal`, `dcn_top_metal`) passed the sign-off
+command with `--release` (SIGNOFF PASS, 29 checks for each partition and
+31 for each top), and the own checks of the three revisions pass. The top's
+register setup in the ECO and metal revisions is more than 5 ps under
+1.1's, a listed miss (below).
+
+Every figure below is from run r23 (commit eaad6d0), whose layouts and
+sign-off figures equal those recorded in `runs/signoff.csv`. 1.1's figures
+(runs r19 and r20; for the ECO revision, 1.1's ECO revision) are in
+brackets.
 
 | target | requirement | spared base | ECO revision | metal revision | source |
 |---|---|---|---|---|---|
 | throughput | at most 14,000 cycles per output tile at L = 4 | 13,288 cycles | 13,288 cycles | 13,288 cycles | sign-off bench `bench_tile_cycles` |
 | offset read to sample | at most 9 cycles | 9 cycles | 9 cycles | 9 cycles | `bench_sample_latency` |
-| setup at SS | 909 ps, 30 ps uncertainty, 5% OCV, 10% on memories; at most 5 ps below 1.1 | tile +27.1 ps (+26.9), offset +23.9 ps (+23.9), top flops +88.6 ps (+89.0), stream inputs +12.0 ps (+12.8) | tile as spared, offset +20.9 ps (+20.8), top flops +80.4 ps (+87.2, 6.8 ps lower: a listed miss), stream inputs +12.0 ps (+13.2) | offset +20.9 ps, top flops not measured on the final layout (see open items) | sign-off `slack`, `scripts/port_slack.py` |
-| hold at FF | 8 ps uncertainty; the flow aims at 10 ps more (15 ps in the offset partition) | tile registers and memories +9.7 ps (+9.6), offset +14.9 ps (+15.0), top registers +11.1 ps (+11.0), stream inputs +11.5 ps (+11.4) | offset +14.9 ps, top registers +11.1 ps, stream inputs +11.4 ps | offset +11.5 ps (its new port flop; registers +14.9 ps), top not measured on the final layout | sign-off `slack` |
-| clock balance | level means within 10 ps at SS and FF | 6.2 ps at SS, 4.6 ps at FF | 7.4 ps at SS, 5.0 ps at FF | not run | `make own-clock-flat-spare`, `-eco`, `-metal` |
-| static IR drop | 3% per rail (1% per partition, 2% top) | tile 0.58%, offset 0.71%, top 1.44% (1.45%) | offset 0.71%, top 1.46% | offset 0.71%, top not measured | sign-off `ir`, `make own-ir-spare`, `-eco`, `-metal` |
-| power at the workload | within 1% of 1.1 per level | tile 76.53 mW (76.51), offset 19.66 mW (19.64), top's own cells 5.10 mW (5.08) | offset 19.68 mW (19.66), top own cells 5.10 mW (5.07) | offset 19.68 mW, top not measured | sign-off `power` |
+| setup at SS | 909 ps, 30 ps uncertainty, 5% OCV, 10% on memories; at most 5 ps below 1.1 | tile +27.1 ps (+26.9), offset +23.9 ps (+23.9), top registers +88.6 ps (+89.0), stream inputs +12.0 ps (+12.8) | offset +20.9 ps (+20.8), top registers +80.4 ps (+87.2, 6.8 ps lower: a listed miss), stream inputs +12.0 ps (+13.2) | offset +20.9 ps, top registers +76.0 ps (11.2 ps under 1.1's ECO top: a listed miss), stream inputs +11.5 ps | sign-off `slack`, `scripts/port_slack.py` |
+| hold at FF | 8 ps uncertainty; the flow aims at 10 ps more (15 ps in the offset partition) | tile registers and memories +9.7 ps (+9.6), offset +14.9 ps (+15.0), top registers +11.1 ps (+11.0), top inputs +11.5 ps (+11.4) | offset +14.9 ps, top registers +11.1 ps, top inputs +11.4 ps | offset +11.5 ps (its new port flop; registers +14.9 ps), top registers +11.1 ps, top inputs +14.6 ps | sign-off `slack` |
+| clock balance | level means within 10 ps at SS and FF | 6.2 ps at SS, 4.6 ps at FF (6.3, 4.4) | 7.4 ps at SS, 5.0 ps at FF | 7.9 ps at SS, 5.2 ps at FF | `make own-clock-flat-spare`, `-eco`, `-metal` |
+| static IR drop | 3% per rail (1% per partition, 2% top) | tile 0.58%, offset 0.71%, top 1.45% (1.45%) | offset 0.71%, top 1.46% (1.46%) | offset 0.71%, top 1.47% | sign-off `ir`; top and offset partition summed 2.16%, 2.18% and 2.19% against 3% (`make own-ir-spare`, `-eco`, `-metal`) |
+| power at the workload | within 1% of 1.1 per level | tile 76.5 mW (76.5), offset 19.66 mW (19.64), top 330.9 mW (330.7) | offset 19.68 mW (19.66), top 330.9 mW (330.8) | offset 19.68 mW, top 330.9 mW | sign-off `power` |
 | ECO limits | at most 150 cells added and 300 moved per level and change | tile 138 / 3, offset 130 / 1, top 143 / 0 | offset 79 / 0, top 42 / 0 | offset 0 / 0, top 0 / 0 | sign-off `frozen` and `goals` |
-| spares | offset 100 gates and 8 flops, tile 80 and 8, top 100 and 8 with `BUFx4` along both bands at most 100 um apart | tile 91 and 8, offset 105 and 8, top 102 and 9, bands 96.0 um | unused | offset 12 used (1 flop), top 19 used (4 flops, 3 repeaters) | `make own-spare-census` |
-| metal only | no cell added, moved, resized or removed; every other net's wiring unchanged | | | offset: 22 nets rerouted, layers V1 to M6; top: 36 nets, V1 to M7; all other nets identical, clock nets included | `make own-wiring-metal`, sign-off `frozen` (base layers) |
-
-Release 1.2 is not signed off. SIGNOFF PASS: `dcn_tile_spare` and `dcn_offset_spare` (29 checks each, r21), `dcn_offset_eco` (29, r21) and `dcn_offset_metal` (29, r22; a later run on a rebuilt GDS passed 30). `dcn_top_spare` and `dcn_top_eco` passed 29 checks and failed `levels` alone, because the partitions' GDS files had been written again (new header time, same DEF) after the partitions' runs; the tile's run on the new GDS passed 30 checks, and the tops' `levels` was not run again. `dcn_top_metal` failed `electrical` and `slack` on its first layouts (slew up to 0.45 ns on the new nets, -6.7 ps setup at the status flop); the layout was changed to fix both, routed clean, and its wiring check passes, but its sign-off was not run again. Own checks run: spare census, supply grids of all three revisions, wiring of the metal revision and its fault, flat timing and clock balance of the spared and ECO revisions, third-ECO bench and its fault. CI on a clean clone of cc3b029 with an empty environment: 12 of 12 passed in about 11 minutes.
+| spares | offset 100 gates and 8 flops, tile 80 and 8, top 100 and 8 with `BUFx4` along both bands at most 100 um apart | tile 91 and 8, offset 105 and 8, top 102 and 9, bands 96.0 um | unused | offset 12 used (1 flop), top 21 used (4 flops, 3 repeaters) | `make own-spare-census` |
+| metal only | no cell added, moved, resized or removed; every other net's wiring unchanged | | | offset: 22 nets rerouted, layers V1 to M6; top: 38 nets, V1 to M7; all other nets identical, clock nets included | `make own-wiring-metal`, sign-off `frozen` (base layers) |
 
 Closed in 1.2: spares at every level within the ECO limits (census in
 `make signoff`), both functional ECOs replayed on the spared base with the
 spares unused, the third ECO in metal alone with no cell added or moved and
 every other net's wiring, clock nets included, unchanged (`make
 own-wiring-metal`, seen failing by `make own-wiring-metal-fault`), the
-third-ECO bench (`tb/dcn_eco3_tb.sv`), and the traces of 1.1's three
-findings (`runs/r20_findings.rst`).
+third-ECO bench on the RTL and on the routed netlists (`tb/dcn_eco3_tb.sv`,
+`make own-eco3-bench`, `make own-eco3-bench-gate`), and the traces of 1.1's
+three findings (`runs/r20_findings.rst`).
 
 Open, each with its figure and cause:
 
-- The release run has not been made: `make signoff SIGNOFF_RELEASE=1` from a clean checkout with an empty build folder (eleven configurations, about five hours). The runs of r21 and r22 used `--record`, which the sign-off command refuses together with `--release`, so the release bars were not applied to any revision of 1.2.
-- The tops of the spared and ECO revisions miss only `levels` (above), and the metal top is not signed off (above). The top ECO revision's register setup at SS is +80.4 ps against 1.1's +87.2 ps, 1.8 ps more than the 5 ps allowed.
-- A GDS written again gets a new header time, so a partition's run no longer judges it; `flow/merge_gds.py` should write without time stamps.
-- 1.1 finding 1 (`runs/r20_findings.rst`): the top's static drop of 1.45% (1.44% in 1.2; 0.90% in 1.0) comes from the register tree's larger hub buffers on the top's own rails in the channel west of the offset partition, each fed by a single M2 to M5 via stack. The grid and the clock tree are frozen, so no ECO stage can change it; the next base should feed those rails from both ends or keep the tree's buffers off them. Within the top's 2% share.
+- Register setup at the top is more than 5 ps under 1.1's in two revisions, at the same end (`u_offset/scan_in[2]`, launched by the lockup latch `scan_lockup_11`). ECO revision: +80.4 ps against +87.2 ps, because the ECO stage's detailed route rerouted 182 unchanged nets beside its new ones, the latch's Q net and a hub leaf of the register tree among them (`runs/r21_spare_cells.rst`). Metal revision: +76.0 ps, because two rerouted nets of the metal offset partition run beside its `scan_in[2]` input net and raise that pin's capacitance from 3.41 to 4.62 fF (`runs/r22_metal_eco.rst`). Holding every unchanged net's wiring in the ECO route, as the metal stage does, and keeping the partition's new nets off the scan input would recover both; neither was tried.
+- 1.1 finding 1 (`runs/r20_findings.rst`): the top's static drop of 1.45% (1.47% in the metal revision; 0.90% in 1.0) comes from the register tree's larger hub buffers on the top's own rails in the channel west of the offset partition, each fed by a single M2 to M5 via stack. The grid and the clock tree are frozen, so no ECO stage can change it; the next base should feed those rails from both ends or keep the tree's buffers off them. Within the top's 2% share.
 - 1.1 finding 2: the top's stream-input setup (+12.0 ps at SS, 1.0: +29.0) is set by two hold buffers on `feat_valid` to `feat_ready`. Removing `hold3271` was estimated at +34.8 ps of setup and +16.8 ps of hold without re-extraction; the spare stage does not make that edit, so it stays for a later ECO or the next base.
 - 1.1 finding 3: the tile's stage buffers the 14 memory data pins that the flow read under 11 ps, but sign-off's worst memory end is now `u_weights.g_macro[1]` `wd_in[24]` at +9.7 ps (flow 10.3 ps on the 1.1 parasitics), 0.3 ps under the flow's aim; every end is above the limit of 0 ps.
 - The metal change reaches every lower metal mask: the offset partition's V1 to M6 (its flag nets lose M5 and M6 branches), the top's V1 to M7 (its changed nets are routed anew). The router rips up a changed net's old wiring on layers that the route may not use, so a route held to M2 to M4 failed on both levels.
 - No spare flop stands beside tile 0's spare pins at the top: the nearest free-running clk leaf is 147 um away. The west region holds no clk leaf, so its clk spares stand with the APB registers. The largest distance from a top cell to a free-running spare flop is 179.6 um.
-- The third-ECO bench is an `[[extra_bench]]` of `dcn_top_metal`: the sign-off command runs it for coverage and mutants only, and not at a release; `make own-eco3-bench` runs it in `make signoff`. At a release, mutants drawn in the third ECO's logic are judged by the locked bench alone, which never writes `COMMAND[2]` = 1. Of 23 hand-made mutants of the new logic the bench kills 21; the two survivors cannot be seen at the ports. The bench was not run on the metal netlist (gate level).
+- The third-ECO bench is an `[[extra_bench]]` of `dcn_top_metal`: the sign-off command runs it for coverage and mutants only, and not at a release; `make own-eco3-bench` and `make own-eco3-bench-gate` run it in `make signoff`. At a release, mutants drawn in the third ECO's logic are judged by the locked bench alone, which never writes `COMMAND[2]` = 1. Of 23 hand-made mutants of the new logic the bench kills 21; the two survivors cannot be seen at the ports. The gate-level runs have no delays.
 - The metal offset partition's new port flop holds +11.5 ps at FF, under the partition's 15 ps aim (above the limit of 0 ps).
 - From the earlier releases: the requantization table read across the strip needs an RTL change; the forced-pulse ECO case runs outside sign-off (`make own-eco-clear`); the routed clock plan needs up to four rounds.
 
@@ -98,7 +106,7 @@ whose verdict is the project's sign-off.
 
     make ci                      # the test command: what CI runs
     make signoff                 # every revision to GDS and views, the sign-off command on each level, the own checks
-    make signoff SIGNOFF_RELEASE=1   # the same with the release bars, as run r20
+    make signoff SIGNOFF_RELEASE=1   # the same with the release bars (run r20; r23 ran the 1.2 configurations by hand, see its record)
     make spare-all               # the spare stage on the routed base databases
     make eco                     # the ECO revision on the spared databases
     make metal-all               # the third ECO in metal alone on the ECO revision

@@ -42,8 +42,8 @@ MACRO_LIBS := $(patsubst %,$(ASAP7_LIB)/%.lib,fakeregfile_128x64 fakeram_256x64 
 # is redone when its inputs' content changes, not their dates.
 define content_stamp
 	@mkdir -p $(@D)
-	@{ sha256sum $(1); echo '$(2)'; } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@{ sha256sum $(1); echo '$(2)'; } > $@.$$PPID
+	@if cmp -s $@.$$PPID $@; then rm $@.$$PPID; else mv $@.$$PPID $@; fi
 endef
 
 # SYNTHESIS AND EQUIVALENCE
@@ -108,6 +108,7 @@ eco: eco-all
 # The third ECO's patch on a copy of the RTL with the first two, and its
 # synthesis (rules in tools/metal.mk).
 -include tools/metal.mk
+-include tools/grade.mk
 
 # CONTINUOUS INTEGRATION
 # The checks of every landing, from a clean checkout (.ci/run); the steps are in scripts/ci.mk.

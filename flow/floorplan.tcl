@@ -27,6 +27,10 @@ if {[info exists core_utilization]} {
   set core_area [expr {($cell_area + $macro_area) / $core_utilization}]
   set core_sites [expr {int(ceil($core_area / $core_height / $site_width))}]
   set core_width [expr {$core_sites * $site_width}]
+  # The slot of an earlier grade holds the width
+  if {[info exists core_width_held]} {
+    set core_width $core_width_held
+  }
 } else {
   set part_width 0.0
   set part_height 0.0

@@ -1,5 +1,9 @@
 source $::env(FLOW_DIR)/platform.tcl
 source $::env(FLOW_DIR)/$::env(LEVEL).cfg.tcl
+# A later grade's settings go over the level's own
+if {[info exists ::env(LEVEL_OVERLAY)]} {
+  source $::env(LEVEL_OVERLAY)
+}
 set_thread_count $::env(THREADS)
 
 # LIBRARIES

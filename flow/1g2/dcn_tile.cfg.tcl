@@ -1,0 +1,3 @@
+# FLOORPLAN
+# The outline of release 1.2
+set core_width_held 177.66

@@ -24,6 +24,10 @@ LAYOUT_ROUTE_WNS_FLOOR_PS ?= -15
 # low, shift runs at 10 ns); it sets the top's slack at global route.
 LAYOUT_ROUTE_WNS_FLOOR_PS_dcn_top ?= -400
 
+# A grade's settings over each level's own (LAYOUT_CFG_OVERLAY/LEVEL.cfg.tcl)
+LAYOUT_CFG_OVERLAY ?=
+layout_cfg = $(LAYOUT_FLOW)/$(1).cfg.tcl $(if $(LAYOUT_CFG_OVERLAY),$(LAYOUT_CFG_OVERLAY)/$(1).cfg.tcl)
+
 # Extraction runs in OpenROAD, whose result equals sign-off's (flow/load.tcl)
 LAYOUT_EXTRACT_TOOL ?= openroad
 LAYOUT_SETTINGS := $(CURDIR)/tools/layout_settings.tcl
@@ -36,12 +40,13 @@ layout_view_files = $(foreach p,$(LAYOUT_PARTITIONS),$(LAYOUT_BUILD)/$(p)/$(p))
 # Stamp of the inputs' content: its time changes only when a hash does.
 define layout_stamp
 	@mkdir -p $(dir $@)
-	@sha256sum $(filter-out FORCE,$^) | sed 's| .*/| |' > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@sha256sum $(filter-out FORCE,$^) | sed 's| .*/| |' > $@.$$PPID
+	@if cmp -s $@.$$PPID $@; then rm $@.$$PPID; else mv $@.$$PPID $@; fi
 endef
 
 define layout_env
 FLOW_DIR=$(LAYOUT_FLOW) LEVEL=$(1) THREADS=$(LAYOUT_THREADS) \
+$(if $(LAYOUT_CFG_OVERLAY),LEVEL_OVERLAY=$(CURDIR)/$(LAYOUT_CFG_OVERLAY)/$(1).cfg.tcl) \
 LAYOUT_SETTINGS=$(LAYOUT_SETTINGS) EXTRACT_TOOL=$(LAYOUT_EXTRACT_TOOL) \
 BUILD=$(CURDIR)/$(LAYOUT_BUILD)/$(1) \
 NETLIST=$(CURDIR)/$(LAYOUT_BUILD)/$(1)/1_synth.v \
@@ -52,7 +57,7 @@ endef
 define layout_level
 # $(1): level
 $(LAYOUT_BUILD)/$(1)/outline.stamp: $(LAYOUT_BUILD)/$(1)/1_synth.v $(LAYOUT_SDC_DIR)/$(1).sdc \
-    $(layout_common) $(LAYOUT_FLOW)/floorplan.tcl $(LAYOUT_FLOW)/$(1).cfg.tcl \
+    $(layout_common) $(LAYOUT_FLOW)/floorplan.tcl $(call layout_cfg,$(1)) \
     $(if $(filter dcn_top,$(1)),$(addsuffix .lef,$(layout_view_files))) FORCE
 	$$(layout_stamp)
 
@@ -64,7 +69,7 @@ $(LAYOUT_BUILD)/$(1)/macro_plan.csv: $(LAYOUT_BUILD)/$(1)/2_1_outline.odb $(LAYO
 	python3 $(LAYOUT_FLOW)/plan_macros.py $(LAYOUT_BUILD)/$(1)/outline.json $(LAYOUT_LEF_DIR) $$@ $$(LAYOUT_PLAN_ARGS_$(1)) > /dev/null
 
 $(LAYOUT_BUILD)/$(1)/floorplan.stamp: $(LAYOUT_BUILD)/$(1)/2_1_outline.odb $(LAYOUT_BUILD)/$(1)/macro_plan.csv \
-    $(layout_common) $(LAYOUT_FLOW)/$(1).cfg.tcl $(LAYOUT_FLOW)/finish_floorplan.tcl $(LAYOUT_FLOW)/macros.tcl \
+    $(layout_common) $(call layout_cfg,$(1)) $(LAYOUT_FLOW)/finish_floorplan.tcl $(LAYOUT_FLOW)/macros.tcl \
     $(LAYOUT_FLOW)/pins.tcl $(LAYOUT_FLOW)/taps.tcl $(LAYOUT_FLOW)/pdn.tcl $(LAYOUT_FLOW)/scan_swap.tcl \
     $(LAYOUT_FLOW)/regions.tcl FORCE
 	$$(layout_stamp)
@@ -74,7 +79,7 @@ $(LAYOUT_BUILD)/$(1)/2_floorplan.odb: $(LAYOUT_BUILD)/$(1)/floorplan.stamp
 	  $(LAYOUT_TOOL) -exit $(LAYOUT_FLOW)/finish_floorplan.tcl > $(LAYOUT_BUILD)/$(1)/2_floorplan.log 2>&1 \
 	  || (tail -5 $(LAYOUT_BUILD)/$(1)/2_floorplan.log; exit 1)
 
-$(LAYOUT_BUILD)/$(1)/place.stamp: $(LAYOUT_BUILD)/$(1)/2_floorplan.odb $(layout_common) $(LAYOUT_FLOW)/$(1).cfg.tcl \
+$(LAYOUT_BUILD)/$(1)/place.stamp: $(LAYOUT_BUILD)/$(1)/2_floorplan.odb $(layout_common) $(call layout_cfg,$(1)) \
     $(LAYOUT_FLOW)/place.tcl $(LAYOUT_FLOW)/scan_stitch.tcl $(LAYOUT_SDC_DIR)/$(1).sdc \
     $(if $(filter dcn_top,$(1)),$(addsuffix _slow.lib,$(layout_view_files)) \
       $(foreach p,$(LAYOUT_PARTITIONS),$(LAYOUT_BUILD)/$(p)/scan_chains.txt)) FORCE
@@ -124,7 +129,7 @@ LAYOUT_CTS_SCRIPT_dcn_top := top_clock.tcl
 
 define layout_route
 # $(1): level
-$(LAYOUT_BUILD)/$(1)/cts.stamp: $(LAYOUT_BUILD)/$(1)/3_place.odb $(layout_common) $(LAYOUT_FLOW)/$(1).cfg.tcl \
+$(LAYOUT_BUILD)/$(1)/cts.stamp: $(LAYOUT_BUILD)/$(1)/3_place.odb $(layout_common) $(call layout_cfg,$(1)) \
     $(LAYOUT_FLOW)/$(or $(LAYOUT_CTS_SCRIPT_$(1)),cts.tcl) $(LAYOUT_FLOW)/clock_latency.tcl $(LAYOUT_SDC_DIR)/$(1).sdc \
     $(if $(filter dcn_top,$(1)),$(addsuffix _insertion.txt,$(layout_view_files))) FORCE
 	$$(layout_stamp)
@@ -134,7 +139,7 @@ $(LAYOUT_BUILD)/$(1)/4_cts.odb: $(LAYOUT_BUILD)/$(1)/cts.stamp
 	  $(LAYOUT_TOOL) -exit $(LAYOUT_FLOW)/$(or $(LAYOUT_CTS_SCRIPT_$(1)),cts.tcl) > $(LAYOUT_BUILD)/$(1)/4_cts.log 2>&1 \
 	  || (tail -5 $(LAYOUT_BUILD)/$(1)/4_cts.log; exit 1)
 
-$(LAYOUT_BUILD)/$(1)/grt.stamp: $(LAYOUT_BUILD)/$(1)/4_cts.odb $(layout_common) $(LAYOUT_FLOW)/$(1).cfg.tcl \
+$(LAYOUT_BUILD)/$(1)/grt.stamp: $(LAYOUT_BUILD)/$(1)/4_cts.odb $(layout_common) $(call layout_cfg,$(1)) \
     $(LAYOUT_FLOW)/global_route.tcl $(LAYOUT_FLOW)/repair_design.tcl $(LAYOUT_FLOW)/figures.tcl $(LAYOUT_SDC_DIR)/$(1).sdc \
     $(if $(filter dcn_top,$(1)),$(LAYOUT_FLOW)/hold_modes.tcl) FORCE
 	$$(layout_stamp)
@@ -146,7 +151,7 @@ $(LAYOUT_BUILD)/$(1)/5_1_grt.odb: $(LAYOUT_BUILD)/$(1)/grt.stamp
 	awk '/^Total /{total = $$$$NF} END {print "overflow", total}' $(LAYOUT_BUILD)/$(1)/5_1_grt.log >> $(LAYOUT_BUILD)/$(1)/5_1_grt_figures.txt
 	cat $(LAYOUT_BUILD)/$(1)/5_1_grt_figures.txt
 
-$(LAYOUT_BUILD)/$(1)/route.stamp: $(LAYOUT_BUILD)/$(1)/5_1_grt.odb $(layout_common) $(LAYOUT_FLOW)/$(1).cfg.tcl \
+$(LAYOUT_BUILD)/$(1)/route.stamp: $(LAYOUT_BUILD)/$(1)/5_1_grt.odb $(layout_common) $(call layout_cfg,$(1)) \
     $(LAYOUT_FLOW)/detail_route.tcl $(LAYOUT_FLOW)/recover_hold.tcl $(LAYOUT_FLOW)/repair_design.tcl \
     $(if $(filter dcn_top,$(1)),$(LAYOUT_FLOW)/hold_modes.tcl $(LAYOUT_FLOW)/balance_routed.tcl $(LAYOUT_FLOW)/clock_latency.tcl \
       $(addsuffix _insertion.txt,$(layout_view_files))) FORCE
@@ -160,7 +165,7 @@ $(LAYOUT_BUILD)/$(1)/5_route.odb: $(LAYOUT_BUILD)/$(1)/route.stamp
 	  $(LAYOUT_TOOL) -exit $(LAYOUT_FLOW)/detail_route.tcl > $(LAYOUT_BUILD)/$(1)/5_route.log 2>&1 \
 	  || (tail -5 $(LAYOUT_BUILD)/$(1)/5_route.log; exit 1)
 
-$(LAYOUT_BUILD)/$(1)/final.stamp: $(LAYOUT_BUILD)/$(1)/5_route.odb $(layout_common) $(LAYOUT_FLOW)/$(1).cfg.tcl \
+$(LAYOUT_BUILD)/$(1)/final.stamp: $(LAYOUT_BUILD)/$(1)/5_route.odb $(layout_common) $(call layout_cfg,$(1)) \
     $(LAYOUT_FLOW)/final.tcl $(LAYOUT_FLOW)/figures.tcl $(LAYOUT_SDC_DIR)/$(1).sdc FORCE
 	$$(layout_stamp)
 

@@ -438,3 +438,35 @@ top level check both directions, and the top level prints
 ``FIGURE sample_latency 9`` at the first sample of every job once it has seen
 that distance in tile 0, so a testbench gets the figure without reaching into
 the design.
+
+Speed grade 1.2 GHz
+===================
+
+The 1.2 GHz grade has the ports, registers and behaviour given above, with
+``clk`` at 1.2 GHz. Its offset partition gives the second and third ECOs
+ports of their own and keeps all four spare ports free. The partition's
+ports in the grade are:
+
+======================  ===========  ====  ===================================================
+port                    width        dir   meaning
+======================  ===========  ====  ===================================================
+``clk``                 1            in    core clock
+``rst_n``               1            in    partition reset from the top, registered at the pin
+``scan_en``             1            in    scan shift enable
+``scan_in``             4            in    scan chain inputs
+``scan_out``            4            out   scan chain outputs (tied low in the RTL)
+``spare_in``            2            in    spare, unread
+``spare_out``           2            out   spare, tied low
+``replicate_edge``      1            in    frame-edge setting of the running job (third ECO)
+``saturation_pulse``    1            out   a real channel saturated (second ECO), one cycle
+``cmd_*``               see below    in    command from the sequencer
+``pw_*``                see below    in    requantization entry write
+``bcw_*``, ``bce_*``    see below    out   broadcast to the west and east tiles
+``ps0_*`` .. ``ps3_*``  23           in    partial sums from tile 0 to 3 (valid and data)
+``rq_*``                see below    out   pass-2 result beat
+``st_pass1_done``       1            out   the last pass-1 row of the tile is written
+======================  ===========  ====  ===================================================
+
+The command, table write, broadcast and result ports are those of the
+specification (section Offset partition ports), and only the two ECO ports
+and the spare ports differ from the metal revision.

@@ -895,6 +895,56 @@ The metal netlist must be proven equal to the patched RTL, and the
 re-synthesized patched RTL (``make metal-synth``) is the synthesized netlist
 of the metal revision's sign-off.
 
+Speed grade 1.2 GHz
+===================
+
+The grade runs the metal revision's function with ``clk`` at 1.2 GHz (833
+ps) in the same slot of the chip. Its sources are built as the metal
+revision's are, the three ECO patches on the frozen RTL, and one more patch
+follows them (``eco/grade_1g2.patch``). The top's ports, the pipeline edges
+E0 to E9 and every cycle count are those of the metal revision. The grade is
+a new base, synthesized, placed and routed anew, so its RTL changes need no
+spare cells.
+
+Ports of the ECO functions
+--------------------------
+
+In the metal revision the second ECO's saturation pulse leaves the offset
+partition on ``spare_out[0]``, and the third ECO's setting enters on
+``spare_in[0]``. Frozen that way, the partition would keep two free spare
+ports, where every partition keeps four. In the grade both functions have
+ports of their own, and the spare ports are tied off as at freeze. The
+partition's pins face only the top, so they may be placed anew, and the
+top's ports do not change.
+
+======================  ====  =================================  =================================
+port of ``u_offset``    dir   metal revision                     grade
+======================  ====  =================================  =================================
+``replicate_edge``      in    carried by ``spare_in[0]``         own port, into a port flop
+``saturation_pulse``    out   carried by ``spare_out[0]``        own port, from a port flop
+``spare_in[1:0]``       in    bit 0 the setting, bit 1 unread    unread
+``spare_out[1:0]``      out   bit 0 the pulse, bit 1 low         low
+======================  ====  =================================  =================================
+
+The function and its cycles are unchanged, since each signal still passes
+one flop on each side of the crossing:
+
+==========================  ==========  =====  ==================================================
+register                    level       clock  next value
+==========================  ==========  =====  ==================================================
+``offset_replicate_edge``   top         clk    ``replicate_edge``, beside the offset partition's
+                                               pin, driving ``u_offset.replicate_edge``
+``replicate_edge_q``        dcn_offset  clk    the ``replicate_edge`` port, beside the pin
+``saturation_q``            dcn_offset  clk    the requantizer's R5 pulse, driving
+                                               ``saturation_pulse``
+==========================  ==========  =====  ==================================================
+
+The second ECO's bench forces the pulse by its metal-revision name
+(``u_offset.spare_out[0]``) in the one case that needs ``DCN_FORCE_PULSE``.
+On the grade that case must force ``u_offset.saturation_pulse`` instead. With
+the locked name it fails (no step keeps the flag), and with the new name it
+passes.
+
 Verification
 ============
 

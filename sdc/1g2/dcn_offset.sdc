@@ -76,9 +76,11 @@ set_output_delay {*}$sdc_outside -min [expr {-$sdc_min_budget}] [all_outputs]
 
 # BROADCAST
 # The broadcast's top-level wires run about 300 um from the offset partition's
-# south pins to the farthest tile and took 416 ps at SS in release 1.2, so
-# these pins keep 20% of the period on each side and the top takes 60%.
-set sdc_broadcast_budget [expr {round(0.80 * $sdc_period)}]
+# south pins to the farthest tile and took 416 ps at SS in release 1.2, so the
+# top takes 55% of the period, these pins 23% and the tiles' pins 22%. At 20%
+# here the port flops, whose clock arrives up to 20 ps after the mean, missed
+# by 4.3 ps in the flow.
+set sdc_broadcast_budget [expr {round(0.77 * $sdc_period)}]
 set_output_delay {*}$sdc_outside -max $sdc_broadcast_budget [get_ports {bcw_* bce_*}]
 
 # scan_en is static in func and slow in shift. The flow leaves it free and

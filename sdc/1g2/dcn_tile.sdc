@@ -76,9 +76,11 @@ set_output_delay {*}$sdc_outside -min [expr {-$sdc_min_budget}] [all_outputs]
 
 # BROADCAST
 # The broadcast's top-level wires run about 300 um from the offset partition's
-# south pins to the farthest tile and took 416 ps at SS in release 1.2, so
-# these pins keep 20% of the period on each side and the top takes 60%.
-set sdc_broadcast_budget [expr {round(0.80 * $sdc_period)}]
+# south pins to the farthest tile and took 416 ps at SS in release 1.2, so the
+# top takes 55% of the period, the offset partition's pins 23% and these 22%.
+# At 20% the port flops, clocked up to 27 ps before the mean, kept 3 ps in
+# the flow behind the two hold buffers that the 15 ps minimum delay needs.
+set sdc_broadcast_budget [expr {round(0.78 * $sdc_period)}]
 set_input_delay {*}$sdc_outside -max $sdc_broadcast_budget [get_ports bc_*]
 
 # scan_en is static in func and slow in shift. The flow leaves it free and

@@ -295,3 +295,37 @@ release 1.2, and each row stays open until its run is recorded under
        flops, each tile 80 and 8, and the top 100 and 8.
      - Each level's ``[frozen]`` table and ECO goals (``cells_added``,
        ``cells_moved``) in the sign-off of the spare stage.
+   * - M6
+     - Finding of the ECO revision: its detailed route moved 182 unchanged
+       nets of the top (180 with other wiring, 2 clock nets rewritten as
+       taper), the lockup latch's Q net to ``u_offset/scan_in[2]`` and a hub
+       leaf of the register tree among them. The top's register setup at SS
+       is +80.4 ps against 1.1's +87.2 ps, 6.8 ps lower. The route of the
+       touched nets left every other net free for the router to move.
+     - medium
+     - Listed, not fixed, in release 1.3. The next functional ECO routes its
+       touched nets alone with every other net held, as the metal stage
+       does, adds the nets that its repair changes, and checks every
+       unchanged net's wiring against its base.
+     - Run r24 (counts from the spared and ECO DEFs); the setup trace of run
+       r21.
+   * - M7
+     - Finding of the metal revision: the change redraws every lower mask,
+       V1 to M6 in the offset partition and V1 to M7 at the top, with via
+       pads alone on M1. A route held to M2-M4 ripped up changed nets' old
+       wiring above M4, so the route took every layer. Above M4 it cut
+       branches that no longer connect, routed six kept top nets anew and
+       put new connections of up to 144 um on M5 to M7.
+     - medium
+     - Listed, not fixed, in release 1.3. A change held to M1 to M4 needs
+       M1 (via pads), V1, M2, V2, M3, V3 and M4, and V4 and M5 where it
+       uses a partition's spare port without a via stack down to M4. The
+       route keeps each changed net's wiring above M4 as fixed wiring, cuts
+       on M4 or below, hands kept pin stacks to the new net and routes new
+       wire on M2-M4. Spares far from their new driver may then need a
+       repeater or the upper masks.
+     - Run r24 (per-layer counts from the ECO and metal DEFs); run r22.
+
+Rows M6 and M7 are findings of release 1.2's layout runs rather than cases
+of the plan. Both are listed and not fixed in release 1.3, whose grade is a
+new base with no functional ECO or metal change.

@@ -123,6 +123,7 @@ include scripts/ci.mk
 # tools/own_checks.mk.
 include scripts/own_checks.mk
 -include tools/own_checks.mk
+include scripts/grade_checks.mk
 
 # SIGN-OFF
 # Every level from its RTL to GDS and views; the spare stage on the routed

@@ -12,6 +12,7 @@ parser.add_argument("--top", default="dcn_top")
 parser.add_argument("--partitions", nargs="+", default=["dcn_tile", "dcn_offset"])
 parser.add_argument("--reports", default="build/signoff", help="folder of each level's full sign-off run")
 parser.add_argument("--limits", default="signoff", help="folder of the levels' limits files")
+parser.add_argument("--limits-suffix", default="", help="ending of the limits files' names after the level (a speed grade's)")
 parser.add_argument("--run", nargs="*", default=[], metavar="LEVEL=RUN",
                     help="the sign-off run folder of a level, where it is not the level's name (an ECO revision)")
 args = parser.parse_args()
@@ -36,13 +37,14 @@ def item(name, passed, detail):
 # partition share must leave the sum within the rail's budget.
 shares = {}
 for level in [args.top] + args.partitions:
-    path = Path(args.limits) / f"{level}.limits.toml"
+    path = Path(args.limits) / f"{level}{args.limits_suffix}.limits.toml"
     text = path.read_text() if path.is_file() else ""
     match = re.search(r"^\[limits\][^\[]*?^ir_drop_pct\s*=\s*([\d.]+)", text, re.S | re.M)
     shares[level] = float(match.group(1)) if match else None
 missing = [level for level, share in shares.items() if share is None]
 if missing:
-    item("IR drop shares", False, f"no ir_drop_pct under [limits] for {', '.join(missing)}")
+    item("IR drop shares", False,
+         f"no ir_drop_pct under [limits] for {', '.join(missing)} in {args.limits}/LEVEL{args.limits_suffix}.limits.toml")
 else:
     worst_share = max(shares[level] for level in args.partitions)
     item("IR drop shares", shares[args.top] + worst_share <= LIMIT_PCT,

@@ -47,6 +47,7 @@ own_spef_final = $(BUILD)/signoff/$(call own_run,$(1))/parasitics/$(if $(filter 
 own_netlists = $(foreach level,$(OWN_PARTITIONS) dcn_top,$(call own_netlist_$(OWN_STAGE),$(level)))
 own_top_spef = $(if $(filter final,$(OWN_STAGE)),$(call own_spef_final,dcn_top,$(1)))
 own_partition_spef = $(if $(filter final,$(OWN_STAGE)),$(foreach level,$(OWN_PARTITIONS),$(level) $(call own_spef_final,$(level),$(1))))
+OWN_TOP_SDC ?= sdc/dcn_top.sdc
 
 own-timing-flat:
 	@mkdir -p $(OWN_DIR)/timing
@@ -60,7 +61,7 @@ own-timing-flat:
 	      libs="$(own_libs_fast)"; top_spef="$(call own_top_spef,fast)"; partition_spef="$(call own_partition_spef,fast)"; \
 	    fi; \
 	    env SIGNOFF_MODE=$$mode CORNER=$$corner TOP=dcn_top LIBS="$$libs" NETLISTS="$(own_netlists)" \
-	      TOP_SPEF="$$top_spef" PARTITION_SPEF="$$partition_spef" SDC=sdc/dcn_top.sdc \
+	      TOP_SPEF="$$top_spef" PARTITION_SPEF="$$partition_spef" SDC=$(OWN_TOP_SDC) \
 	      sta -no_init -exit scripts/sta_flat.tcl > $$log 2>&1 || status=1; \
 	    grep -h '^PASS\|^FAIL\|^note' $$log; \
 	    grep -q '^PASS hold' $$log && grep -q '^PASS setup' $$log && grep -q '^PASS clocks' $$log || status=1; \
@@ -113,7 +114,7 @@ own-clock-flat:
 	      partition_spef="$(foreach level,$(OWN_PARTITIONS),$(level) $(call own_spef_final,$(level),fast))"; \
 	    fi; \
 	    env SIGNOFF_MODE=$$mode CORNER=$$corner TOP=dcn_top LIBS="$$libs" NETLISTS="$(own_clock_netlists)" \
-	      TOP_SPEF="$$top_spef" PARTITION_SPEF="$$partition_spef" SDC=sdc/dcn_top.sdc \
+	      TOP_SPEF="$$top_spef" PARTITION_SPEF="$$partition_spef" SDC=$(OWN_TOP_SDC) \
 	      CLOCKS="clk pclk" BALANCED_CLOCKS=clk BALANCE=$(OWN_CLOCK_BALANCE) MEMORIES="$(OWN_MEMORIES)" TABLE=$$table \
 	      sta -no_init -exit scripts/clock_flat.tcl > $$log 2>&1 || status=1; \
 	    test -f $$table && cat $$table >> $(OWN_CLOCK_DIR)/distribution.txt; \

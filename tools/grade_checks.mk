@@ -28,7 +28,7 @@ own-scan-1g2-fault: $(OWN_CELLS_DIR)/primitives.v
 	@test -f $(GRADE_BUILD)/$(own_scan_fault_level)/6_final.v || \
 	  { echo "FAIL scan fault of the grade: no $(GRADE_BUILD)/$(own_scan_fault_level)/6_final.v"; exit 1; }
 	@FLOP='$(GRADE_SCAN_FAULT_FLOP)' awk ' \
-	  $$1 ~ /^SDF/ && !done && (ENVIRON["FLOP"] == "" || $$2 == ENVIRON["FLOP"]) { inside = 1; flop = $$2 } \
+	  $$1 ~ /^SDF/ && !done && (ENVIRON["FLOP"] == "" || $$2 == ENVIRON["FLOP"]) { inside = 1; flop = $$2; sub(/^\\/, "", flop) } \
 	  inside && sub(/\.SE\([^)]*\)/, ".SE(1\047b0)") { tied++ } \
 	  inside && /\);$$/ { inside = 0; done = 1 } \
 	  { print } \

@@ -96,6 +96,9 @@ own-spare-census-1g2:
 	@status=0; \
 	for level in $(OWN_LEVELS); do \
 	  echo "$$level:"; \
+	  for file in $(GRADE_BUILD)/$$level/6_final.def $(foreach level,$(OWN_PARTITIONS),$(GRADE_BUILD)/$(level)/$(level).lef); do \
+	    test -f $$file || { echo "FAIL spare census of $$level: no $$file"; status=1; continue 2; }; \
+	  done; \
 	  $(MAKE) --no-print-directory own-spare-census-$$level OWN_SPARE_BUILD=$(GRADE_BUILD) OWN_DIR=$(GRADE_DIR) || status=1; \
 	done; \
 	exit $$status

@@ -28,9 +28,9 @@ own-clock-flat-1g2:
 	  $(grade_runs)
 
 # MEAN CLOCK INSERTION AT THE TOP'S REGISTERS
-# The chip's clock plan holds the top's own registers at 1.2's mean insertion
-# delay from the clk port, within GRADE_INSERTION_BOUND ps at SS and at FF.
-# The figures are the func rows of the clock distribution tables that
+# The grade's mean insertion delay from the clk port to the top's own
+# registers against 1.2's, at SS and at FF. A change beyond
+# GRADE_INSERTION_BOUND ps changes what the chip's clock sees. The figures are the func rows of the clock distribution tables that
 # own-clock-flat-1g2 and own-clock-flat-metal leave, each table newer than
 # the routed netlists and parasitics that it was measured on.
 GRADE_INSERTION_BOUND := 25

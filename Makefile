@@ -126,26 +126,64 @@ include scripts/own_checks.mk
 include scripts/grade_checks.mk
 
 # SIGN-OFF
-# Every level from its RTL to GDS and views; the spare stage on the routed
-# base levels, the ECO stage on the spared ones and the metal-only change on
-# the ECO revision; then the sign-off command on each level of each revision
-# into build/signoff/NAME (partitions first, since a top's levels check reads
-# their reports there), the own checks on the base, and the spare census,
-# supply grid, drop sum, flat timing, clock balance and scan shift of the
-# later revisions, with the unchanged wiring of the metal revision and the third
-# ECO's bench on its RTL and routed netlists. Every run goes
-# on after a failure, and the count of failures decides. SIGNOFF_RELEASE=1
-# runs each level with the release bars. The feed points of the top follow
-# its final DEF.
-SIGNOFF_JOBS ?= 8
+# Every level is built from its RTL to GDS and views, with the spare stage on
+# the routed base levels, the ECO stage on the spared ones, the metal-only
+# change on the ECO revision and the 1.2 GHz grade's own levels. The sign-off
+# command then runs on each level of each revision into build/signoff/NAME,
+# several levels at once under make -j. A top's run reads the reports of the
+# partitions that its configuration's [[macro]] entries name, so it starts
+# after their runs end, and it runs even when one of them failed. After all
+# runs come the own checks on the base, and the spare census, supply grid,
+# drop sum, flat timing, clock balance and scan shift of the later revisions
+# and of the grade, with the unchanged wiring of the metal revision and the
+# third ECO's bench on its RTL and routed netlists. Every run and check goes
+# on after a failure, and the count of failures decides. Each run leaves its
+# log, verdict and start and end times beside its folder (NAME.log,
+# NAME.verdict, NAME.time), and the summary with the wall time of the whole
+# command goes to build/signoff/signoff.summary. make signoff-1g2 signs off
+# the grade alone with its own checks, its summary in signoff-1g2.summary.
+# SIGNOFF_RELEASE=1 runs each level with the release bars. The feed points of
+# the top follow its final DEF.
+SIGNOFF_CMD ?= signoff
 SIGNOFF_RELEASE ?=
 # SIGNOFF_RECORD=1 renews runs/signoff.csv from these runs, for a commit of its own
 SIGNOFF_RECORD ?=
+SIGNOFF_DIR := $(BUILD)/signoff
+SIGNOFF_BEGIN := $(shell date +%s)
 SIGNOFF_CONFIGS := dcn_tile dcn_offset dcn_top dcn_tile_spare dcn_offset_spare dcn_top_spare dcn_offset_eco dcn_top_eco \
   dcn_offset_metal dcn_top_metal
+SIGNOFF_1G2_CONFIGS := dcn_tile_1g2 dcn_offset_1g2 dcn_top_1g2
+SIGNOFF_ALL_CONFIGS := $(SIGNOFF_CONFIGS) $(SIGNOFF_1G2_CONFIGS)
+
+# Cores and runs at once
+# Each run gets SIGNOFF_JOBS cores and waits for one of SIGNOFF_CORES /
+# SIGNOFF_JOBS slots, so 4 runs of 3 cores share 12 of the machine's 15 cores
+# however large make -j is. With --record the runs go one at a time on all 12,
+# since every such run writes runs/signoff.csv.
+SIGNOFF_CORES ?= 12
+SIGNOFF_JOBS ?= $(if $(SIGNOFF_RECORD),$(SIGNOFF_CORES),3)
+SIGNOFF_RUNS = $(or $(filter-out 0,$(shell echo $$(( $(SIGNOFF_CORES) / $(SIGNOFF_JOBS) )))),1)
+
+# Layouts
+# Both are built before any run, one after the other, since their sub-makes
+# may reach the same files. Set empty, sign-off takes the layouts as they are.
+SIGNOFF_LAYOUT ?= signoff-eco-layout
+SIGNOFF_1G2_LAYOUT ?= signoff-1g2-layout
+
+# Own checks of the later revisions and of the grade
+REVISION_OWN_CHECKS := own-spare-census own-grid-spare own-ir-spare own-timing-flat-spare own-clock-flat-spare \
+  own-scan-spare own-scan-spare-fault \
+  own-ir-eco own-timing-flat-eco own-grid-eco own-clock-flat-eco own-scan-eco own-scan-eco-fault \
+  own-eco3-bench own-eco3-bench-fault own-eco3-bench-gate own-eco3-bench-gate-fault own-wiring-metal \
+  own-wiring-metal-fault own-grid-metal own-ir-metal own-timing-flat-metal own-clock-flat-metal own-scan-metal \
+  own-scan-metal-fault
+GRADE_OWN_CHECKS := own-clock-flat-1g2 own-insertion-1g2 own-insertion-1g2-fault own-timing-flat-1g2 own-ir-1g2 \
+  own-ir-top-1g2 own-scan-1g2 own-scan-1g2-fault own-spare-census-1g2 own-vt-1g2 own-utilization-1g2 \
+  own-utilization-1g2-fault own-port-flops-1g2 own-port-flops-1g2-fault own-eco3-bench-1g2 own-eco3-bench-gate-1g2
+
 # The chip's M8 supply straps, east-west, as the integration notes state
 M8_PITCH_UM := 40
-.PHONY: signoff signoff-layout signoff-eco-layout own-ir-spare own-ir-eco own-ir-metal
+.PHONY: signoff signoff-1g2 signoff-layout signoff-eco-layout own-ir-spare own-ir-eco own-ir-metal
 signoff-layout: handoff-dcn_tile handoff-dcn_offset handoff-dcn_top final-dcn_tile final-dcn_offset final-dcn_top
 	python3 scripts/power_feed.py $(BUILD)/dcn_top/6_final.def $(BUILD)/dcn_top/feed.toml --pitch $(M8_PITCH_UM)
 	cmp $(BUILD)/dcn_top/feed.toml signoff/dcn_top.feed.toml
@@ -157,32 +195,81 @@ signoff-eco-layout: signoff-layout
 	$(MAKE) eco-all eco-handoff
 	$(MAKE) metal-all metal-handoff
 
-signoff: signoff-eco-layout
-	@failed=0; \
-	for config in $(SIGNOFF_CONFIGS); do \
-	  signoff run signoff/$$config.toml -j $(SIGNOFF_JOBS) $(if $(SIGNOFF_RELEASE),--release) $(if $(SIGNOFF_RECORD),--record) \
-	    || { failed=$$((failed + 1)); echo "FAIL sign-off of $$config"; }; \
+# Runs
+# A run takes a free slot and holds it on descriptor 9, which the sign-off
+# command does not inherit. Alone, a failed run stops make. Under signoff and
+# signoff-1g2 it goes on and leaves its verdict to the summary.
+signoff_reads = $(shell test -f signoff/$(1).toml && python3 -c "import sys, tomllib; \
+  macros = tomllib.load(open(sys.argv[1], 'rb')).get('macro', []); \
+  print(' '.join(m['report'].split('/')[-2] for m in macros if m.get('report', '').startswith('$(SIGNOFF_DIR)/')))" \
+  signoff/$(1).toml)
+signoff_targets := $(addprefix signoff-,$(SIGNOFF_ALL_CONFIGS))
+.PHONY: $(signoff_targets)
+$(addprefix signoff-,$(SIGNOFF_CONFIGS)): $(SIGNOFF_LAYOUT)
+$(addprefix signoff-,$(SIGNOFF_1G2_CONFIGS)): $(SIGNOFF_1G2_LAYOUT)
+$(signoff_targets): signoff-%: $$(addprefix signoff-,$$(call signoff_reads,$$*))
+	@mkdir -p $(SIGNOFF_DIR)
+	@rm -rf $(SIGNOFF_DIR)/$* $(SIGNOFF_DIR)/$*.verdict $(SIGNOFF_DIR)/$*.time
+	@slot=; \
+	while [ -z "$$slot" ]; do \
+	  for number in $$(seq $(SIGNOFF_RUNS)); do \
+	    exec 9>> $(SIGNOFF_DIR)/.slot$$number; \
+	    if flock -n 9; then slot=$$number; break; fi; \
+	    exec 9>&-; \
+	  done; \
+	  [ -n "$$slot" ] || sleep 5; \
 	done; \
-	$(MAKE) --no-print-directory own-checks OWN_STAGE=final || { failed=$$((failed + 1)); echo "FAIL own checks"; }; \
-	for check in own-spare-census own-grid-spare own-ir-spare own-timing-flat-spare own-clock-flat-spare own-scan-spare \
-	  own-scan-spare-fault; do \
-	  $(MAKE) --no-print-directory $$check || { failed=$$((failed + 1)); echo "FAIL $$check"; }; \
-	done; \
-	for check in own-ir-eco own-timing-flat-eco own-grid-eco own-clock-flat-eco own-scan-eco own-scan-eco-fault; do \
-	  $(MAKE) --no-print-directory $$check || { failed=$$((failed + 1)); echo "FAIL $$check"; }; \
-	done; \
-	for check in own-eco3-bench own-eco3-bench-fault own-eco3-bench-gate own-eco3-bench-gate-fault own-wiring-metal own-wiring-metal-fault own-grid-metal own-ir-metal own-timing-flat-metal own-clock-flat-metal \
-	  own-scan-metal own-scan-metal-fault; do \
-	  $(MAKE) --no-print-directory $$check || { failed=$$((failed + 1)); echo "FAIL $$check"; }; \
-	done; \
-	$(MAKE) --no-print-directory signoff-tables || { failed=$$((failed + 1)); echo "FAIL signoff-tables"; }; \
-	echo "sign-off: $(words $(SIGNOFF_CONFIGS)) runs and the own checks, $$failed failed"; \
-	test $$failed -eq 0
+	echo "start $$(date -u '+%s %FT%TZ')" > $(SIGNOFF_DIR)/$*.time; \
+	echo "sign-off of $* started"; \
+	$(SIGNOFF_CMD) run signoff/$*.toml -j $(SIGNOFF_JOBS) $(if $(SIGNOFF_RELEASE),--release) $(if $(SIGNOFF_RECORD),--record) \
+	  > $(SIGNOFF_DIR)/$*.log 2>&1 9>&-; \
+	status=$$?; \
+	echo "end $$(date -u '+%s %FT%TZ')" >> $(SIGNOFF_DIR)/$*.time; \
+	exec 9>&-; \
+	result=pass; [ $$status -eq 0 ] || result=fail; \
+	echo "$$result, exit $$status: $$(tail -n 1 $(SIGNOFF_DIR)/$*.log)" > $(SIGNOFF_DIR)/$*.verdict; \
+	echo "sign-off of $* $$(cat $(SIGNOFF_DIR)/$*.verdict)"; \
+	[ $$status -eq 0 ] || [ -n "$(SIGNOFF_GO_ON)" ]
 
-# Timing and IR of every level of both revisions, from the runs' reports
-.PHONY: signoff-tables
+# Checks and summary
+signoff_checks = for check in $(1); do \
+  $(MAKE) --no-print-directory $$check || { failed=$$((failed + 1)); echo "FAIL $$check"; }; \
+done;
+signoff_summary = mkdir -p $(SIGNOFF_DIR); rm -f $(2); \
+for config in $(1); do \
+  verdict=$$(cat $(SIGNOFF_DIR)/$$config.verdict 2>/dev/null); \
+  case "$$verdict" in pass*) ;; *) failed=$$((failed + 1)); verdict="$${verdict:-fail, no verdict}";; esac; \
+  times=$$(awk '$$1 == "start" { start = $$2; from = $$3 } $$1 == "end" { end = $$2; to = $$3 } \
+    END { if (start && end) printf "%s to %s, %d:%02d:%02d", from, to, \
+    (end - start) / 3600, (end - start) % 3600 / 60, (end - start) % 60 }' $(SIGNOFF_DIR)/$$config.time 2>/dev/null); \
+  echo "$$config: $$verdict ($${times:-no times})" | tee -a $(2); \
+done; \
+seconds=$$(($$(date +%s) - $(SIGNOFF_BEGIN))); \
+printf 'sign-off: %d runs and the own checks, %d failed, wall time %d:%02d:%02d\n' $(words $(1)) $$failed \
+  $$((seconds / 3600)) $$((seconds % 3600 / 60)) $$((seconds % 60)) | tee -a $(2); \
+test $$failed -eq 0
+
+signoff signoff-1g2: SIGNOFF_GO_ON := 1
+signoff: $(SIGNOFF_LAYOUT) .WAIT $(SIGNOFF_1G2_LAYOUT) .WAIT $(signoff_targets)
+	@failed=0; \
+	$(MAKE) --no-print-directory own-checks OWN_STAGE=final || { failed=$$((failed + 1)); echo "FAIL own checks"; }; \
+	$(call signoff_checks,$(REVISION_OWN_CHECKS) $(GRADE_OWN_CHECKS) signoff-tables) \
+	$(call signoff_summary,$(SIGNOFF_ALL_CONFIGS),$(SIGNOFF_DIR)/signoff.summary)
+
+signoff-1g2: $(SIGNOFF_1G2_LAYOUT) .WAIT $(addprefix signoff-,$(SIGNOFF_1G2_CONFIGS))
+	@failed=0; \
+	$(call signoff_checks,$(GRADE_OWN_CHECKS) signoff-tables-1g2) \
+	$(call signoff_summary,$(SIGNOFF_1G2_CONFIGS),$(SIGNOFF_DIR)/signoff-1g2.summary)
+
+# Timing and IR of every level of every revision, and of the grade alone, from the runs' reports
+.PHONY: signoff-tables signoff-tables-1g2
 signoff-tables:
-	python3 scripts/signoff_table.py --reports $(BUILD)/signoff --out $(BUILD)/signoff/tables.rst $(SIGNOFF_CONFIGS)
+	python3 scripts/signoff_table.py --reports $(SIGNOFF_DIR) --out $(SIGNOFF_DIR)/tables.rst \
+	  --title "Timing and IR of every revision" $(SIGNOFF_ALL_CONFIGS)
+
+signoff-tables-1g2:
+	python3 scripts/signoff_table.py --reports $(SIGNOFF_DIR) --out $(SIGNOFF_DIR)/tables_1g2.rst \
+	  --title "Timing and IR of the 1.2 GHz grade" $(SIGNOFF_1G2_CONFIGS)
 
 # The drop sums of the spared levels and of the ECO revision (the spared
 # tile, the ECO offset partition and the ECO top)

@@ -113,6 +113,24 @@ def metal_design(level):
     return doc
 
 
+# The 1.2 GHz grade reads the metal revision's sources with its own patch
+# (make grade-src), at its own period.
+GRADE_SOURCE = "build/1g2/src/"
+GRADE_LEVELS = {"dcn_tile_1g2": "dcn_tile", "dcn_offset_1g2": "dcn_offset", "dcn_top_1g2": "dcn_top"}
+GRADE_PERIOD_NS = 0.833
+
+
+def grade_design(level):
+    doc = eco_design(level)
+    doc["files"] = [name.replace(ECO_SOURCE, GRADE_SOURCE, 1) for name in doc["files"]]
+    doc["bench"]["files"] = [name.replace(ECO_SOURCE, GRADE_SOURCE, 1) for name in doc["bench"]["files"]]
+    for clock in doc["clocks"]:
+        if clock["port"] == "clk":
+            clock["period_ns"] = clock["target_ns"] = GRADE_PERIOD_NS
+    doc["flow"]["sdc"] = [f"sdc/1g2/{level}.sdc"]
+    return doc
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--check", action="store_true", help="fail if a committed file differs")
@@ -121,6 +139,7 @@ def main():
     docs = {level: design(level) for level in LEVELS}
     docs.update({name: eco_design(level) for name, level in ECO_LEVELS.items()})
     docs.update({name: metal_design(level) for name, level in METAL_LEVELS.items()})
+    docs.update({name: grade_design(level) for name, level in GRADE_LEVELS.items()})
     for level, doc in docs.items():
         path = ROOT / "designs" / f"{level}.json"
         text = json.dumps(doc, indent=2) + "\n"

@@ -1,0 +1,149 @@
+include = ["signoff/dcn_top_1g2.limits.toml", "signoff/dcn_top.feed.toml"]
+design = "designs/dcn_top_1g2.json"
+patience = 2
+
+[files]
+synth = "build/1g2/dcn_top/1_synth.v"
+def = "build/1g2/dcn_top/6_final.def"
+gds = "build/1g2/dcn_top/6_final.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["sdc/1g2/dcn_top.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["sdc/1g2/dcn_top.sdc"]
+
+# PARTITIONS
+[[macro]]
+name = "dcn_tile"
+lef = "build/1g2/dcn_tile/dcn_tile.lef"
+gds = "build/1g2/dcn_tile/6_final.gds"
+report = "build/signoff/dcn_tile_1g2/report.json"
+lib = { slow = "build/1g2/dcn_tile/dcn_tile_slow.lib", typical = "build/1g2/dcn_tile/dcn_tile_typical.lib", fast = "build/1g2/dcn_tile/dcn_tile_fast.lib" }
+
+[[macro]]
+name = "dcn_offset"
+lef = "build/1g2/dcn_offset/dcn_offset.lef"
+gds = "build/1g2/dcn_offset/6_final.gds"
+report = "build/signoff/dcn_offset_1g2/report.json"
+lib = { slow = "build/1g2/dcn_offset/dcn_offset_slow.lib", typical = "build/1g2/dcn_offset/dcn_offset_typical.lib", fast = "build/1g2/dcn_offset/dcn_offset_fast.lib" }
+
+# CLOCK AND RESET PINS
+# The chip's clock and reset buffers drive these pins.
+[[timing.port]]
+name = "clk"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "pclk"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "rst_n"
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "presetn"
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+# SCAN PORTS IN FUNC
+# The chains carry no data in func, and the constraints hold their ports to
+# the stream budget, as the limits do in shift with 5 ns.
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.36]
+output_ns = [0.0, 0.36]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+# THIRD ECO BENCH
+# The frame-edge setting in both conventions, changes between jobs, refused
+# starts and each reset alone. It fails on the ECO revision, so it runs here
+# alone.
+[[extra_bench]]
+top = "dcn_eco3_tb"
+files = ["tb/dcn_eco3_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=replicate +seed=1", "+test=zero +seed=2", "+test=switch +seed=3",
+            "+test=refused +seed=4", "+test=resets +seed=5",
+            "+test=resets +seed=6 +verilator+rand+reset+2 +verilator+seed+6",
+            "+test=snapshot +seed=7"]
+
+# MEMORIES
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["sim/macros/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["sim/macros/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["sim/macros/fakeram7_64x256.sv"]
+
+[[macro]]
+name = "fakeram7_64x28"
+model = ["sim/macros/fakeram7_64x28.sv"]
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0, "u_tile*/scan_in*" = 0, "u_offset/scan_in*" = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched after the floorplan, and the top's chains feed the partitions' scan inputs, which the RTL ties low"
+
+# POWER FEED
+# The feed points are in signoff/dcn_top.feed.toml, written from the final
+# DEF by scripts/power_feed.py.
+
+# STRUCTURE
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches (DLLx1, open while the clock is low) where a scan chain leaves one clock tree for another"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "the APB write data is 32 bits wide and no register of the map is wider than the 19-bit tile count"
+
+# CROSSINGS
+# The plan's crossings between clk and pclk, and the two resets.
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_regs.command_request", "u_apb_regs.status_request", "u_cmd_sync.core_acknowledge", "u_status_sync.core_acknowledge", "core_in_reset"]
+reason = "command and status requests and acknowledges, and core-in-reset, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "presetn"]
+to = ["u_core_reset.u_sync.meta", "u_apb_reset.u_sync.meta"]
+reason = "asynchronous resets, released through a synchronizer in their own domain"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_regs.command_bits", "u_apb_regs.tile_count", "u_apb_regs.tiles_x", "u_apb_regs.tiles_y", "u_apb_regs.command_replicate"]
+reason = "command word and configuration, held while the command request is up and taken on its synchronized rising edge"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_status_sync.snapshot", "u_cmd_sync.accepted", "status_replicate_edge"]
+reason = "status snapshot and command result, held until the acknowledge and read after it is synchronized; status_replicate_edge is loaded with the snapshot"
+
+# SLOT
+# The grade takes release 1.2's place in the chip: die, core, ports, pin
+# shapes and pin order as the 1.2 base top. The supply pins are the M7
+# straps, whose feed points are release 1.2's (signoff/dcn_top.feed.toml).
+[frozen]
+start = "build/dcn_top/6_final.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "the 1.2 GHz grade in the slot of release 1.2, so the neighbours' wiring and the chip's grid stay"

@@ -470,3 +470,20 @@ port                    width        dir   meaning
 The command, table write, broadcast and result ports are those of the
 specification (section Offset partition ports), and only the two ECO ports
 and the spare ports differ from the metal revision.
+
+The grade's stream ports take every input into a flop before any logic and
+drive ``feat_ready`` and ``wgt_ready`` from registers whose next value
+depends on registered state alone (specification, section Stream ports).
+The transfer rule and every outcome in the tables above are unchanged. A
+producer sees these differences only:
+
+* A ready output may fall for one cycle at an edge where no word came,
+  where that word would have ended a window while no slot is free, ended the
+  job's last window, or been a requantization word. It rises again at the
+  next edge. With words offered at every edge, ready falls and rises in the
+  same cycles as in 1.2.
+* The result port may read one more word from its FIFO while ``res_ready``
+  is low, into a skid entry inside the engine. What the consumer sees on
+  ``res_*`` is unchanged.
+* ``busy`` clears, and ``tiles_done`` counts a tile, one ``clk`` cycle after
+  the tile's last result word is taken.

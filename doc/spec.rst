@@ -939,6 +939,68 @@ register                    level       clock  next value
                                                ``saturation_pulse``
 ==========================  ==========  =====  ==================================================
 
+Stream ports
+------------
+
+At 833 ps the stream ports' 360 ps input delay leaves about 440 ps inside
+the top, and in 1.2 the path from ``feat_valid`` to the ``feat_ready``
+register took 379 ps at SS with its hold buffers, so Vt and sizing alone
+cannot close it. In the grade every stream input lands in a port flop with
+nothing in front, and each ready output is a register whose next value comes
+from registered state alone. The protocol at the ports is unchanged: a word
+moves at an edge where valid and ready are both high, and no word is lost or
+taken twice.
+
+* Feature and parameter ports. ``feat_valid``, ``feat_last``, ``wgt_valid``
+  and ``wgt_last`` go to plain flops, and the data ports to flops clocked
+  through a gate that the ready register enables. The ingress takes the word
+  from these flops a cycle later, with the logic of 1.2 behind them. Ready
+  is computed a cycle ahead, and the word that may move at the current edge
+  is not yet known, so it is counted as taken whenever ready is high. Ready
+  therefore falls after the last word of a window when no slot is free,
+  after the job's last window and after each requantization word, in the
+  same cycles as in 1.2 when the producer sends without gaps. Had no word
+  come, ready rises again one cycle later.
+* Parameters complete. A word taken in the cycle before a start is decided
+  is still in the port flops at the decision, so word 0 of a new set clears
+  ``params_complete`` from there, and the start is refused as in 1.2.
+* Result port. The output must keep its word at an edge where ``res_ready``
+  is low, and ``res_valid``, ``res_data`` and ``res_last`` are registers, so
+  ``res_ready`` cannot end in a flop alone. It reaches only the loads of the
+  output register and of a new skid entry, one gate deep. The FIFO is read
+  into the output register, or into the skid entry while the output holds a
+  word, so its read, the credit return and the window release depend on
+  registered state alone. ``tile_done`` comes from a port flop of
+  ``res_ready`` one cycle after the tile's last word moved.
+
+========================  ====================  =========================================================
+register                  unit                  next value
+========================  ====================  =========================================================
+``port_valid``            both ingress units    ``feat_valid`` or ``wgt_valid``
+``port_last``             both ingress units    ``feat_last`` or ``wgt_last``
+``port_data``             both ingress units    ``feat_data`` or ``wgt_data`` while ready is high, else held
+``port_ready``            both ingress units    ``feat_ready`` or ``wgt_ready``; 0 in reset
+``fw_data``, ``ww_data``  both ingress units    ``port_data`` when ``port_valid`` and ``port_ready``
+``params_loaded``         weight ingress        the flag of 1.2; ``params_complete`` is it with word 0
+                                                in the port flops masked
+``skid_data``,            result packer         the FIFO's word when it is read while the output holds
+``skid_last``                                   its own
+``skid_valid``            result packer         set by such a read, cleared when the output takes the
+                                                skid word; 0 in reset
+``port_ready``            result packer         ``res_ready``
+``last_offered``          result packer         ``res_valid`` and ``res_last``; 0 in reset
+========================  ====================  =========================================================
+
+The cost is a cycle of latency behind the ports, which nothing in steady
+state waits for. A window is in its slot one cycle later, so the job's first
+command comes one cycle later than in the table of the third ECO (section
+Latency of the setting), and the setting is in place 261 cycles before it is
+first used. ``busy`` and ``tiles_done`` follow a tile's last word one cycle
+later. The workload run measures 13,288 cycles a tile as in 1.2, and the
+sample latency stays nine cycles. The port flops add 518 flops to the top,
+and the result port's skid entry with its two flops for ``tile_done`` adds
+260, with three more clock gates.
+
 The second ECO's bench forces the pulse by its metal-revision name
 (``u_offset.spare_out[0]``) in the one case that needs ``DCN_FORCE_PULSE``.
 On the grade that case must force ``u_offset.saturation_pulse`` instead. With

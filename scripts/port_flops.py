@@ -9,6 +9,13 @@ import netlist
 STREAM_INPUTS = ["feat_valid", "feat_data", "feat_last", "wgt_valid", "wgt_data", "wgt_last", "res_ready"]
 READY_OUTPUTS = ["feat_ready", "wgt_ready"]
 
+# res_ready decides at the same edge whether the result word moves, so it
+# cannot wait a cycle in a port flop. It may pass three gates (its enable
+# logic as synthesized) to the output and skid registers or to their clock
+# gate's enable, and must reach nothing else.
+SAME_EDGE_INPUTS = {"res_ready"}
+SAME_EDGE_GATES = 3
+
 # ASAP7 cells by name: flops, latches and clock gates; buffers, hold delay
 # cells and inverters. Inverters count as buffers, since the kit's plain flops
 # have only an inverted output and the timing repair rebuffers with inverter
@@ -86,8 +93,12 @@ class Nets:
         return self.find(bits[0]) if bits else None
 
 
-def input_landing(nets, bit, blocks):
-    """Flop D pins that an input bit reaches through buffers, and every other load on the way."""
+def input_landing(nets, bit, blocks, gate_levels=0):
+    """Flop D pins that an input bit reaches through buffers, and every other load on the way.
+
+    With gate_levels above zero, a gate whose output reaches flop D pins or a
+    clock gate's enable within one level fewer counts as part of the landing.
+    """
     flops, other, buffers, inverters = [], [], 0, 0
     pending, seen = [nets.find(bit)], set()
     while pending:
@@ -108,8 +119,16 @@ def input_landing(nets, bit, blocks):
                     pending.append(output)
             elif SEQUENTIAL.match(cell) and not cell.startswith("ICG") and pin in FLOP_DATA:
                 flops.append(instance)
+            elif gate_levels and cell.startswith("ICG") and pin == "ENA":
+                flops.append(instance)
             elif cell in blocks:
                 other.append(f"partition pin {instance}/{pin}")
+            elif gate_levels and not SEQUENTIAL.match(cell) and nets.pin_net(instance, "Y") is not None:
+                gate_flops, gate_other, _, _ = input_landing(nets, nets.pin_net(instance, "Y"), blocks, gate_levels - 1)
+                if gate_flops and not gate_other:
+                    flops.extend(gate_flops)
+                else:
+                    other.append(f"{instance}/{pin} ({cell}) leading to {', '.join(gate_other[:2]) or 'no flop'}")
             else:
                 other.append(f"{instance}/{pin} ({cell})")
     return flops, other, buffers, inverters
@@ -193,7 +212,8 @@ def main():
         bits = module.bits(port)
         flops, other, buffers, inverters, unloaded = set(), [], 0, 0, 0
         for bit in bits:
-            bit_flops, bit_other, bit_buffers, bit_inverters = input_landing(nets, bit, blocks)
+            bit_flops, bit_other, bit_buffers, bit_inverters = input_landing(
+                nets, bit, blocks, gate_levels=SAME_EDGE_GATES if port in SAME_EDGE_INPUTS else 0)
             flops.update(bit_flops)
             other += bit_other
             buffers += bit_buffers
@@ -202,6 +222,8 @@ def main():
         passed = not other and len(flops) > 0
         failures += not passed
         detail = f"{len(bits)} bits reach the D pins of {len(flops)} flops through {buffers} buffers and {inverters} inverters"
+        if port in SAME_EDGE_INPUTS:
+            detail += f" and at most {SAME_EDGE_GATES} gates"
         if unloaded:
             detail += f", {unloaded} bits reach no load"
         if other:

@@ -12,6 +12,31 @@ foreach strap $pdn_straps {
   lassign $strap layer width spacing pitch offset
   add_pdn_stripe -grid core -layer $layer -width $width -spacing $spacing -pitch $pitch -offset $offset
 }
+
+# Channel rails between partitions, fed at both ends: a strap pair just inside
+# each edge of every channel, so that no rail hangs on one via stack
+if {[info exists pdn_channel_straps]} {
+  lassign $pdn_channel_straps layer width spacing inset
+  set block [ord::get_db_block]
+  set dbu [$block getDefUnits]
+  set core_left [[$block getCoreArea] xMin]
+  set spans {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      lappend spans [list [$box xMin] [$box xMax]]
+    }
+  }
+  set spans [lsort -integer -index 0 $spans]
+  foreach left_span [lrange $spans 0 end-1] right_span [lrange $spans 1 end] {
+    set channel_left [expr {[lindex $left_span 1] / double($dbu)}]
+    set channel_right [expr {[lindex $right_span 0] / double($dbu)}]
+    foreach x [list [expr {$channel_left + $inset}] [expr {$channel_right - $inset - 2 * $width - $spacing}]] {
+      add_pdn_stripe -grid core -layer $layer -width $width -spacing $spacing -pitch 10.0 \
+        -offset [format %.3f [expr {$x - $core_left / double($dbu)}]] -number_of_straps 1
+    }
+  }
+}
 add_pdn_connect -grid core -layers {M1 M2}
 foreach pair $pdn_connects {
   lassign $pair lower upper cut_pitch

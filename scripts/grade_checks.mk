@@ -12,8 +12,7 @@ grade_runs := OWN_RUN_dcn_tile=dcn_tile_1g2 OWN_RUN_dcn_offset=dcn_offset_1g2 OW
 GRADE_BASE_FOLDER_dcn_tile ?= $(BUILD)/spare/dcn_tile
 GRADE_BASE_FOLDER_dcn_offset ?= $(BUILD)/metal/dcn_offset
 GRADE_BASE_FOLDER_dcn_top ?= $(BUILD)/metal/dcn_top
-GRADE_BASE_CLOCK_DIR ?= $(OWN_DIR)/metal/clock
-grade_base_runs := dcn_tile_spare dcn_offset_metal dcn_top_metal
+GRADE_BASE_CLOCK_DIR ?= runs/r23_clock
 
 .PHONY: own-timing-flat-1g2 own-clock-flat-1g2 own-ir-1g2 own-ir-top-1g2 own-spare-census-1g2 own-vt-1g2 \
   own-insertion-1g2 own-insertion-1g2-fault own-port-flops-1g2 own-port-flops-1g2-fault \
@@ -30,14 +29,15 @@ own-clock-flat-1g2:
 # MEAN CLOCK INSERTION AT THE TOP'S REGISTERS
 # The grade's mean insertion delay from the clk port to the top's own
 # registers against 1.2's, at SS and at FF. A change beyond
-# GRADE_INSERTION_BOUND ps changes what the chip's clock sees. The figures are the func rows of the clock distribution tables that
-# own-clock-flat-1g2 and own-clock-flat-metal leave, each table newer than
-# the routed netlists and parasitics that it was measured on.
+# GRADE_INSERTION_BOUND ps changes what the chip's clock sees. The figures are
+# the func rows of the clock distribution tables that own-clock-flat-1g2
+# leaves, newer than the routed netlists and parasitics that it measured, and
+# of release 1.2's tables in runs/r23_clock.
 GRADE_INSERTION_BOUND := 25
 grade_run_files = $(foreach run,$(1),$(BUILD)/signoff/$(run)/layout/final.v \
   $(foreach corner,SS FF,$(BUILD)/signoff/$(run)/parasitics/$(corner).spef))
 grade_insertion = python3 scripts/insertion_change.py --grade $(1) --base $(GRADE_BASE_CLOCK_DIR) \
-  --grade-inputs $(2) --base-inputs $(call grade_run_files,$(grade_base_runs)) --bound $(GRADE_INSERTION_BOUND)
+  --grade-inputs $(2) --bound $(GRADE_INSERTION_BOUND)
 
 own-insertion-1g2:
 	@$(call grade_insertion,$(GRADE_DIR)/clock,$(call grade_run_files,dcn_tile_1g2 dcn_offset_1g2 dcn_top_1g2))

@@ -84,3 +84,22 @@ signoff-1g2-layout:
 	python3 scripts/power_feed.py $(GRADE_BUILD)/dcn_top/6_final.def $(GRADE_BUILD)/dcn_top/feed.toml --pitch $(M8_PITCH_UM)
 	cmp $(GRADE_BUILD)/dcn_top/feed.toml signoff/dcn_top.feed.toml
 .PHONY: signoff-1g2-layout
+
+# THIRD ECO BENCH ON THE GRADE
+# tb/dcn_eco3_tb.sv at 833 ps on the grade's RTL and on its routed netlists
+# with the kit's cell models (tools/metal.mk runs it on the metal revision).
+GRADE_SIM_FILES = $(shell python3 -c "import json; d = json.load(open('designs/dcn_top_1g2.json')); print(' '.join(d['files']))")
+grade_gate_netlists = $(foreach level,$(GRADE_LEVELS),$(GRADE_BUILD)/$(level)/6_final.v)
+.PHONY: own-eco3-bench-1g2 own-eco3-bench-gate-1g2
+own-eco3-bench-1g2: ECO3_PERIOD_NS := 0.833
+own-eco3-bench-1g2: $(GRADE_SRC)/.patched
+	@$(call eco3_bench,$(ECO3_RTL_CELLS) $(GRADE_SIM_FILES),$(GRADE_BUILD)/eco3_bench); \
+	if [ $$failed -eq 0 ]; then echo "PASS third ECO bench on the grade: $(words $(ECO3_RUNS)) runs"; \
+	else echo "FAIL third ECO bench on the grade: $$failed of $(words $(ECO3_RUNS)) runs"; exit 1; fi
+
+own-eco3-bench-gate-1g2: ECO3_PERIOD_NS := 0.833
+own-eco3-bench-gate-1g2: $(eco3_gate_models)
+	@$(call eco3_gate_present,$(grade_gate_netlists),third ECO bench on the grade's netlists); \
+	$(call eco3_bench,$(eco3_gate_models) $(grade_gate_netlists),$(GRADE_BUILD)/eco3_bench_gate); \
+	if [ $$failed -eq 0 ]; then echo "PASS third ECO bench on the grade's netlists: $(words $(ECO3_RUNS)) runs"; \
+	else echo "FAIL third ECO bench on the grade's netlists: $$failed of $(words $(ECO3_RUNS)) runs"; exit 1; fi

@@ -166,6 +166,7 @@ metal-handoff: $(addprefix metal-handoff-,$(METAL_LEVELS))
 METAL_SIM_FILES = $(shell python3 -c "import json; d = json.load(open('designs/dcn_top_metal.json')); print(' '.join(d['files']))")
 ECO3_RUNS := $(shell python3 -c "import tomllib; print(' '.join(p.replace(' ', ',') for p in tomllib.load(open('signoff/dcn_top_metal.toml', 'rb'))['extra_bench'][0]['plusargs']))")
 ECO3_RTL_CELLS := sim/cells/ICGx1_ASAP7_75t_R.sv
+ECO3_PERIOD_NS ?= 0.909
 eco3_bench = \
 	rm -rf $(2) && mkdir -p $(2); \
 	verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --top-module dcn_eco3_tb -Mdir $(2)/obj \
@@ -173,7 +174,7 @@ eco3_bench = \
 	  || { tail -20 $(2)/build.log; exit 1; }; \
 	failed=0; \
 	for run in $(ECO3_RUNS); do \
-	  $(2)/obj/Vdcn_eco3_tb $$(echo $$run | tr , ' ') +period_ns=0.909 > $(2)/$$run.log 2>&1; status=$$?; \
+	  $(2)/obj/Vdcn_eco3_tb $$(echo $$run | tr , ' ') +period_ns=$(ECO3_PERIOD_NS) > $(2)/$$run.log 2>&1; status=$$?; \
 	  if [ $$status -eq 0 ] && [ "$$(grep '^BENCH' $(2)/$$run.log | tail -n 1)" = "BENCH PASS" ]; then echo "pass $$run"; \
 	  else echo "fail $$run: $$(grep -m1 -i 'error\|fail' $(2)/$$run.log)"; failed=$$((failed + 1)); fi; \
 	done

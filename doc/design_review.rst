@@ -329,3 +329,96 @@ release 1.2, and each row stays open until its run is recorded under
 Rows M6 and M7 are findings of release 1.2's layout runs rather than cases
 of the plan. Both are listed and not fixed in release 1.3, whose grade is a
 new base with no functional ECO or metal change.
+
+A third finding of release 1.2 is fixed in release 1.3. ``make signoff`` ran
+its ten sign-off configurations one after another, about five hours, so the
+release command itself was not run for 1.2. Each configuration is now a make
+target of its own, the tops after the partitions whose reports they read,
+with at most four runs of three threads at once, and ``make signoff-1g2``
+signs off the grade alone (row M8).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - M8
+     - ``make signoff`` runs the ten configurations of release 1.2 one after
+       another in about five hours, so run r23 ran them by hand.
+     - low
+     - Fixed in release 1.3: every configuration is a target, independent
+       runs go side by side under ``make -j`` at three threads each, at most
+       four at once, and each run writes its log, verdict and times.
+     - The run record of release 1.3, which times ``make signoff-1g2``.
+
+Review of the 1.2 GHz grade
+===========================
+
+The grade's plan (specification, section Speed grade 1.2 GHz) was reviewed
+against the requirements, the plan and release 1.2's measured figures, by
+working the grade's cases through its budgets. The figures in the last
+column are those of the grade's sign-off runs, recorded in the release 1.3
+run record.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - G1
+     - At 833 ps the 360 ps stream input delay stays, so release 1.2's
+       ``feat_valid`` to ``feat_ready`` path (379 ps at SS, +12 ps at
+       909 ps) comes out about 64 ps short. Fewer hold buffers give back at
+       most the hold margin, and SLVT makes hold worse.
+     - high
+     - The grade's patch puts every ``feat_*`` and ``wgt_*`` input into a
+       port flop with nothing in front, makes ``feat_ready`` and
+       ``wgt_ready`` registers fed from registered state, and gives the
+       result port a skid entry. ``res_ready`` decides at the same edge
+       whether a word moves, so it passes at most three gates to the
+       output and skid registers and reaches nothing else.
+     - Sign-off setup of the top's stream inputs at SS; the locked bench's
+       stream, back-pressure and mid-stream reset runs in the sign-off of
+       ``dcn_top_1g2``; ``own-port-flops-1g2`` and its fault twin.
+   * - G2
+     - The 25/50/25 split hands out the whole 833 ps, and the first text of
+       the grade kept every register, which ruled out a stage on the
+       top-level partial-sum wires.
+     - high
+     - The split is set per interface from 1.2's flat paths
+       (``scripts/crossing_split.tcl``): the broadcast, whose top-level
+       wires took 416 ps at SS, gets 23/55/22, and every other port
+       25/50/25. The partial-sum wires already carry one register stage at
+       the top, and their flat paths kept about 300 ps at 833 ps, so no
+       further stage was added.
+     - ``own-timing-flat-1g2`` in both modes at SS and FF; the alignment
+       assertion in ``dcn_offset`` and every bench run, with the stage in the
+       design.
+   * - G3
+     - The stream budgets count from the mean clock arrival at our registers.
+       A new tree with an earlier mean passes every check of the grade, while
+       in the chip every stream path moves.
+     - medium
+     - The grade's mean insertion at the top's registers is measured at SS
+       and FF beside 1.2's, and a change beyond 25 ps fails.
+     - ``own-insertion-1g2`` in ``make signoff-1g2`` and its fault twin
+       (three delay cells ahead of the clock root).
+   * - G4
+     - A new base with the second and third ECOs folded in would use
+       ``spare_out[0]`` and ``spare_in[0]`` of the offset partition and keep
+       two free spare ports, where every partition keeps four.
+     - medium
+     - ``saturation_pulse`` and ``replicate_edge`` are ports of their own,
+       the offset partition's four spare ports are free again, and the
+       partitions' pins are placed anew, while the top's die, ports, pins and
+       pin order stay.
+     - The grade's port list in the interface document; ``frozen`` in the
+       sign-off of ``dcn_top_1g2`` against the 1.2 base top's DEF.

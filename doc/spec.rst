@@ -395,6 +395,25 @@ chains reach them through lockup latches. Flat timing across the levels at
 SS and FF in both modes checks the budget wherever a top-level path is
 shorter than it says.
 
+The 1.2 GHz grade sets its split per interface from release 1.2's flat paths
+at SS (``scripts/crossing_split.tcl`` and ``scripts/crossing_split.py`` on the
+metal revision's routed levels). The broadcast's top-level wires took 416 ps
+from the offset partition's pins to the farthest tile, and its launching and
+capturing sides 119 to 151 ps and 111 to 131 ps with the hold buffers that
+the minimum delay needs. Every other crossing kept over 100 ps at 833 ps.
+The broadcast therefore gives the top 55% and every other port keeps
+25/50/25:
+
+===========================================  =============  =============
+ports at 833 ps                              minimum        maximum
+===========================================  =============  =============
+partition data inputs                        15 ps          625 ps
+tile ``bc_*`` inputs (22% inside)            15 ps          650 ps
+partition outputs                            -15 ps         625 ps
+offset ``bcw_*``, ``bce_*`` outputs (23%)    -15 ps         641 ps
+``scan_in`` and ``scan_en``                  0 ps           625 ps
+===========================================  =============  =============
+
 Floorplan
 =========
 

@@ -5,6 +5,10 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDefUnits]
 
+# The layout flow runs the plan on the database after the clock tree, where
+# the free-running leaves exist and nothing is routed yet (SPARES_PLACED).
+set placed [info exists ::env(SPARES_PLACED)]
+
 # BASE PLACEMENT
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ni $fill_cells} {
@@ -14,18 +18,20 @@ foreach inst [$block getInsts] {
 }
 
 # FILL OUT, INCREMENTAL ROUTE ON
-foreach {layer share} $route_adjustments {
-  set_global_routing_layer_adjustment $layer $share
-}
-set fill_removed 0
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] in $fill_cells} {
-    odb::dbInst_destroy $inst
-    incr fill_removed
+if {!$placed} {
+  foreach {layer share} $route_adjustments {
+    set_global_routing_layer_adjustment $layer $share
   }
+  set fill_removed 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] in $fill_cells} {
+      odb::dbInst_destroy $inst
+      incr fill_removed
+    }
+  }
+  puts "fill removed: $fill_removed"
+  global_route -start_incremental
 }
-puts "fill removed: $fill_removed"
-global_route -start_incremental
 
 set added_cells {}
 set touched_nets [dict create]
@@ -181,11 +187,16 @@ proc clock_source {net} {
 }
 
 set scan_lengths_base [trace_chains base]
-set record [open $::env(BASE)/scan_chains.txt r]
-set recorded [string trim [read $record]]
-close $record
-if {[join $scan_lengths_base \n] ne $recorded} {
-  error "traced chains $scan_lengths_base differ from the base record"
+# On the placed database the record is written anew below, and a second run
+# of the stage in the same folder would find the spared record there. The
+# check is then that each chain grows by the spare flops joined to it.
+if {!$placed} {
+  set record [open $::env(BASE)/scan_chains.txt r]
+  set recorded [string trim [read $record]]
+  close $record
+  if {[join $scan_lengths_base \n] ne $recorded} {
+    error "traced chains $scan_lengths_base differ from the base record"
+  }
 }
 
 set free_flops [dict create]
@@ -268,8 +279,10 @@ foreach entry $plan {
 # Sign-off reads hold at the tile's memory data pins up to 0.7 ps below the
 # flow, from a higher effective load on two memory clock buffers (run r20).
 # A pin under the level's aim in the flow gets a buffer in front of it.
+# Hold has not been repaired on a placed database, so the buffers come only
+# on the routed one.
 set memory_buffers {}
-if {[info exists memory_hold_aim_ps]} {
+if {[info exists memory_hold_aim_ps] && !$placed} {
   read_spef $::env(BASE)/6_final.spef
   read_constraints fast
   set low {}
@@ -410,6 +423,19 @@ foreach pair $spare_flops {
   puts "[$cell getName]: $clock leaf [$leaf getName], chain $chain_of([$previous getName]) after [$previous getName]"
 }
 set scan_lengths [trace_chains eco]
+if {$placed} {
+  set joined [dict create]
+  foreach pair $spare_flops {
+    dict incr joined $chain_of([[lindex $pair 0] getName])
+  }
+  foreach base $scan_lengths_base spared $scan_lengths {
+    lassign $base chain length
+    set expected [expr {$length + ([dict exists $joined $chain] ? [dict get $joined $chain] : 0)}]
+    if {[lindex $spared 1] != $expected} {
+      error "chain $chain holds [lindex $spared 1] flops after the spares, $expected expected"
+    }
+  }
+}
 set record [open $::env(BUILD)/scan_chains.txt w]
 puts $record [join $scan_lengths \n]
 close $record
@@ -424,10 +450,17 @@ foreach cell $added_cells {
 global_connect
 
 # ROUTING
-route_touched_and_repair
-set_thread_count $::env(THREADS)
-global_connect
-write_db $::env(BUILD)/5_route.odb
+# On a placed database global route, repair and the detailed route of the
+# flow follow.
+if {$placed} {
+  write_db $::env(BUILD)/4_1_spares.odb
+  write_def $::env(BUILD)/4_1_spares.def
+} else {
+  route_touched_and_repair
+  set_thread_count $::env(THREADS)
+  global_connect
+  write_db $::env(BUILD)/5_route.odb
+}
 
 # CELLS ADDED AND MOVED
 set moved 0
@@ -446,15 +479,18 @@ foreach inst [$block getInsts] {
     incr added
   }
 }
-set report [open $::env(BUILD)/eco_cells.rpt w]
+set report_file $::env(BUILD)/[expr {$placed ? "4_1_spares.rpt" : "eco_cells.rpt"}]
+set report [open $report_file w]
 puts $report "cells_added $added"
 puts $report "spare_cells [expr {[llength $added_cells] - [llength $memory_buffers]}]"
 puts $report "spare_flops [llength $spare_flops]"
 puts $report "memory_hold_buffers [llength $memory_buffers]"
 puts $report "cells_moved $moved"
 puts $report "cells_resized $resized"
-puts $report "nets_rerouted $rerouted"
-puts $report [format "setup_ps %.1f" [expr {$setup_slack * 1e12}]]
-puts $report [format "hold_ps %.1f" [expr {$hold_slack * 1e12}]]
+if {!$placed} {
+  puts $report "nets_rerouted $rerouted"
+  puts $report [format "setup_ps %.1f" [expr {$setup_slack * 1e12}]]
+  puts $report [format "hold_ps %.1f" [expr {$hold_slack * 1e12}]]
+}
 close $report
-puts [exec cat $::env(BUILD)/eco_cells.rpt]
+puts [exec cat $report_file]

@@ -60,15 +60,17 @@ grade-synth: $(addprefix grade-synth-,$(GRADE_LEVELS))
 # LAYOUT
 # The layout rules again, in the grade's folder. A target of tools/layout.mk
 # named after grade- runs there, for example grade-layout-dcn_tile (placement
-# and its figures), grade-final-dcn_top or grade-handoff-dcn_offset.
+# and its figures), grade-final-dcn_top or grade-handoff-dcn_offset. The
+# spares are designed in after the tree (LAYOUT_SPARES, grade-spares-LEVEL),
+# so global route and repair see them from the start.
 grade_layout = $(MAKE) --no-print-directory LAYOUT_BUILD=$(GRADE_BUILD) LAYOUT_SDC_DIR=$(GRADE_SDC_DIR) \
-  LAYOUT_CFG_OVERLAY=$(GRADE_OVERLAY)
+  LAYOUT_CFG_OVERLAY=$(GRADE_OVERLAY) LAYOUT_SPARES=1
 
 define grade_stage
 grade-$(1)-%: FORCE
 	@$$(grade_layout) $(1)-$$*
 endef
-$(foreach stage,layout cts grt route final handoff,$(eval $(call grade_stage,$(stage))))
+$(foreach stage,layout cts spares grt route final handoff,$(eval $(call grade_stage,$(stage))))
 
 # A level's GDS, picture and hand-off views in one run of make, since two
 # runs on one level would race on its stamps

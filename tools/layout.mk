@@ -127,6 +127,13 @@ layout_gds_cells = $(foreach vt,R L SL,$(LAYOUT_PLATFORM)/gds/asap7sc7p5t_28_$(v
 # The top's tree (spine, hub and partition branches) has a script of its own.
 LAYOUT_CTS_SCRIPT_dcn_top := top_clock.tcl
 
+# Spares designed in: with LAYOUT_SPARES set, flow/spares.tcl adds each
+# level's spare groups and scan flops to the database after the tree
+# (4_1_spares.odb), which global route then reads, and the level's chain
+# record comes from that stage.
+LAYOUT_SPARES ?=
+layout_route_start := $(if $(LAYOUT_SPARES),4_1_spares,4_cts)
+
 define layout_route
 # $(1): level
 $(LAYOUT_BUILD)/$(1)/cts.stamp: $(LAYOUT_BUILD)/$(1)/3_place.odb $(layout_common) $(call layout_cfg,$(1)) \
@@ -139,13 +146,25 @@ $(LAYOUT_BUILD)/$(1)/4_cts.odb: $(LAYOUT_BUILD)/$(1)/cts.stamp
 	  $(LAYOUT_TOOL) -exit $(LAYOUT_FLOW)/$(or $(LAYOUT_CTS_SCRIPT_$(1)),cts.tcl) > $(LAYOUT_BUILD)/$(1)/4_cts.log 2>&1 \
 	  || (tail -5 $(LAYOUT_BUILD)/$(1)/4_cts.log; exit 1)
 
-$(LAYOUT_BUILD)/$(1)/grt.stamp: $(LAYOUT_BUILD)/$(1)/4_cts.odb $(layout_common) $(call layout_cfg,$(1)) \
+$(LAYOUT_BUILD)/$(1)/spares.stamp: $(LAYOUT_BUILD)/$(1)/4_cts.odb $(layout_common) $(call layout_cfg,$(1)) \
+    $(LAYOUT_FLOW)/spares.tcl $(LAYOUT_FLOW)/spares_$(1).tcl $(LAYOUT_FLOW)/eco_common.tcl $(LAYOUT_FLOW)/figures.tcl \
+    $(LAYOUT_SDC_DIR)/$(1).sdc $(if $(filter dcn_top,$(1)),$(foreach p,$(LAYOUT_PARTITIONS),$(LAYOUT_BUILD)/$(p)/scan_chains.txt)) FORCE
+	$$(layout_stamp)
+
+$(LAYOUT_BUILD)/$(1)/4_1_spares.odb: $(LAYOUT_BUILD)/$(1)/spares.stamp
+	$(call layout_env,$(1)) $(layout_after_tree) SPARES_PLACED=1 BASE=$(CURDIR)/$(LAYOUT_BUILD)/$(1) \
+	  IN_DB=$(CURDIR)/$(LAYOUT_BUILD)/$(1)/4_cts.odb \
+	  $(LAYOUT_TOOL) -exit $(LAYOUT_FLOW)/spares.tcl > $(LAYOUT_BUILD)/$(1)/4_1_spares.log 2>&1 \
+	  || (tail -5 $(LAYOUT_BUILD)/$(1)/4_1_spares.log; exit 1)
+	cat $(LAYOUT_BUILD)/$(1)/4_1_spares.rpt
+
+$(LAYOUT_BUILD)/$(1)/grt.stamp: $(LAYOUT_BUILD)/$(1)/$(layout_route_start).odb $(layout_common) $(call layout_cfg,$(1)) \
     $(LAYOUT_FLOW)/global_route.tcl $(LAYOUT_FLOW)/repair_design.tcl $(LAYOUT_FLOW)/figures.tcl $(LAYOUT_SDC_DIR)/$(1).sdc \
     $(if $(filter dcn_top,$(1)),$(LAYOUT_FLOW)/hold_modes.tcl) FORCE
 	$$(layout_stamp)
 
 $(LAYOUT_BUILD)/$(1)/5_1_grt.odb: $(LAYOUT_BUILD)/$(1)/grt.stamp
-	$(call layout_env,$(1)) $(layout_after_tree) IN_DB=$(CURDIR)/$(LAYOUT_BUILD)/$(1)/4_cts.odb \
+	$(call layout_env,$(1)) $(layout_after_tree) IN_DB=$(CURDIR)/$(LAYOUT_BUILD)/$(1)/$(layout_route_start).odb \
 	  $(LAYOUT_TOOL) -exit $(LAYOUT_FLOW)/global_route.tcl > $(LAYOUT_BUILD)/$(1)/5_1_grt.log 2>&1 \
 	  || (tail -5 $(LAYOUT_BUILD)/$(1)/5_1_grt.log; exit 1)
 	awk '/^Total /{total = $$$$NF} END {print "overflow", total}' $(LAYOUT_BUILD)/$(1)/5_1_grt.log >> $(LAYOUT_BUILD)/$(1)/5_1_grt_figures.txt
@@ -188,10 +207,11 @@ $(LAYOUT_BUILD)/$(1)/6_final.png: $(LAYOUT_BUILD)/$(1)/6_final.def $(LAYOUT_FLOW
 	  $(LAYOUT_PICTURE_TOOL) -no_init -exit $(LAYOUT_FLOW)/picture.tcl > $(LAYOUT_BUILD)/$(1)/6_final_picture.log 2>&1
 
 cts-$(1): $(LAYOUT_BUILD)/$(1)/4_cts.odb
+spares-$(1): $(LAYOUT_BUILD)/$(1)/4_1_spares.odb
 grt-$(1): $(LAYOUT_BUILD)/$(1)/5_1_grt.odb
 route-$(1): $(LAYOUT_BUILD)/$(1)/5_route.odb
 final-$(1): $(LAYOUT_BUILD)/$(1)/6_final.gds $(LAYOUT_BUILD)/$(1)/6_final.png
-.PHONY: cts-$(1) grt-$(1) route-$(1) final-$(1)
+.PHONY: cts-$(1) spares-$(1) grt-$(1) route-$(1) final-$(1)
 endef
 
 $(foreach level,$(LAYOUT_LEVELS),$(eval $(call layout_route,$(level))))
@@ -214,8 +234,9 @@ $(LAYOUT_BUILD)/$(1)/$(1)_%.lib: $(LAYOUT_BUILD)/$(1)/$(LAYOUT_VIEW_STAGE).odb $
 	  $(LAYOUT_TOOL) -exit $(LAYOUT_FLOW)/abstract.tcl > $(LAYOUT_BUILD)/$(1)/abstract_$$*.log 2>&1 \
 	  || (tail -5 $(LAYOUT_BUILD)/$(1)/abstract_$$*.log; exit 1)
 
-# The chain lengths that the top's stitch reads come with the placement
-$(LAYOUT_BUILD)/$(1)/scan_chains.txt: $(LAYOUT_BUILD)/$(1)/3_place.odb ;
+# The chain lengths that the top's stitch reads come with the placement,
+# or with the spares when they are designed in
+$(LAYOUT_BUILD)/$(1)/scan_chains.txt: $(LAYOUT_BUILD)/$(1)/$(if $(LAYOUT_SPARES),4_1_spares,3_place).odb ;
 
 # Hand-off views: LEF, Liberty at three corners, netlist, constraints,
 # parasitics and GDS

@@ -130,7 +130,8 @@ LAYOUT_CTS_SCRIPT_dcn_top := top_clock.tcl
 # Spares designed in: with LAYOUT_SPARES set, flow/spares.tcl adds each
 # level's spare groups and scan flops to the database after the tree
 # (4_1_spares.odb), which global route then reads, and the level's chain
-# record comes from that stage.
+# record comes from that stage. Without it global route stops where that
+# record is newer than the placement, since the top would stitch with it.
 LAYOUT_SPARES ?=
 layout_route_start := $(if $(LAYOUT_SPARES),4_1_spares,4_cts)
 
@@ -164,6 +165,8 @@ $(LAYOUT_BUILD)/$(1)/grt.stamp: $(LAYOUT_BUILD)/$(1)/$(layout_route_start).odb $
 	$$(layout_stamp)
 
 $(LAYOUT_BUILD)/$(1)/5_1_grt.odb: $(LAYOUT_BUILD)/$(1)/grt.stamp
+	$(if $(LAYOUT_SPARES),,@test ! $(LAYOUT_BUILD)/$(1)/4_1_spares.odb -nt $(LAYOUT_BUILD)/$(1)/3_place.odb \
+	  || { echo "$(LAYOUT_BUILD)/$(1)/scan_chains.txt counts the spare flops: place again without LAYOUT_SPARES" >&2; exit 1; })
 	$(call layout_env,$(1)) $(layout_after_tree) IN_DB=$(CURDIR)/$(LAYOUT_BUILD)/$(1)/$(layout_route_start).odb \
 	  $(LAYOUT_TOOL) -exit $(LAYOUT_FLOW)/global_route.tcl > $(LAYOUT_BUILD)/$(1)/5_1_grt.log 2>&1 \
 	  || (tail -5 $(LAYOUT_BUILD)/$(1)/5_1_grt.log; exit 1)

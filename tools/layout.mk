@@ -152,7 +152,9 @@ $(LAYOUT_BUILD)/$(1)/spares.stamp: $(LAYOUT_BUILD)/$(1)/4_cts.odb $(layout_commo
     $(LAYOUT_SDC_DIR)/$(1).sdc $(if $(filter dcn_top,$(1)),$(foreach p,$(LAYOUT_PARTITIONS),$(LAYOUT_BUILD)/$(p)/scan_chains.txt)) FORCE
 	$$(layout_stamp)
 
-$(LAYOUT_BUILD)/$(1)/4_1_spares.odb: $(LAYOUT_BUILD)/$(1)/spares.stamp
+# The placement writes the chain record anew, so a new 3_place.odb runs the
+# stage again even where the tree comes out the same.
+$(LAYOUT_BUILD)/$(1)/4_1_spares.odb: $(LAYOUT_BUILD)/$(1)/spares.stamp $(LAYOUT_BUILD)/$(1)/3_place.odb
 	$(call layout_env,$(1)) $(layout_after_tree) SPARES_PLACED=1 BASE=$(CURDIR)/$(LAYOUT_BUILD)/$(1) \
 	  IN_DB=$(CURDIR)/$(LAYOUT_BUILD)/$(1)/4_cts.odb \
 	  $(LAYOUT_TOOL) -exit $(LAYOUT_FLOW)/spares.tcl > $(LAYOUT_BUILD)/$(1)/4_1_spares.log 2>&1 \

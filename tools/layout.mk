@@ -103,7 +103,8 @@ $(LAYOUT_BUILD)/$(1)/3_place.png: $(LAYOUT_BUILD)/$(1)/3_place.odb $(LAYOUT_FLOW
 	  $(LAYOUT_PICTURE_TOOL) -no_init -exit $(LAYOUT_FLOW)/picture.tcl > $(LAYOUT_BUILD)/$(1)/3_place_picture.log 2>&1
 
 layout-$(1): $(LAYOUT_BUILD)/$(1)/3_place_figures.txt $(LAYOUT_BUILD)/$(1)/3_place.png
-	python3 $(LAYOUT_FLOW)/check_floorplan.py $(1) $(LAYOUT_BUILD)/$(1)/3_place.def $(LAYOUT_FLOW)/$(1).cfg.tcl \
+	cat $(call layout_cfg,$(1)) > $(LAYOUT_BUILD)/$(1)/settings.tcl
+	python3 $(LAYOUT_FLOW)/check_floorplan.py $(1) $(LAYOUT_BUILD)/$(1)/3_place.def $(LAYOUT_BUILD)/$(1)/settings.tcl \
 	  $(if $(filter dcn_top,$(1)),$(addsuffix .lef,$(layout_views)))
 
 .PHONY: layout-$(1)

@@ -33,16 +33,17 @@ def lef_sizes(paths):
     return sizes
 
 
+# A later setting of the same name, such as a grade's, wins
 def tcl_setting(text, name):
-    match = re.search(rf"^set {name} (.*)$", text, re.M)
-    return match.group(1).strip() if match else None
+    matches = re.findall(rf"^set {name} (.*)$", text, re.M)
+    return matches[-1].strip() if matches else None
 
 
 def pin_plan(text):
-    block = re.search(r"^set pin_plan \{(.*?)^\}", text, re.S | re.M)
-    if not block:
+    blocks = re.findall(r"^set pin_plan \{(.*?)^\}", text, re.S | re.M)
+    if not blocks:
         sys.exit("FAIL settings: no pin_plan")
-    return [line.strip()[1:].split()[:2] for line in block.group(1).splitlines() if line.strip().startswith("{")]
+    return [line.strip()[1:].split()[:2] for line in blocks[-1].splitlines() if line.strip().startswith("{")]
 
 
 def selected(name, selector):

@@ -78,8 +78,10 @@ grade-level-%: FORCE
 	@$(grade_layout) final-$* handoff-$*
 
 # The partitions with their views, then the top, its picture and its feed
-# points, which must equal release 1.2's: the slot's grid does not move.
+# points, which must equal release 1.2's: the slot's grid does not move. The
+# 1.2 base top comes first, since the grade's top is held to its DEF.
 signoff-1g2-layout:
+	$(MAKE) $(BUILD)/dcn_top/6_final.def
 	$(MAKE) grade-synth
 	$(MAKE) grade-level-dcn_tile grade-level-dcn_offset
 	$(MAKE) grade-level-dcn_top

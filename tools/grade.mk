@@ -81,6 +81,7 @@ grade-level-%: FORCE
 # points, which must equal release 1.2's: the slot's grid does not move. The
 # 1.2 base top comes first, since the grade's top is held to its DEF.
 signoff-1g2-layout:
+	$(MAKE) handoff-dcn_tile handoff-dcn_offset
 	$(MAKE) $(BUILD)/dcn_top/6_final.def
 	$(MAKE) grade-synth
 	$(MAKE) grade-level-dcn_tile grade-level-dcn_offset

@@ -32,6 +32,46 @@ source $::env(FLOW_DIR)/repair_design.tcl
 repair_timing -setup -setup_margin $setup_margin
 read_constraints fast
 repair_timing -hold -hold_margin $hold_margin {*}$layout_hold_options
+
+# MEMORY WRITE DATA
+# Sign-off reads a memory's write-data pins up to 2 ps below the flow, from
+# the memory clock buffers' load, so a pin under route_memory_hold_aim_ps
+# gets a buffer of its own in front of it.
+if {[info exists route_memory_hold_aim_ps]} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $route_memory_hold_buffer]
+  set low {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL" || ![regexp {^w(d|data)_in\[} [[$iterm getMTerm] getName]]} {
+        continue
+      }
+      set slack [get_property [get_pins [$inst getName]/[[$iterm getMTerm] getName]] slack_min]
+      if {$slack ne "" && $slack < $route_memory_hold_aim_ps} {
+        lappend low $iterm
+        puts [format "memory hold %s/%s %.1f ps" [$inst getName] [[$iterm getMTerm] getName] $slack]
+      }
+    }
+  }
+  foreach iterm $low {
+    set index [llength [lsearch -all -glob [lmap i [$block getInsts] {$i getName}] memory_hold_route*]]
+    set buffer [odb::dbInst_create $block $master memory_hold_route$index]
+    set net [odb::dbNet_create $block memory_hold_route_net$index]
+    set old [$iterm getNet]
+    $iterm disconnect
+    $iterm connect $net
+    [$buffer findITerm A] connect $old
+    [$buffer findITerm Y] connect $net
+    set box [$iterm getBBox]
+    $buffer setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+    $buffer setPlacementStatus PLACED
+  }
+  global_connect
+  puts "memory hold buffers: [llength $low]"
+}
 if {[info exists hold_repair_modes]} {
   source $::env(FLOW_DIR)/hold_modes.tcl
 }

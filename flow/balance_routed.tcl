@@ -148,6 +148,27 @@ proc apply_plan {counts} {
   dict for {level flavours} $counts {
     set names [level_cells $level]
     set wanted [tcl::mathop::+ {*}[dict values $flavours]]
+    # The tree may have left the registers' branch without a delay cell,
+    # so the first goes on the hub's output as the tree builder puts it.
+    if {[llength $names] == 0 && $level eq "top" && $wanted > 0} {
+      set hubs [lsort [lmap inst [$block getInsts] {
+        if {![string match clk_hub* [$inst getName]]} continue
+        $inst getName
+      }]]
+      if {[llength $hubs] != 1} {
+        error "no delay cell on top and [llength $hubs] clock hubs to plan from"
+      }
+      set hub [$block findInst [lindex $hubs 0]]
+      lassign [$hub getLocation] x y
+      set dbu [$block getDefUnits]
+      unset_dont_touch [get_cells [$hub getName]]
+      set cell [insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net [get_nets [[[$hub findITerm Y] getNet] getName]] \
+        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+        -buffer_name clk_registers_delay -net_name clk_registers_delay]
+      set_dont_touch [get_cells [$hub getName]]
+      [[$block findITerm [get_name $cell]/Y] getNet] setSigType CLOCK
+      set names [level_cells $level]
+    }
     if {[llength $names] == 0} {
       error "no delay cell on $level to plan from"
     }

@@ -7,8 +7,8 @@ set register_regions {
 }
 
 # POWER GRID
-# In release 1.1 and 1.2 each channel's rails below the north band hung on
-# the channel's one M5 strap, and the register tree's hub buffers on them set
-# the top's drop (10.15 mV). An M5 pair 1.2 um inside each channel edge feeds
-# them from both ends.
-set pdn_channel_straps {M5 0.12 0.072 1.2}
+# The channel rails stay fed as in release 1.2. With an M5 strap pair inside
+# each channel edge over the channel's whole height (pdn_channel_straps M5
+# 0.12 0.072 1.2), the channel mouth west of the offset partition reached
+# 120% at global route and the detailed route took nets of the weight ingress
+# 170 um down the channel and back (-183.8 ps at SS).

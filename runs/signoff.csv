@@ -14,6 +14,21 @@ dcn_offset,setup_slack_ns,0.023928
 dcn_offset,synth_cells,7797
 dcn_offset,timed_endpoints,8076
 dcn_offset,wire_length_um,40173.9
+dcn_offset_1g2,bench_lanes,4
+dcn_offset_1g2,bench_sample_latency,9
+dcn_offset_1g2,bench_tile_cycles,13288
+dcn_offset_1g2,cell_area_um2,1426.46
+dcn_offset_1g2,core_area_um2,5731.69
+dcn_offset_1g2,die_area_um2,6063.41
+dcn_offset_1g2,excepted_endpoints,0
+dcn_offset_1g2,exceptions,2
+dcn_offset_1g2,hold_slack_ns,0.015045
+dcn_offset_1g2,period_ns,0.833
+dcn_offset_1g2,power_mw,20.8804
+dcn_offset_1g2,setup_slack_ns,0.013672
+dcn_offset_1g2,synth_cells,7996
+dcn_offset_1g2,timed_endpoints,8086
+dcn_offset_1g2,wire_length_um,41821.4
 dcn_offset_eco,bench_lanes,4
 dcn_offset_eco,bench_sample_latency,9
 dcn_offset_eco,bench_tile_cycles,13288
@@ -74,6 +89,21 @@ dcn_tile,setup_slack_ns,0.026901
 dcn_tile,synth_cells,15239
 dcn_tile,timed_endpoints,10304
 dcn_tile,wire_length_um,129905
+dcn_tile_1g2,bench_lanes,4
+dcn_tile_1g2,bench_sample_latency,9
+dcn_tile_1g2,bench_tile_cycles,13288
+dcn_tile_1g2,cell_area_um2,2652.38
+dcn_tile_1g2,core_area_um2,13431.1
+dcn_tile_1g2,die_area_um2,13982.8
+dcn_tile_1g2,excepted_endpoints,0
+dcn_tile_1g2,exceptions,2
+dcn_tile_1g2,hold_slack_ns,0.01014
+dcn_tile_1g2,period_ns,0.833
+dcn_tile_1g2,power_mw,80.6914
+dcn_tile_1g2,setup_slack_ns,0.002231
+dcn_tile_1g2,synth_cells,16076
+dcn_tile_1g2,timed_endpoints,10320
+dcn_tile_1g2,wire_length_um,129990
 dcn_tile_spare,bench_lanes,4
 dcn_tile_spare,bench_sample_latency,9
 dcn_tile_spare,bench_tile_cycles,13288
@@ -106,6 +136,22 @@ dcn_top,synth_cells,5877
 dcn_top,tile_cycles_times_lanes,53152
 dcn_top,timed_endpoints,12140
 dcn_top,wire_length_um,240769
+dcn_top_1g2,bench_lanes,4
+dcn_top_1g2,bench_sample_latency,9
+dcn_top_1g2,bench_tile_cycles,13288
+dcn_top_1g2,cell_area_um2,2161.51
+dcn_top_1g2,core_area_um2,78883.9
+dcn_top_1g2,die_area_um2,80943
+dcn_top_1g2,excepted_endpoints,2922
+dcn_top_1g2,exceptions,9
+dcn_top_1g2,hold_slack_ns,0.01018
+dcn_top_1g2,max_delays_ns,5.833
+dcn_top_1g2,period_ns,0.833
+dcn_top_1g2,power_mw,5.47341
+dcn_top_1g2,setup_slack_ns,0
+dcn_top_1g2,synth_cells,7716
+dcn_top_1g2,timed_endpoints,15306
+dcn_top_1g2,wire_length_um,257656
 dcn_top_eco,bench_lanes,4
 dcn_top_eco,bench_sample_latency,9
 dcn_top_eco,bench_tile_cycles,13288

@@ -82,5 +82,8 @@ set_thread_count $::env(THREADS)
 global_connect
 
 set antenna_violations [check_antennas -report_file $::env(BUILD)/5_route_antennas.rpt]
+if {[info exists balance_swap_steps]} {
+  source $::env(FLOW_DIR)/balance_swap.tcl
+}
 
 write_db $::env(BUILD)/5_route.odb

@@ -12,3 +12,9 @@ set register_regions {
 # 0.12 0.072 1.2), the channel mouth west of the offset partition reached
 # 120% at global route and the detailed route took nets of the weight ingress
 # 170 um down the channel and back (-183.8 ps at SS).
+
+# CLOCK TREE
+# The branch and register-tree delay cells change flavour on the final
+# routes until the level means lie within 6 ps at SS and FF.
+set balance_swap_steps 24
+set balance_swap_target 6.0

@@ -178,7 +178,7 @@ $(LAYOUT_BUILD)/$(1)/5_1_grt.odb: $(LAYOUT_BUILD)/$(1)/grt.stamp
 
 $(LAYOUT_BUILD)/$(1)/route.stamp: $(LAYOUT_BUILD)/$(1)/5_1_grt.odb $(layout_common) $(call layout_cfg,$(1)) \
     $(LAYOUT_FLOW)/detail_route.tcl $(LAYOUT_FLOW)/recover_hold.tcl $(LAYOUT_FLOW)/repair_design.tcl \
-    $(if $(filter dcn_top,$(1)),$(LAYOUT_FLOW)/hold_modes.tcl $(LAYOUT_FLOW)/balance_routed.tcl $(LAYOUT_FLOW)/clock_latency.tcl \
+    $(if $(filter dcn_top,$(1)),$(LAYOUT_FLOW)/hold_modes.tcl $(LAYOUT_FLOW)/balance_routed.tcl $(LAYOUT_FLOW)/balance_swap.tcl $(LAYOUT_FLOW)/clock_latency.tcl \
       $(addsuffix _insertion.txt,$(layout_view_files))) FORCE
 	$$(layout_stamp)
 

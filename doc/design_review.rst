@@ -410,7 +410,7 @@ run record.
      - The grade's mean insertion at the top's registers is measured at SS
        and FF beside 1.2's, and a change beyond 25 ps fails.
      - ``own-insertion-1g2`` in ``make signoff-1g2`` and its fault twin
-       (three delay cells ahead of the clock root).
+       (four delay cells ahead of the clock root).
    * - G4
      - A new base with the second and third ECOs folded in would use
        ``spare_out[0]`` and ``spare_in[0]`` of the offset partition and keep

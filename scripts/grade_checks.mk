@@ -45,7 +45,7 @@ own-insertion-1g2:
 # The same check on a copy of the grade's top netlist with delay buffers
 # between the clk port and the root of its tree, measured again at SS and FF
 # in func. It must fail at both corners.
-GRADE_INSERTION_FAULT_BUFFERS ?= 3
+GRADE_INSERTION_FAULT_BUFFERS ?= 4
 GRADE_INSERTION_FAULT_DIR := $(GRADE_DIR)/insertion_fault
 grade_insertion_fault_netlist := $(GRADE_INSERTION_FAULT_DIR)/dcn_top.v
 

@@ -144,10 +144,10 @@ dcn_top_1g2,core_area_um2,78883.9
 dcn_top_1g2,die_area_um2,80943
 dcn_top_1g2,excepted_endpoints,2922
 dcn_top_1g2,exceptions,9
-dcn_top_1g2,hold_slack_ns,0.01018
+dcn_top_1g2,hold_slack_ns,0.005642
 dcn_top_1g2,max_delays_ns,5.833
 dcn_top_1g2,period_ns,0.833
-dcn_top_1g2,power_mw,5.47341
+dcn_top_1g2,power_mw,349.12
 dcn_top_1g2,setup_slack_ns,0
 dcn_top_1g2,synth_cells,7716
 dcn_top_1g2,timed_endpoints,15306

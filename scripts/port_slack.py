@@ -8,6 +8,7 @@ borrows time does not hide the worst flop.
 """
 import argparse
 import csv
+csv.field_size_limit(1 << 30)
 import sys
 from pathlib import Path
 

@@ -188,3 +188,33 @@ What stays open is the same in both revisions (release note 1.1): the
 release run with the release bars, the thinner setup of the top's stream
 inputs (+12.8 ps at SS, +29.0 ps in 1.0), and six write-data inputs of the
 tile's weight memories at +9.6 to +9.9 ps of hold at FF.
+
+The 1.2 GHz grade
+=================
+
+The grade (release 1.3) drops into release 1.2's slot. The top's die, core,
+ports, pin shapes and pin order equal the 1.2 base top's, as sign-off's
+``frozen`` check of ``dcn_top_1g2`` holds, and its M7 supply straps give the
+same feed points at the chip's M8 rows (``signoff/dcn_top.feed.toml``). The
+partitions keep their outlines and face only the top, so their pins were
+placed anew. Its views are those of the base revision, from ``build/1g2``:
+``dcn_top.lef``, ``dcn_top_slow.lib``, ``dcn_top_fast.lib``,
+``dcn_top_typical.lib``, ``6_final.v``, ``6_final.sdc``, ``6_final.spef`` and
+``6_final.gds``.
+
+* ``clk`` runs at 1.2 GHz (833 ps). The stream budgets stay at 360 ps outside
+  the block in each direction, ``pclk``, the APB budgets, scan and resets are
+  as above.
+* Every stream input enters a port flop with nothing in front, and
+  ``feat_ready`` and ``wgt_ready`` come from registers fed from registered
+  state. ``res_ready`` passes at most three gates to the result port's
+  output and skid registers, since it decides at the same edge whether a
+  word moves. The transfer rule is unchanged. A ready output may drop for
+  one cycle after a gap in the stream (interface document, section Speed
+  grade 1.2 GHz).
+* The mean clock insertion at the top's registers, which the stream budgets
+  count from, is 655.5 ps at SS and 411.4 ps at FF behind the ``clk`` port,
+  against 669.1 and 423.4 ps in release 1.2 (``make own-insertion-1g2``):
+  13.6 and 12.0 ps earlier, within the 25 ps that keeps the slot. The chip's
+  tree should balance the neighbours to the grade's figures.
+* The block draws 349.1 mW at sign-off's workload (release 1.2: 330.9 mW).

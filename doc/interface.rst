@@ -471,6 +471,11 @@ The command, table write, broadcast and result ports are those of the
 specification (section Offset partition ports), and only the two ECO ports
 and the spare ports differ from the metal revision.
 
+At 833 ps every partition port sees 625 ps of the period outside, the
+offset partition's broadcast outputs (``bcw_*``, ``bce_*``) 641 ps and the
+tiles' broadcast inputs (``bc_*``) 650 ps, so that the broadcast's top-level
+wires get 55% of the period (specification, section Port budgets).
+
 The grade's stream ports take every input into a flop before any logic and
 drive ``feat_ready`` and ``wgt_ready`` from registers whose next value
 depends on registered state alone (specification, section Stream ports).

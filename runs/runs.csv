@@ -68,3 +68,6 @@ r20,dcn_offset,73fc3c5,6_final,23.9,0.0,15.0,0,0,1361.3,release run 1.1; SIGNOFF
 r20,dcn_top,73fc3c5,6_final,0.0,0.0,11.0,0,0,1729.9,release run 1.1; SIGNOFF PASS (30 passed) with the release bars; flops +89.0 ps setup at SS; IR 1.45%
 r20,dcn_offset_eco,73fc3c5,6_final,20.8,0.0,15.0,0,0,1368.6,release run 1.1; SIGNOFF PASS (30 passed) with the release bars; 78 cells added and 0 moved
 r20,dcn_top_eco,73fc3c5,6_final,0.0,0.0,11.0,0,0,1734.2,release run 1.1; SIGNOFF PASS (31 passed) with the release bars; 42 cells added and 0 moved; IR 1.46%
+r25,dcn_tile_1g2,5c24212,6_final,2.4,0.0,10.1,0,0,2708.5,1.2 GHz grade; flow figures at SS (setup) and FF (hold); spares before routing; 32 memory write-data pins buffered
+r25,dcn_offset_1g2,5c24212,6_final,11.2,0.0,13.0,0,0,1462.9,1.2 GHz grade; flow figures; broadcast outputs at 23% of the period
+r25,dcn_top_1g2,5c24212,6_final,0.0,0.0,10.3,0,0,2274.2,1.2 GHz grade; flow figures (lockup latch at 0.0 ps); stream port flops; clock balance by flavour swaps on the final routes

@@ -150,6 +150,7 @@ dcn_top_1g2,period_ns,0.833
 dcn_top_1g2,power_mw,349.12
 dcn_top_1g2,setup_slack_ns,0
 dcn_top_1g2,synth_cells,7716
+dcn_top_1g2,tile_cycles_times_lanes,53152
 dcn_top_1g2,timed_endpoints,15306
 dcn_top_1g2,wire_length_um,257656
 dcn_top_eco,bench_lanes,4

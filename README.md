@@ -4,7 +4,8 @@ The modulated deformable convolution engine of the camera NPU: one 8x8 output
 tile at a time, 32 INT8 input channels to 64 INT8 output channels, a 3x3
 convolution that writes 18 offsets and 9 masks per pixel (pass 1), then
 bilinear sampling at those offsets, masking and a second convolution (pass 2).
-It is built in ASAP7 for a 1.1 GHz core clock as a strip of four gather tiles
+It is built in ASAP7 for a 1.1 GHz core clock, with a 1.2 GHz grade of the
+shipping revision in the same slot, as a strip of four gather tiles
 (`dcn_tile`, 8 input channels each, four MAC lanes) and one offset partition
 (`dcn_offset`), hardened separately under a thin top level (`dcn_top`) with
 the APB registers, the clock-domain crossings, the sequencer and the stream
@@ -15,9 +16,79 @@ distribution. 35 SRAM macros in all.
 The picture is the routed top level of the base revision, run r19
 (861.5 x 94.0 um); `runs/dcn_top_spare_route.png`, `runs/dcn_top_eco_route.png`
 and `runs/dcn_top_metal_route.png` are the routed tops of release 1.2's
-three revisions, as signed off in run r23.
+three revisions, as signed off in run r23, and `runs/dcn_top_1g2_route.png`
+the routed top of the 1.2 GHz grade (run r26).
 
-## Status: release 1.2
+## Status: release 1.3, the 1.2 GHz grade
+
+Release 1.3 adds a speed grade of the shipping function (the metal
+revision) for `clk` at 1.2 GHz (833 ps), in the slot of release 1.2: the
+same outlines, and the top's die, ports, pin shapes, pin order and supply
+pins. It is a new base, built in `build/1g2` from the frozen RTL with the
+three ECO patches and one patch of its own (`eco/grade_1g2.patch`: stream
+inputs into port flops, registered ready outputs, a skid entry at the result
+port, and ports of their own for the second and third ECOs on the offset
+partition), against `sdc/1g2` and with `flow/1g2` over each level's
+settings. Release 1.2 stays as it is: its targets, databases and sign-off
+runs are unchanged, and its layouts rebuild byte-equal. Release note:
+`doc/release-1.3.rst`; run records `runs/r24_findings_1_2.rst`,
+`runs/r25_grade_closure.rst` and `runs/r26_release.rst`.
+
+Release 1.3 is not signed off. In run r26, a clean clone with an empty
+build folder, `make -j4 signoff-1g2 SIGNOFF_RELEASE=1` passed both
+partitions with the release bars (`dcn_tile_1g2` and `dcn_offset_1g2`,
+SIGNOFF PASS, 29 checks each). `dcn_top_1g2` passed 29 checks and failed two:
+`clocks`, because one spare flop's clock pin (`spare_u_tile1_flop0`) reads
+64.6 ps of slew at TT against 60 ps (its leaf is 120 um away, a consequence
+of the top's spare placement below), and `record`, because the grade's
+record lacked the goal figure `tile_cycles_times_lanes`, which is now
+recorded. The top has to be laid out again with its spares in their places
+and signed off once more.
+
+The figures below are from run r26 (the clone at commit 0e229e9) and from
+the own checks on the main build, whose layouts are byte-equal to the
+clone's. 1.2's
+figures (the metal revision, run r23, at 909 ps) are in brackets.
+
+| target | requirement | 1.2 GHz grade | source |
+|---|---|---|---|
+| throughput | at most 14,000 cycles per output tile at L = 4 | 13,288 cycles (13,288) | sign-off bench `bench_tile_cycles` |
+| offset read to sample | at most 9 cycles | 9 cycles (9) | `bench_sample_latency` |
+| setup at SS | 833 ps, 30 ps uncertainty, 5% OCV, 10% on memories | tile +2.2 ps at a scan input, registers +28.8 ps (+27.1); offset +13.7 ps at a scan input, registers +20.3 ps (+20.9); top registers +65.0 ps (+76.0), stream inputs +53.5 ps (+11.5), lockup latch 0.0 ps (0.0) | sign-off `slack`, `scripts/port_slack.py` |
+| hold at FF | 8 ps uncertainty; the flow aims at 10 ps more (15 ps in the offset partition) | tile +10.1 ps, every memory pin above 10 ps (+9.7); offset +15.0 ps (+11.5); top registers +10.2 ps (+11.1), inputs +10.9 ps (+14.6); shift at SS +5.6 ps at a clk to pclk synchronizer | sign-off `slack` |
+| clock balance | level means within 10 ps at SS and FF | 7.9 ps at SS, 6.2 ps at FF (7.9, 5.2) | `make own-clock-flat-1g2` |
+| insertion at the top's registers | within 25 ps of 1.2's | 655.5 ps at SS, 411.4 ps at FF (669.1, 423.4): -13.6 and -12.0 ps | `make own-insertion-1g2` |
+| static IR drop | 3% per rail (1% per partition, 2% top) | tile 0.69% (0.58%), offset 0.76% (0.71%), top 1.45% (1.47%); top and offset summed 2.21% against 3% (2.19%) | sign-off `ir`; `make own-ir-1g2` |
+| SLVT | at most 28% of each level's cells | tile 8.5% (8.1%), offset 9.0% (5.6%), top 5.3% (5.2%) | `make own-vt-1g2` |
+| power at the workload | about 9% more switching power | tile 80.7 mW (76.5), offset 20.9 mW (19.7), top 349.1 mW (330.9) | sign-off `power` |
+| cells | | synthesis: tile 16,076 (15,239), offset 7,996 (7,745), top 7,716 (5,898); placed: tile 18,033 (17,026), offset 9,604 (9,180), top 14,775 (12,586) | sign-off `design`, `placement` |
+| slot | die, ports, pins and pin order of the 1.2 base top; partitions' outlines | equal (sign-off `frozen` of `dcn_top_1g2`); feed points equal | sign-off `frozen`, `make signoff-1g2-layout` |
+| spares | 1.2's mix, counts and places, designed in before routing | tile 91 gates and 8 flops, offset 105 and 8 (pass); top 102 gates and 9 flops, but band `BUFx4` up to 301.6 um apart and one group's gates behind a repair buffer (a listed miss) | `make own-spare-census-1g2` |
+
+Closed in 1.3: the grade at 833 ps at every level, the stream inputs in
+port flops with registered ready outputs (`make own-port-flops-1g2`), the
+offset partition's four free spare ports, per-interface port budgets from
+1.2's flat paths (the broadcast 23/55/22, every other port 25/50/25; no
+further partial-sum stage was needed), spares designed in before routing in
+the partitions, the tile's memory write-data hold held to the flow's aim as sign-off reads
+it (1.1 finding 3, 32 pins buffered in the route), hold buffers at the
+top's stream inputs down to what the minimum delay needs (1.1 finding 2,
+now port flops with nothing in front), the clock balance measured again on
+the final routes, and `make signoff` running its sign-offs side by side
+(`make signoff-1g2` for the grade alone).
+
+Open in 1.3, each with its figure and cause:
+
+- 1.1 finding 1 stays: the top's channel rails below the north band are fed by one stack each. M5 strap pairs inside each channel edge over the channel's whole height crowded the channel mouth west of the offset partition to 120% at global route, and the detailed route took the weight ingress's control nets 170 um down the channel and back (-183.8 ps at SS), so the grade keeps 1.2's grid (`runs/r25_grade_closure.rst`). Trimming the pairs to the rows between the bands was not tried.
+- The top's spares miss their places: the spare stage on the placed database legalizes its new cells into the nearest free sites, and on the final top placement the north and south bands were full, so cells went up to 247 um from their planned places (`4_1_spares.log`). The bands' `BUFx4` stand up to 270.0 and 301.6 um apart (100 um allowed), the result packer group's tie landed 178 um from its gates and repair put a buffer between them, and tile 0's group got no flop (9 flops, 1.2: 9). An earlier placement of the same top passed the census (95.9 um, 10 flops). Reserving the planned sites before global placement, or bounding the legalizer's displacement, would keep them; neither was tried. `make own-spare-census-1g2` fails.
+- `res_ready` cannot land in a port flop alone: it decides at the same edge whether the result word moves. It passes at most three gates to the result port's output and skid registers or their clock gate (`scripts/port_flops.py`), and has +53.5 ps of setup at SS.
+- Release 1.2's two layout findings are listed, not fixed, since the grade has no functional ECO or metal change (review rows M6 and M7, `runs/r24_findings_1_2.rst`): the ECO route moved 182 unchanged nets (6.8 ps of top setup), and a metal change redraws V1 to M6 or M7; a change held to M1 to M4 would need M1 (via pads), V1, M2, V2, M3, V3 and M4.
+- `dcn_top_1g2` fails sign-off on one spare flop's clock slew at TT (64.6 ps, 60 allowed), see above.
+- `make signoff SIGNOFF_RELEASE=1` over every revision of 1.2 and the grade was not run (about three and a half hours by the runs' times); r26 ran `make signoff-1g2` alone.
+- The second ECO's forced-pulse case (`make own-eco-clear`) forces `spare_out[0]`, which the grade no longer drives; it was not rewritten for `saturation_pulse`.
+
+## Release 1.2
+
 
 Release 1.2 adds spare cells to the routed 1.1 database of every level as a
 scripted ECO stage (the spared base), replays both functional ECOs on it
@@ -105,8 +176,10 @@ KLayout, Python 3 with NumPy, and the installed sign-off command `signoff`,
 whose verdict is the project's sign-off.
 
     make ci                      # the test command: what CI runs
-    make signoff                 # every revision to GDS and views, the sign-off command on each level, the own checks
-    make signoff SIGNOFF_RELEASE=1   # the same with the release bars (run r20; r23 ran the 1.2 configurations by hand, see its record)
+    make -j4 signoff             # every revision of 1.2 and the grade to GDS and views, the sign-off command on each level (side by side), the own checks
+    make -j4 signoff SIGNOFF_RELEASE=1   # the same with the release bars (not run end to end; see runs/r26_release.rst)
+    make -j4 signoff-1g2         # the 1.2 GHz grade alone: layout, its three sign-offs and its own checks
+    make signoff-1g2-layout      # the grade's layouts and views in build/1g2
     make spare-all               # the spare stage on the routed base databases
     make eco                     # the ECO revision on the spared databases
     make metal-all               # the third ECO in metal alone on the ECO revision

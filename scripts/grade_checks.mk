@@ -8,10 +8,12 @@ GRADE_DIR ?= $(OWN_DIR)/1g2
 GRADE_TOP_SDC ?= sdc/1g2/dcn_top.sdc
 grade_runs := OWN_RUN_dcn_tile=dcn_tile_1g2 OWN_RUN_dcn_offset=dcn_offset_1g2 OWN_RUN_dcn_top=dcn_top_1g2
 
-# Folders and runs of 1.2's shipping revision
-GRADE_BASE_FOLDER_dcn_tile ?= $(BUILD)/spare/dcn_tile
-GRADE_BASE_FOLDER_dcn_offset ?= $(BUILD)/metal/dcn_offset
-GRADE_BASE_FOLDER_dcn_top ?= $(BUILD)/metal/dcn_top
+# Folders of release 1.2's base revision, which make signoff-1g2-layout
+# builds. Its outlines, dies and stream logic are the shipping revision's,
+# whose spare, ECO and metal stages the grade's sign-off does not build.
+GRADE_BASE_FOLDER_dcn_tile ?= $(BUILD)/dcn_tile
+GRADE_BASE_FOLDER_dcn_offset ?= $(BUILD)/dcn_offset
+GRADE_BASE_FOLDER_dcn_top ?= $(BUILD)/dcn_top
 GRADE_BASE_CLOCK_DIR ?= runs/r23_clock
 
 .PHONY: own-timing-flat-1g2 own-clock-flat-1g2 own-ir-1g2 own-ir-top-1g2 own-spare-census-1g2 own-vt-1g2 \
@@ -124,19 +126,19 @@ own-port-flops-1g2:
 	done; \
 	exit $$status
 
-# The same check on 1.2's metal top, whose ready outputs come from flops fed
+# The same check on 1.2's base top, whose ready outputs come from flops fed
 # from their valid inputs. Both netlists must fail, feat_ready among them.
 own-port-flops-1g2-fault:
 	@mkdir -p $(GRADE_DIR)/port_flops_fault
 	@failed=0; \
 	for stage in 1_synth 6_final; do \
 	  log=$(GRADE_DIR)/port_flops_fault/$$stage.log; \
-	  $(call grade_port_flops,$(GRADE_BASE_FOLDER_dcn_top)/$$stage.v,1.2 metal $$stage,$(GRADE_BUILD)) > $$log; \
+	  $(call grade_port_flops,$(GRADE_BASE_FOLDER_dcn_top)/$$stage.v,1.2 base $$stage,$(GRADE_BUILD)) > $$log; \
 	  status=$$?; cat $$log; \
 	  if [ $$status -ne 0 ] && grep -q '^FAIL ready output feat_ready .* input ports .*feat_valid' $$log; then failed=$$((failed + 1)); fi; \
 	done; \
-	if [ $$failed -eq 2 ]; then echo "PASS port flops fault: both netlists of 1.2's metal top failed, feat_ready's flop fed from feat_valid"; \
-	else echo "FAIL port flops fault: $$failed of 2 netlists of 1.2's metal top failed on feat_ready"; exit 1; fi
+	if [ $$failed -eq 2 ]; then echo "PASS port flops fault: both netlists of 1.2's base top failed, feat_ready's flop fed from feat_valid"; \
+	else echo "FAIL port flops fault: $$failed of 2 netlists of 1.2's base top failed on feat_ready"; exit 1; fi
 
 # UTILIZATION AT THE OUTLINE
 # Each level's die against the partitions' locked outlines and the top's

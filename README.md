@@ -45,9 +45,9 @@ record lacked the goal figure `tile_cycles_times_lanes`, which is now
 recorded. The top has to be laid out again with its spares in their places
 and signed off once more.
 
-The figures below are from run r26 (the clone at commit 0e229e9) and from
-the own checks on the main build, whose layouts are byte-equal to the
-clone's. 1.2's
+The figures below are from run r26 (the clone at commit 0e229e9) and its
+own checks (`make signoff-1g2`, 2 h 15 min wall time), which equal those of
+the main build, whose layouts are byte-equal to the clone's. 1.2's
 figures (the metal revision, run r23, at 909 ps) are in brackets.
 
 | target | requirement | 1.2 GHz grade | source |
@@ -75,7 +75,9 @@ it (1.1 finding 3, 32 pins buffered in the route), hold buffers at the
 top's stream inputs down to what the minimum delay needs (1.1 finding 2,
 now port flops with nothing in front), the clock balance measured again on
 the final routes, and `make signoff` running its sign-offs side by side
-(`make signoff-1g2` for the grade alone).
+(`make signoff-1g2` for the grade alone). In r26, four of the grade's own checks failed: the spare census (below), and three
+that read 1.2's shipping revision, which `signoff-1g2` does not build; those
+three now read 1.2's base revision and pass in the clone (commit c5d6a96).
 
 Open in 1.3, each with its figure and cause:
 

@@ -71,3 +71,6 @@ r20,dcn_top_eco,73fc3c5,6_final,0.0,0.0,11.0,0,0,1734.2,release run 1.1; SIGNOFF
 r25,dcn_tile_1g2,5c24212,6_final,2.4,0.0,10.1,0,0,2708.5,1.2 GHz grade; flow figures at SS (setup) and FF (hold); spares before routing; 32 memory write-data pins buffered
 r25,dcn_offset_1g2,5c24212,6_final,11.2,0.0,13.0,0,0,1462.9,1.2 GHz grade; flow figures; broadcast outputs at 23% of the period
 r25,dcn_top_1g2,5c24212,6_final,0.0,0.0,10.3,0,0,2274.2,1.2 GHz grade; flow figures (lockup latch at 0.0 ps); stream port flops; clock balance by flavour swaps on the final routes
+r26,dcn_tile_1g2,1de2dc9,6_final,2.2,0.0,10.1,0,0,2652.4,release run 1.3 (make signoff-1g2 SIGNOFF_RELEASE=1); SIGNOFF PASS (29 passed) with the release bars; IR 0.69%
+r26,dcn_offset_1g2,1de2dc9,6_final,13.7,0.0,15.0,0,0,1426.5,release run 1.3; SIGNOFF PASS (29 passed) with the release bars; IR 0.76%
+r26,dcn_top_1g2,0e229e9,6_final,0.0,0.0,10.2,0,0,2161.5,release run 1.3; SIGNOFF FAIL (29 passed; clocks: one spare flop's clock slew 64.6 ps at TT; record: one figure unrecorded); registers +65.0 ps; IR 1.45%

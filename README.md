@@ -30,7 +30,8 @@ inputs into port flops, registered ready outputs, a skid entry at the result
 port, and ports of their own for the second and third ECOs on the offset
 partition), against `sdc/1g2` and with `flow/1g2` over each level's
 settings. Release 1.2 stays as it is: its targets, databases and sign-off
-runs are unchanged, and its layouts rebuild byte-equal. Release note:
+runs are unchanged, and its three base layouts rebuilt byte-equal in run
+r26's clone. Release note:
 `doc/release-1.3.rst`; run records `runs/r24_findings_1_2.rst`,
 `runs/r25_grade_closure.rst` and `runs/r26_release.rst`.
 
@@ -60,7 +61,7 @@ figures (the metal revision, run r23, at 909 ps) are in brackets.
 | insertion at the top's registers | within 25 ps of 1.2's | 655.5 ps at SS, 411.4 ps at FF (669.1, 423.4): -13.6 and -12.0 ps | `make own-insertion-1g2` |
 | static IR drop | 3% per rail (1% per partition, 2% top) | tile 0.69% (0.58%), offset 0.76% (0.71%), top 1.45% (1.47%); top and offset summed 2.21% against 3% (2.19%) | sign-off `ir`; `make own-ir-1g2` |
 | SLVT | at most 28% of each level's cells | tile 8.5% (8.1%), offset 9.0% (5.6%), top 5.3% (5.2%) | `make own-vt-1g2` |
-| power at the workload | about 9% more switching power | tile 80.7 mW (76.5), offset 20.9 mW (19.7), top 349.1 mW (330.9) | sign-off `power` |
+| power at the workload | no bound; the plan expects about 9% more switching power | tile 80.7 mW (76.5), offset 20.9 mW (19.7), top 349.1 mW (330.9) | sign-off `power` |
 | cells | | synthesis: tile 16,076 (15,239), offset 7,996 (7,745), top 7,716 (5,898); placed: tile 18,033 (17,026), offset 9,604 (9,180), top 14,775 (12,586) | sign-off `design`, `placement` |
 | slot | die, ports, pins and pin order of the 1.2 base top; partitions' outlines | equal (sign-off `frozen` of `dcn_top_1g2`); feed points equal | sign-off `frozen`, `make signoff-1g2-layout` |
 | spares | 1.2's mix, counts and places, designed in before routing | tile 91 gates and 8 flops, offset 105 and 8 (pass); top 102 gates and 9 flops, but band `BUFx4` up to 301.6 um apart and one group's gates behind a repair buffer (a listed miss) | `make own-spare-census-1g2` |
@@ -90,7 +91,6 @@ Open in 1.3, each with its figure and cause:
 - The second ECO's forced-pulse case (`make own-eco-clear`) forces `spare_out[0]`, which the grade no longer drives; it was not rewritten for `saturation_pulse`.
 
 ## Release 1.2
-
 
 Release 1.2 adds spare cells to the routed 1.1 database of every level as a
 scripted ECO stage (the spared base), replays both functional ECOs on it

@@ -180,7 +180,7 @@ of 8, or of a value above 4096 completes with PSLVERR and changes nothing. So
 does a write to ``TILES`` of zero or above 262,144. A write to ``ID`` or
 ``STATUS``, and any access to an offset not in the table (0x018 and above, or
 an address with bits 1:0 not zero), completes with PSLVERR, reads zero and
-changes nothing. A read of ``COMMAND`` returns zero.
+changes nothing. A read of ``COMMAND`` completes with OKAY and returns zero.
 
 Commands and status
 -------------------
@@ -338,6 +338,8 @@ low until the reset sequence ends. The APB registers keep their values, and
 ``STATUS`` shows ``core_in_reset``. The producers restart at a window boundary
 (features, and only after a new start) and at a parameter-set boundary
 (parameters), and a new parameter set must be loaded before the next start.
+Words taken before the ports close are discarded, so a producer offers its
+restarted words from edge 5 after ``rst_n`` falls.
 
 In ``clk`` cycles, counted from the first ``clk`` edge after ``rst_n`` falls
 (edge 1), with one cycle of uncertainty from the synchronizer:
@@ -374,7 +376,10 @@ frame-edge setting are not affected. A command whose write is cut short by
 the reset may or may not have been taken by the core; ``STATUS`` shows which.
 No command is ever created or repeated by a reset of either domain alone,
 because the core acts only on a rising request, and a falling request is
-never a command.
+never a command. A transfer held on the bus through the reset is served
+after it as a new transfer, so a ``COMMAND`` write that the core took before
+the reset is judged again as a second command. Software that holds a write
+through an APB reset reads ``STATUS`` to learn what took effect.
 
 In ``pclk`` cycles from the first ``pclk`` edge after ``presetn`` falls (edge
 1): the synchronized reset is low at edge 2, no new transfer is started from
@@ -396,7 +401,11 @@ core when a core reset starts             completes with PSLVERR and has no last
                                           read returns only ``core_in_reset``
 geometry write while ``core_in_reset``    no job can run, so the write is checked only for its value
                                           and then completes with OKAY
-stream words during a core reset          not taken (ready low); ``res_valid`` low
+geometry write waiting for its snapshot   PSLVERR and no change if the snapshot came back first and
+when a core reset starts                  showed ``busy``; otherwise, once ``core_in_reset`` is seen,
+                                          as a geometry write while ``core_in_reset``
+stream words during a core reset          taken until the ports close at edge 3 (4) and discarded;
+                                          not taken after that (ready low); ``res_valid`` low
 ========================================  ==========================================================
 
 Minimum reset lengths

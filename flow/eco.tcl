@@ -349,6 +349,128 @@ load_database_graph $block
 load_netlist_graph $::env(NETLIST)
 puts "netlist: [llength [array names new_master]] cells, [llength $new_registers] registers"
 
+# FUNCTIONAL LEAVES
+# The leaves that a cone reaches through its gates are not all leaves that
+# its function depends on: a netlist may keep a term that cancels out, and
+# a synthesis of other RTL elsewhere in the design drops or keeps it. When
+# the new cone has the base cone's values and reaches only leaves that the
+# base cone reaches too, each leaf that the base cone alone reaches is
+# flipped on every pattern, alone and all together; if the base cone's
+# value stays the same, the base does not depend on those leaves and the
+# two cones are taken as equal. A new cone that reaches a leaf of its own
+# is always taken as changed, since a changed function that differs only on
+# rare patterns reaches new leaves. This is a candidate like any other
+# equal value, and the equivalence check of the result proves it. Without
+# it, the ECO stage on a top with the PREADY change rebuilt the sequencer's
+# tile counters, whose base cones reach five more flops through such a
+# term than the patched netlist's, and lost 55 ps of register setup at SS.
+# The rule serves the top alone: the offset partition's ECO keeps the
+# comparison of release 1.2, by which it was signed off (there it would take
+# one more register as equal).
+set eco_equal_by_function [expr {$::env(LEVEL) eq "dcn_top"}]
+proc leaf_key {design net} {
+  upvar #0 ${design}_driver driver ${design}_master master
+  if {![info exists driver($net)]} {
+    return [list undriven $design $net]
+  }
+  lassign $driver($net) inst pin
+  if {$inst eq "port"} {
+    return [list port $pin]
+  } elseif {$inst eq "const"} {
+    return ""
+  } elseif {[is_sequential $master($inst)] || ![string match *ASAP7* $master($inst)]} {
+    return [list leaf $inst $pin]
+  }
+  return gate
+}
+
+# The value of a cone with the leaves in flips complemented, and the set of
+# leaves that it reaches
+proc cone_value {design net flips} {
+  upvar #0 ${design}_driver driver ${design}_inputs inputs ${design}_master master
+  set memo [dict create]
+  set leaves [dict create]
+  set stack [list $net]
+  while {[llength $stack] > 0} {
+    set current [lindex $stack end]
+    if {[dict exists $memo $current]} {
+      set stack [lrange $stack 0 end-1]
+      continue
+    }
+    set key [leaf_key $design $current]
+    if {$key eq ""} {
+      dict set memo $current [expr {[lindex $driver($current) 1] ? $::pattern_mask : 0}]
+      continue
+    }
+    if {$key ne "gate"} {
+      dict set leaves $key 1
+      set number [leaf_value $key]
+      if {$key in $flips} {
+        set number [expr {~$number & $::pattern_mask}]
+      }
+      dict set memo $current $number
+      continue
+    }
+    lassign $driver($current) inst pin
+    set procedure [gate_procedure $master($inst) $pin]
+    set pending {}
+    set operands {}
+    foreach argument [info args $procedure] {
+      set input_net [dict get $inputs($inst) $argument]
+      if {[dict exists $memo $input_net]} {
+        lappend operands [dict get $memo $input_net]
+      } else {
+        lappend pending $input_net
+      }
+    }
+    if {[llength $pending] > 0} {
+      lappend stack {*}$pending
+      continue
+    }
+    set stack [lrange $stack 0 end-1]
+    dict set memo $current [$procedure {*}$operands]
+  }
+  return [list [dict get $memo $net] [dict keys $leaves]]
+}
+
+proc same_function {new_net base_net} {
+  lassign [identity new $new_net] new_number new_marks
+  lassign [identity base $base_net] base_number base_marks
+  if {$new_number != $base_number} {
+    return 0
+  }
+  if {$new_marks == $base_marks} {
+    return 1
+  }
+  if {!$::eco_equal_by_function} {
+    return 0
+  }
+  lassign [cone_value new $new_net {}] - new_leaves
+  lassign [cone_value base $base_net {}] - base_leaves
+  set flips {}
+  foreach leaf $new_leaves {
+    if {$leaf ni $base_leaves} {
+      return 0
+    }
+  }
+  foreach leaf $base_leaves {
+    if {$leaf ni $new_leaves} {
+      lappend flips $leaf
+    }
+  }
+  set trials [list $flips]
+  foreach flip $flips {
+    lappend trials [list $flip]
+  }
+  foreach trial $trials {
+    if {[lindex [cone_value base $base_net $trial] 0] != [value base $base_net]} {
+      return 0
+    }
+  }
+  puts "equal function at $base_net: [llength $flips] leaves reached by the base cone alone, [join $flips {, }]"
+  return 1
+}
+
 # CHANGED REGISTERS AND OUTPUTS
 # A register of the new netlist is changed when it is missing from the base
 # or when a data pin's cone differs; an output port when its cone differs.
@@ -362,7 +484,7 @@ foreach register $new_registers {
   set base_pins [data_pins $base_inputs($register)]
   foreach {pin net} [data_pins $new_inputs($register)] {
     set base_net_name [dict get $base_pins $pin]
-    if {[identity new $net] ne [identity base $base_net_name]} {
+    if {![same_function $net $base_net_name]} {
       lappend changed_registers [list $register $pin]
     }
   }
@@ -374,8 +496,7 @@ foreach {direction port} $new_ports {
   }
   set bterm [$block findBTerm $port]
   set base_port_net [$bterm getNet]
-  set base_port_identity [expr {$base_port_net eq "NULL" ? {0 0} : [identity base [unescape [$base_port_net getName]]]}]
-  if {[identity new $port] ne $base_port_identity} {
+  if {$base_port_net eq "NULL" ? [identity new $port] ne {0 0} : ![same_function $port [unescape [$base_port_net getName]]]} {
     lappend changed_outputs $port
   }
 }

@@ -158,17 +158,9 @@ start = "build/spare/dcn_top/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 except = [
   "saturation_flag$_SDFFE_PP0P_", "u_apb_regs.command_bits[1]$_DFFE_PP_",
-  "u_status_sync.snapshot[3]$_DFF_P__*", "_06979_", "_09021_", "_09200_", "_09211_", "_09221_",
-  "_09225_", "_09226_", "_09227_", "_09228_", "_09229_", "_09230_", "_09231_", "_09232_",
-  "_09233_", "_09234_", "_09235_", "_09236_", "_09238_", "_09240_", "_09241_", "_09242_",
-  "_09243_", "_09244_", "_09245_", "_09246_", "_09247_", "_09248_", "_09315_", "_09318_",
-  "_09321_", "_09324_", "_09327_", "_09330_", "_09333_", "_09336_", "_09338_", "_09341_",
-  "_09344_", "_09347_", "_09350_", "_09352_", "_09355_", "_09358_", "_09361_", "_09362_",
-  "_09364_", "_09413_", "rebuffer1909", "rebuffer1910", "rebuffer1914", "rebuffer1918",
-  "rebuffer1920", "rebuffer2097", "rebuffer2443", "rebuffer2451", "rebuffer3226", "rebuffer3227",
-  "rebuffer3228", "rebuffer3229", "rebuffer3254"
+  "u_status_sync.snapshot[3]$_DFF_P__*",
 ]
-reason = "the saturation flag and the clear bit of the command word are new sinks on existing leaf nets of the two trees, which are otherwise unchanged; the ECO stage rebuilt the next-state cones of the sequencer's tile counters from the patched netlist and removed their old gates, repair buffers and the tie cell of u_status_sync.snapshot[3] as dead, and repair moved four of the listed gates beside them"
+reason = "the saturation flag and the clear bit of the command word are new sinks on existing leaf nets of the two trees, which are otherwise unchanged, and the tie cell drove only the old D input of u_status_sync.snapshot[3], so the ECO stage removed it as a dead gate when it rewired that input"
 
 # ECO BOUNDS
 [[goal]]

@@ -1,5 +1,6 @@
 source $::env(FLOW_DIR)/platform.tcl
 source $::env(FLOW_DIR)/$::env(LEVEL).cfg.tcl
+source $::env(FLOW_DIR)/eco_common.tcl
 set threads [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]
 set_thread_count $threads
 set build $::env(BUILD)
@@ -25,109 +26,6 @@ foreach line [split [read $channel] \n] {
 close $channel
 if {[dict size $changed] == 0} {
   error "no changed nets in $::env(CHANGED_NETS)"
-}
-
-# DEF statements of a section, by name: the lines from "- NAME" to the
-# closing semicolon
-proc section_statements {lines section} {
-  set statements [dict create]
-  set inside 0
-  set name ""
-  set index 0
-  foreach line $lines {
-    if {!$inside} {
-      if {[regexp "^$section \\d+ ;" $line]} {
-        set inside 1
-      }
-    } elseif {[string match "END $section" $line]} {
-      break
-    } elseif {$name eq "" && [regexp {^\s*- (\S+)} $line -> name]} {
-      set name [string map {\\ ""} $name]
-      set start $index
-    }
-    if {$inside && $name ne "" && [regexp {;\s*$} $line]} {
-      dict set statements $name [list $start $index]
-      set name ""
-    }
-    incr index
-  }
-  if {!$inside} {
-    error "no $section section"
-  }
-  return $statements
-}
-
-proc read_lines {file} {
-  set channel [open $file r]
-  set lines [split [read -nonewline $channel] \n]
-  close $channel
-  return $lines
-}
-
-# DEF wiring of a regular net, as its router writes it, encoded into the
-# net's wire in the database
-proc encode_wiring {block net statement} {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-  # A net with its driver alone keeps no wiring
-  if {![regexp {\+ ROUTED (.*);\s*$} $statement -> routing]} {
-    if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
-      error "no routed wiring for [$net getName]"
-    }
-    return
-  }
-  set tech [ord::get_db_tech]
-  set encoder [odb::dbWireEncoder]
-  $encoder begin [odb::dbWire_create $net]
-  set tokens [regexp -all -inline {\S+} $routing]
-  set count [llength $tokens]
-  set index 0
-  set new_path 1
-  while {$index < $count} {
-    set token [lindex $tokens $index]
-    if {$token eq "NEW"} {
-      set new_path 1
-      incr index
-    } elseif {$new_path} {
-      set layer [$tech findLayer $token]
-      if {$layer eq "NULL"} {
-        error "unknown layer $token in the wiring of [$net getName]"
-      }
-      $encoder newPath $layer ROUTED
-      set new_path 0
-      incr index
-    } elseif {$token eq "("} {
-      set end [lsearch -start $index $tokens ")"]
-      set values [lrange $tokens [expr {$index + 1}] [expr {$end - 1}]]
-      lassign $values x y extension
-      if {$x ne "*"} { set last_x $x }
-      if {$y ne "*"} { set last_y $y }
-      if {$extension eq ""} {
-        $encoder addPoint $last_x $last_y
-      } else {
-        $encoder addPoint $last_x $last_y $extension
-      }
-      set index [expr {$end + 1}]
-    } elseif {$token eq "RECT"} {
-      lassign [lrange $tokens [expr {$index + 2}] [expr {$index + 5}]] x1 y1 x2 y2
-      $encoder addRect $x1 $y1 $x2 $y2
-      incr index 7
-    } else {
-      set via [$tech findVia $token]
-      if {$via ne "NULL"} {
-        $encoder addTechVia $via
-      } else {
-        set via [$block findVia $token]
-        if {$via eq "NULL"} {
-          error "unknown word $token in the wiring of [$net getName]"
-        }
-        $encoder addVia $via
-      }
-      incr index
-    }
-  }
-  $encoder end
 }
 
 # PATCHED LAYOUT
@@ -182,32 +80,11 @@ set cells_before [llength [$block getInsts]]
 # the same shapes. The router then takes them as fixed and never moves
 # them, as it would move regular wires in its way, clock trunks included.
 set held 0
-set shapes [odb::dbWireShapeItr]
-set shape [odb::dbShape]
 foreach net [$block getNets] {
   if {[$net isSpecial] || [dict exists $changed [string map {\\ ""} [$net getName]]]} {
     continue
   }
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    set special [odb::dbSWire_create $net ROUTED]
-    $shapes begin $wire
-    while {[$shapes next $shape]} {
-      if {[$shape isVia]} {
-        set via [$shape getTechVia]
-        if {$via eq "NULL"} {
-          set via [$shape getVia]
-        }
-        lassign [$shape getViaXY] x y
-        odb::dbSBox_create $special $via $x $y NONE
-      } else {
-        set box [$shape getBox]
-        odb::dbSBox_create $special [$shape getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] NONE
-      }
-    }
-    odb::dbWire_destroy $wire
-  }
-  $net setSpecial
+  make_special $net
   incr held
 }
 puts "held nets: $held, changed nets: [dict size $changed]"

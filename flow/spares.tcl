@@ -151,7 +151,11 @@ source $::env(FLOW_DIR)/spares_$::env(LEVEL).tcl
 # A spare flop on a gated leaf would load only while that gate opens, and a
 # metal change cannot move a clock pin, so each flop takes a leaf whose
 # buffers lead back to the clock port with no clock gate on the way.
-proc clock_source {net} {
+proc clock_source {net {inversions_name ""}} {
+  if {$inversions_name ne ""} {
+    upvar 1 $inversions_name inversions
+  }
+  set inversions 0
   for {set depth 0} {$depth < 64} {incr depth} {
     foreach bterm [$net getBTerms] {
       if {[$bterm getIoType] eq "INPUT"} {
@@ -171,6 +175,9 @@ proc clock_source {net} {
     set function [cell_function [[$inst getMaster] getName]]
     if {![is_buffer $function] && $function ni {INV CKINVDC}} {
       return ""
+    }
+    if {![is_buffer $function]} {
+      incr inversions
     }
     set next ""
     foreach iterm [$inst getITerms] {
@@ -218,6 +225,68 @@ foreach inst [$block getInsts] {
 }
 foreach clock [dict keys $free_flops] {
   puts "free-running scan flops on $clock: [llength [dict get $free_flops $clock]]"
+}
+
+# Leaves of the built tree that drive register clock pins alone, by clock
+set leaf_by_driver [expr {$placed && [info exists spare_nearest_leaf]}]
+set free_leaves [dict create]
+if {$leaf_by_driver} {
+  foreach net [$block getNets] {
+    set driver ""
+    set sinks 0
+    foreach iterm [$net getITerms] {
+      set master [[$iterm getInst] getMaster]
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      } elseif {[[$iterm getMTerm] getName] eq "CLK" && ![$master isBlock] && [is_sequential [$master getName]]
+                && ![string match ICG* [$master getName]]} {
+        incr sinks
+      } else {
+        set sinks -1
+        break
+      }
+    }
+    if {$driver eq "" || $sinks <= 0 || [llength [$net getBTerms]] > 0} {
+      continue
+    }
+    set source [clock_source $net inversions]
+    if {$source ne "" && $inversions % 2 == 0} {
+      dict lappend free_leaves $source [list $net $driver]
+    }
+  }
+}
+
+# The leaf whose driver is nearest, among those that stay within the
+# repeater span with the flop on them. The chain neighbour's leaf can run
+# far past its own driver: in run r27 the tile 3 spare flop hung 127 um from
+# its leaf buffer, at 75.5 ps of clock slew at TT.
+proc nearest_leaf {cell leaves} {
+  lassign [centre $cell] x y
+  set best ""
+  set best_key {1 inf}
+  foreach entry $leaves {
+    lassign $entry net driver
+    lassign [centre $driver] dx dy
+    set distance [expr {abs($dx - $x) + abs($dy - $y)}]
+    set span $distance
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} {
+        lassign [centre [$iterm getInst]] sx sy
+        set span [expr {max($span, abs($dx - $sx) + abs($dy - $sy))}]
+      }
+    }
+    if {$span <= [um $::spare_leaf_reach_um]} {
+      set key [list 0 $distance]
+    } else {
+      set key [list 1 $span]
+    }
+    if {[lindex $key 0] < [lindex $best_key 0]
+        || ([lindex $key 0] == [lindex $best_key 0] && [lindex $key 1] < [lindex $best_key 1])} {
+      set best $net
+      set best_key $key
+    }
+  }
+  return $best
 }
 
 # CELLS
@@ -376,6 +445,16 @@ foreach pair $spare_flops {
   }
   set previous [nearest $cell [dict get $free_flops $clock]]
   set leaf [[$previous findITerm CLK] getNet]
+  if {$leaf_by_driver} {
+    if {![dict exists $free_leaves $clock]} {
+      error "no free-running leaf on $clock"
+    }
+    set leaf [nearest_leaf $cell [dict get $free_leaves $clock]]
+    set driver [lindex [lsearch -inline -exact -index 0 [dict get $free_leaves $clock] $leaf] 1]
+    lassign [centre $cell] cx cy
+    lassign [centre $driver] dx dy
+    puts [format "%s: driver %s %.1f um away" [$cell getName] [$driver getName] [expr {(abs($dx - $cx) + abs($dy - $cy)) / double($dbu)}]]
+  }
   [$cell findITerm CLK] connect $leaf
   set link [[$previous findITerm QN] getNet]
   set output [odb::dbNet_create $block [$cell getName]_scan]

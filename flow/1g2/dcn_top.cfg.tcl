@@ -13,8 +13,16 @@ set register_regions {
 # 120% at global route and the detailed route took nets of the weight ingress
 # 170 um down the channel and back (-183.8 ps at SS).
 
+# SPARES
+# A spare flop takes the free-running leaf whose driver is nearest, not the
+# leaf of its chain neighbour.
+set spare_nearest_leaf 1
+
 # CLOCK TREE
 # The branch and register-tree delay cells change flavour on the final
-# routes until the level means lie within 6 ps at SS and FF.
+# routes until the level means lie within 5 ps at SS and FF, half the
+# bound, with each partition's mean taken as much earlier as sign-off reads
+# it.
 set balance_swap_steps 24
-set balance_swap_target 6.0
+set balance_swap_target {slow 5.0 fast 5.0}
+set balance_swap_view_offset {slow 3.0 fast 1.6}

@@ -875,10 +875,13 @@ stands for, since a spare flop's only output is QN.
 * Top, ``command_replicate`` (``pclk``). D is OAI21(QN, ``command_start``,
   NAND2(``command_start``, PWDATA[2])), with ``command_start`` the load of
   ``command_bits`` (input A2 of the AO21 before ``command_bits[0]``),
-  PWDATA[2] an inverter on the port's inverter. The NAND2 and the OAI21 are
-  the second APB group's: with the PREADY ECO's wires beside the first
-  group, the router left a short at every pin of its OAI21, and it reaches
-  no two neighbouring inputs of the APB groups' AOI22.
+  PWDATA[2] an inverter on the port's inverter. The NAND2 is the first APB
+  group's, and the OAI21 is the sequencer group's, 82 um east, where QN
+  arrives through the second APB group's ``BUFx2`` and ``command_start``
+  through the first group's. Under the held wires of
+  the APB groups' row the router leaves violations at the pins of either
+  APB group's OAI21, and it reaches no two neighbouring inputs of their
+  AOI22. At ``pclk`` the long wires cost no margin.
 * Top, ``replicate_edge`` (``clk``). D is the running core reset ANDed with
   AOI22(``job_start``, QN of ``command_replicate``, NOT ``job_start``, QN),
   as a NAND2 and a NOR2 with both inputs on one net. ``job_start`` is the
@@ -898,7 +901,7 @@ stands for, since a spare flop's only output is QN.
   spare ``BUFx4`` of the south band and the channel west of the partition,
   and its QN replaces the tie cell's net on ``spare_in[0]``.
 
-The top uses 21 spares (4 flops, 14 gates, 3 repeaters) and the offset
+The top uses 22 spares (4 flops, 15 gates, 3 repeaters) and the offset
 partition 12 (1 flop, 11 gates). Layers and nets are in the metal revision's
 change list (``make metal-handoff``, ``build/metal/LEVEL/change_list.txt``).
 The router rips up a changed net's old wiring on layers that the route may

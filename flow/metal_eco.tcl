@@ -300,24 +300,24 @@ switch $::env(LEVEL) {
     # COMMAND BIT (pclk)
     # command_replicate = command_start ? PWDATA[2] : itself
     #   = OAI21(command_start, QN, NAND2(command_start, PWDATA[2]))
-    # with PWDATA[2] the inverse of the port's inverter. Both gates are the
-    # second APB group's: beside the PREADY ECO's wires the router left
-    # shorts at every pin of the first group's OAI21, and it reached no two
-    # neighbouring inputs of the APB groups' AOI22.
+    # with PWDATA[2] the inverse of the port's inverter. The OAI21 is the
+    # sequencer group's, 82 um east, on the flop's buffered copy: under the
+    # held wires of the APB groups' row the router left two to seven
+    # violations at the pins of either APB OAI21 with every NAND2 tried,
+    # and it reached no two neighbouring inputs of their AOI22. The slow
+    # pclk leaves the long wires ample time. command_start reaches it
+    # through the first APB group's buffer: as a bare load it read 0.44 ns
+    # of slew.
     set command_flop [take_spare spare_apb_flop0]
     if {![string match *pclk* [[net_of $command_flop CLK] getName]]} {
       error "spare_apb_flop0 is not on a pclk leaf"
     }
     set inverter [take_spare spare_apb_invx2]
-    set gate [take_spare spare_apb1_nand2x1]
-    set mux [take_spare spare_apb1_oai21x1]
+    set gate [take_spare spare_apb_nand2x1]
+    set mux [take_spare spare_sequencer_oai21x1]
     rewire $inverter A $write_bit_n
     rewire $gate A $command_start
     rewire $gate B [output_net $inverter write_bit]
-    rewire $mux A1 [net_of $command_flop QN]
-    rewire $mux A2 $command_start
-    rewire $mux B [output_net $gate command_write_n]
-    rewire $command_flop D [output_net $mux command_replicate_next]
     set command_n [net_of $command_flop QN]
 
     # The command bit reaches the sequencer's group, 82 um east, through
@@ -326,6 +326,12 @@ switch $::env(LEVEL) {
     set buffer [take_spare spare_apb1_bufx2]
     rewire $buffer A $command_n
     set command_n_far [output_net $buffer command_replicate_n_buffered]
+    rewire $mux A1 $command_n_far
+    set start_buffer [take_spare spare_apb_bufx2]
+    rewire $start_buffer A $command_start
+    rewire $mux A2 [output_net $start_buffer command_start_buffered]
+    rewire $mux B [output_net $gate command_write_n]
+    rewire $command_flop D [output_net $mux command_replicate_next]
 
     # JOB SETTING (clk)
     # replicate_edge = running AND (job_start ? command_replicate : itself),

@@ -187,7 +187,7 @@ REVISION_OWN_CHECKS := own-apb-reset own-apb-reset-fault own-latency own-latency
   own-ir-eco own-timing-flat-eco own-grid-eco own-clock-flat-eco own-scan-eco own-scan-eco-fault \
   own-eco3-bench own-eco3-bench-fault own-eco3-bench-gate own-eco3-bench-gate-fault own-wiring-metal \
   own-wiring-metal-fault own-grid-metal own-ir-metal own-timing-flat-metal own-clock-flat-metal own-scan-metal \
-  own-scan-metal-fault
+  own-scan-metal-fault own-register-setup own-register-setup-fault
 GRADE_OWN_CHECKS := own-clock-flat-1g2 own-insertion-1g2 own-insertion-1g2-fault own-timing-flat-1g2 own-ir-1g2 \
   own-ir-top-1g2 own-scan-1g2 own-scan-1g2-fault own-spare-census-1g2 own-vt-1g2 own-utilization-1g2 \
   own-utilization-1g2-fault own-port-flops-1g2 own-port-flops-1g2-fault own-eco3-bench-1g2 own-eco3-bench-gate-1g2

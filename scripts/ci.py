@@ -20,6 +20,7 @@ FIRST = [("patched sources of the base levels", "pready-src")]
 LANES = [
     [
         ("generated files", "ci-generated"),
+        ("register setup check on run r27's ECO top", "own-register-setup-fault"),
         ("flow of dcn_tile", "ci-flow-dcn_tile"),
         ("layout checks of dcn_tile", "ci-layout-dcn_tile"),
         ("constraint matches of dcn_tile", "ci-constraints-dcn_tile"),

@@ -350,3 +350,25 @@ own-wiring-metal-fault:
 	done; \
 	if [ $$failed -eq 2 ]; then echo "PASS wiring fault: both altered inputs failed"; \
 	else echo "FAIL wiring fault: $$failed of 2 altered inputs failed"; exit 1; fi
+
+# TOP REGISTER SETUP AGAINST RELEASE 1.1
+# Each top's worst register-to-register setup at SS in its sign-off run may
+# lie at most 5 ps under release 1.1's (run r20: base top +89.0 ps, ECO top
+# +87.2 ps), and never under its own figure before the PREADY change (runs
+# r20 and r23). Pairs of run, 1.1's figure and the figure before.
+OWN_REGISTER_SETUP := dcn_top:89.0:89.0 dcn_top_spare:89.0:88.6 dcn_top_eco:87.2:80.4 dcn_top_metal:87.2:76.0
+
+own-register-setup:
+	@status=0; \
+	for entry in $(OWN_REGISTER_SETUP); do \
+	  set -- $$(echo $$entry | tr : ' '); \
+	  python3 scripts/register_setup.py $(BUILD)/signoff/$$1 --reference $$2 --before $$3 || status=1; \
+	done; \
+	exit $$status
+
+# The same check on the worst ends of run r27's ECO top, which must fail
+own-register-setup-fault:
+	@python3 scripts/register_setup.py tests/register_setup/r27_dcn_top_eco.tsv --reference 87.2 --before 80.4; \
+	if [ $$? -eq 1 ]; then echo "PASS register setup fault: run r27's ECO top failed"; \
+	else echo "FAIL register setup fault: run r27's ECO top was not refused"; exit 1; fi
+.PHONY: own-register-setup own-register-setup-fault

@@ -303,12 +303,14 @@ release 1.2, and each row stays open until its run is recorded under
        is +80.4 ps against 1.1's +87.2 ps, 6.8 ps lower. The route of the
        touched nets left every other net free for the router to move.
      - medium
-     - Listed, not fixed, in release 1.3. The next functional ECO routes its
-       touched nets alone with every other net held, as the metal stage
-       does, adds the nets that its repair changes, and checks every
-       unchanged net's wiring against its base.
+     - Fixed at the top in run r28. The spare, PREADY and ECO stages route
+       their touched nets with every other net held as special wiring, add
+       the nets whose pins their repair changes, and stop if a held net
+       does not get back exactly its wiring. Nets with wiring on M1 to M3
+       over a new cell and the tree's nets with a non-default rule are not
+       held. The partitions keep their signed-off routes.
      - Run r24 (counts from the spared and ECO DEFs); the setup trace of run
-       r21.
+       r21; run r28 (``make own-register-setup``).
    * - M7
      - Finding of the metal revision: the change redraws every lower mask,
        V1 to M6 in the offset partition and V1 to M7 at the top, with via
@@ -327,8 +329,9 @@ release 1.2, and each row stays open until its run is recorded under
      - Run r24 (per-layer counts from the ECO and metal DEFs); run r22.
 
 Rows M6 and M7 are findings of release 1.2's layout runs rather than cases
-of the plan. Both are listed and not fixed in release 1.3, whose grade is a
-new base with no functional ECO or metal change.
+of the plan. Row M6 is fixed at the top in run r28. Row M7 is listed and
+not fixed in release 1.3, whose grade is a new base with no functional ECO
+or metal change.
 
 A third finding of release 1.2 is fixed in release 1.3. ``make signoff`` ran
 its ten sign-off configurations one after another, about five hours, so the

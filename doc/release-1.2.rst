@@ -54,8 +54,10 @@ figures are in the README and ``runs/r23_tables.rst``; the excerpts are
 Open items
 ==========
 
-The open items are listed in the README. The largest are the top's
-register setup in the ECO and metal revisions, 6.8 and 11.2 ps under
+The open items are listed in the README. In run r23 the largest were the
+top's register setup in the ECO and metal revisions, 6.8 and 11.2 ps under
 1.1's against the 5 ps allowed, each traced to wiring that a route moved
-beside the binding scan path, and the top's static drop (1.1 finding 1),
-which needs the next base.
+beside the binding scan path. Run r28, which lays out the revisions with
+the PREADY change, holds every unchanged net's wiring in the spare and ECO
+routes at the top: +87.7 and +82.2 ps. The top's static drop (1.1 finding
+1) needs the next base.

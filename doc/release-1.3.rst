@@ -51,23 +51,28 @@ unchanged.
 Sign-off
 ========
 
-Release 1.3 is not signed off. Run r26 (``runs/r26_release.rst``), a clean
-clone with an empty build folder, ran ``make -j4 signoff-1g2
-SIGNOFF_RELEASE=1``. Both partitions passed with the release bars
-(``dcn_tile_1g2``, ``dcn_offset_1g2``: SIGNOFF PASS, 29 checks). The top
-passed 29 checks and failed ``clocks``, on one spare flop's clock slew at TT
-(64.6 ps against 60 ps), and ``record``, on a goal figure that the records
-lacked and now hold. The spare flop sits 120 um from its leaf, because the
-top's spares stage legalized its cells up to 247 um from their planned
-places into a full band. The top has to be laid out again with the spares'
-sites kept free, and signed off again. The figures are in the README and
-``runs/r26_tables.rst``; the excerpts are ``runs/signoff_*_1g2.txt``.
+Run r26 (``runs/r26_release.rst``), a clean clone with an empty build
+folder, ran ``make -j4 signoff-1g2 SIGNOFF_RELEASE=1``. Both partitions
+passed with the release bars (``dcn_tile_1g2``, ``dcn_offset_1g2``: SIGNOFF
+PASS, 29 checks). The top passed 29 checks and failed ``clocks``, on one
+spare flop's clock slew at TT (64.6 ps against 60 ps), and ``record``, on a
+goal figure that the records lacked and now hold.
+
+With the PREADY and sample-latency patches, run r27 passed both partitions
+with the release bars again and laid the top out once more; its spare flop
+then read 75.5 ps of clock slew, and the level means lay 11.5 ps apart at
+SS. In run r28 (``runs/r28_pready_layout.rst``) each spare flop joins the
+free-running leaf whose driver is nearest, and the flavour swaps keep both
+corners within their target. ``dcn_top_1g2`` passes with the release bars
+(SIGNOFF PASS, 31 checks). The three runs were made on the main build;
+``make signoff-1g2 SIGNOFF_RELEASE=1`` from a clean checkout has not been
+run since r26. The figures are in the README and ``runs/r28_tables.rst``;
+the excerpts are ``runs/signoff_*_1g2.txt``.
 
 Open items
 ==========
 
-The open items are listed in the README. Besides the top's sign-off, the
-largest are the top's spare places (the same cause) and the top's channel
+The open items are listed in the README. The largest is the top's channel
 rails (1.1 finding 1), which the grade keeps as in 1.2, because strap pairs
 over the channels' whole height crowded the channel mouth west of the offset
 partition and the router detoured nets through the channel.

@@ -729,7 +729,13 @@ it changes, on that level's routed base database:
 2. The fan-in cones of the registers whose function changes are copied into
    the database and joined to the base nets at their boundary. Where the base
    netlist already holds a net of the new cone, found by equivalence, the copy
-   stops at that net (the forms above).
+   stops at that net (the forms above). Cones are compared by their values
+   on random patterns and by the registers and ports that they reach. At the
+   top a register also keeps its base cone when the new cone reaches only
+   leaves that the base cone reaches and the base cone's values do not
+   change with the others flipped, because the patched netlist can drop a
+   term that cancels out in the base. The proof of the ECO netlist then
+   covers these registers too.
 3. New cells are placed at the mean of the pins that they connect and
    legalized with every unchanged cell locked, so that only new cells move.
    The base's long nets have repeaters from the flow's design repair, which
@@ -741,11 +747,16 @@ it changes, on that level's routed base database:
 4. New flops are swapped to scan flops, join the nearest leaf buffer of the
    existing clock tree, and are stitched into the nearest chain between two
    neighbouring flops.
-5. Only the touched nets are routed again. Where the extracted timing then
-   shows a setup or hold violation, the stage repairs it with the unchanged
-   cells locked and routes what the repair changed. The fill is redone, and
-   the stage writes the ECO database, netlist, parasitics, GDS and timing
-   views.
+5. Only the touched nets are routed again. At the top every other net is
+   held as special wiring while the router runs and gets its own wiring back
+   afterwards, so that no unchanged net moves. Two kinds are not held: nets
+   with wiring on M1 to M3 over a new or moved cell, which would shut off
+   its pins, and the tree's nets with a non-default rule, whose spacing the
+   held wiring would lose. A clock net that gains a flop keeps its wiring.
+   Where the extracted timing then shows a setup or hold violation, the
+   stage repairs it with the unchanged cells locked and routes what the
+   repair changed in the same way. The fill is redone, and the stage writes
+   the ECO database, netlist, parasitics, GDS and timing views.
 
 Per partition and per ECO, at most 150 cells are added and 300 moved. Pins,
 memories, power grid and clock tree are frozen. The ECO netlist is proven
@@ -762,9 +773,9 @@ Spare cells
 A scripted stage (``flow/spares.tcl``, one plan per level in
 ``flow/spares_LEVEL.tcl``) adds spare groups to the routed 1.1 database of
 every level. The cells go into free sites, legalized with every other cell
-locked, and only the nets that they touch are routed again. Where that
-reroute leaves hold under the flow's margin, the stage repairs it as the ECO
-stage does.
+locked, and only the nets that they touch are routed again, at the top with
+every other net held as in the ECO stage. Where that reroute leaves hold
+under the flow's margin, the stage repairs it as the ECO stage does.
 
 A logic group holds one each of ``INVx2``, ``BUFx2``, ``NAND2x1``,
 ``NOR2x1``, ``AOI22x1``, ``OAI21x1`` and ``XOR2x1`` (RVT) and a ``TIELOx1``
@@ -779,7 +790,10 @@ A spare flop is a ``SDFHx1`` with D tied. It joins the leaf net of the
 nearest free-running scan flop of its clock, so that no clock gate lies
 between it and the clock port, and it follows that flop in its chain. A flop
 on a gated leaf would load only while that gate opens, and a metal change
-cannot move a clock pin. The tree's cells and places stay as they are.
+cannot move a clock pin. The tree's cells and places stay as they are. In
+the 1.2 GHz grade, whose spares are placed before routing, a spare flop
+joins the free-running leaf whose driver is nearest, since its chain
+neighbour's leaf can run far past its own buffer.
 
 ==============  ======  =====  ====  ==========  ===========================================
 level           groups  gates  ties  flops       places

@@ -213,8 +213,8 @@ placed anew. Its views are those of the base revision, from ``build/1g2``:
   one cycle after a gap in the stream (interface document, section Speed
   grade 1.2 GHz).
 * The mean clock insertion at the top's registers, which the stream budgets
-  count from, is 648.7 ps at SS and 408.6 ps at FF behind the ``clk`` port,
+  count from, is 657.0 ps at SS and 413.6 ps at FF behind the ``clk`` port,
   against 669.1 and 423.4 ps in release 1.2 (``make own-insertion-1g2``, run
-  r27): 20.4 and 14.8 ps earlier, within the 25 ps that keeps the slot. The
+  r28): 12.1 and 9.8 ps earlier, within the 25 ps that keeps the slot. The
   chip's tree should balance the neighbours to the grade's figures.
-* The block draws 349.3 mW at sign-off's workload (release 1.2: 330.9 mW).
+* The block draws 349.4 mW at sign-off's workload (release 1.2: 330.9 mW).

@@ -87,3 +87,8 @@ r27,dcn_top_metal,dd3426d,6_final,0.0,0.0,10.6,0,0,1754.4,run r27 (PREADY and sa
 r27,dcn_tile_1g2,dd3426d,6_final,2.2,0.0,10.1,0,0,2652.4,run r27 (PREADY and sample-latency patches); SIGNOFF PASS (29 passed) with the release bars; IR 0.69%
 r27,dcn_offset_1g2,dd3426d,6_final,13.7,0.0,15.0,0,0,1426.5,run r27 (PREADY and sample-latency patches); SIGNOFF PASS (29 passed) with the release bars; IR 0.76%
 r27,dcn_top_1g2,dd3426d,6_final,0.0,0.0,10.9,0,0,2170.3,run r27 (PREADY and sample-latency patches); SIGNOFF FAIL (29 passed) with the release bars (failed: clocks record); IR 0.93%
+r28,dcn_top,45f50d4,6_final,0.0,0.0,11.0,0,0,1733.5,run r28 (tops laid out again: held wiring in the ECO and spare stages, cones kept by function, grade spares and swaps); SIGNOFF PASS (31 passed) with the release bars; IR 1.45%
+r28,dcn_top_spare,45f50d4,6_final,0.0,0.0,11.1,0,0,1749.1,run r28 (tops laid out again: held wiring in the ECO and spare stages, cones kept by function, grade spares and swaps); SIGNOFF PASS (31 passed) with the release bars; IR 1.45%
+r28,dcn_top_eco,45f50d4,6_final,0.0,0.0,11.1,0,0,1752.6,run r28 (tops laid out again: held wiring in the ECO and spare stages, cones kept by function, grade spares and swaps); SIGNOFF PASS (31 passed) with the release bars; IR 1.47%
+r28,dcn_top_metal,45f50d4,6_final,0.0,0.0,11.1,0,0,1752.6,run r28 (tops laid out again: held wiring in the ECO and spare stages, cones kept by function, grade spares and swaps); SIGNOFF PASS (31 passed) with the release bars; IR 1.49%
+r28,dcn_top_1g2,45f50d4,6_final,0.0,0.0,8.8,0,0,2183.4,run r28 (tops laid out again: held wiring in the ECO and spare stages, cones kept by function, grade spares and swaps); SIGNOFF PASS (31 passed) with the release bars; IR 0.93%

@@ -14,14 +14,14 @@ distribution. 35 SRAM macros in all.
 ![The routed strip: tiles 0 and 1, the offset partition, tiles 2 and 3 (mirrored)](runs/dcn_top_route.png)
 
 The picture is the routed top level of the base revision with the PREADY
-ECO, run r27 (861.5 x 94.0 um); `runs/dcn_top_spare_route.png`,
+ECO, run r28 (861.5 x 94.0 um); `runs/dcn_top_spare_route.png`,
 `runs/dcn_top_eco_route.png` and `runs/dcn_top_metal_route.png` are the
 routed tops of release 1.2's three revisions and `runs/dcn_top_1g2_route.png`
-the routed top of the 1.2 GHz grade, all as built in run r27.
+the routed top of the 1.2 GHz grade, all as built in run r28.
 
-## Status: PREADY and the sample-latency checks in every revision
+## Status: the PREADY fix in every revision, laid out again
 
-Every revision now carries two patches on its copy of the frozen RTL:
+Every revision carries two patches on its copy of the frozen RTL:
 
 - `eco/pready_reset.patch`: a transfer that waits for the core answers
   only while the early copy of the synchronized APB reset is high. PREADY
@@ -37,36 +37,69 @@ Every revision now carries two patches on its copy of the frozen RTL:
 The base top gets the PREADY change as an ECO on its routed database
 (`make pready-all`: 50 cells added, 9 removed, none moved), the spared base,
 the ECO revision and the metal revision are built from that top, and the
-1.2 GHz grade was synthesized and laid out again with both patches. The
-offset partition's ECO and metal configurations allow a constant on
-`spare_out[1]` alone. Run record: `runs/r27_pready.rst`, with the timing
-and drop of every run in `runs/r27_tables.rst`. Release 1.2's layouts
-without the patches build from commit eaad6d0 (run r23), and the grade's
-from commit 0e229e9 (run r26).
+1.2 GHz grade is synthesized and laid out with both patches. The offset
+partition's ECO and metal configurations allow a constant on
+`spare_out[1]` alone.
 
-Run r27 built every layout again from an empty build folder on the main
-build and ran the sign-off command with `--release` on each configuration
-there, side by side (`make signoff-CONFIG SIGNOFF_RELEASE=1`). Every
-sign-off input of the runs below equals that of commit dd3426d, the metal
-top's last change. The figures below are those
-of run r27, with the earlier release's in brackets (run r20 for the base
-top, r23 for release 1.2's revisions, r26 for the grade).
+Run r28 laid the five tops out again after the stages that had lost
+figures in run r27 were mended (`runs/r28_pready_layout.rst`):
+
+- At the top, the PREADY, spare and ECO stages route their touched nets
+  with every other net held, so that no unchanged net moves. In r27 the
+  spare stage had moved the lockup latch's net to the offset partition's
+  `scan_in[2]`, the path that sets the top's register setup.
+- At the top, the ECO stage keeps a register's base cone where the patched
+  netlist has the same function but drops a term that cancels out. In r27
+  it had rebuilt the sequencer's tile counters.
+- The metal change takes the sequencer group's OAI21 for the command bit,
+  since under the held wiring the APB groups' OAI21 pins could not be
+  reached.
+- In the grade, a spare flop joins the free-running leaf whose driver is
+  nearest, and the flavour swaps on the final routes never widen a corner's
+  spread past its target.
+
+The partitions' layouts are byte-equal to r27's, so their r27 sign-off runs
+stand. Run r28 ran the sign-off command with `--release` on the five tops
+on the main build (`make signoff-CONFIG SIGNOFF_RELEASE=1`, the four
+release 1.2 tops side by side, then the grade), with the sign-off inputs of
+commit 45f50d4. The figures below are those of runs r27 (partitions) and
+r28 (tops), with the figures before the PREADY change in brackets (run r20
+for the base top, r23 for release 1.2's revisions, r26 for the grade).
+Timing and drop of every run: `runs/r28_tables.rst`.
 
 | configuration | verdict | register setup at SS | hold at FF | IR drop | power |
 |---|---|---|---|---|---|
-| `dcn_tile`, `dcn_offset` | SIGNOFF PASS, 29 checks each | tile +26.9 ps, offset +23.9 ps | tile +9.6 ps, offset +15.0 ps | 0.61%, 0.71% | 76.5, 19.6 mW |
+| `dcn_tile`, `dcn_offset` | SIGNOFF PASS, 29 checks each (r27) | tile +26.9 ps, offset +23.9 ps | tile +9.6 ps, offset +15.0 ps | 0.61%, 0.71% | 76.5, 19.6 mW |
 | `dcn_top` (base with the PREADY ECO) | SIGNOFF PASS, 31 checks (frozen: 50 cells added, 0 moved) | +89.0 ps (+89.0) | +11.0 ps (+11.0) | 1.45% (1.45%) | 330.7 mW (330.7) |
-| `dcn_tile_spare`, `dcn_offset_spare` | SIGNOFF PASS, 30 checks each | tile +27.1 ps, offset +23.9 ps | +9.7 ps, +14.9 ps | 0.58%, 0.71% | 76.5, 19.7 mW |
-| `dcn_top_spare` | SIGNOFF PASS, 31 checks | +82.2 ps (+88.6) | +11.0 ps (+11.1) | 1.45% (1.45%) | 330.9 mW (330.9) |
-| `dcn_offset_eco` | SIGNOFF PASS, 30 checks | +20.9 ps (+20.9) | +14.9 ps | 0.71% | 19.7 mW |
-| `dcn_top_eco` | SIGNOFF PASS, 31 checks | +25.8 ps (+80.4) | +11.0 ps (+11.1) | 1.47% (1.46%) | 330.9 mW (330.9) |
-| `dcn_offset_metal` | SIGNOFF PASS, 30 checks | +20.9 ps (+20.9) | +11.5 ps (+11.5) | 0.71% | 19.7 mW |
-| `dcn_top_metal` | SIGNOFF PASS, 31 checks | +26.1 ps (+76.0) | +10.6 ps (+11.1) | 1.47% (1.47%) | 330.9 mW (330.9) |
-| `dcn_tile_1g2`, `dcn_offset_1g2` | SIGNOFF PASS, 29 checks each | +2.2 ps at a scan input, +13.7 ps | +10.1 ps, +15.0 ps | 0.69%, 0.76% | 80.7, 20.9 mW |
-| `dcn_top_1g2` | SIGNOFF FAIL, 29 passed; failed `clocks` (a spare flop's clock slew) and `record` (one count of its new layout, now recorded) | +66.5 ps (+65.0) | +10.9 ps (+10.2) | 0.93% (1.45%) | 349.3 mW (349.1) |
+| `dcn_tile_spare`, `dcn_offset_spare` | SIGNOFF PASS, 30 checks each (r27) | tile +27.1 ps, offset +23.9 ps | +9.7 ps, +14.9 ps | 0.58%, 0.71% | 76.5, 19.7 mW |
+| `dcn_top_spare` | SIGNOFF PASS, 31 checks | +88.6 ps (+88.6) | +11.1 ps (+11.1) | 1.45% (1.45%) | 330.9 mW (330.9) |
+| `dcn_offset_eco` | SIGNOFF PASS, 30 checks (r27) | +20.9 ps (+20.9) | +14.9 ps | 0.71% | 19.7 mW |
+| `dcn_top_eco` | SIGNOFF PASS, 31 checks (frozen: 32 cells added, 0 moved) | +87.7 ps (+80.4) | +11.1 ps (+11.1) | 1.47% (1.46%) | 330.9 mW (330.9) |
+| `dcn_offset_metal` | SIGNOFF PASS, 30 checks (r27) | +20.9 ps (+20.9) | +11.5 ps (+11.5) | 0.71% | 19.7 mW |
+| `dcn_top_metal` | SIGNOFF PASS, 31 checks | +82.2 ps (+76.0) | +11.1 ps (+11.1) | 1.49% (1.47%) | 330.9 mW (330.9) |
+| `dcn_tile_1g2`, `dcn_offset_1g2` | SIGNOFF PASS, 29 checks each (r27) | +2.2 ps at a scan input, +13.7 ps | +10.1 ps, +15.0 ps | 0.69%, 0.76% | 80.7, 20.9 mW |
+| `dcn_top_1g2` | SIGNOFF PASS, 31 checks | +68.6 ps (+65.0) | +11.0 ps (+10.2) | 0.93% (1.45%) | 349.4 mW (349.1) |
+
+The register setup targets of the revisions (at most 5 ps under release
+1.1's, and never under a revision's own figure before the PREADY change)
+hold at every top: `make own-register-setup` passes on r28's runs and
+fails on r27's (spared +82.2 ps, ECO +25.8 ps, metal +26.1 ps). The metal
+top's +82.2 ps is 82.17 ps in the timing table, at the bound of 1.1's ECO
+top less 5 ps (+87.2 ps, itself a rounded figure); what it loses against
+the ECO revision (5.5 ps) is the metal offset partition's `scan_in[2]` pin
+capacitance (4.62 against 3.41 fF, release 1.2's finding in
+`runs/r22_metal_eco.rst`).
+
+Clock balance (`make own-clock-flat-*`, level means at SS and FF): base
+6.3 and 4.4 ps, spared 6.3 and 6.1 ps, ECO 6.9 and 6.1 ps, metal 7.7 and 6.1 ps
+(release 1.2: 6.2/4.6, 7.4/5.0 and 7.9/5.2 ps), grade 5.5 and 6.0 ps (r26:
+7.9 and 6.2 ps), all within 10 ps. The grade's worst clock slew at TT is
+32.1 ps (60 allowed), and its mean insertion at the top's registers is
+657.0 ps at SS and 413.6 ps at FF, 12.1 and 9.8 ps earlier than 1.2's (25
+allowed, `make own-insertion-1g2`).
 
 Closed: the three faults of the review table's rows F1 to F3 in every
-revision. `make own-apb-reset` passes 12 of 12 runs of
+revision (run r27). `make own-apb-reset` passes 12 of 12 runs of
 `tb/dcn_apb_reset_tb.sv` on the base, ECO, metal and grade RTL, and fails on
 each without the PREADY patch (`own-apb-reset-fault`). The bench is also an
 extra bench of every top's sign-off. `make own-latency` prints the measured
@@ -75,52 +108,52 @@ after the offset partition's port flops or on the top's wires fail an
 assertion in every run (`own-latency-stage-fault`, `-offset-fault`,
 `-wire-fault`). A job whose second window comes 20,000 cycles late, and one
 whose first tile's last result word is held, print the figure once
-(`own-latency-once`, `own-latency-held`).
+(`own-latency-once`, `own-latency-held`). Run r28 closes the regressions of
+r27's layouts: the tops' register setup, and the grade's clock slew and
+clock balance. The pending list is empty.
 
-The own checks of r27 pass on every revision (`own-checks OWN_STAGE=final`
-on the base; census, grids, drop sums, flat timing, clock balance, scan,
-wiring and the third-ECO benches of the later revisions; the grade's
-insertion, flat timing, drop, scan, census, SLVT share, utilization and
-port flops), except the grade's clock balance below. Clock balance: 6.3 ps
-at SS on the base, 6.6 ps (spared), 6.8 ps (ECO), 7.1 ps (metal); drop
-sums 2.16%, 2.18% and 2.19% for the spared, ECO and metal revisions
-(3% allowed).
+Own checks run on r28's layouts and sign-off runs, each target alone on
+the main build, all pass: the register setup check above; on the spared,
+ECO and metal revisions the spare census, grids, drop sums (2.16%, 2.18%
+and 2.20% against 3%), flat timing in both modes (hold at FF +9.7 ps),
+clock balance, scan traces and shifts with their fault twins, the metal
+wiring check (13,428 held nets of the top identical, 360 of them clock
+nets) with its fault twin, and the third-ECO bench on the routed netlists
+with its fault twin; on the base top (`own-checks OWN_STAGE=final`,
+104 items) the scan traces and shifts, the four-state check, flat timing,
+clock balance, SLVT share, drop and the floorplan targets; on the grade the clock balance,
+insertion and its fault twin, flat timing (hold at FF +10.1 ps, shift hold
+at SS +7.9 ps), drop sum 1.69% and top grid 1.36%/1.39%, scan and its
+fault twin, spare census, SLVT share, utilization and port flops with their
+fault twins, and the third-ECO bench on the routed netlists. The checks of
+the RTL alone (the APB reset and latency benches, the third-ECO bench on
+RTL) were not run again, since no RTL, patch or bench changed after r27.
 
 Open, each with its figure and cause:
 
-- The ECO revision's top register setup fell from +80.4 to +25.8 ps (the
-  metal revision's from +76.0 to +26.1 ps), at `u_sequencer.slot`. The ECO
-  stage on the spared top, which now holds the PREADY cells, rebuilt the
-  next-state cones of the sequencer's tile counters from the patched
-  netlist (110 cells added, 57 removed, 4 moved, against 42, 0 and 0 in
-  1.2) instead of reusing the base's gates, and its repair acts only on a
-  negative slack. Why the function comparison of `flow/eco.tcl` found fewer
-  of those nets was not traced. Applying the PREADY ECO after the ECO
-  stage, on 1.2's ECO top, would keep 1.2's cones; it was not tried.
-- `dcn_top_1g2` fails `clocks` as in run r26, now at `spare_u_tile3_flop0`
-  (75.5 ps of clock slew at TT, 60 allowed): the grade's spare stage still
-  legalizes its flops away from their leaves (release 1.3 below). The
-  grade's new top layout passes the spare census (`make
-  own-spare-census-1g2`, band pitch 96.1 um, largest displacement 46.0 um,
-  against 247 um in r26), and its static drop fell to 0.93%, since the
-  register tree's hub buffers now stand elsewhere.
-- The grade's clock balance misses at SS: level means 11.5 ps apart (top
-  648.7 ps, `u_tile3` 637.1 ps; 10 allowed), 5.8 ps at FF
-  (`make own-clock-flat-1g2`; r26: 7.9 and 6.2 ps). The final routes gave
-  6.2 ps at SS and 7.2 ps at FF in the flow, and its 24 flavour swaps
-  traded SS for FF (9.0 and 5.9 ps in the flow's own view). The swap stage
-  should refuse a swap that widens either corner; this was not tried. The
-  mean insertion at the top's registers is 648.7 ps at SS and 408.6 ps at
-  FF, 20.4 and 14.8 ps earlier than 1.2's (`make own-insertion-1g2`, 25
-  allowed).
+- The metal top's static drop is 1.49% (r27 and release 1.2: 1.47%,
+  within the top's 2% share), at the register tree's hub buffer
+  `clkbuf_2_2_0_clk_hub2825`. The crossing flop's net, routed anew to
+  `spare_in[0]`, couples 4.2 fF onto that buffer's output net (18.3 to
+  19.9 fF in the sign-off extraction), and the buffer draws 0.8 uW more;
+  the top's mean clock insertion is 0.8 ps later than the ECO revision's.
+  Routing the changed nets from their old wiring instead left the drop at
+  1.49% and failed slew on three pins, so it was not kept.
+- The grade's shift-mode hold at SS is +8.8 ps at `scan_in[0]` (r26: +5.6
+  ps, r27: +20.3 ps; the limit is 0): the hold repair of the new route put
+  three `BUFx2` on that input.
 - The partition runs of `dcn_tile_spare`, `dcn_offset_eco` and
-  `dcn_offset_metal` were under way while the top level's assertion file
-  in their bench was replaced twice, so their benches may have been built
-  with an earlier form of the latency assertion. The forms differ only in
-  the failure message and in which group of a job prints the figure, and
-  no run failed an assertion. Their reports name the final file.
+  `dcn_offset_metal` (r27) were under way while the top level's assertion
+  file in their bench was replaced twice, so their benches may have been
+  built with an earlier form of the latency assertion. The forms differ
+  only in the failure message and in which group of a job prints the
+  figure, and no run failed an assertion. Their reports name the final
+  file.
 - `make signoff SIGNOFF_RELEASE=1` itself, from a clean checkout, was not
-  run: r27 ran its targets on the main build.
+  run: r27 and r28 ran its targets on the main build.
+- Run r27's layouts build from commit 35972c6, release 1.2's without the
+  patches from commit eaad6d0 (run r23), and the grade's from commit
+  0e229e9 (run r26).
 
 ## Release 1.3, the 1.2 GHz grade
 
@@ -139,8 +172,9 @@ r26's clone. Release note:
 `runs/r25_grade_closure.rst` and `runs/r26_release.rst`.
 
 The grade's RTL now carries the PREADY and sample-latency patches after its
-own, and run r27 laid its top out again (status above). The rest of this
-section gives run r26's layout and figures.
+own, and runs r27 and r28 laid its top out again. In run r28 the top
+passes the sign-off command with the release bars (status above). The rest
+of this section gives run r26's layout and figures.
 
 Release 1.3 is not signed off. In run r26, a clean clone with an empty
 build folder, `make -j4 signoff-1g2 SIGNOFF_RELEASE=1` passed both
@@ -190,10 +224,10 @@ three now read 1.2's base revision and pass in the clone (commit c5d6a96).
 Open in 1.3, each with its figure and cause:
 
 - 1.1 finding 1 stays: the top's channel rails below the north band are fed by one stack each. M5 strap pairs inside each channel edge over the channel's whole height crowded the channel mouth west of the offset partition to 120% at global route, and the detailed route took the weight ingress's control nets 170 um down the channel and back (-183.8 ps at SS), so the grade keeps 1.2's grid (`runs/r25_grade_closure.rst`). Trimming the pairs to the rows between the bands was not tried.
-- The top's spares miss their places: the spare stage on the placed database legalizes its new cells into the nearest free sites, and on the final top placement the north and south bands were full, so cells went up to 247 um from their planned places (`4_1_spares.log`). The bands' `BUFx4` stand up to 270.0 and 301.6 um apart (100 um allowed), the result packer group's tie landed 178 um from its gates and repair put a buffer between them, and tile 0's group got no flop (9 flops, 1.2: 9). An earlier placement of the same top passed the census (95.9 um, 10 flops). Reserving the planned sites before global placement, or bounding the legalizer's displacement, would keep them; neither was tried. `make own-spare-census-1g2` fails.
+- The top's spares missed their places in run r26 (the spare stage on the placed database legalized its cells up to 247 um from their plan into full bands, `4_1_spares.log`). The top laid out in runs r27 and r28 passes the spare census (`make own-spare-census-1g2`: band pitch 96.1 um, largest displacement 46.0 um, a flop at every group that plans one). Reserving the planned sites before global placement was not tried.
 - `res_ready` cannot land in a port flop alone: it decides at the same edge whether the result word moves. It passes at most three gates to the result port's output and skid registers or their clock gate (`scripts/port_flops.py`), and has +53.5 ps of setup at SS.
-- Release 1.2's two layout findings are listed, not fixed, since the grade has no functional ECO or metal change (review rows M6 and M7, `runs/r24_findings_1_2.rst`): the ECO route moved 182 unchanged nets (6.8 ps of top setup), and a metal change redraws V1 to M6 or M7; a change held to M1 to M4 would need M1 (via pads), V1, M2, V2, M3, V3 and M4.
-- `dcn_top_1g2` fails sign-off on one spare flop's clock slew at TT (64.6 ps, 60 allowed), see above.
+- Release 1.2's layout findings: the ECO route that moved 182 unchanged nets (review row M6) is fixed at the top in run r28, where the PREADY, spare and ECO stages hold every other net's wiring; the grade has no functional ECO or metal change. A metal change still redraws V1 to M6 or M7 (row M7, `runs/r24_findings_1_2.rst`); a change held to M1 to M4 would need M1 (via pads), V1, M2, V2, M3, V3 and M4.
+- `dcn_top_1g2` failed sign-off in runs r26 and r27 on one spare flop's clock slew at TT (64.6 and 75.5 ps, 60 allowed). In run r28 each spare flop joins the free-running leaf whose driver is nearest, the worst clock pin reads 32.1 ps, and the top passes with the release bars (status above).
 - `make signoff SIGNOFF_RELEASE=1` over every revision of 1.2 and the grade was not run (about three and a half hours by the runs' times); r26 ran `make signoff-1g2` alone.
 - The second ECO's forced-pulse case (`make own-eco-clear`) forces `spare_out[0]`, which the grade no longer drives; it was not rewritten for `saturation_pulse`.
 
@@ -220,9 +254,9 @@ command with `--release` (SIGNOFF PASS, 29 checks for each partition and
 register setup in the ECO and metal revisions is more than 5 ps under
 1.1's, a listed miss (below).
 
-The revisions now carry the PREADY and sample-latency patches, and run r27
-built and signed them off again (status above). The rest of this section
-gives run r23's layouts and figures.
+The revisions now carry the PREADY and sample-latency patches, and runs
+r27 and r28 built and signed them off again (status above). The rest of
+this section gives run r23's layouts and figures.
 
 Every figure below is from run r23 (commit eaad6d0), whose layouts and
 sign-off figures equal those recorded in `runs/signoff.csv`. 1.1's figures
@@ -253,7 +287,7 @@ three findings (`runs/r20_findings.rst`).
 
 Open, each with its figure and cause:
 
-- Register setup at the top is more than 5 ps under 1.1's in two revisions, at the same end (`u_offset/scan_in[2]`, launched by the lockup latch `scan_lockup_11`). ECO revision: +80.4 ps against +87.2 ps, because the ECO stage's detailed route rerouted 182 unchanged nets beside its new ones, the latch's Q net and a hub leaf of the register tree among them (`runs/r21_spare_cells.rst`). Metal revision: +76.0 ps, because two rerouted nets of the metal offset partition run beside its `scan_in[2]` input net and raise that pin's capacitance from 3.41 to 4.62 fF (`runs/r22_metal_eco.rst`). Holding every unchanged net's wiring in the ECO route, as the metal stage does, and keeping the partition's new nets off the scan input would recover both; neither was tried.
+- Register setup at the top was more than 5 ps under 1.1's in two revisions of run r23, at the same end (`u_offset/scan_in[2]`, launched by the lockup latch `scan_lockup_11`): ECO revision +80.4 ps against +87.2 ps, because the ECO stage's detailed route rerouted 182 unchanged nets, the latch's Q net among them (`runs/r21_spare_cells.rst`); metal revision +76.0 ps, also because two rerouted nets of the metal offset partition run beside its `scan_in[2]` input net and raise that pin's capacitance from 3.41 to 4.62 fF (`runs/r22_metal_eco.rst`). Run r28 holds every unchanged net's wiring in the ECO and spare routes at the top: ECO revision +87.7 ps, metal revision +82.2 ps. The metal offset partition's nets still run beside `scan_in[2]`.
 - 1.1 finding 1 (`runs/r20_findings.rst`): the top's static drop of 1.45% (1.47% in the metal revision; 0.90% in 1.0) comes from the register tree's larger hub buffers on the top's own rails in the channel west of the offset partition, each fed by a single M2 to M5 via stack. The grid and the clock tree are frozen, so no ECO stage can change it; the next base should feed those rails from both ends or keep the tree's buffers off them. Within the top's 2% share.
 - 1.1 finding 2: the top's stream-input setup (+12.0 ps at SS, 1.0: +29.0) is set by two hold buffers on `feat_valid` to `feat_ready`. Removing `hold3271` was estimated at +34.8 ps of setup and +16.8 ps of hold without re-extraction; the spare stage does not make that edit, so it stays for a later ECO or the next base.
 - 1.1 finding 3: the tile's stage buffers the 14 memory data pins that the flow read under 11 ps, but sign-off's worst memory end is now `u_weights.g_macro[1]` `wd_in[24]` at +9.7 ps (flow 10.3 ps on the 1.1 parasitics), 0.3 ps under the flow's aim; every end is above the limit of 0 ps.
@@ -290,7 +324,7 @@ whose verdict is the project's sign-off.
 
     make ci                      # the test command: what CI runs
     make -j4 signoff             # every revision of 1.2 and the grade to GDS and views, the sign-off command on each level (side by side), the own checks
-    make -j4 signoff SIGNOFF_RELEASE=1   # the same with the release bars (not run end to end; see runs/r27_pready.rst)
+    make -j4 signoff SIGNOFF_RELEASE=1   # the same with the release bars (not run end to end from a clean checkout; runs r27 and r28 ran its targets)
     make -j4 signoff-1g2         # the 1.2 GHz grade alone: layout, its three sign-offs and its own checks
     make signoff-1g2-layout      # the grade's layouts and views in build/1g2
     make pready-all              # the PREADY ECO on the routed base top
@@ -299,6 +333,7 @@ whose verdict is the project's sign-off.
     make metal-all               # the third ECO in metal alone on the ECO revision
     make own-apb-reset           # transfers held through an APB reset, on every revision's RTL
     make own-latency             # the sample-latency checks, and own-latency-stage-fault their fault copy
+    make own-register-setup      # each top's register setup at SS against release 1.1's, from its sign-off run
     make synth LEVEL=dcn_tile    # one stage of one level
 
 `build/` holds everything built; nothing in it is committed.

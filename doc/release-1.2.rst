@@ -29,35 +29,35 @@ findings were traced (``runs/r20_findings.rst``). The spare stage buffers
 the tile's memory data pins that the flow reads under 11 ps of hold (finding
 3); the other two need the next base (Open items).
 
+Every revision now carries the PREADY and sample-latency patches of review
+rows F1 to F3. The base top takes the PREADY change as an ECO on its
+routed database, and the spared top is built from it. At the top, the
+PREADY, spare and ECO stages route their touched nets with every other net
+held, and the ECO stage keeps a register's base cone where the patched
+netlist has the same function.
+
 Build
 =====
 
-``make signoff`` builds every level of 1.1, then ``make spare-all``,
-``make eco-all`` and ``make metal-all``, and runs the sign-off command on
-the ten configurations (1.1's base and ECO revision, and the seven of 1.2)
-and the own checks. The hand-off of each revision
-is ``make spare-handoff``, ``make eco-handoff`` and ``make metal-handoff``;
-the metal revision's adds ``build/metal/LEVEL/change_list.txt`` with the
-layers changed, the nets rerouted and the spares used.
+``make signoff`` builds every level of release 1.1 with the PREADY change
+at the top (``make pready-all``), then ``make spare-all``, ``make eco-all``
+and ``make metal-all``, and runs the sign-off command on the base's three
+configurations, the seven of release 1.2 and the grade's three, then the
+own checks. The hand-off of each revision is ``make spare-handoff``, ``make
+eco-handoff`` and ``make metal-handoff``. The metal revision's adds
+``build/metal/LEVEL/change_list.txt`` with the layers changed, the nets
+rerouted and the spares used.
 
 Sign-off
 ========
 
-Release 1.2 is signed off at commit eaad6d0 (run r23,
-``runs/r23_release.rst``): the seven configurations of its three revisions
-passed the sign-off command with ``--release`` in a clean clone with an
-empty build folder, and the own checks of the three revisions pass. The
-figures are in the README and ``runs/r23_tables.rst``; the excerpts are
-``runs/signoff_*.txt``. The five configurations of 1.1 were not run again
-(their release run is r20).
+The sign-off state of the three revisions as delivered, with the PREADY
+and sample-latency patches, is given in the README's status with their
+figures. The sign-off excerpts are ``runs/signoff_*.txt``. Release 1.2
+without the two patches was signed off in run r23
+(``runs/r23_release.rst``).
 
 Open items
 ==========
 
-The open items are listed in the README. In run r23 the largest were the
-top's register setup in the ECO and metal revisions, 6.8 and 11.2 ps under
-1.1's against the 5 ps allowed, each traced to wiring that a route moved
-beside the binding scan path. Run r28, which lays out the revisions with
-the PREADY change, holds every unchanged net's wiring in the spare and ECO
-routes at the top: +87.7 and +82.2 ps. The top's static drop (1.1 finding
-1) needs the next base.
+The open items are listed in the README.

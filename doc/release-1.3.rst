@@ -32,7 +32,10 @@ The grade is a new base, synthesized, placed, clocked and routed anew:
   the tile's memory write-data pins that the flow reads under 12 ps of hold,
   and the clock balance measured again on the final routes.
 * Spares with 1.2's plans, placed after the clock tree and before global
-  route (``flow/spares.tcl`` on the placed database).
+  route (``flow/spares.tcl`` on the placed database). Each spare flop joins
+  the free-running leaf whose driver is nearest.
+* The PREADY and sample-latency patches after the grade's own, as in
+  every revision.
 
 The review of the grade's plan (rows G1 to G4) and release 1.2's findings
 (rows M6 to M8) are in the design review.
@@ -45,34 +48,16 @@ views in ``build/1g2`` (and the 1.2 base top, whose DEF the grade's top is
 held to). ``make -j4 signoff-1g2`` adds the sign-off command on
 ``dcn_tile_1g2``, ``dcn_offset_1g2`` and ``dcn_top_1g2``, partitions side by
 side and then the top, and the grade's own checks. ``make -j4 signoff`` does
-the same for every revision of 1.2 and the grade. Release 1.2's targets are
+the same for every revision and the grade. Release 1.2's targets are
 unchanged.
 
 Sign-off
 ========
 
-Run r26 (``runs/r26_release.rst``), a clean clone with an empty build
-folder, ran ``make -j4 signoff-1g2 SIGNOFF_RELEASE=1``. Both partitions
-passed with the release bars (``dcn_tile_1g2``, ``dcn_offset_1g2``: SIGNOFF
-PASS, 29 checks). The top passed 29 checks and failed ``clocks``, on one
-spare flop's clock slew at TT (64.6 ps against 60 ps), and ``record``, on a
-goal figure that the records lacked and now hold.
-
-With the PREADY and sample-latency patches, run r27 passed both partitions
-with the release bars again and laid the top out once more; its spare flop
-then read 75.5 ps of clock slew, and the level means lay 11.5 ps apart at
-SS. In run r28 (``runs/r28_pready_layout.rst``) each spare flop joins the
-free-running leaf whose driver is nearest, and the flavour swaps keep both
-corners within their target. ``dcn_top_1g2`` passes with the release bars
-(SIGNOFF PASS, 31 checks). The three runs were made on the main build;
-``make signoff-1g2 SIGNOFF_RELEASE=1`` from a clean checkout has not been
-run since r26. The figures are in the README and ``runs/r28_tables.rst``;
-the excerpts are ``runs/signoff_*_1g2.txt``.
+The sign-off state of the grade is given in the README's status with its
+figures. The sign-off excerpts are ``runs/signoff_*_1g2.txt``.
 
 Open items
 ==========
 
-The open items are listed in the README. The largest is the top's channel
-rails (1.1 finding 1), which the grade keeps as in 1.2, because strap pairs
-over the channels' whole height crowded the channel mouth west of the offset
-partition and the router detoured nets through the channel.
+The open items are listed in the README.

@@ -19,141 +19,204 @@ ECO, run r28 (861.5 x 94.0 um); `runs/dcn_top_spare_route.png`,
 routed tops of release 1.2's three revisions and `runs/dcn_top_1g2_route.png`
 the routed top of the 1.2 GHz grade, all as built in run r28.
 
-## Status: the PREADY fix in every revision, laid out again
+## Status
 
-Every revision carries two patches on its copy of the frozen RTL:
+We deliver five revisions. Each is built from its own copy of the frozen
+RTL with two patches applied:
 
-- `eco/pready_reset.patch`: a transfer that waits for the core answers
+- `eco/pready_reset.patch` lets a transfer that waits for the core answer
   only while the early copy of the synchronized APB reset is high. PREADY
   and PSLVERR stay low from the third edge of an APB reset, and of the
-  power-up reset, until the reset sequence ends, and a transfer held on the
-  bus is served once after the release.
-- `eco/sample_latency.patch`, assertions and the printed figure only: each
-  tile checks its broadcast pins to E4 for every sample, the top checks at
-  the partitions' pins that every group's partial sums leave every tile 14
-  edges after its last command, and the top prints the measured sample
-  latency once per job.
+  power-up reset, until the reset sequence ends. A transfer held on the bus
+  is served once after the release.
+- `eco/sample_latency.patch` adds assertions and a printed figure only.
+  Each tile checks its broadcast pins to E4 for every sample. The top
+  checks at the partitions' pins that every group's partial sums leave
+  every tile 14 edges after its last command, and prints the measured
+  sample latency once per job.
 
-The base top gets the PREADY change as an ECO on its routed database
-(`make pready-all`: 50 cells added, 9 removed, none moved), the spared base,
-the ECO revision and the metal revision are built from that top, and the
-1.2 GHz grade is synthesized and laid out with both patches. The offset
-partition's ECO and metal configurations allow a constant on
-`spare_out[1]` alone.
+| revision | configurations | built as |
+|---|---|---|
+| base | `dcn_tile`, `dcn_offset`, `dcn_top` | release 1.1's levels, with the PREADY change made as an ECO on the routed top (`make pready-all`) |
+| spared base (release 1.2) | `dcn_tile_spare`, `dcn_offset_spare`, `dcn_top_spare` | spare groups added to the routed base by an ECO stage |
+| ECO revision (release 1.2) | `dcn_tile_spare`, `dcn_offset_eco`, `dcn_top_eco` | both functional ECOs on the spared base |
+| metal revision (release 1.2) | `dcn_tile_spare`, `dcn_offset_metal`, `dcn_top_metal` | the third ECO in metal alone on the ECO revision; the shipping function |
+| 1.2 GHz grade (release 1.3) | `dcn_tile_1g2`, `dcn_offset_1g2`, `dcn_top_1g2` | the metal revision's function synthesized and laid out anew for 833 ps, in release 1.2's slot |
 
-Run r28 laid the five tops out again after the stages that had lost
-figures in run r27 were mended (`runs/r28_pready_layout.rst`):
+The partitions' layouts are those of run r27 (sign-off inputs of commit
+dd3426d) and the five tops' those of run r28 (commit 45f50d4). The
+partitions that r28's build holds are byte-equal to r27's.
 
-- At the top, the PREADY, spare and ECO stages route their touched nets
-  with every other net held, so that no unchanged net moves. In r27 the
-  spare stage had moved the lockup latch's net to the offset partition's
-  `scan_in[2]`, the path that sets the top's register setup.
-- At the top, the ECO stage keeps a register's base cone where the patched
-  netlist has the same function but drops a term that cancels out. In r27
-  it had rebuilt the sequencer's tile counters.
-- The metal change takes the sequencer group's OAI21 for the command bit,
-  since under the held wiring the APB groups' OAI21 pins could not be
-  reached.
-- In the grade, a spare flop joins the free-running leaf whose driver is
-  nearest, and the flavour swaps on the final routes never widen a corner's
-  spread past its target.
+The delivered revisions and the grade are not signed off by the
+requirements' definition. It asks for one `make signoff` run from a clean
+checkout that gives SIGNOFF PASS at every level, with the own checks
+passing, and no such run has been made on these layouts. Every
+configuration passes the sign-off command with the release bars, each in a
+run of its own target on the main build (`make signoff-CONFIG
+SIGNOFF_RELEASE=1`), and the own checks that were run on these layouts
+pass (`runs/r28_pready_layout.rst`). The checks of the RTL alone were last
+run in run r27, and no RTL, patch or bench has changed since. The pending
+list is empty.
 
-The partitions' layouts are byte-equal to r27's, so their r27 sign-off runs
-stand. Run r28 ran the sign-off command with `--release` on the five tops
-on the main build (`make signoff-CONFIG SIGNOFF_RELEASE=1`, the four
-release 1.2 tops side by side, then the grade), with the sign-off inputs of
-commit 45f50d4. The figures below are those of runs r27 (partitions) and
-r28 (tops), with the figures before the PREADY change in brackets (run r20
-for the base top, r23 for release 1.2's revisions, r26 for the grade).
-Timing and drop of every run: `runs/r28_tables.rst`.
+| configuration | run | verdict with the release bars |
+|---|---|---|
+| `dcn_tile`, `dcn_offset` | r27 | SIGNOFF PASS, 29 checks each |
+| `dcn_top` | r28 | SIGNOFF PASS, 31 checks |
+| `dcn_tile_spare`, `dcn_offset_spare` | r27 | SIGNOFF PASS, 30 checks each |
+| `dcn_top_spare` | r28 | SIGNOFF PASS, 31 checks |
+| `dcn_offset_eco` | r27 | SIGNOFF PASS, 30 checks |
+| `dcn_top_eco` | r28 | SIGNOFF PASS, 31 checks |
+| `dcn_offset_metal` | r27 | SIGNOFF PASS, 30 checks |
+| `dcn_top_metal` | r28 | SIGNOFF PASS, 31 checks |
+| `dcn_tile_1g2`, `dcn_offset_1g2` | r27 | SIGNOFF PASS, 29 checks each |
+| `dcn_top_1g2` | r28 | SIGNOFF PASS, 31 checks |
 
-| configuration | verdict | register setup at SS | hold at FF | IR drop | power |
-|---|---|---|---|---|---|
-| `dcn_tile`, `dcn_offset` | SIGNOFF PASS, 29 checks each (r27) | tile +26.9 ps, offset +23.9 ps | tile +9.6 ps, offset +15.0 ps | 0.61%, 0.71% | 76.5, 19.6 mW |
-| `dcn_top` (base with the PREADY ECO) | SIGNOFF PASS, 31 checks (frozen: 50 cells added, 0 moved) | +89.0 ps (+89.0) | +11.0 ps (+11.0) | 1.45% (1.45%) | 330.7 mW (330.7) |
-| `dcn_tile_spare`, `dcn_offset_spare` | SIGNOFF PASS, 30 checks each (r27) | tile +27.1 ps, offset +23.9 ps | +9.7 ps, +14.9 ps | 0.58%, 0.71% | 76.5, 19.7 mW |
-| `dcn_top_spare` | SIGNOFF PASS, 31 checks | +88.6 ps (+88.6) | +11.1 ps (+11.1) | 1.45% (1.45%) | 330.9 mW (330.9) |
-| `dcn_offset_eco` | SIGNOFF PASS, 30 checks (r27) | +20.9 ps (+20.9) | +14.9 ps | 0.71% | 19.7 mW |
-| `dcn_top_eco` | SIGNOFF PASS, 31 checks (frozen: 32 cells added, 0 moved) | +87.7 ps (+80.4) | +11.1 ps (+11.1) | 1.47% (1.46%) | 330.9 mW (330.9) |
-| `dcn_offset_metal` | SIGNOFF PASS, 30 checks (r27) | +20.9 ps (+20.9) | +11.5 ps (+11.5) | 0.71% | 19.7 mW |
-| `dcn_top_metal` | SIGNOFF PASS, 31 checks | +82.2 ps (+76.0) | +11.1 ps (+11.1) | 1.49% (1.47%) | 330.9 mW (330.9) |
-| `dcn_tile_1g2`, `dcn_offset_1g2` | SIGNOFF PASS, 29 checks each (r27) | +2.2 ps at a scan input, +13.7 ps | +10.1 ps, +15.0 ps | 0.69%, 0.76% | 80.7, 20.9 mW |
-| `dcn_top_1g2` | SIGNOFF PASS, 31 checks | +68.6 ps (+65.0) | +11.0 ps (+10.2) | 0.93% (1.45%) | 349.4 mW (349.1) |
+### Targets
 
-The register setup targets of the revisions (at most 5 ps under release
-1.1's, and never under a revision's own figure before the PREADY change)
-hold at every top: `make own-register-setup` passes on r28's runs and
-fails on r27's (spared +82.2 ps, ECO +25.8 ps, metal +26.1 ps). The metal
-top's +82.2 ps is 82.17 ps in the timing table, at the bound of 1.1's ECO
-top less 5 ps (+87.2 ps, itself a rounded figure); what it loses against
-the ECO revision (5.5 ps) is the metal offset partition's `scan_in[2]` pin
-capacitance (4.62 against 3.41 fF, release 1.2's finding in
-`runs/r22_metal_eco.rst`).
+The table gives every target against the delivered layouts, from the
+sign-off reports of runs r27 (partitions) and r28 (tops) and from the own
+checks run on them. The ECO and metal revisions use the spared tile. For
+the tops, the figure before the PREADY change is in brackets (run r20 for
+the base, r23 for release 1.2's revisions, r26 for the grade). The
+partitions' timing, drop and power equal their figures before the change.
+Release 1.1's figures, which the setup targets refer to, are +89.0 ps
+(base top registers), +87.2 ps (ECO top registers), +12.8 ps and +13.2 ps
+(stream inputs of the base and ECO tops). Timing and drop of every run are
+in `runs/r28_tables.rst`.
 
-Clock balance (`make own-clock-flat-*`, level means at SS and FF): base
-6.3 and 4.4 ps, spared 6.3 and 6.1 ps, ECO 6.9 and 6.1 ps, metal 7.7 and 6.1 ps
-(release 1.2: 6.2/4.6, 7.4/5.0 and 7.9/5.2 ps), grade 5.5 and 6.0 ps (r26:
-7.9 and 6.2 ps), all within 10 ps. The grade's worst clock slew at TT is
-32.1 ps (60 allowed), and its mean insertion at the top's registers is
-657.0 ps at SS and 413.6 ps at FF, 12.1 and 9.8 ps earlier than 1.2's (25
-allowed, `make own-insertion-1g2`).
+| target | requirement | base | spared base | ECO revision | metal revision | 1.2 GHz grade | source |
+|---|---|---|---|---|---|---|---|
+| throughput | at most 14,000 cycles per output tile at L = 4 | 13,288 cycles | 13,288 cycles | 13,288 cycles | 13,288 cycles | 13,288 cycles | sign-off bench `bench_tile_cycles` |
+| offset read to sample | at most 9 cycles | 9 cycles | 9 cycles | 9 cycles | 9 cycles | 9 cycles | `bench_sample_latency` |
+| setup at SS, partitions | 909 ps (grade 833 ps), 30 ps uncertainty, 5% OCV, 10% on memories; in the revisions at most 5 ps under release 1.1 | tile +26.9 ps, offset +23.9 ps | tile +27.1 ps, offset +23.9 ps | offset +20.9 ps | offset +20.9 ps | tile registers +28.8 ps, scan input +2.2 ps; offset registers +20.3 ps, scan input +13.7 ps | sign-off `slack`, `scripts/port_slack.py` |
+| setup at SS, top registers | as above, and never under the revision's figure before the PREADY change | +89.0 ps (+89.0) | +88.6 ps (+88.6) | +87.7 ps (+80.4) | +82.2 ps (+76.0) | +68.6 ps (+65.0) | sign-off `slack`, `make own-register-setup` |
+| setup at SS, top stream inputs | at most 5 ps under release 1.1 | +12.8 ps (+12.8) | +12.6 ps (+12.0) | +9.9 ps (+12.0) | +11.5 ps (+11.5) | +56.4 ps at `res_ready` (+53.5) | `scripts/port_slack.py` |
+| hold | 8 ps uncertainty at FF; the flow aims at 10 ps more (15 ps in the offset partition) | tile +9.6 ps at a memory data pin, offset +15.0 ps, top registers +11.0 ps (+11.0), top inputs +11.4 ps | tile +9.7 ps at a memory data pin, offset +14.9 ps, top registers +11.1 ps (+11.1), top inputs +11.9 ps | offset +14.9 ps, top registers +11.1 ps (+11.1), top inputs +11.5 ps | offset +11.5 ps at its new port flop (registers +14.9 ps), top registers +11.1 ps (+11.1), top inputs +14.7 ps | tile +10.1 ps, offset +15.0 ps, top registers +11.0 ps (+10.2), top inputs +12.8 ps at FF; shift mode at SS +8.8 ps at `scan_in[0]` (+5.6) | sign-off `slack`, `scripts/port_slack.py` |
+| clock balance | level means within 10 ps at SS and FF | 6.3 and 4.4 ps (6.3, 4.4) | 6.3 and 6.1 ps (6.2, 4.6) | 6.9 and 6.1 ps (7.4, 5.0) | 7.7 and 6.1 ps (7.9, 5.2) | 5.5 and 6.0 ps (7.9, 6.2) | `make own-clock-flat-*` |
+| clock slew | at most 60 ps at every clock pin at TT | 31.9 ps | 54.2 ps at `spare_u_tile1_flop0` | 54.2 ps | 54.2 ps | 32.1 ps (64.6) | sign-off `clocks` |
+| insertion at the top's registers | grade: within 25 ps of release 1.2's metal revision (669.1 ps at SS, 423.4 ps at FF, run r23) | | | | | 657.0 and 413.6 ps (655.5, 411.4), 12.1 and 9.8 ps earlier | `make own-insertion-1g2` |
+| static IR drop | 3% per rail (1% per partition, 2% top) | tile 0.61%, offset 0.71%, top 1.45% (1.45%); top and offset 2.16% | tile 0.58%, offset 0.71%, top 1.45% (1.45%); 2.16% | offset 0.71%, top 1.47% (1.46%); 2.18% | offset 0.71%, top 1.49% (1.47%); 2.20% | tile 0.69%, offset 0.76%, top 0.93% (1.45%); 1.69% | sign-off `ir`, `make own-ir-*` |
+| SLVT | at most 28% of each level's cells | placed netlists: tile 6.7%, offset 6.1%, top 2.6%; final netlists not measured | not measured | not measured | not measured | tile 8.5%, offset 9.0%, top 5.6% | `make own-checks`, `make own-vt-1g2` |
+| power at the workload | within 1% of release 1.1 per level; the grade has no bound | tile 76.5 mW, offset 19.64 mW, top 330.7 mW | tile 76.5 mW, offset 19.66 mW, top 330.9 mW | offset 19.68 mW, top 330.9 mW | offset 19.68 mW, top 330.9 mW | tile 80.7 mW, offset 20.9 mW, top 349.4 mW | sign-off `power` |
+| ECO limits | at most 150 cells added and 300 moved per level and change | top (PREADY change): 50 added, 9 removed, 0 moved | tile 138 added, 3 moved; offset 130 and 1; top 144 and 0 | offset 79 added, 8 removed, 0 moved; top 32 added, 1 removed, 0 moved | no cell added, moved or removed | a new base, no ECO | sign-off `frozen` |
+| spares | tile 80 gates and 8 flops, offset 100 and 8, top 100 and 8 with `BUFx4` along both bands at most 100 um apart | none | tile 91 and 8, offset 105 and 8, top 102 and 9, bands 96.0 um | unused | offset 12 used (1 flop); top 22 used (4 flops, 3 repeaters) | tile 91 and 8, offset 105 and 8, top 102 and 10, bands 96.1 um | `make own-spare-census`, `-1g2` |
+| metal only | no cell added, moved, resized or removed; every other net's wiring unchanged | | | | offset 22 nets rerouted on V1 to M6, 10,100 held nets identical; top 39 nets on V1 to M7, 13,428 held nets identical (360 clock nets) | | `make own-wiring-metal` |
+| slot | grade: die, ports, pin shapes, pin order and supply pins of release 1.2's top; the partitions' outlines | | | | | equal | sign-off `frozen` of `dcn_top_1g2` |
+| placed cells | | tile 16,888, offset 8,979, top 12,444 | tile 17,026, offset 9,109, top 12,588 | offset 9,180, top 12,619 | offset 9,180, top 12,619 | tile 18,033, offset 9,604, top 15,031 | sign-off `placement` |
 
-Closed: the three faults of the review table's rows F1 to F3 in every
-revision (run r27). `make own-apb-reset` passes 12 of 12 runs of
-`tb/dcn_apb_reset_tb.sv` on the base, ECO, metal and grade RTL, and fails on
-each without the PREADY patch (`own-apb-reset-fault`). The bench is also an
-extra bench of every top's sign-off. `make own-latency` prints the measured
-figure 9 once per job, and copies with one more register stage in a tile,
-after the offset partition's port flops or on the top's wires fail an
-assertion in every run (`own-latency-stage-fault`, `-offset-fault`,
-`-wire-fault`). A job whose second window comes 20,000 cycles late, and one
-whose first tile's last result word is held, print the figure once
-(`own-latency-once`, `own-latency-held`). Run r28 closes the regressions of
-r27's layouts: the tops' register setup, and the grade's clock slew and
-clock balance. The pending list is empty.
+Every figure measured on these layouts meets its target, the metal top's
+register setup only as rounded (Open). The SLVT share of the final
+netlists was measured on the grade alone. `scripts/port_slack.py` sorts
+sign-off's endpoint slacks by kind. The lockup latches borrow time and
+read 0.0 ps at SS in every top.
 
-Own checks run on r28's layouts and sign-off runs, each target alone on
-the main build, all pass: the register setup check above; on the spared,
-ECO and metal revisions the spare census, grids, drop sums (2.16%, 2.18%
-and 2.20% against 3%), flat timing in both modes (hold at FF +9.7 ps),
-clock balance, scan traces and shifts with their fault twins, the metal
-wiring check (13,428 held nets of the top identical, 360 of them clock
-nets) with its fault twin, and the third-ECO bench on the routed netlists
-with its fault twin; on the base top (`own-checks OWN_STAGE=final`,
-104 items) the scan traces and shifts, the four-state check, flat timing,
-clock balance, SLVT share, drop and the floorplan targets; on the grade the clock balance,
-insertion and its fault twin, flat timing (hold at FF +10.1 ps, shift hold
-at SS +7.9 ps), drop sum 1.69% and top grid 1.36%/1.39%, scan and its
-fault twin, spare census, SLVT share, utilization and port flops with their
-fault twins, and the third-ECO bench on the routed netlists. The checks of
-the RTL alone (the APB reset and latency benches, the third-ECO bench on
-RTL) were not run again, since no RTL, patch or bench changed after r27.
+### Open
 
-Open, each with its figure and cause:
-
-- The metal top's static drop is 1.49% (r27 and release 1.2: 1.47%,
-  within the top's 2% share), at the register tree's hub buffer
+- The metal top's register setup sits on its bound: sign-off's endpoint
+  table reads +82.17 ps, which meets 1.1's ECO top (+87.2 ps) less 5 ps
+  only as rounded. It loses 5.5 ps against the ECO top at the same end
+  (`u_offset/scan_in[2]`, launched by the lockup latch `scan_lockup_11`),
+  because two rerouted nets of the metal offset partition run beside that
+  input and raise its pin capacitance from 3.41 to 4.62 fF
+  (`runs/r22_metal_eco.rst`).
+- The tops' stream-input setup at SS is +12.8, +12.6, +9.9 and +11.5 ps in
+  the base, spared, ECO and metal revisions (release 1.0: +29.0 ps). Two
+  hold buffers on the path from `feat_valid` to the `feat_ready` register
+  set it (1.1 finding 2, `runs/r20_findings.rst`). Removing `hold3271` was
+  estimated at +34.8 ps of setup and +16.8 ps of hold without
+  re-extraction, and no ECO stage makes that edit. The ECO top's figure is
+  2.1 ps under its own before the PREADY change (+12.0 ps), within 5 ps of
+  1.1's. The port budgets count from the register that sign-off picks at
+  the mean clock arrival, and the ECO top's (`u_result_packer.res_data[247]`,
+  718.8 ps at SS) is reached 2.9 ps later than the spared top's.
+- The clock balance at FF is 6.1 ps in the spared, ECO and metal
+  revisions (before the PREADY change 4.6, 5.0 and 5.2 ps). The spare
+  stage joins `spare_u_tile3_flop0` to the leaf net
+  `clknet_leaf_45_clk_hub2825`, whose new wiring runs beside tile 3's clock
+  repeater net `clk_u_tile3_repeater2858` and couples 2.1 fF onto it (14.0
+  to 15.4 fF at FF). Tile 3's level mean at FF is 2.0 ps later than in the
+  base top (423.2 against 421.2 ps), tile 1's 0.4 ps.
+- The static drop of the base and release 1.2's tops is 1.45% to 1.49%
+  (release 1.0: 0.90%), within the top's 2% share. The register tree's
+  larger hub buffers sit on the top's own rails in the channel west of the
+  offset partition, each fed by a single M2 to M5 via stack (1.1 finding
+  1). The grid and the clock tree are frozen, so no ECO stage can change
+  this. The grade keeps the same grid and reads 0.93%. M5 strap pairs
+  inside each channel edge crowded the grade's channel mouth to 120% at
+  global route and cost -183.8 ps at SS (`runs/r25_grade_closure.rst`).
+  Trimming the pairs to the rows between the bands was not tried. The
+  metal top's 1.49% (1.47% before the PREADY change) is at the hub buffer
   `clkbuf_2_2_0_clk_hub2825`. The crossing flop's net, routed anew to
   `spare_in[0]`, couples 4.2 fF onto that buffer's output net (18.3 to
-  19.9 fF in the sign-off extraction), and the buffer draws 0.8 uW more;
-  the top's mean clock insertion is 0.8 ps later than the ECO revision's.
-  Routing the changed nets from their old wiring instead left the drop at
-  1.49% and failed slew on three pins, so it was not kept.
-- The grade's shift-mode hold at SS is +8.8 ps at `scan_in[0]` (r26: +5.6
-  ps, r27: +20.3 ps; the limit is 0): the hold repair of the new route put
+  19.9 fF).
+- The tile's memory write-data hold is +9.6 ps in the base tile
+  (`u_weights.g_macro[3]`, `wd_in[50]`) and +9.7 ps in the spared tile
+  (`u_weights.g_macro[1]`, `wd_in[24]`), under the flow's 10 ps aim and
+  above the limit of 0 ps (1.1 finding 3). The spare stage buffers the
+  pins that the flow reads under 11 ps, and sign-off reads them lower than
+  the flow did (10.3 ps for `wd_in[24]` on release 1.1's parasitics).
+- The grade's hold in shift mode at SS is +8.8 ps at `scan_in[0]`, under
+  the flow's 10 ps aim (limit 0 ps). The hold repair of its route left
   three `BUFx2` on that input.
-- The partition runs of `dcn_tile_spare`, `dcn_offset_eco` and
-  `dcn_offset_metal` (r27) were under way while the top level's assertion
-  file in their bench was replaced twice, so their benches may have been
-  built with an earlier form of the latency assertion. The forms differ
-  only in the failure message and in which group of a job prints the
-  figure, and no run failed an assertion. Their reports name the final
-  file.
-- `make signoff SIGNOFF_RELEASE=1` itself, from a clean checkout, was not
-  run: r27 and r28 ran its targets on the main build.
-- Run r27's layouts build from commit 35972c6, release 1.2's without the
-  patches from commit eaad6d0 (run r23), and the grade's from commit
-  0e229e9 (run r26).
+- The metal offset partition's new port flop holds +11.5 ps at FF, under
+  the partition's 15 ps aim (limit 0 ps). A change in metal alone adds no
+  cell, so no hold buffer was put in that path.
+- No spare flop stands beside tile 0's spare pins at the top. The west
+  region holds no clk leaf, so its clk spares stand with the APB
+  registers. The largest distance from a top cell to a free-running spare
+  flop is 179.6 um in the spared top and 179.1 um in the grade. In the
+  spared, ECO and metal tops the worst clock pin is `spare_u_tile1_flop0`,
+  74.8 um along x from its leaf driver, at 54.2 ps of slew at TT.
+- The metal change redraws every lower metal mask, V1 to M6 in the offset
+  partition and V1 to M7 at the top (review row M7,
+  `runs/r24_findings_1_2.rst`). A change held to M1 to M4 would need M1
+  (via pads), V1, M2, V2, M3, V3 and M4. The router rips up a changed net's
+  old wiring on layers that the route may not use, so a route held to M2
+  to M4 failed on both levels.
+- In the grade, `res_ready` cannot land in a port flop alone, since it
+  decides at the same edge whether the result word moves. It passes at
+  most three gates to the result port's output and skid registers or their
+  clock gate (`scripts/port_flops.py`), with +56.4 ps of setup at SS.
+- The third-ECO bench is an extra bench of `dcn_top_metal`, which the
+  sign-off command runs for coverage and mutants only, and not at a
+  release. `make own-eco3-bench` and `make own-eco3-bench-gate` run it in
+  `make signoff`. At a release, mutants drawn in the third ECO's logic are
+  judged by the locked bench alone, which never writes `COMMAND[2]` = 1.
+  Of 23 hand-made mutants of the new logic the bench kills 21, and the two
+  survivors cannot be seen at the ports. The gate-level runs have no
+  delays.
+- The forced-pulse ECO case (`make own-eco-clear`) runs outside sign-off.
+  It forces `spare_out[0]`, which the grade no longer drives, and was not
+  rewritten for `saturation_pulse`.
+- The requantization table read across the strip needs an RTL change, and
+  the routed clock plan needs up to four rounds.
+- The r27 runs of `dcn_tile_spare`, `dcn_offset_eco` and
+  `dcn_offset_metal` were under way while the top level's assertion file
+  in their bench was replaced twice, so their benches may have been built
+  with an earlier form of the latency assertion. The forms differ only in
+  the failure message and in which group of a job prints the figure, and
+  no run failed an assertion. Their reports name the final file.
+- Weaknesses of the own checks (`runs/r27_pready.rst`):
+  - The top's latency group check runs one way, so a delay of exactly
+    nine cycles would fail only at a pass's end or a stall.
+  - The printed latency is the measured distance less five edges, so a
+    delay before the offset partition's pins or after E9 would also print
+    10.
+  - The APB reset bench reaches the fault at power-up only from some
+    random start states (7 of 100 seeds), and it holds the engine idle.
+  - The locked bench ends in BENCH PASS on the latency fault copies, where
+    only the assertions fail.
+  - The ECO stage judges equality by function at the top with random
+    patterns, so a dropped rare-case term would be caught only by sign-off
+    `equiv`.
+
+### Earlier layouts
+
+- Run r27's layouts, before the tops were laid out again: commit 35972c6.
+- Release 1.2 without the two patches, signed off in run r23 from a clean
+  clone with an empty build folder: commit eaad6d0.
+- The grade as built in run r26: commit 0e229e9.
+- Release 1.1: commit a6adadf.
 
 ## Release 1.3, the 1.2 GHz grade
 
@@ -161,141 +224,46 @@ Release 1.3 adds a speed grade of the shipping function (the metal
 revision) for `clk` at 1.2 GHz (833 ps), in the slot of release 1.2: the
 same outlines, and the top's die, ports, pin shapes, pin order and supply
 pins. It is a new base, built in `build/1g2` from the frozen RTL with the
-three ECO patches and one patch of its own (`eco/grade_1g2.patch`: stream
-inputs into port flops, registered ready outputs, a skid entry at the result
-port, and ports of their own for the second and third ECOs on the offset
-partition), against `sdc/1g2` and with `flow/1g2` over each level's
-settings. Release 1.2 stays as it is: its targets, databases and sign-off
-runs are unchanged, and its three base layouts rebuilt byte-equal in run
-r26's clone. Release note:
-`doc/release-1.3.rst`; run records `runs/r24_findings_1_2.rst`,
-`runs/r25_grade_closure.rst` and `runs/r26_release.rst`.
+three ECO patches, the grade's own patch and the two patches above, against
+`sdc/1g2` and with `flow/1g2` over each level's settings.
+`eco/grade_1g2.patch` puts the stream inputs into port flops, registers the
+ready outputs, adds a skid entry at the result port, and gives the second
+and third ECOs ports of their own on the offset partition
+(`saturation_pulse`, `replicate_edge`), so the partition keeps its four
+spare ports free.
 
-The grade's RTL now carries the PREADY and sample-latency patches after its
-own, and runs r27 and r28 laid its top out again. In run r28 the top
-passes the sign-off command with the release bars (status above). The rest
-of this section gives run r26's layout and figures.
-
-Release 1.3 is not signed off. In run r26, a clean clone with an empty
-build folder, `make -j4 signoff-1g2 SIGNOFF_RELEASE=1` passed both
-partitions with the release bars (`dcn_tile_1g2` and `dcn_offset_1g2`,
-SIGNOFF PASS, 29 checks each). `dcn_top_1g2` passed 29 checks and failed two:
-`clocks`, because one spare flop's clock pin (`spare_u_tile1_flop0`) reads
-64.6 ps of slew at TT against 60 ps (its leaf is 120 um away, a consequence
-of the top's spare placement below), and `record`, because the grade's
-record lacked the goal figure `tile_cycles_times_lanes`, which is now
-recorded. The top has to be laid out again with its spares in their places
-and signed off once more.
-
-The figures below are from run r26 (the clone at commit 0e229e9) and its
-own checks (`make signoff-1g2`, 2 h 15 min wall time), which equal those of
-the main build, whose layouts are byte-equal to the clone's. 1.2's
-figures (the metal revision, run r23, at 909 ps) are in brackets.
-
-| target | requirement | 1.2 GHz grade | source |
-|---|---|---|---|
-| throughput | at most 14,000 cycles per output tile at L = 4 | 13,288 cycles (13,288) | sign-off bench `bench_tile_cycles` |
-| offset read to sample | at most 9 cycles | 9 cycles (9) | `bench_sample_latency` |
-| setup at SS | 833 ps, 30 ps uncertainty, 5% OCV, 10% on memories | tile +2.2 ps at a scan input, registers +28.8 ps (+27.1); offset +13.7 ps at a scan input, registers +20.3 ps (+20.9); top registers +65.0 ps (+76.0), stream inputs +53.5 ps (+11.5), lockup latch 0.0 ps (0.0) | sign-off `slack`, `scripts/port_slack.py` |
-| hold at FF | 8 ps uncertainty; the flow aims at 10 ps more (15 ps in the offset partition) | tile +10.1 ps, every memory pin above 10 ps (+9.7); offset +15.0 ps (+11.5); top registers +10.2 ps (+11.1), inputs +10.9 ps (+14.6); shift at SS +5.6 ps at a clk to pclk synchronizer | sign-off `slack` |
-| clock balance | level means within 10 ps at SS and FF | 7.9 ps at SS, 6.2 ps at FF (7.9, 5.2) | `make own-clock-flat-1g2` |
-| insertion at the top's registers | within 25 ps of 1.2's | 655.5 ps at SS, 411.4 ps at FF (669.1, 423.4): -13.6 and -12.0 ps | `make own-insertion-1g2` |
-| static IR drop | 3% per rail (1% per partition, 2% top) | tile 0.69% (0.58%), offset 0.76% (0.71%), top 1.45% (1.47%); top and offset summed 2.21% against 3% (2.19%) | sign-off `ir`; `make own-ir-1g2` |
-| SLVT | at most 28% of each level's cells | tile 8.5% (8.1%), offset 9.0% (5.6%), top 5.3% (5.2%) | `make own-vt-1g2` |
-| power at the workload | no bound; the plan expects about 9% more switching power | tile 80.7 mW (76.5), offset 20.9 mW (19.7), top 349.1 mW (330.9) | sign-off `power` |
-| cells | | synthesis: tile 16,076 (15,239), offset 7,996 (7,745), top 7,716 (5,898); placed: tile 18,033 (17,026), offset 9,604 (9,180), top 14,775 (12,586) | sign-off `design`, `placement` |
-| slot | die, ports, pins and pin order of the 1.2 base top; partitions' outlines | equal (sign-off `frozen` of `dcn_top_1g2`); feed points equal | sign-off `frozen`, `make signoff-1g2-layout` |
-| spares | 1.2's mix, counts and places, designed in before routing | tile 91 gates and 8 flops, offset 105 and 8 (pass); top 102 gates and 9 flops, but band `BUFx4` up to 301.6 um apart and one group's gates behind a repair buffer (a listed miss) | `make own-spare-census-1g2` |
-
-Closed in 1.3: the grade at 833 ps at every level, the stream inputs in
-port flops with registered ready outputs (`make own-port-flops-1g2`), the
-offset partition's four free spare ports, per-interface port budgets from
-1.2's flat paths (the broadcast 23/55/22, every other port 25/50/25; no
-further partial-sum stage was needed), spares designed in before routing in
-the partitions, the tile's memory write-data hold held to the flow's aim as sign-off reads
-it (1.1 finding 3, 32 pins buffered in the route), hold buffers at the
-top's stream inputs down to what the minimum delay needs (1.1 finding 2,
-now port flops with nothing in front), the clock balance measured again on
-the final routes, and `make signoff` running its sign-offs side by side
-(`make signoff-1g2` for the grade alone). In r26, four of the grade's own checks failed: the spare census (below), and three
-that read 1.2's shipping revision, which `signoff-1g2` does not build; those
-three now read 1.2's base revision and pass in the clone (commit c5d6a96).
-
-Open in 1.3, each with its figure and cause:
-
-- 1.1 finding 1 stays: the top's channel rails below the north band are fed by one stack each. M5 strap pairs inside each channel edge over the channel's whole height crowded the channel mouth west of the offset partition to 120% at global route, and the detailed route took the weight ingress's control nets 170 um down the channel and back (-183.8 ps at SS), so the grade keeps 1.2's grid (`runs/r25_grade_closure.rst`). Trimming the pairs to the rows between the bands was not tried.
-- The top's spares missed their places in run r26 (the spare stage on the placed database legalized its cells up to 247 um from their plan into full bands, `4_1_spares.log`). The top laid out in runs r27 and r28 passes the spare census (`make own-spare-census-1g2`: band pitch 96.1 um, largest displacement 46.0 um, a flop at every group that plans one). Reserving the planned sites before global placement was not tried.
-- `res_ready` cannot land in a port flop alone: it decides at the same edge whether the result word moves. It passes at most three gates to the result port's output and skid registers or their clock gate (`scripts/port_flops.py`), and has +53.5 ps of setup at SS.
-- Release 1.2's layout findings: the ECO route that moved 182 unchanged nets (review row M6) is fixed at the top in run r28, where the PREADY, spare and ECO stages hold every other net's wiring; the grade has no functional ECO or metal change. A metal change still redraws V1 to M6 or M7 (row M7, `runs/r24_findings_1_2.rst`); a change held to M1 to M4 would need M1 (via pads), V1, M2, V2, M3, V3 and M4.
-- `dcn_top_1g2` failed sign-off in runs r26 and r27 on one spare flop's clock slew at TT (64.6 and 75.5 ps, 60 allowed). In run r28 each spare flop joins the free-running leaf whose driver is nearest, the worst clock pin reads 32.1 ps, and the top passes with the release bars (status above).
-- `make signoff SIGNOFF_RELEASE=1` over every revision of 1.2 and the grade was not run (about three and a half hours by the runs' times); r26 ran `make signoff-1g2` alone.
-- The second ECO's forced-pulse case (`make own-eco-clear`) forces `spare_out[0]`, which the grade no longer drives; it was not rewritten for `saturation_pulse`.
+The grade's port budgets are set per interface from release 1.2's flat
+paths (the broadcast 23/55/22, every other port 25/50/25), and no further
+partial-sum stage was needed. The partitions are closed to a 10 ps setup
+aim, and the tile's memory write-data pins that the flow reads under 12 ps
+of hold are buffered in the route. Its spares are placed after the clock tree and before routing, and each spare
+flop joins the free-running leaf whose driver is nearest. The clock
+balance is measured again on the final routes, and a flavour swap is kept
+only if no corner's spread grows past its target. `make signoff-1g2`
+builds and signs off the grade alone. Release note: `doc/release-1.3.rst`;
+run records `runs/r24_findings_1_2.rst`, `runs/r25_grade_closure.rst`,
+`runs/r26_release.rst` and `runs/r28_pready_layout.rst`.
 
 ## Release 1.2
 
-Release 1.2 adds spare cells to the routed 1.1 database of every level as a
+Release 1.2 adds spare cells to the routed database of every level as a
 scripted ECO stage (the spared base), replays both functional ECOs on it
 (the ECO revision), and makes a third ECO in metal alone on the routed ECO
-revision (the metal revision): `COMMAND[2]` lets software choose the
+revision (the metal revision). `COMMAND[2]` lets software choose the
 frame-edge convention of each job (1: the edge pixel replicated, as in the
 base; 0: out-of-frame corners weigh zero, as in the first ECO), and
-`STATUS[5]` shows it. The frozen RTL and flow scripts are unchanged, so make
-still builds the 1.1 databases, and release 1.1 stays buildable from commit
-a6adadf. Release notes: `doc/release-1.2.rst`; run records
-`runs/r21_spare_cells.rst`, `runs/r22_metal_eco.rst` and
-`runs/r23_release.rst`.
-
-Release 1.2 is signed off: in run r23, a clean clone of commit eaad6d0
-with an empty build folder, every configuration of the three revisions
-(`dcn_tile_spare`, `dcn_offset_spare`, `dcn_top_spare`, `dcn_offset_eco`,
-`dcn_top_eco`, `dcn_offset_metal`, `dcn_top_metal`) passed the sign-off
-command with `--release` (SIGNOFF PASS, 29 checks for each partition and
-31 for each top), and the own checks of the three revisions pass. The top's
-register setup in the ECO and metal revisions is more than 5 ps under
-1.1's, a listed miss (below).
-
-The revisions now carry the PREADY and sample-latency patches, and runs
-r27 and r28 built and signed them off again (status above). The rest of
-this section gives run r23's layouts and figures.
-
-Every figure below is from run r23 (commit eaad6d0), whose layouts and
-sign-off figures equal those recorded in `runs/signoff.csv`. 1.1's figures
-(runs r19 and r20; for the ECO revision, 1.1's ECO revision) are in
-brackets.
-
-| target | requirement | spared base | ECO revision | metal revision | source |
-|---|---|---|---|---|---|
-| throughput | at most 14,000 cycles per output tile at L = 4 | 13,288 cycles | 13,288 cycles | 13,288 cycles | sign-off bench `bench_tile_cycles` |
-| offset read to sample | at most 9 cycles | 9 cycles | 9 cycles | 9 cycles | `bench_sample_latency` |
-| setup at SS | 909 ps, 30 ps uncertainty, 5% OCV, 10% on memories; at most 5 ps below 1.1 | tile +27.1 ps (+26.9), offset +23.9 ps (+23.9), top registers +88.6 ps (+89.0), stream inputs +12.0 ps (+12.8) | offset +20.9 ps (+20.8), top registers +80.4 ps (+87.2, 6.8 ps lower: a listed miss), stream inputs +12.0 ps (+13.2) | offset +20.9 ps, top registers +76.0 ps (11.2 ps under 1.1's ECO top: a listed miss), stream inputs +11.5 ps | sign-off `slack`, `scripts/port_slack.py` |
-| hold at FF | 8 ps uncertainty; the flow aims at 10 ps more (15 ps in the offset partition) | tile registers and memories +9.7 ps (+9.6), offset +14.9 ps (+15.0), top registers +11.1 ps (+11.0), top inputs +11.5 ps (+11.4) | offset +14.9 ps, top registers +11.1 ps, top inputs +11.4 ps | offset +11.5 ps (its new port flop; registers +14.9 ps), top registers +11.1 ps, top inputs +14.6 ps | sign-off `slack` |
-| clock balance | level means within 10 ps at SS and FF | 6.2 ps at SS, 4.6 ps at FF (6.3, 4.4) | 7.4 ps at SS, 5.0 ps at FF | 7.9 ps at SS, 5.2 ps at FF | `make own-clock-flat-spare`, `-eco`, `-metal` |
-| static IR drop | 3% per rail (1% per partition, 2% top) | tile 0.58%, offset 0.71%, top 1.45% (1.45%) | offset 0.71%, top 1.46% (1.46%) | offset 0.71%, top 1.47% | sign-off `ir`; top and offset partition summed 2.16%, 2.18% and 2.19% against 3% (`make own-ir-spare`, `-eco`, `-metal`) |
-| power at the workload | within 1% of 1.1 per level | tile 76.5 mW (76.5), offset 19.66 mW (19.64), top 330.9 mW (330.7) | offset 19.68 mW (19.66), top 330.9 mW (330.8) | offset 19.68 mW, top 330.9 mW | sign-off `power` |
-| ECO limits | at most 150 cells added and 300 moved per level and change | tile 138 / 3, offset 130 / 1, top 143 / 0 | offset 79 / 0, top 42 / 0 | offset 0 / 0, top 0 / 0 | sign-off `frozen` and `goals` |
-| spares | offset 100 gates and 8 flops, tile 80 and 8, top 100 and 8 with `BUFx4` along both bands at most 100 um apart | tile 91 and 8, offset 105 and 8, top 102 and 9, bands 96.0 um | unused | offset 12 used (1 flop), top 21 used (4 flops, 3 repeaters) | `make own-spare-census` |
-| metal only | no cell added, moved, resized or removed; every other net's wiring unchanged | | | offset: 22 nets rerouted, layers V1 to M6; top: 38 nets, V1 to M7; all other nets identical, clock nets included | `make own-wiring-metal`, sign-off `frozen` (base layers) |
-
-Closed in 1.2: spares at every level within the ECO limits (census in
-`make signoff`), both functional ECOs replayed on the spared base with the
-spares unused, the third ECO in metal alone with no cell added or moved and
-every other net's wiring, clock nets included, unchanged (`make
-own-wiring-metal`, seen failing by `make own-wiring-metal-fault`), the
-third-ECO bench on the RTL and on the routed netlists (`tb/dcn_eco3_tb.sv`,
-`make own-eco3-bench`, `make own-eco3-bench-gate`), and the traces of 1.1's
-three findings (`runs/r20_findings.rst`).
-
-Open, each with its figure and cause:
-
-- Register setup at the top was more than 5 ps under 1.1's in two revisions of run r23, at the same end (`u_offset/scan_in[2]`, launched by the lockup latch `scan_lockup_11`): ECO revision +80.4 ps against +87.2 ps, because the ECO stage's detailed route rerouted 182 unchanged nets, the latch's Q net among them (`runs/r21_spare_cells.rst`); metal revision +76.0 ps, also because two rerouted nets of the metal offset partition run beside its `scan_in[2]` input net and raise that pin's capacitance from 3.41 to 4.62 fF (`runs/r22_metal_eco.rst`). Run r28 holds every unchanged net's wiring in the ECO and spare routes at the top: ECO revision +87.7 ps, metal revision +82.2 ps. The metal offset partition's nets still run beside `scan_in[2]`.
-- 1.1 finding 1 (`runs/r20_findings.rst`): the top's static drop of 1.45% (1.47% in the metal revision; 0.90% in 1.0) comes from the register tree's larger hub buffers on the top's own rails in the channel west of the offset partition, each fed by a single M2 to M5 via stack. The grid and the clock tree are frozen, so no ECO stage can change it; the next base should feed those rails from both ends or keep the tree's buffers off them. Within the top's 2% share.
-- 1.1 finding 2: the top's stream-input setup (+12.0 ps at SS, 1.0: +29.0) is set by two hold buffers on `feat_valid` to `feat_ready`. Removing `hold3271` was estimated at +34.8 ps of setup and +16.8 ps of hold without re-extraction; the spare stage does not make that edit, so it stays for a later ECO or the next base.
-- 1.1 finding 3: the tile's stage buffers the 14 memory data pins that the flow read under 11 ps, but sign-off's worst memory end is now `u_weights.g_macro[1]` `wd_in[24]` at +9.7 ps (flow 10.3 ps on the 1.1 parasitics), 0.3 ps under the flow's aim; every end is above the limit of 0 ps.
-- The metal change reaches every lower metal mask: the offset partition's V1 to M6 (its flag nets lose M5 and M6 branches), the top's V1 to M7 (its changed nets are routed anew). The router rips up a changed net's old wiring on layers that the route may not use, so a route held to M2 to M4 failed on both levels.
-- No spare flop stands beside tile 0's spare pins at the top: the nearest free-running clk leaf is 147 um away. The west region holds no clk leaf, so its clk spares stand with the APB registers. The largest distance from a top cell to a free-running spare flop is 179.6 um.
-- The third-ECO bench is an `[[extra_bench]]` of `dcn_top_metal`: the sign-off command runs it for coverage and mutants only, and not at a release; `make own-eco3-bench` and `make own-eco3-bench-gate` run it in `make signoff`. At a release, mutants drawn in the third ECO's logic are judged by the locked bench alone, which never writes `COMMAND[2]` = 1. Of 23 hand-made mutants of the new logic the bench kills 21; the two survivors cannot be seen at the ports. The gate-level runs have no delays.
-- The metal offset partition's new port flop holds +11.5 ps at FF, under the partition's 15 ps aim (above the limit of 0 ps).
-- From the earlier releases: the requantization table read across the strip needs an RTL change; the forced-pulse ECO case runs outside sign-off (`make own-eco-clear`); the routed clock plan needs up to four rounds.
+`STATUS[5]` shows it. The frozen RTL and flow scripts are unchanged, so
+make still builds release 1.1's databases. The metal change adds, moves,
+resizes and removes no cell and keeps every other net's wiring, clock nets
+included (`make own-wiring-metal`, seen failing by `make
+own-wiring-metal-fault`). The third-ECO bench runs on the RTL and on the
+routed netlists (`tb/dcn_eco3_tb.sv`, `make own-eco3-bench`, `make
+own-eco3-bench-gate`). At the top, the PREADY, spare and ECO stages route
+their touched nets with every other net held, and the ECO stage keeps a
+register's base cone where the patched netlist has the same function.
+Release note: `doc/release-1.2.rst`; run records
+`runs/r21_spare_cells.rst`, `runs/r22_metal_eco.rst`,
+`runs/r23_release.rst` and `runs/r28_pready_layout.rst`.
 
 ## Layout of the repository
 
@@ -323,8 +291,8 @@ KLayout, Python 3 with NumPy, and the installed sign-off command `signoff`,
 whose verdict is the project's sign-off.
 
     make ci                      # the test command: what CI runs
-    make -j4 signoff             # every revision of 1.2 and the grade to GDS and views, the sign-off command on each level (side by side), the own checks
-    make -j4 signoff SIGNOFF_RELEASE=1   # the same with the release bars (not run end to end from a clean checkout; runs r27 and r28 ran its targets)
+    make -j4 signoff             # every revision and the grade to GDS and views, the sign-off command on each level (side by side), the own checks
+    make -j4 signoff SIGNOFF_RELEASE=1   # the same with the release bars
     make -j4 signoff-1g2         # the 1.2 GHz grade alone: layout, its three sign-offs and its own checks
     make signoff-1g2-layout      # the grade's layouts and views in build/1g2
     make pready-all              # the PREADY ECO on the routed base top
